@@ -1,0 +1,156 @@
+Isernia-FDC design review
+=========================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it step by step. The cases
+covered area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans and the block's own hazards.
+Only faults that could be shown with a failing case were kept, and the plan
+was fixed as the table says.
+
+A second reading worked four more cases (rows 8 to 11) through the fixed plan,
+and the plan held for them. They stay in the table because a test must show
+that the RTL keeps to it.
+
+Tests are ``+test=NAME`` runs of ``tb/fdc_slice_tb.sv`` (partition) and
+``tb/fdc_top_tb.sv`` (top). Power findings are covered by the grid, macros and
+ir checks of the ``signoff`` command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - The camera leaves only 4 idle cycles between lines, so a new line
+       reaches the partitions 5 to 7 core cycles after the last pair, not 32.
+       Controls switched at line start then changed the labels of up to 10
+       columns per slice at the end of the previous label line. Holding the
+       new line back 32 cycles instead overflows the camera FIFO.
+     - high
+     - A partition takes a new line in the cycle after the last pair of the
+       previous one, and each line-start control travels with its own pairs.
+       The 544-cycle line budget is 512 pairs and up to 32 bubbles.
+     - partition ``gap0`` and ``bubbles``, top ``workload``
+     - not run yet
+   * - 2
+     - Turned by 90 degrees, an SRAM has its Metal4 supply pins parallel to
+       the Metal5 straps. Ten of the 18 SRAMs (two line buffers per partition
+       and both record FIFO SRAMs) get no grid connection.
+     - high
+     - Turned SRAMs get vertical TopMetal1 straps over both the VDD and the
+       VDDARRAY bands, joined to the Metal4 pins by stacked vias. SRAMs in R0
+       or MX keep the Metal5 straps.
+     - grid and macros checks of ``fdc_slice`` and ``fdc_top``, ir check of
+       ``fdc_slice``
+     - not run yet
+   * - 3
+     - Triggers BF, DF, TR, BF, DF fire and the camera misses the second BF.
+       Bursts matched to tags in order put the DF line in the BF slot and the
+       TR line in the DF slot, and every later bracket stays one illumination
+       off. Lines triggered before a restart take the new tags the same way.
+     - high
+     - Each trigger opens a tag with a window shorter than the trigger
+       period, and a burst takes the oldest open tag whose window holds its
+       first beat. A tag left without a burst, or a burst without a tag, is a
+       framing error. A label line whose DF line fails after its labels have
+       started ends with an invalid LINE record.
+     - top ``framing``
+     - not run yet
+   * - 4
+     - A weight write waits for the core when ``rst_core_n`` falls. Clearing
+       the handshake looks like an acknowledge, so the write ends OKAY and
+       never happens. A transfer started during the reset ends the same way.
+     - high
+     - A core-in-reset level is synchronized into ``clk_ahb``. While it is set
+       every transfer, including one already in its wait state, gets the
+       two-cycle ERROR response.
+     - top ``resets`` and ``ahb``
+     - not run yet
+   * - 5
+     - Partitions own Metal1 to TopMetal1 and TopMetal2 belongs to the chip.
+       The top has no layer that crosses the partition TopMetal1 straps, so
+       the partitions are left off the top's grid and the top's share of the
+       drop has no path.
+     - medium
+     - Partition TopMetal1 straps run to the outline on an 84 um pitch with
+       the same offsets in every copy, 16 pitches to the 1,344 um step. The
+       top continues them across channels and strips, ties them to its Metal5
+       and exposes TopMetal1 as its supply pins.
+     - grid and ir checks of ``fdc_top``, summed drop of a partition and the
+       top
+     - not run yet
+   * - 6
+     - A full weight set takes at least eight AHB writes of 130 to 160 ns
+       each. With shadows loading at every line start, about 8 to 22% of the
+       updates made while lines stream give a label line a mix of old and
+       new values.
+     - medium
+     - Shadows load together at the first label line after a write to
+       COMMIT, and a pending flag can be read.
+     - partition ``cfg_stream``, top ``workload``
+     - not run yet
+   * - 7
+     - ``rec_tready`` stays low while a line of alternating labels closes
+       4,096 runs. The record FIFO fills before the line ends, its LINE record
+       is lost, and with it ``rec_tlast`` and the drop count, so later lines
+       arrive as one packet.
+     - medium
+     - Run records are refused and counted as dropped while fewer than three
+       entries are free, which keeps two for LINE records. A line end that
+       finds the FIFO full is counted in the next LINE record.
+     - top ``dma_stall``
+     - not run yet
+   * - 8
+     - The flops that drive the address and enables of ``u_gain`` clear
+       asynchronously in a core reset and can change inside the macro's setup
+       and hold window, which corrupts gains that must survive the reset. RTL
+       simulation and static timing both look clean.
+     - high
+     - The top asserts and releases the partition reset synchronously to
+       ``clk_core``, so the SRAM controls change only after a clock edge,
+       inside timed paths. The 100 ns minimum reset covers those cycles.
+     - partition ``reset`` (gains survive), top ``resets``
+     - not run yet
+   * - 9
+     - Up to eight runs can close in a cycle, but one record is written per
+       cycle, so runs can be lost in the per-slice queues without being
+       counted.
+     - medium
+     - Each slice has an 8-entry run queue. A run refused by a full queue is
+       counted in the dropped field of the next LINE record and in
+       DROP_COUNT.
+     - top ``dma_stall`` with dense defects
+     - not run yet
+   * - 10
+     - When the web stops or reverses, a fraction of 64/64 wraps to 0, a zero
+       span gives 0/0, and reversed brackets give a negative fraction.
+     - medium
+     - Fractions use signed positions, round half up and saturate at 63, and
+       are 0 for a zero span, a zero numerator or opposite signs (interface
+       note, section Positions and fractions), in the reference model and in
+       the RTL.
+     - top ``web``
+     - not run yet
+   * - 11
+     - The acknowledge and the core-in-reset level pass separate
+       synchronizers, and the fabric side can see the cleared acknowledge a
+       cycle before the level. A write lost in a core reset then ends OKAY.
+     - high
+     - The acknowledge passes one more flop than the level, the level
+       overrides completion, and the fabric's request toggle is cleared only
+       from the level.
+     - top ``resets`` (core reset swept over an AHB wait state)
+     - not run yet
+
+Cases that held without a change include the partition area and pinwheel, the
+die with the PLL keep-out clear of the north-east partition, the line buffer
+contents at each DF line, one BF read a cycle on port B, the 19-bit scores,
+the tag width, the gain address map, the SRAM read into a flop at the pin
+edge, the port budgets, the camera drain rate, single-domain scan chains and
+the scan flop and clock gate cells on the list.

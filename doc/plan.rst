@@ -1,0 +1,461 @@
+Isernia-FDC plan
+================
+
+Isernia-FDC is the fusion and defect-classification block of the line-scan web
+inspection processor. A 4,096-column camera sends lines taken under three
+strobes in turn: bright-field (BF), dark-field (DF) and transmission (TR). The
+block corrects each line with a per-pixel flat-field gain, keeps recent lines
+per illumination, interpolates the BF and DF lines that bracket a TR line to
+that line's web position, and scores six features per pixel with a linear
+classifier. Each TR pixel of a label line becomes background, bubble,
+scratch or inclusion. The top run-length encodes the labels, merges runs
+across slices and sends defect records to the DMA. It also drives the line
+trigger and the strobes and derives the interpolation fractions from the
+encoder.
+
+The exact rules for ports, tags, fractions, labels, registers and records are
+in the interface note ("Isernia-FDC interface"). This plan covers how the
+block is built to meet them.
+
+We close the block on IHP SG13G2 with the restricted cell list at 127.5 MHz.
+It has about 122,000 cells and 18 SRAMs as placed (estimate).
+
+Hierarchy
+---------
+
+The block has two levels. ``fdc_slice`` is a hardened partition that handles
+one 1,024-column slice at two columns per cycle. ``fdc_top`` holds four
+copies of it and the logic common to all slices.
+
+================  ======================  ====================================
+Instance          Module                  Contents
+================  ======================  ====================================
+``u_slice0..3``   ``fdc_slice``           slice k is columns 1024k to 1024k+1023
+``u_gain``        ``fdc_sram_1p``         gain table, 512x64, in each partition
+``u_buf_bf``      ``fdc_sram_2p``         BF line buffer, 512x32
+``u_buf_df``      ``fdc_sram_2p``         DF line buffer, 512x32
+``u_buf_tr``      ``fdc_sram_2p``         TR line buffer, 512x32
+``u_rec_lo/hi``   ``fdc_sram_2p``         record FIFO at the top, 512x64 together
+================  ======================  ====================================
+
+The top units are:
+
+- ``fdc_cam_rx`` captures beats at the west pins, frames bursts and writes an
+  8-entry asynchronous FIFO (``fdc_cam_fifo``) into ``clk_core``.
+- ``fdc_slicer`` pops beats as they arrive, matches bursts to trigger tags,
+  pads short lines and drives the four pixel buses in the same cycle.
+- ``fdc_sequencer`` decodes and timestamps the encoder, fires the triggers and
+  computes fB and fD with a sequential divider.
+- ``fdc_rle`` and ``fdc_run_merge`` track the open runs of all four slices
+  from eight labels per cycle, join runs across slice edges and queue closed
+  runs per slice.
+- ``fdc_record_fifo`` holds records in the two SRAMs and drives ``rec_*``
+  through a two-entry output stage.
+- ``fdc_ahb_slave`` (fabric domain) and ``fdc_regs`` (core domain) pass each
+  transfer across a request and acknowledge toggle handshake.
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``fdc_sram_1p``,
+``fdc_sram_2p``, ``fdc_clock_gate``, ``fdc_sync``, ``fdc_reset_sync``). The
+SRAM wrappers tie the BIST inputs off and hold ``A_DLY`` and ``B_DLY`` at 1.
+
+Clocks and modes
+----------------
+
+The three clocks are asynchronous to each other. The partition has a single
+clock port, ``clk``, driven by ``clk_core``.
+
+=============  ========  ===================  ==========================================
+Clock          Pin side  Setup uncertainty    Logic
+=============  ========  ===================  ==========================================
+``clk_core``   south     0.236 ns             partitions, slicer, sequencer, merger,
+                                              record FIFO, register bank, FIFO read side
+``clk_cam``    west      0.300 ns             camera receiver, FIFO write side
+``clk_ahb``    south     0.600 ns             AHB slave
+=============  ========  ===================  ==========================================
+
+There are two modes:
+
+- ``func``: the clocks at their normal periods, ``scan_mode`` and ``scan_en``
+  at 0.
+- ``shift``: all clock ports at 50 ns (20 MHz), ``scan_mode`` and
+  ``scan_en`` at 1.
+
+Each crossing between clocks goes through a two-flop synchronizer, Gray
+pointers or the toggle handshake. The encoder inputs are asynchronous and pass
+two-flop synchronizers into ``clk_core``. Crossing paths carry a maximum delay
+of at most 7.8 ns (just under a core period) with no hold check, so that a
+Gray pointer or handshake word settles within one receiving cycle.
+
+Resets
+------
+
+Each clock domain has its own active-low reset (``rst_core_n``,
+``rst_cam_n``, ``rst_ahb_n``). A reset is asserted asynchronously and released
+through ``fdc_reset_sync`` in that domain. The partition reset is the
+exception. The top asserts and
+releases it synchronously to ``clk_core``, two flops after ``rst_core_n``
+changes. The flops that drive the gain table's address and enables then change
+only after a clock edge, inside timed paths. An asynchronous clear there could
+land in the SRAM's setup and hold window and corrupt a gain that must survive
+the reset. In ``shift`` the synchronizers are bypassed by ``scan_mode``.
+
+The minimum low time is 100 ns for each reset. We derived it from the
+slowest clock and the deepest pipeline that a reset has to clear:
+
+- 100 ns is five ``clk_ahb`` cycles. Each synchronizer and handshake that a
+  reset must clear sees it on the far side, including the core-in-reset level
+  in the fabric domain.
+- 100 ns is twelve ``clk_core`` cycles, which covers the 11-cycle partition
+  pipeline. The partition reset is delayed by two flops at both edges and
+  lasts as long.
+- 100 ns is ten ``clk_cam`` cycles.
+
+=================  ===================================================================
+Reset alone        Effect
+=================  ===================================================================
+``rst_core_n``     Clears the partitions except their gain tables, the core units,
+                   weights, thresholds and the acquisition enable, and both sides of
+                   the camera FIFO. AHB transfers end with ERROR while it lasts.
+``rst_cam_n``      Clears the receiver and the camera FIFO. It ends a burst as a short
+                   line and, during acquisition, stops it with ``STATUS.CAM_RESET``.
+``rst_ahb_n``      Clears the AHB slave and both sides of the handshake. A transfer
+                   already in the core completes there without a response.
+=================  ===================================================================
+
+The interface note (section Clocks and resets) has the full rules. All clocks
+must run during a reset, and resets may come in any order and overlap.
+
+Targets
+-------
+
+========================  ===========================================================
+Item                      Target
+========================  ===========================================================
+Setup                     slow corner (1.08 V, 125 C) with 5% OCV, max RC
+Hold                      slow and fast corners, 50 ps uncertainty
+Setup uncertainty         3% of the period
+Core clock                127.5 MHz (7.843 ns)
+Partition utilization     62%, macros included
+Partition channels        at most 30 um
+Static IR drop            3% per rail in total, 1.5% at each level
+Cells (estimate)          26,000 per partition, 18,000 at the top
+Line time                 at most 544 cycles per line in a partition
+Label latency             11 cycles from pair to label, in all partitions
+========================  ===========================================================
+
+Port budgets hold in the ``func`` mode (scan ports in ``shift``) and count
+from the mean clock arrival at the port registers. Inputs are driven by
+``sg13g2_buf_4`` and outputs drive 20 fF. The last column is what is left
+inside the block for the path between the pin and its register.
+
+=========  =====================  ============  ==========  =================
+Side       Ports                  Clock         Budget      Left inside
+=========  =====================  ============  ==========  =================
+West       ``cam_*`` in           ``clk_cam``   4.5 ns      5.2 ns
+East       ``rec_*`` in and out   ``clk_core``  4.3 ns      3.3 ns
+South      ``ahb_*`` in and out   ``clk_ahb``   9.0 ns      10.4 ns
+North      ``trig_*`` out         ``clk_core``  3.1 ns      4.5 ns
+North      ``enc_a``, ``enc_b``   none          async       synchronizer
+South      ``scan_*``             chain clock   10 ns       38.5 ns
+Partition  ``pix_*``, ``lbl_*``,  ``clk``       4.5 ns      3.1 ns
+           ``cfg_*``, ``rst_n``
+=========  =====================  ============  ==========  =================
+
+Each port is registered beside its pins. The margins above are for one flop
+and the wire to it. The partition budget is not a requirement. The longest top wire to
+a partition pin is about 2.7 mm, which needs about 2 ns when buffered
+(estimate), and we give the top 4.5 ns of the period each way.
+
+Cell list
+---------
+
+Yield review approved a subset of the kit's cells. A script in ``flow/lib``
+builds the restricted libraries from the installed kit by removing cells, and
+does not add or edit any. An audit by cell at each level must find no instance
+outside the list, hold and repair buffers included.
+
+=========================================  ===================================
+Removed cells                              Reason
+=========================================  ===================================
+``sg13g2_nand4_1``                         four-input NAND
+``sg13g2_nor4_1``, ``sg13g2_nor4_2``       four-input NOR
+``sg13g2_mux4_1``                          four-input mux
+``sg13g2_a221oi_1``                        five-input AOI
+``sg13g2_ebufn_*``, ``sg13g2_einvn_*``     tri-state drivers
+``sg13g2_dlh*``, ``sg13g2_dll*``           latches (the clock gates stay)
+``sg13g2_sdfbbp_1``                        flop with set and reset
+``sg13g2_sighold``                         bus holder
+=========================================  ===================================
+
+``sg13g2_buf_16`` and ``sg13g2_inv_16`` stay in the library for the clock
+trees only. Logic may not use them.
+
+Note the consequences for the RTL:
+
+- There is no lockup latch, and a scan chain must not cross clock domains.
+- The kit has no flop with a set alone. A register that resets to 1 (for
+  example ``TRIG_PERIOD``, reset 1000) is mapped to a reset flop with its
+  value inverted on both sides.
+- The run merger must update its open runs from eight labels in one core
+  cycle with these cells.
+
+Throughput and latency
+----------------------
+
+Line budget
+~~~~~~~~~~~
+
+A partition takes one pair of columns a cycle with ``LANES`` = 2. A slice
+line of 1,024 columns is 512 pairs, and we budget 544 cycles for it, which
+allows 32 bubbles. The partition does not stall.
+
+At the camera's full rate a line is 512 beats and 4 idle cycles at 10 ns,
+5,160 ns in all, or 658 core cycles. One lane would need 1,024 cycles a line,
+so ``LANES`` = 1 cannot keep up and is accepted only as a fallback if the
+partition does not fit.
+The slicer pops beats as they arrive. At the partition pins a line from the
+camera is therefore spread over about 653 cycles with a bubble after about
+every fourth pair, and the next line starts 5 to 7 cycles after the last
+pair. The first pair of a line may also come in the cycle right after the last
+pair of the previous one. Each line-start control (tag fields, weight load,
+classifier clock enable) travels down the pipeline with the pairs of its line.
+
+Label latency
+~~~~~~~~~~~~~
+
+The top merges the four slices in lockstep, so a label leaves its partition
+11 cycles after its pair enters, in all four partitions. No SRAM access is a
+combinational part of this path. The gain words are read ahead of the stream
+into a flop queue, because the column order is known. The stored B0, B1, D0
+and T words are queued ahead in the same way, except the first word of a
+label line. That read starts when the line's first pair leaves stage 1 and
+lands in the flops at the SRAM pin edge as the pair reaches stage 6.
+
+=======  ===========================================================
+Stage    Work
+=======  ===========================================================
+1        pixel, tag and head-of-queue gain registers
+2        flat-field products ``r * gain``
+3        round, shift and saturate (corrected pixels, also written
+         to the line buffer)
+4 to 6   D1 carried while the first stored words are read
+7        B, D, ``|B1 - B0|`` and ``|D1 - D0|``
+8        weighted sums of the first five features, ``|B - D|``
+9        full 19-bit scores with the sixth product
+10       threshold compares and pairwise score compares
+11       winner (lower class on a tie) into the label register
+=======  ===========================================================
+
+SRAM read timing
+~~~~~~~~~~~~~~~~
+
+The SRAMs give read data 6.6 ns after the clock at the slow corner. Read data
+is registered in a flop at each SRAM's pin edge and then pipelined to the
+datapath. The margin on that first flop is small:
+
+==================================================  ==========
+Item                                                ns
+==================================================  ==========
+Period                                              7.843
+Setup uncertainty                                   -0.236
+SRAM clock to output, slow corner                   -6.6
+5% OCV on the access                                -0.33
+Flop setup, slow corner (estimate)                  -0.2
+Clock skew and wire to the flop (estimate)          -0.2
+Left (estimate)                                     about 0.3
+==================================================  ==========
+
+The register must therefore be placed at the pin edge, and no logic may sit
+between ``A_DOUT`` or ``B_DOUT`` and it. The SRAM models have slow, typical
+and fast views, so these figures do not rest on a typical-only model.
+
+Floorplan
+---------
+
+Partition size
+~~~~~~~~~~~~~~
+
+=====================================  ==================================
+Item                                   Size
+=====================================  ==================================
+Gain table, 784.48 x 191.34 um         0.150 mm2
+Three line buffers, 685.49 x 219.77    0.452 mm2
+Macros                                 0.60 mm2
+Cells (estimate, 26,000 cells)         about 0.47 mm2
+Outline at 62%                         1.07 / 0.62 = 1.73 mm2
+Side                                   about 1,314 um
+Step (side and 30 um channel)          1,344 um = 16 x 84 um
+=====================================  ==================================
+
+The step is a whole number of TopMetal1 strap pitches (84 um), so the straps
+of all four copies fall on one grid that the top continues (section Power
+grid). 84 um is also a multiple of the 0.48 um site and the 0.42 um pitch of
+the horizontal layers.
+
+Inside the partition the four SRAMs form a pinwheel. Each one sits in a
+corner, flush with two edges of the core, and turns its pin edge towards the
+middle. Two SRAMs cannot share an edge, because any two of them are longer
+than the side (two line buffers are 1,371 um). The pinwheel leaves a free
+stretch of each edge for pins and the middle for the datapath. Each read
+path starts at a pin edge that faces the logic it feeds.
+
+=======  =============  ===========  =====================================
+Edge     SRAM           Orientation  Reason
+=======  =============  ===========  =====================================
+north    ``u_gain``     R0           from the north-west corner
+west     ``u_buf_df``   R90          D0 meets the live DF pair next to the
+                                     pixel pins
+east     ``u_buf_bf``   R270         read twice a label pair (B0, B1), next
+                                     to the classifier and label pins
+south    ``u_buf_tr``   MX           only feeds T to the classifier
+=======  =============  ===========  =====================================
+
+=======  =======================================  ======  =============
+Edge     Pins                                     Count   Free stretch
+=======  =======================================  ======  =============
+west     ``pix_*``                                37      437 um
+east     ``lbl_*``                                6       409 um
+south    ``cfg_*``, ``clk``, ``rst_n``, scan      91      409 um
+=======  =======================================  ======  =============
+
+The SRAMs block Metal1 to Metal4. Pins lie only on the free stretches, so no
+signal has to cross an SRAM, and read data runs from each pin edge to the
+middle over the core. The partition routes on Metal1 to Metal5 and keeps
+TopMetal1 for its grid.
+
+Die
+~~~
+
+The top is a rectangle of about 3,350 x 2,830 um (1.18:1, estimate). The four
+partitions sit in a 2 x 2 array on the 1,344 um step, all in R0. Slice k
+goes to column k mod 2 and row k div 2: ``u_slice0`` south-west,
+``u_slice1`` south-east, ``u_slice2`` north-west and ``u_slice3``
+north-east. Partition origins sit on a 3.36 um grid, which holds whole sites
+and whole tracks of both routing pitches, so partition pins land on the top's
+tracks in all four copies.
+
+===========================================================  =========
+Width                                                        um
+===========================================================  =========
+West strip (camera receiver, FIFO, slicer, sequencer)        150
+Two partitions and a channel (2 x 1,314 + 30)                2,658
+East column (keep-out and 40 um, merger, record FIFO)        540
+Total                                                        3,348
+===========================================================  =========
+
+===========================================================  =========
+Height                                                       um
+===========================================================  =========
+South strip (AHB slave, register bank, clock, reset, scan)   150
+Two partitions and a channel                                 2,658
+North margin (wires to the north pins)                       20
+Total                                                        2,828
+===========================================================  =========
+
+The totals are rounded up to the 3.36 um grid.
+
+The chip's camera-receiver PLL needs a 500 x 500 um keep-out in the
+north-east corner, free of cells and routing on all layers that the block
+uses. It lies in the east column, about 40 um clear of the north-east
+partition. The record FIFO SRAMs are turned by 90 degrees below it, because
+at 685 um they are wider than the column. Turned (R270), each is 220 um wide
+with its pins facing west towards the merger and FIFO logic. They stand one
+above the other, 40 um in from the east edge to let the ``rec_*`` wires
+pass, and the ``rec_*`` pins are on the east edge below the keep-out.
+
+The sequencer is at the north end of the west strip, next to the encoder and
+trigger pins at the west end of the north edge.
+
+The top does not route over a partition. ``u_slice1`` and ``u_slice3`` get
+their pixel buses through the vertical channel, the labels of ``u_slice0``
+and ``u_slice2`` reach the merger through the channels, and ``u_slice2`` and
+``u_slice3`` get their south-edge pins from the horizontal channel. A
+30 um channel holds about 62 tracks on each vertical layer (Metal2, Metal4)
+and 71 on each horizontal one (Metal3, Metal5), about 130 in each direction
+before the supply straps.
+
+Power grid
+----------
+
+The block has one supply (VDD, VSS). The SRAM pins ``VDD!`` and
+``VDDARRAY!`` both go to VDD.
+
+- In a partition, the Metal1 rails and horizontal Metal5 straps are tied to
+  vertical TopMetal1 straps on the 84 um pitch. The straps run to the
+  outline at the same offsets in all four copies.
+- SRAMs in R0 or MX have vertical Metal4 supply pins. Metal5 straps at a
+  30 um pitch cross them, close enough to land on the VDD band (47 um at the
+  pin edge) as well as on the VDDARRAY band (from 53 um).
+- Turned SRAMs (``u_buf_df``, ``u_buf_bf`` and both record FIFO SRAMs) have
+  those pins horizontal, parallel to Metal5. Vertical TopMetal1 straps pass
+  over them and are joined to the Metal4 pins by stacked vias. A VDD strap
+  must fall on each band. With the 84 um pitch and the present positions each
+  turned line buffer gets one VDD strap over its VDD band and two over its
+  VDDARRAY band. A change of partition side or strap offset must keep that.
+- The top continues the partition TopMetal1 straps across the channels and
+  strips at the same pitch, joins them to the top's Metal5 there and exposes
+  TopMetal1 as its supply pins. TopMetal2 is left to the chip, and the top
+  draws nothing on it.
+- The 3% static drop is shared out as 1.5% in a partition and 1.5% in the
+  top. The drops add, so we also check the sum for one partition and the top.
+
+DFT and clock gating
+--------------------
+
+We use full scan with ``sg13g2_sdfrbpq_1``. The flops are swapped after the
+floorplan and stitched by location after a first global placement.
+
+- Each partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), all on
+  ``clk``.
+- The top has six chains. Chains 0 to 3 run through the top's core flops and
+  through chain j of each partition in turn. Chain 4 holds the camera domain
+  and chain 5 the fabric domain.
+- In ``shift`` the resets come straight from the pins.
+
+Clock gates are ``fdc_clock_gate`` around ``sg13g2_slgcp_1``, with ``scan_en``
+on SCE, which keeps the gated flops shifting. They gate:
+
+- the classifier stages outside label lines,
+- the pack registers that collect four pixels for a line buffer word, between
+  pairs,
+- the configuration registers (weight and threshold shadows and the register
+  bank).
+
+The classifier enable travels with the pairs like the other line-start
+controls. The gate therefore stays open for the last pairs of a label line.
+
+Sign-off
+--------
+
+Each level is signed off by the ``signoff`` command with a configuration
+of its own, ``signoff/fdc_slice.toml`` and ``signoff/fdc_top.toml``. Each
+includes the level's locked limits file. The partition is run first, because
+the top's levels check needs a passing partition run on the same GDS and RTL.
+
+- ``make signoff`` rebuilds both levels from a clean checkout to GDS, runs
+  the command on both configurations and then the project's scripts.
+- Those scripts cover what the command does not measure: a scan shift
+  simulation through every chain, a short four-state simulation in which no
+  control output is unknown after reset, flat timing across the hierarchy,
+  the summed IR drop and the floorplan and scan targets above.
+- The testbenches are ``tb/fdc_slice_tb.sv`` and ``tb/fdc_top_tb.sv``, with
+  one run per ``+test=NAME``.
+- A target that is not met yet stays listed in ``signoff/pending`` with its
+  figure until a run passes.
+
+Open points
+-----------
+
+The interface note (section Partition ``fdc_slice``) bounds a line at 544
+cycles at the partition pins. At the top, pairs follow the camera beats and a
+line spans about 653 cycles. The 544 cycles are the partition's capacity, and
+the partition must not depend on the number of bubbles in a line. The top
+testbench covers the camera-paced case, and the partition testbench so far
+runs lines of up to 32 bubbles.
+
+The busiest channel segment carries the 91 south-edge pins of ``u_slice2``
+or ``u_slice3`` and a pixel bus of 37 wires, close to the 130 tracks of a
+30 um channel (estimate). The top has not been routed yet, and this is the first figure to
+check. Bringing the configuration buses of ``u_slice2`` and ``u_slice3`` in
+from opposite ends of the horizontal channel (the west strip and the east
+column) keeps each segment to one configuration bus.
