@@ -54,7 +54,10 @@ What a reset of one domain alone does:
 
 No port takes a transfer while the logic behind it is in reset: beats are not
 captured while the camera domain or the core is in reset, ``ahb_hreadyout``
-is high and no transfer is accepted while the fabric domain is in reset.
+is high and no transfer is accepted while ``rst_ahb_n`` is low. From the rise
+of ``rst_ahb_n`` until the slave leaves reset two ``clk_ahb`` cycles later,
+``ahb_hreadyout`` is low, so a transfer started in the first cycle after the
+reset ends waits in its address phase and then completes normally.
 
 Top ports
 ---------
@@ -159,12 +162,15 @@ at least 4 cycles with ``cam_valid`` low.
 - Beats past the 512th of one burst are discarded and count as a framing
   error during acquisition.
 - A beat that finds the 8-entry camera FIFO full is lost, and during
-  acquisition sets ``STATUS.OVERFLOW`` and stops acquisition.
+  acquisition sets ``STATUS.OVERFLOW`` and stops acquisition. This also
+  happens to a burst that arrives while a short line is still being padded
+  (one pair a cycle), which normal trigger spacing rules out.
 
 Triggers, tags and framing
 --------------------------
 
-Writing 1 to ``CTRL.ACQ`` starts acquisition. The first trigger fires
+Writing 1 to ``CTRL.ACQ`` starts acquisition, and is ignored while
+acquisition runs. The first trigger fires
 ``TRIG_PERIOD`` core cycles after the write reaches the core, and one follows
 every ``TRIG_PERIOD`` cycles. Triggers take the illuminations in the fixed
 order BF, DF, TR, starting with BF. At a trigger ``trig_line`` and the strobe
@@ -172,7 +178,11 @@ of that illumination are high for 16 core cycles.
 
 Each trigger opens a tag. Its window runs from the trigger cycle for
 ``CAM_WINDOW`` core cycles, and ``CAM_WINDOW`` must be less than
-``TRIG_PERIOD``. The slicer pops camera beats as they reach the core. A burst
+``TRIG_PERIOD``. If it is not, a trigger that finds the previous tag still
+open ends that tag as a dropped line. The fractions of a tag are ready 25
+core cycles after its trigger, so the camera's first beat must reach the core
+at least 32 cycles after the trigger. A DF burst that comes earlier is not a
+label line. The slicer pops camera beats as they reach the core. A burst
 takes the oldest open tag whose window holds the cycle in which its first beat
 is popped, and that tag is closed.
 
@@ -309,10 +319,12 @@ Tag fields:
      - fD
      - DF fraction, 0 to 63
 
-Every line is exactly 512 pairs. ``pix_valid`` may be low between pairs, and
-the first pair of the next line may come in the cycle after the last pair of
-the previous one. A line occupies at most 544 cycles. The partition never
-stalls. Each line-start control (tag fields, weight load) travels with its own
+Every line is exactly 512 pairs. ``pix_valid`` may be low between pairs, for
+any number of cycles, and the first pair of the next line may come in the
+cycle after the last pair of the previous one. The partition never stalls.
+Its line budget is 544 cycles (512 pairs and 32 bubbles), which it must
+sustain back to back. At the top, lines arrive at the camera's pace, about
+653 cycles of pairs and bubbles followed by 5 to 7 idle cycles. Each line-start control (tag fields, weight load) travels with its own
 pairs, so a new line never changes how an earlier line's pairs are handled.
 
 Pixel processing
@@ -391,8 +403,9 @@ labels. Weights and thresholds are cleared by the partition reset, so every
 pixel is background until a set is committed.
 
 The gain table is a single-port SRAM that the pixel stream reads ahead of the
-pairs. A configuration access to it waits for a cycle that the prefetch does
-not need, so ``cfg_ack`` can take up to 600 cycles during streaming. A gain
+pairs. A configuration access to it waits for a cycle without a pair, which
+the prefetch does not need. At the camera's pace such a cycle comes every few
+cycles, but a stream with no bubble holds the access until the stream pauses. A gain
 write acknowledged 16 or more cycles before a pair enters applies to that
 pair. For a pair that enters less than 16 cycles after the acknowledge, the
 old or the new gain may be used, and the order is free. Gains are not cleared
@@ -513,7 +526,9 @@ low.
 
 A run is a longest stretch of equal non-zero labels in one label line of
 4,096 columns, slice edges included. The line number counts label lines from
-0 at the start of acquisition, missed ones included.
+0 at the start of acquisition, missed ones included. The line number of
+DF(n+1) is n, so a group whose bracket fails leaves a gap in the numbers.
+LINE_COUNT counts label line ends, written or missed.
 
 - All RUN records of a line come before its LINE record, and lines come in
   order. The order of RUN records within a line is free.
