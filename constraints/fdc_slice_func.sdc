@@ -1,0 +1,28 @@
+# CLOCKS
+create_clock -name clk -period 7.843 [get_ports clk]
+set_clock_uncertainty -setup 0.236 [get_clocks clk]
+set_clock_uncertainty -hold 0.050 [get_clocks clk]
+
+# TEST CONTROLS
+# A layout flow may set FDC_SCAN_FREE to 1 to leave the test controls
+# free, so that shift paths through the scan muxes get hold repair.
+if {![info exists ::env(FDC_SCAN_FREE)] || !$::env(FDC_SCAN_FREE)} {
+  # Functional mode: scan shift and test mode are off
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# A copy of this file, such as the one the layout flow keeps with its results,
+# finds the shared files through FDC_CONSTRAINTS.
+set constraints [file dirname [info script]]
+if {[info exists ::env(FDC_CONSTRAINTS)]} {
+  set constraints $::env(FDC_CONSTRAINTS)
+}
+source [file join $constraints fdc_environment.sdc]
+source [file join $constraints fdc_slice_ports.sdc]
+
+# SCAN PORTS
+# The chains idle in functional mode, so their ports get the pixel budget
+set_input_delay {*}$core -max $budget [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,38 @@
+# CLOCKS
+create_clock -name clk_core -period 7.843 [get_ports clk_core]
+create_clock -name clk_cam -period 10.0 [get_ports clk_cam]
+create_clock -name clk_ahb -period 20.0 [get_ports clk_ahb]
+
+set_clock_uncertainty -setup 0.236 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.300 [get_clocks clk_cam]
+set_clock_uncertainty -setup 0.600 [get_clocks clk_ahb]
+set_clock_uncertainty -hold 0.050 [all_clocks]
+
+# TEST CONTROLS
+# A layout flow may set FDC_SCAN_FREE to 1 to leave the test controls
+# free, so that shift paths through the scan muxes get hold repair.
+if {![info exists ::env(FDC_SCAN_FREE)] || !$::env(FDC_SCAN_FREE)} {
+  # Functional mode: scan shift and test mode are off
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# A copy of this file, such as the one the layout flow keeps with its results,
+# finds the shared files through FDC_CONSTRAINTS.
+set constraints [file dirname [info script]]
+if {[info exists ::env(FDC_CONSTRAINTS)]} {
+  set constraints $::env(FDC_CONSTRAINTS)
+}
+source [file join $constraints fdc_environment.sdc]
+source [file join $constraints fdc_top_ports.sdc]
+
+# SCAN PORTS
+# The chains idle in functional mode, so their ports get the record budget.
+# Chains 0 to 3 are in the core domain, chain 4 in the camera domain and
+# chain 5 in the fabric domain.
+foreach {chain clock} {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_cam 5 clk_ahb} {
+  set tester [at_mean_arrival $clock]
+  set_input_delay {*}$tester -max 4.3 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$tester -min 0.0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$tester -max 4.3 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$tester -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
