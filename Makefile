@@ -1,0 +1,74 @@
+include tools/tools.mk
+SHELL := /bin/bash
+
+BUILD := build
+SYNTH_THREADS ?= 3
+RTL_DIR ?= rtl
+
+.PHONY: all lib synth synth-slice synth-top audit audit-case
+
+all: synth audit
+
+# RESTRICTED CELL LIBRARY
+LIB_DIR := $(BUILD)/lib
+LIB_FILES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(LIB_DIR)/sg13g2_stdcell_$(corner).lib)
+CELL_LIST := flow/lib/cell_list.txt
+DONT_USE_LIST := flow/lib/dont_use.txt
+
+lib: $(LIB_FILES) $(LIB_DIR)/sg13g2_stdcell.lef
+
+$(LIB_FILES) $(LIB_DIR)/sg13g2_stdcell.lef &: flow/lib/restrict_cells.py
+	python3 flow/lib/restrict_cells.py --out $(LIB_DIR) --list $(CELL_LIST) --dont-use $(DONT_USE_LIST)
+
+# SYNTHESIS
+SLICE_WRAPPERS := $(addprefix $(RTL_DIR)/,fdc_sram_2p.sv fdc_sram_1p.sv fdc_clock_gate.sv fdc_sync.sv fdc_reset_sync.sv)
+SLICE_RTL := $(RTL_DIR)/fdc_slice.sv $(sort $(wildcard $(RTL_DIR)/fdc_slice_*.sv)) $(SLICE_WRAPPERS)
+TOP_RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+SLICE_SYNTH := $(BUILD)/fdc_slice/synth
+TOP_SYNTH := $(BUILD)/fdc_top/synth
+SLICE_VIEWS := $(BUILD)/fdc_slice/views
+
+synth: synth-slice synth-top
+synth-slice: $(SLICE_SYNTH)/fdc_slice.v
+synth-top: $(TOP_SYNTH)/fdc_top.v
+
+$(SLICE_SYNTH)/fdc_slice.v: $(SLICE_RTL) constraints/fdc_slice_func.sdc constraints/fdc_slice_ports.sdc \
+		constraints/fdc_environment.sdc $(SYNTH_SCRIPT) $(DONT_USE_LIST) | lib
+	mkdir -p $(SLICE_SYNTH)
+	$(SYNTH_RUN) top=fdc_slice sdc=constraints/fdc_slice_func.sdc out=$(SLICE_SYNTH) \
+		lib_dir=$(LIB_DIR) dont_use=$(DONT_USE_LIST) threads=$(SYNTH_THREADS) resets=rst_n \
+		$(SLICE_RTL) 2>&1 | tee $(SLICE_SYNTH)/synth.log; exit $${PIPESTATUS[0]}
+
+# The partition is a black box here, and its timing view is read once layout has written it
+$(TOP_SYNTH)/fdc_top.v: $(TOP_RTL) constraints/fdc_top_func.sdc constraints/fdc_top_ports.sdc \
+		constraints/fdc_environment.sdc $(SYNTH_SCRIPT) $(DONT_USE_LIST) | lib
+	mkdir -p $(TOP_SYNTH)
+	$(SYNTH_RUN) top=fdc_top sdc=constraints/fdc_top_func.sdc out=$(TOP_SYNTH) \
+		lib_dir=$(LIB_DIR) dont_use=$(DONT_USE_LIST) threads=$(SYNTH_THREADS) blackbox=fdc_slice \
+		resets=rst_core_n,rst_cam_n,rst_ahb_n \
+		$(if $(wildcard $(SLICE_VIEWS)/fdc_slice_slow.lib),macro_lib=$(SLICE_VIEWS)/fdc_slice_slow.lib) \
+		$(if $(wildcard $(SLICE_VIEWS)/fdc_slice.lef),macro_lef=$(SLICE_VIEWS)/fdc_slice.lef) \
+		$(TOP_RTL) 2>&1 | tee $(TOP_SYNTH)/synth.log; exit $${PIPESTATUS[0]}
+
+# CELL AUDIT
+SRAM_LIBS := $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+AUDIT := python3 scripts/audit_cells.py --list $(CELL_LIST) --allow 'RM_IHPSG13_*' \
+	$(addprefix --liberty ,$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS))
+# Point these at the routed netlists to audit hold and repair buffers too
+AUDIT_SLICE ?= $(SLICE_SYNTH)/fdc_slice.v
+AUDIT_TOP ?= $(TOP_SYNTH)/fdc_top.v
+
+audit: lib
+	$(AUDIT) --top fdc_slice $(AUDIT_SLICE) | tee $(SLICE_SYNTH)/audit.rpt; exit $${PIPESTATUS[0]}
+	$(AUDIT) --top fdc_top --allow fdc_slice --clock-pin fdc_slice/clk $(AUDIT_TOP) \
+		| tee $(TOP_SYNTH)/audit.rpt; exit $${PIPESTATUS[0]}
+
+# The audit must reject the netlist in tests/cases with exit code 1, not 2 (unreadable)
+audit-case: lib
+	$(AUDIT) tests/cases/audit_bad_netlist.v; test $$? -eq 1
+
+# LAYOUT
+-include flow/fdc_slice/flow.mk
+-include flow/fdc_top/flow.mk

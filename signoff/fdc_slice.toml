@@ -1,0 +1,77 @@
+include = "signoff/fdc_slice.limits.toml"
+design = "designs/fdc_slice.json"
+
+[vars]
+final = "build/fdc_slice/final"
+
+# Layout results as the partition flow will write them
+[files]
+synth = "build/fdc_slice/synth/fdc_slice.v"
+def = "$final/fdc_slice.def"
+gds = "$final/fdc_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fdc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdc_slice_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Partition budgets, from the top floorplan's longest wires to the pins
+[[timing.port]]
+name = "pix_*"
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "lbl_*"
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
