@@ -1,0 +1,976 @@
+`timescale 1ns / 1ps
+
+module fdc_top_tb;
+
+  // CLOCKS AND RESETS
+  real  core_period = 7.843;
+  logic clk_core = 1'b0;
+  logic clk_cam = 1'b0;
+  logic clk_ahb = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_cam_n = 1'b1;
+  logic rst_ahb_n = 1'b1;
+
+  // Resets fall after time 0 so that every asynchronous clear sees an edge.
+  initial begin
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_cam_n = 1'b0;
+    rst_ahb_n = 1'b0;
+  end
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.37;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // Camera and fabric clocks start at phases unrelated to the core clock.
+  initial begin
+    #2.71;
+    forever #5.0 clk_cam = ~clk_cam;
+  end
+
+  initial begin
+    #6.13;
+    forever #10.0 clk_ahb = ~clk_ahb;
+  end
+
+  // DUT
+  logic [79:0] cam_data;
+  logic        cam_valid;
+  logic [63:0] rec_tdata;
+  logic        rec_tvalid;
+  logic        rec_tlast;
+  logic        rec_tready;
+  logic        ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'd0;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [2:0]  ahb_hburst = 3'd0;
+  logic [3:0]  ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic        enc_a;
+  logic        enc_b;
+  logic        trig_line;
+  logic [2:0]  trig_strobe;
+  logic [5:0]  scan_out;
+  logic [7:0]  web_mode = 8'h40;
+  logic [1:0]  stall = 2'd0;
+  int          web_count;
+
+  fdc_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_cam       (clk_cam),
+    .rst_cam_n     (rst_cam_n),
+    .cam_data      (cam_data),
+    .cam_valid     (cam_valid),
+    .rec_tdata     (rec_tdata),
+    .rec_tvalid    (rec_tvalid),
+    .rec_tlast     (rec_tlast),
+    .rec_tready    (rec_tready),
+    .clk_ahb       (clk_ahb),
+    .rst_ahb_n     (rst_ahb_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .enc_a         (enc_a),
+    .enc_b         (enc_b),
+    .trig_line     (trig_line),
+    .trig_strobe   (trig_strobe),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (6'd0),
+    .scan_out      (scan_out)
+  );
+
+  fdc_top_camera camera (
+    .clk_cam   (clk_cam),
+    .cam_data  (cam_data),
+    .cam_valid (cam_valid)
+  );
+
+  fdc_top_encoder encoder (
+    .clk   (clk_core),
+    .mode  (web_mode),
+    .enc_a (enc_a),
+    .enc_b (enc_b),
+    .count (web_count)
+  );
+
+  fdc_top_sink sink (
+    .clk    (clk_core),
+    .rst_n  (rst_core_n),
+    .tdata  (rec_tdata),
+    .tvalid (rec_tvalid),
+    .tlast  (rec_tlast),
+    .tready (rec_tready),
+    .stall  (stall)
+  );
+
+  // REGISTER MAP
+  localparam logic [15:0] CTRL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] TRIG_PERIOD = 16'h0008;
+  localparam logic [15:0] CAM_WINDOW = 16'h000C;
+  localparam logic [15:0] POSITION = 16'h0010;
+  localparam logic [15:0] LINE_COUNT = 16'h0014;
+  localparam logic [15:0] DROP_COUNT = 16'h0018;
+  localparam logic [15:0] PARTITION = 16'h1000;
+  localparam logic [15:0] COMMIT = 16'h1030;
+  localparam logic [15:0] GAINS = 16'h4000;
+
+  localparam int NORMAL = 0;
+  localparam int DROP = 1;
+  localparam int SHORT = 2;
+  localparam int EXTRA = 3;
+  localparam int LONG = 4;
+
+  localparam int STOP_BY_BENCH = 1;
+  localparam int BURST_WHILE_OFF = 2;
+  localparam int STALE_AFTER_START = 4;
+  localparam int RESTART_AT_ONCE = 8;
+
+  // FAILURES
+  int    errors = 0;
+  string first_error = "";
+  string test = "workload";
+  string folder;
+
+  function automatic void fail(string message);
+    errors++;
+    if (first_error == "")
+      first_error = message;
+    $display("[%0t] ERROR %s", $time, message);
+  endfunction
+
+  task automatic finish();
+    int total;
+    total = errors + sink.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, first: %s", total,
+               first_error != "" ? first_error : sink.first_error);
+    end
+    $finish;
+  endtask
+
+  // CYCLE COUNT AND RESET TIMES
+  longint core_cycle = 0;
+  realtime core_reset_fall = -1.0;
+
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
+
+  always @(negedge rst_core_n)
+    core_reset_fall = $realtime;
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // AHB MASTER
+  // The master drives 1 ns after the edge and reads the responses sampled at the
+  // edge, so it never races the slave's flops.
+  logic        sampled_hreadyout;
+  logic        sampled_hresp;
+  logic [31:0] sampled_hrdata;
+
+  always @(posedge clk_ahb) begin
+    sampled_hreadyout <= ahb_hreadyout;
+    sampled_hresp <= ahb_hresp;
+    sampled_hrdata <= ahb_hrdata;
+  end
+
+  task automatic ahb_edge();
+    @(posedge clk_ahb);
+    #1;
+  endtask
+
+  bit      ahb_locked = 0;
+  event    ahb_accepted;
+  realtime ahb_accept_time;
+
+  task automatic ahb_lock();
+    while (ahb_locked)
+      ahb_edge();
+    ahb_locked = 1;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata,
+                              output bit error, output bit aborted);
+    bit      core_reset_at_accept;
+    realtime accept_time;
+    ahb_lock();
+    aborted = 0;
+    error = 0;
+    rdata = '0;
+    ahb_edge();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'd2;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'd0;
+    do
+      ahb_edge();
+    while (!sampled_hreadyout);
+    accept_time = $realtime;
+    ahb_accept_time = accept_time;
+    core_reset_at_accept = !rst_core_n;
+    if (!rst_ahb_n)
+      aborted = 1;
+    -> ahb_accepted;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'd0;
+    ahb_hwdata = wdata;
+    while (!aborted) begin
+      ahb_edge();
+      if (!rst_ahb_n)
+        aborted = 1;
+      else if (sampled_hreadyout)
+        break;
+    end
+    if (!aborted) begin
+      error = sampled_hresp;
+      rdata = sampled_hrdata;
+      if (core_reset_at_accept && !error)
+        fail($sformatf("OKAY for %s %04x accepted while the core was in reset",
+                       write ? "write" : "read", address));
+      if (!error && core_reset_fall > accept_time && $realtime - core_reset_fall > 60.0)
+        fail($sformatf("OKAY for %s %04x after a core reset in its wait state",
+                       write ? "write" : "read", address));
+    end
+    ahb_locked = 0;
+  endtask
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    ahb_transfer(1, address, data, 3'd2, rdata, error, aborted);
+    if (error || aborted)
+      fail($sformatf("write %04x = %08x: %s", address, data, aborted ? "aborted" : "ERROR"));
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    ahb_transfer(0, address, '0, 3'd2, data, error, aborted);
+    if (error || aborted)
+      fail($sformatf("read %04x: %s", address, aborted ? "aborted" : "ERROR"));
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected,
+                             input string name);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s (%04x) reads %08x, expected %08x", name, address, data, expected));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [2:0] size);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    ahb_transfer(write, address, 32'h0000_0040, size, rdata, error, aborted);
+    if (!error)
+      fail($sformatf("%s %04x size %0d gives OKAY, expected ERROR", write ? "write" : "read",
+                     address, size));
+  endtask
+
+  // Writes a list of words back to back, each address phase in the previous data phase.
+  task automatic ahb_write_burst(input logic [15:0] addresses [$], input logic [31:0] data [$],
+                                 input bit incrementing);
+    ahb_lock();
+    ahb_edge();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'd2;
+    ahb_haddr = addresses[0];
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_hburst = incrementing ? 3'd1 : 3'd0;
+    for (int i = 0; i <= addresses.size(); i++) begin
+      do
+        ahb_edge();
+      while (!sampled_hreadyout);
+      if (i > 0 && sampled_hresp)
+        fail($sformatf("burst write %04x gives ERROR", addresses[i - 1]));
+      if (i == addresses.size())
+        break;
+      ahb_hwdata = data[i];
+      if (i + 1 < addresses.size()) begin
+        ahb_haddr = addresses[i + 1];
+        ahb_htrans = incrementing ? 2'd3 : 2'd2;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'd0;
+        ahb_hburst = 3'd0;
+      end
+    end
+    ahb_locked = 0;
+  endtask
+
+  // AHB RESPONSE RULES
+  logic previous_first_error = 1'b0;
+
+  always @(posedge clk_ahb) begin
+    if (!rst_ahb_n) begin
+      if (!ahb_hreadyout)
+        fail("ahb_hreadyout low while the fabric domain is in reset");
+      previous_first_error <= 1'b0;
+    end else begin
+      if (previous_first_error && !(ahb_hresp && ahb_hreadyout))
+        fail("ERROR response without its second cycle");
+      if (ahb_hresp && ahb_hreadyout && !previous_first_error)
+        fail("ERROR response without its first cycle");
+      previous_first_error <= ahb_hresp && !ahb_hreadyout;
+    end
+  end
+
+  // GAINS, WEIGHTS, SCENARIO
+  logic [31:0] gains [4096];
+  logic [15:0] sparse [64];
+  logic [31:0] weights [18];
+  logic [63:0] scenario [1024];
+  int          period = 1000;
+  int          window = 300;
+  int          latency = 60;
+  int          commit_trigger = 0;
+  int          acquisition_count = 0;
+  int          acquisition_entry [16];
+
+  function automatic logic [15:0] gain_address(int column);
+    return GAINS + 16'(column / 1024 * 'h1000) + 16'(column % 1024 * 4);
+  endfunction
+
+  task automatic load_vectors();
+    folder = {"tests/cases/top_", test};
+    foreach (sparse[i])
+      sparse[i] = '1;
+    foreach (scenario[i])
+      scenario[i] = '1;
+    $readmemh("tests/cases/top_common/gains.hex", gains);
+    $readmemh("tests/cases/top_common/sparse.hex", sparse);
+    $readmemh({folder, "/weights.hex"}, weights);
+    $readmemh({folder, "/scenario.hex"}, scenario);
+    sink.load(folder);
+    if (scenario[0][63:60] != 4'hF) begin
+      fail({"no scenario in ", folder});
+      finish();
+    end
+    commit_trigger = int'(scenario[0][59:48]);
+    period = int'(scenario[0][47:32]);
+    window = int'(scenario[0][31:16]);
+    latency = int'(scenario[0][15:0]);
+    foreach (scenario[i])
+      if (scenario[i][63:60] == 4'h1) begin
+        acquisition_entry[acquisition_count] = i;
+        acquisition_count++;
+      end
+  endtask
+
+  task automatic load_gains(bit sparse_only);
+    logic [15:0] addresses [$];
+    logic [31:0] data [$];
+    if (sparse_only) begin
+      foreach (sparse[i])
+        if (sparse[i] !== '1) begin
+          addresses.push_back(gain_address(int'(sparse[i])));
+          data.push_back(gains[sparse[i]]);
+        end
+    end else begin
+      foreach (gains[c]) begin
+        addresses.push_back(gain_address(c));
+        data.push_back(gains[c]);
+      end
+    end
+    ahb_write_burst(addresses, data, 0);
+  endtask
+
+  task automatic check_gains(int count);
+    for (int i = 0; i < count; i++) begin
+      int column;
+      column = int'(sparse[i * 7 % 40]);
+      expect_read(gain_address(column), gains[column] & 32'h3FFF_FFFF,
+                  $sformatf("GAIN[%0d]", column));
+    end
+  endtask
+
+  task automatic write_weights(int set, bit commit);
+    for (int i = 0; i < 9; i++)
+      ahb_write(PARTITION + 16'((i < 6 ? i : i + 2) * 4), weights[set * 9 + i]);
+    if (commit)
+      ahb_write(COMMIT, 32'd1);
+  endtask
+
+  // TRIGGERS
+  int     trigger_index = 0;
+  int     trigger_limit = 0;
+  int     scenario_acquisition = -1;
+  bit     free_running = 0;
+  longint last_trigger_cycle = 0;
+  longint first_trigger_cycle = 0;
+  int     trigger_width = 0;
+  logic   previous_trigger = 1'b0;
+  logic [2:0] current_strobe;
+
+  function automatic void on_trigger(int k);
+    logic [63:0] entry;
+    int image;
+    int beats;
+    if (sink.verbose)
+      $display("[%0t] trigger %0d strobes %03b", $time, k, trig_strobe);
+    if (free_running) begin
+      camera.schedule(k % 3 == 0 ? 20 : k % 3 == 1 ? 21 : 22, 512, latency);
+      return;
+    end
+    if (scenario_acquisition < 0 || k >= trigger_limit) begin
+      fail($sformatf("trigger %0d after the expected stop", k));
+      return;
+    end
+    entry = scenario[acquisition_entry[scenario_acquisition] + 1 + k];
+    image = int'(entry[7:0]);
+    beats = int'(entry[31:16]);
+    web_mode <= entry[15:8];
+    case (int'(entry[39:32]))
+      DROP: ;
+      EXTRA: begin
+        camera.schedule(image, 512, latency);
+        camera.schedule(image, 512, latency);
+      end
+      default: camera.schedule(image, beats, latency);
+    endcase
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      if (trig_line && !previous_trigger) begin
+        if (trig_strobe != 3'b001 << (trigger_index % 3))
+          fail($sformatf("trigger %0d has strobes %03b", trigger_index, trig_strobe));
+        if (trigger_index > 0 && core_cycle - last_trigger_cycle != longint'(period))
+          fail($sformatf("trigger %0d came %0d cycles after the previous one", trigger_index,
+                         core_cycle - last_trigger_cycle));
+        if (trigger_index == 0)
+          first_trigger_cycle = core_cycle;
+        last_trigger_cycle = core_cycle;
+        current_strobe = trig_strobe;
+        trigger_width = 0;
+        on_trigger(trigger_index);
+        trigger_index++;
+      end
+      if (trig_line) begin
+        trigger_width++;
+        if (trig_strobe != current_strobe)
+          fail("strobes changed during a trigger");
+      end else if (trig_strobe != 3'd0) begin
+        fail($sformatf("strobes %03b without trig_line", trig_strobe));
+      end
+      if (!trig_line && previous_trigger && trigger_width != 16)
+        fail($sformatf("trigger %0d was %0d cycles wide", trigger_index - 1, trigger_width));
+      previous_trigger = trig_line;
+    end else begin
+      previous_trigger = 1'b0;
+      if (trig_line)
+        fail("trig_line high in core reset");
+    end
+  end
+
+  // ACQUISITION
+  longint start_accept_cycle;
+  longint start_done_cycle;
+
+  task automatic start_acquisition();
+    while (ahb_locked) core_cycles(1);
+    trigger_index = 0;
+    fork
+      begin
+        @(ahb_accepted);
+        start_accept_cycle = core_cycle;
+      end
+    join_none
+    ahb_write(CTRL, 32'd1);
+    start_done_cycle = core_cycle;
+  endtask
+
+  task automatic run_acquisition(int index);
+    logic [63:0] header;
+    int count;
+    int expected_status;
+    int flags;
+    int lines;
+    logic [31:0] data;
+    longint deadline;
+    header = scenario[acquisition_entry[index]];
+    count = int'(header[47:32]);
+    expected_status = int'(header[31:24]);
+    flags = int'(header[23:16]);
+    lines = int'(header[15:0]);
+
+    if (flags & BURST_WHILE_OFF) begin
+      camera.schedule(0, 512, 0);
+      core_cycles(20);
+      while (!camera.idle()) core_cycles(1);
+      core_cycles(50);
+    end
+
+    sink.begin_acquisition(index);
+    scenario_acquisition = index;
+    trigger_limit = count;
+    start_acquisition();
+    if (flags & STALE_AFTER_START)
+      camera.schedule(3, 512, 0);
+    if (start_done_cycle - start_accept_cycle > 60)
+      fail($sformatf("CTRL write took %0d core cycles", start_done_cycle - start_accept_cycle));
+
+    deadline = core_cycle + longint'(count + 2) * period;
+    while (trigger_index < count && core_cycle < deadline)
+      core_cycles(1);
+    if (trigger_index == 0) begin
+      fail($sformatf("acquisition %0d: no trigger", index));
+    end else if (first_trigger_cycle < start_accept_cycle + period
+                 || first_trigger_cycle > start_done_cycle + period + 2) begin
+      fail($sformatf("first trigger %0d cycles after the CTRL write", first_trigger_cycle
+                     - start_accept_cycle));
+    end
+    // Stop only once the last burst has started, because bursts that arrive
+    // while acquisition is off are discarded.
+    if (flags & STOP_BY_BENCH) begin
+      core_cycles(int'(latency * 10.0 / core_period) + 100);
+      ahb_write(CTRL, 32'd0);
+    end
+    if (!(flags & STOP_BY_BENCH) || index + 1 >= acquisition_count
+        || !(scenario[acquisition_entry[index + 1]][16 + 3])) begin
+      core_cycles(period + window + 900);
+      while (!camera.idle()) core_cycles(1);
+      core_cycles(200);
+    end
+
+    if (trigger_index != count)
+      fail($sformatf("acquisition %0d: %0d triggers, expected %0d", index, trigger_index, count));
+    if (!(flags & STOP_BY_BENCH) || index + 1 >= acquisition_count
+        || !(scenario[acquisition_entry[index + 1]][16 + 3])) begin
+      expect_read(CTRL, 32'd0, "CTRL after the acquisition");
+      expect_read(STATUS, 32'(expected_status), "STATUS after the acquisition");
+      expect_read(LINE_COUNT, 32'(lines), "LINE_COUNT");
+      expect_read(DROP_COUNT, 32'(sink.acquisition_dropped), "DROP_COUNT");
+      sink.end_acquisition(lines);
+    end else begin
+      core_cycles(10);
+      sink.end_acquisition(lines);
+    end
+    if (expected_status != 0) begin
+      ahb_write(STATUS, 32'(expected_status));
+      expect_read(STATUS, 32'd0, "STATUS after clearing");
+    end
+    scenario_acquisition = -1;
+    web_mode = 8'h40;
+  endtask
+
+  task automatic configure(int trigger_period, int tag_window);
+    ahb_write(TRIG_PERIOD, 32'(trigger_period));
+    ahb_write(CAM_WINDOW, 32'(tag_window));
+  endtask
+
+  // RESET HELPERS
+  task automatic pulse_reset(int which, realtime width);
+    if (which & 1) rst_core_n = 1'b0;
+    if (which & 2) rst_cam_n = 1'b0;
+    if (which & 4) rst_ahb_n = 1'b0;
+    #(width);
+    if (which & 1) rst_core_n = 1'b1;
+    if (which & 2) rst_cam_n = 1'b1;
+    if (which & 4) rst_ahb_n = 1'b1;
+  endtask
+
+  // A read in the first fabric cycle after a reset. ERROR is allowed until the
+  // synchronizers have passed the release, so it is repeated until OKAY.
+  task automatic read_after_reset(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    int tries;
+    tries = 0;
+    do begin
+      ahb_transfer(0, address, '0, 3'd2, data, error, aborted);
+      tries++;
+    end while ((error || aborted) && tries < 20);
+    if (error || aborted)
+      fail($sformatf("read %04x still fails %0d transfers after a reset", address, tries));
+  endtask
+
+  task automatic check_reset_values();
+    logic [31:0] data;
+    read_after_reset(TRIG_PERIOD, data);
+    expect_read(TRIG_PERIOD, 32'd1000, "TRIG_PERIOD after reset");
+    expect_read(CAM_WINDOW, 32'd500, "CAM_WINDOW after reset");
+    expect_read(CTRL, 32'd0, "CTRL after reset");
+    expect_read(LINE_COUNT, 32'd0, "LINE_COUNT after reset");
+    expect_read(DROP_COUNT, 32'd0, "DROP_COUNT after reset");
+    for (int i = 0; i < 6; i++)
+      expect_read(PARTITION + 16'(i * 4), 32'd0, "weight after reset");
+    expect_read(COMMIT, 32'd0, "COMMIT after reset");
+  endtask
+
+  task automatic check_position();
+    logic [31:0] data;
+    web_mode = 8'h00;
+    core_cycles(8);
+    ahb_read(POSITION, data);
+    if (data !== 32'(signed'(24'(web_count))))
+      fail($sformatf("POSITION reads %08x, encoder count %0d", data, web_count));
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint begin_cycle;
+    logic [31:0] data;
+    bit done;
+    int last_count;
+    int switch_line;
+    load_gains(0);
+    check_gains(8);
+    write_weights(0, 1);
+    configure(period, window);
+    stall = 2'd1;
+    begin_cycle = core_cycle;
+    done = 0;
+    switch_line = (commit_trigger - 2) / 3;
+    fork
+      run_acquisition(0);
+      begin
+        last_count = 0;
+        while (trigger_index < commit_trigger + 1)
+          core_cycles(20);
+        write_weights(1, 1);
+        if (trigger_index != commit_trigger + 1)
+          fail("weight commit took longer than a trigger period");
+        sink.switch_line = switch_line;
+        expect_read(COMMIT, 32'd1, "COMMIT pending before the next label line");
+        while (trigger_index < commit_trigger + 6) begin
+          ahb_read(STATUS, data);
+          if (data != 0)
+            fail($sformatf("STATUS %08x during acquisition", data));
+          ahb_read(POSITION, data);
+          if (int'(signed'(data[23:0]) - signed'(24'(web_count))) > 1
+              || int'(signed'(data[23:0]) - signed'(24'(web_count))) < -1)
+            fail($sformatf("POSITION %0d, encoder at %0d", signed'(data[23:0]), web_count));
+          ahb_read(LINE_COUNT, data);
+          if (int'(data) < last_count)
+            fail("LINE_COUNT went down");
+          last_count = int'(data);
+          core_cycles(100);
+        end
+        expect_read(COMMIT, 32'd0, "COMMIT pending after the next label line");
+      end
+    join
+    $display("FIGURE lines_lost %0d", sink.lines_lost + sink.lines_with_drops);
+    $display("FIGURE cycles %0d", core_cycle - begin_cycle);
+    if (sink.lines_lost + sink.lines_with_drops != 0)
+      fail($sformatf("%0d label lines lost", sink.lines_lost + sink.lines_with_drops));
+    if (sink.lines_checked != 16)
+      fail($sformatf("%0d label lines checked", sink.lines_checked));
+  endtask
+
+  task automatic test_framing();
+    load_gains(0);
+    write_weights(0, 1);
+    configure(period, window);
+    stall = 2'd1;
+    for (int a = 0; a < acquisition_count; a++)
+      run_acquisition(a);
+    if (sink.lines_lost != 0)
+      fail($sformatf("%0d label lines lost", sink.lines_lost));
+  endtask
+
+  task automatic test_dma_stall();
+    load_gains(0);
+    write_weights(0, 1);
+    configure(period, window);
+    stall = 2'd0;
+    run_acquisition(0);
+    if (sink.acquisition_dropped == 0)
+      fail("no runs refused with four dense slices");
+    stall = 2'd2;
+    fork
+      run_acquisition(1);
+      begin
+        while (trigger_index < 15)
+          core_cycles(10);
+        core_cycles(50);
+        stall = 2'd0;
+      end
+    join
+    if (!sink.line_record_seen.exists(0) || !sink.line_record_seen.exists(1))
+      fail("LINE record lost while two FIFO entries were kept for it");
+    if (sink.line_record_seen.exists(2) || sink.line_record_seen.exists(3))
+      fail("LINE record written into a full record FIFO");
+    if (!sink.missed_field.exists(4) || sink.missed_field[4] != 2)
+      fail("line 4 does not report the two missed line ends");
+  endtask
+
+  task automatic test_web();
+    load_gains(0);
+    write_weights(0, 1);
+    configure(period, window);
+    fork
+      run_acquisition(0);
+      begin
+        while (trigger_index < 11)
+          core_cycles(10);
+        check_position();
+      end
+    join
+    check_position();
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
+    check_reset_values();
+    expect_read(STATUS, 32'd0, "STATUS after reset");
+    check_position();
+    web_mode = 8'h40;
+
+    // read-back
+    ahb_write(TRIG_PERIOD, 32'hDEAD_1234);
+    expect_read(TRIG_PERIOD, 32'h0000_1234, "TRIG_PERIOD");
+    ahb_write(CAM_WINDOW, 32'hFFFF_0123);
+    expect_read(CAM_WINDOW, 32'h0000_0123, "CAM_WINDOW");
+    ahb_write(PARTITION + 16'h0000, 32'h8001_7FFE);
+    expect_read(PARTITION + 16'h0000, 32'h8001_7FFE, "WEIGHT_LO[1]");
+    ahb_write(PARTITION + 16'h0004, 32'hFFFF_FFFF);
+    expect_read(PARTITION + 16'h0004, 32'h0000_FFFF, "WEIGHT_HI[1]");
+    ahb_write(PARTITION + 16'h0014, 32'h1234_5678);
+    expect_read(PARTITION + 16'h0014, 32'h0000_5678, "WEIGHT_HI[3]");
+    ahb_write(PARTITION + 16'h0020, 32'h0004_0001);
+    expect_read(PARTITION + 16'h0020, 32'hFFFC_0001, "THRESHOLD[1]");
+    ahb_write(PARTITION + 16'h0028, 32'hFFF3_FFFF);
+    expect_read(PARTITION + 16'h0028, 32'h0003_FFFF, "THRESHOLD[3]");
+    ahb_write(COMMIT, 32'd1);
+    expect_read(COMMIT, 32'd1, "COMMIT pending");
+    for (int s = 0; s < 4; s++) begin
+      ahb_write(gain_address(s * 1024 + 517), 32'hFFFF_FFFF);
+      expect_read(gain_address(s * 1024 + 517), 32'h3FFF_FFFF, $sformatf("GAIN[517] of slice %0d", s));
+    end
+
+    // sizes, alignment and unmapped addresses
+    expect_error(1, TRIG_PERIOD, 3'd0);
+    expect_error(0, TRIG_PERIOD, 3'd1);
+    expect_error(1, TRIG_PERIOD, 3'd3);
+    expect_error(1, 16'h000A, 3'd2);
+    expect_error(0, 16'h0001, 3'd2);
+    expect_error(1, 16'h4002, 3'd2);
+    expect_read(TRIG_PERIOD, 32'h0000_1234, "TRIG_PERIOD after refused writes");
+    begin
+      logic [15:0] unmapped [12];
+      unmapped = '{16'h001C, 16'h0020, 16'h0FFC, 16'h1018, 16'h101C, 16'h102C, 16'h1034,
+                   16'h1100, 16'h2000, 16'h3FFC, 16'h8000, 16'hFFFC};
+      foreach (unmapped[i]) begin
+        expect_error(1, unmapped[i], 3'd2);
+        expect_error(0, unmapped[i], 3'd2);
+      end
+    end
+
+    // incrementing burst, each beat a transfer of its own
+    for (int i = 0; i < 4; i++) begin
+      addresses.push_back(gain_address(2 * 1024 + 100 + i));
+      values.push_back(32'h0101_0101 * (i + 1));
+    end
+    ahb_write_burst(addresses, values, 1);
+    for (int i = 0; i < 4; i++)
+      expect_read(addresses[i], values[i] & 32'h3FFF_FFFF, "GAIN after a burst");
+
+    // broadcast weights, seen in the labels of every slice
+    load_gains(1);
+    write_weights(0, 1);
+    for (int i = 0; i < 9; i++)
+      expect_read(PARTITION + 16'((i < 6 ? i : i + 2) * 4),
+                  i < 6 ? weights[i] : 32'(signed'(weights[i][18:0])), "broadcast weight");
+    configure(period, window);
+    run_acquisition(0);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    load_gains(1);
+    check_gains(8);
+    configure(period, window);
+    stall = 2'd1;
+
+    // core reset over an AHB wait state, in mid-traffic
+    for (int k = 0; k < 12; k++) begin
+      free_running = 1;
+      start_acquisition();
+      core_cycles(100 + 37 * k);
+      fork
+        ahb_transfer(1, TRIG_PERIOD, 32'(2000 + k), 3'd2, data, error, aborted);
+        begin
+          @(ahb_accepted);
+          core_cycles(k);
+          #1.3;
+          pulse_reset(1, 100.0);
+        end
+      join
+      sink.ignore();
+      @(posedge clk_ahb);
+      read_after_reset(TRIG_PERIOD, data);
+      if (data !== 32'd1000)
+        fail($sformatf("TRIG_PERIOD %0d after a core reset", data));
+      expect_read(CTRL, 32'd0, "CTRL after a core reset");
+      configure(period, window);
+    end
+    check_gains(8);
+    expect_read(PARTITION, 32'd0, "WEIGHT_LO[1] after a core reset");
+
+    // core reset over a camera burst
+    for (int p = 0; p < 10; p++) begin
+      longint bursts;
+      free_running = 1;
+      bursts = camera.bursts;
+      start_acquisition();
+      while (camera.bursts <= bursts) @(posedge clk_cam);
+      repeat (p < 5 ? p : 507 + p) @(posedge clk_cam);
+      #0.9;
+      pulse_reset(1, 100.0);
+      sink.ignore();
+      read_after_reset(STATUS, data);
+      expect_read(STATUS, 32'd0, "STATUS after a core reset in a burst");
+      expect_read(CTRL, 32'd0, "CTRL after a core reset in a burst");
+      while (!camera.idle()) core_cycles(1);
+      configure(period, window);
+    end
+
+    // camera reset over a camera burst
+    for (int p = 0; p < 14; p++) begin
+      longint bursts;
+      int triggers;
+      free_running = 1;
+      bursts = camera.bursts;
+      start_acquisition();
+      while (camera.bursts <= bursts) @(posedge clk_cam);
+      repeat (p < 7 ? p : 502 + p) @(posedge clk_cam);
+      #1.7;
+      pulse_reset(2, 100.0);
+      @(posedge clk_cam);
+      camera.schedule(1, 512, 0);
+      core_cycles(period + window);
+      while (!camera.idle()) core_cycles(1);
+      triggers = trigger_index;
+      expect_read(CTRL, 32'd0, "CTRL after a camera reset");
+      expect_read(STATUS, 32'd4, "STATUS after a camera reset");
+      if (triggers != 1)
+        fail($sformatf("%0d triggers after a camera reset in the first burst", triggers));
+      ahb_write(STATUS, 32'd4);
+      expect_read(STATUS, 32'd0, "STATUS after clearing CAM_RESET");
+    end
+
+    // fabric reset over an AHB wait state, acquisition running
+    free_running = 1;
+    start_acquisition();
+    for (int k = 0; k < 16; k++) begin
+      fork
+        ahb_transfer(1, CAM_WINDOW, 32'(256 + k), 3'd2, data, error, aborted);
+        begin
+          @(ahb_accepted);
+          core_cycles(k);
+          #0.6;
+          pulse_reset(4, 100.0);
+        end
+      join
+      @(posedge clk_ahb);
+      ahb_transfer(1, CAM_WINDOW, 32'(512 + k), 3'd2, data, error, aborted);
+      read_after_reset(CAM_WINDOW, data);
+      if (data != 32'(512 + k) && data != 32'(256 + k) && data != 32'(window))
+        fail($sformatf("CAM_WINDOW %0d after a fabric reset", data));
+      ahb_write(CAM_WINDOW, 32'(window));
+      expect_read(CAM_WINDOW, 32'(window), "CAM_WINDOW after a fabric reset");
+    end
+    expect_read(STATUS, 32'd0, "STATUS after fabric resets");
+    ahb_write(CTRL, 32'd0);
+    core_cycles(period + window);
+    while (!camera.idle()) core_cycles(1);
+    free_running = 0;
+
+    // all three at the minimum length, in mid-traffic
+    free_running = 1;
+    start_acquisition();
+    core_cycles(300);
+    fork
+      ahb_transfer(0, POSITION, '0, 3'd2, data, error, aborted);
+      begin
+        @(ahb_accepted);
+        #5.5;
+        pulse_reset(7, 100.0);
+      end
+    join
+    sink.ignore();
+    check_reset_values();
+    while (!camera.idle()) core_cycles(1);
+    free_running = 0;
+
+    // the gains survived, labels are right again
+    check_gains(8);
+    write_weights(0, 1);
+    configure(period, window);
+    run_acquisition(0);
+    pulse_reset(1, 100.0);
+    read_after_reset(CTRL, data);
+    write_weights(0, 1);
+    configure(period, window);
+    run_acquisition(1);
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    load_vectors();
+    #100.0;
+    rst_core_n = 1'b1;
+    rst_cam_n = 1'b1;
+    rst_ahb_n = 1'b1;
+    @(posedge clk_ahb);
+    if (test != "resets")
+      core_cycles(20);
+    case (test)
+      "workload": test_workload();
+      "framing": test_framing();
+      "dma_stall": test_dma_stall();
+      "web": test_web();
+      "ahb": test_ahb();
+      "resets": begin
+        check_reset_values();
+        test_resets();
+      end
+      default: fail({"unknown test ", test});
+    endcase
+    core_cycles(100);
+    finish();
+  end
+
+  // WATCHDOG
+  initial begin
+    #4ms;
+    fail("watchdog");
+    finish();
+  end
+
+endmodule
