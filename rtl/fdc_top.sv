@@ -171,6 +171,12 @@ module fdc_top (
   logic [15:0] line_count;
   logic [31:0] drop_count;
 
+  // A transfer that starts while the released reset is still in the
+  // synchronizer is held in its address phase, so it is never lost with OKAY.
+  logic slave_hreadyout;
+
+  assign ahb_hreadyout = ~rst_ahb_n | (ahb_rst_n & slave_hreadyout);
+
   fdc_ahb_slave u_ahb_slave (
     .clk           (clk_ahb),
     .rst_n         (ahb_rst_n),
@@ -181,7 +187,7 @@ module fdc_top (
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
     .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hreadyout (slave_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .core_in_reset (core_in_reset_ahb),
