@@ -72,3 +72,8 @@ audit-case: lib
 # LAYOUT
 -include flow/fdc_slice/flow.mk
 -include flow/fdc_top/flow.mk
+
+# CI
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -353,14 +353,17 @@ In a label line the live DF pixel is D1. For each column:
 The labels of a pair leave exactly 11 cycles after the pair enters: if
 ``pix_valid`` is high in cycle n, ``lbl_valid`` is high in cycle n + 11.
 ``lbl_sol`` marks the label pair of the line's first pair. Lines that are not
-label lines give no labels.
+label lines give no labels. ``lbl_class`` holds the last label pair while
+``lbl_valid`` is low, and is 0 after reset.
 
 Configuration
 ~~~~~~~~~~~~~
 
 A transfer starts in a cycle where ``cfg_req`` is high and ``cfg_ack`` is low.
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are held until ``cfg_ack``, which is
-high for one cycle, with ``cfg_rdata`` for a read. The requester may keep
+high for one cycle, with ``cfg_rdata`` for a read. ``cfg_rdata`` is 0 with a
+write's acknowledge and after reset, and holds its value between
+acknowledges. The requester may keep
 ``cfg_req`` high in the ``cfg_ack`` cycle to present the next transfer.
 
 .. list-table::

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Runs every CI step, even after a failure, and ends with a count.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+}
+
+signoff_only() {
+  local level=$1 checks=$2 out=$3
+  shift 3
+  signoff run "signoff/$level.toml" --only "$checks" --out "build/ci/signoff/$out" "$@"
+}
+
+# LIBRARY AND SIGN-OFF FUNCTION CHECKS
+step lib make lib
+step slice-function signoff_only fdc_slice lock,design,bench,mutants,coverage slice-function -j 4
+step top-function signoff_only fdc_top lock,design,bench,mutants,coverage top-function -j 4
+
+# SYNTHESIS AND CELL AUDIT
+step synth make synth
+step audit make audit
+step audit-case make audit-case
+
+# PARTITION LAYOUT
+step slice-layout make slice-grt slice-views
+step slice-check make slice-check
+step slice-early signoff run signoff/fdc_slice.toml --early build/fdc_slice/placed.def --out build/ci/signoff/slice-early
+step slice-gate make gate-slice
+step slice-equiv make equiv-slice
+
+# TOP LAYOUT
+step top-layout make top-place
+step top-check make top-check
+step top-early signoff run signoff/fdc_top.toml --early build/fdc_top/placed.def --out build/ci/signoff/top-early
+step top-gate make gate-top
+step top-equiv make equiv-top
+
+echo "ci:$failed_steps"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
