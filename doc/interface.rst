@@ -319,7 +319,8 @@ Tag fields:
      - fD
      - DF fraction, 0 to 63
 
-Every line is exactly 512 pairs. ``pix_valid`` may be low between pairs, for
+The first pair after a reset may enter 4 cycles after ``rst_n`` is released,
+while the gain prefetch fills. Every line is exactly 512 pairs. ``pix_valid`` may be low between pairs, for
 any number of cycles, and the first pair of the next line may come in the
 cycle after the last pair of the previous one. The partition never stalls.
 Its line budget is 544 cycles (512 pairs and 32 bubbles), which it must
@@ -399,7 +400,8 @@ acknowledges. The requester may keep
      - writes are ignored, reads give 0
 
 Weights and thresholds are written to shadow registers and read back from
-them. A write to COMMIT sets the pending flag. The first label line whose
+them. A shadow write acknowledged in the cycle in which a label line's first
+pair enters is part of that line's set. A write to COMMIT sets the pending flag. The first label line whose
 first pair enters after the COMMIT acknowledge loads all shadows into the
 active set at that pair, clears the flag, and uses the new set for all of its
 labels. Weights and thresholds are cleared by the partition reset, so every
