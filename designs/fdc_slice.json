@@ -43,7 +43,10 @@
       "+test=bubbles",
       "+test=cfg_stream",
       "+test=reset",
-      "+test=random"
+      "+test=random",
+      "+test=weights",
+      "+test=gain_ahead",
+      "+test=banks"
     ]
   },
   "spec": "doc/interface.rst",

@@ -145,23 +145,34 @@ class SliceModel:
         return 0
 
     # PIXEL STREAM
-    def correct_line(self, illumination, raw_pairs):
+    def correct_line(self, illumination, raw_pairs, late_gains=None):
         shift = 10 * illumination
+        late_gains = late_gains or {}
         pixels = []
         for j, (even, odd) in enumerate(raw_pairs):
             for column, raw in ((2 * j, even), (2 * j + 1, odd)):
-                pixels.append(correct(raw & 0x3FF, (self.gain[column] >> shift) & 0x3FF))
+                gain = self.gain[column]
+                if column in late_gains and j >= late_gains[column][0]:
+                    gain = late_gains[column][1]
+                pixels.append(correct(raw & 0x3FF, (gain >> shift) & 0x3FF))
         return pixels
 
-    def line(self, tag, raw_pairs):
+    # late_gains maps a column to (first pair, gain word) for a gain write
+    # that lands while this line streams
+    def line(self, tag, raw_pairs, late_gains=None):
         if len(raw_pairs) != PAIRS:
             raise ValueError("a line holds exactly %d pairs" % PAIRS)
+        late_gains = late_gains or {}
         fields = unpack_tag(tag)
         illumination = fields["illumination"]
         if illumination == NONE:
+            for column, (_, word) in late_gains.items():
+                self.set_gain(column, word)
             return None
 
-        pixels = self.correct_line(illumination, raw_pairs)
+        pixels = self.correct_line(illumination, raw_pairs, late_gains)
+        for column, (_, word) in late_gains.items():
+            self.set_gain(column, word)
         labels = None
         if illumination == DF and fields["classify"]:
             if self.pending:
@@ -241,6 +252,14 @@ def _self_test():
     labels = model.line(make_tag(DF, 1, 0, 63), flat)
     _check("commit applied at the label line", labels, [1] * COLUMNS)
     _check("pending cleared", model.read_cfg(0x40C), 0)
+
+    late = SliceModel()
+    for c in range(COLUMNS):
+        late.set_gain(c, 256)
+    pixels = late.correct_line(BF, [(400, 400)] * PAIRS, {10: (5, 512), 11: (6, 512)})
+    _check("late gain write from its first pair on", pixels[10:12], [200, 100])
+    late.line(make_tag(BF), [(400, 400)] * PAIRS, {11: (6, 512)})
+    _check("late gain write kept for the next line", late.gain[11], 512)
 
 
 def _self_test_fails_on_wrong_value():

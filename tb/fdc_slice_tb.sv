@@ -13,8 +13,15 @@ module fdc_slice_tb;
   localparam int ACK_LIMIT = 600;
   localparam int RESET_CYCLES = 16;
   localparam int GAIN_HOLD = 16;
-  localparam int RESET_GRACE = 2;     // cycles of a reset in which old outputs may still show
+  localparam int CUT_SETTLE = 16;     // idle cycles after a line before a transfer may be cut
   localparam int MAX_ERRORS = 8;
+
+  // OP FLAGS
+  localparam int AFTER_RESET = 0;
+  localparam int WRITE = 1;
+  localparam int CUT_AT_ACK = 2;
+  localparam int CUT_EARLY = 3;
+  localparam int AHEAD = 4;
 
   // DUT PORTS
   logic        clk = 1'b0;
@@ -147,7 +154,9 @@ module fdc_slice_tb;
   int     drain_left = 40;
 
   longint line_start = -1;
+  longint last_pair_cycle = 0;
   int     max_spacing = 0;
+  int     cut_left = 0;
 
   int     gain_next = 0;
   int     op_next = 0;
@@ -157,13 +166,27 @@ module fdc_slice_tb;
   logic   busy_gain_write = 1'b0;
   logic [11:0] busy_addr = '0;
   logic [31:0] busy_expect = '0;
+  logic [7:0] busy_flags = '0;
+  longint busy_cycle = 0;
+  int     busy_pair = 0;
+
+  logic   ahead_open = 1'b0;
+  logic   ahead_acked = 1'b0;
+  longint ahead_ready = 0;
+  int     ahead_line = 0;
+  int     ahead_pair = 0;
+  logic [11:0] ahead_addr = '0;
 
   function automatic int op_line(int index);
-    return int'(op_words[index][75:60]);
+    return int'(op_words[index][75:64]);
   endfunction
 
   function automatic int op_pair(int index);
-    return int'(op_words[index][59:48]);
+    return int'(op_words[index][63:52]);
+  endfunction
+
+  function automatic logic [7:0] op_flags(int index);
+    return op_words[index][51:44];
   endfunction
 
   function automatic logic cfg_pending_through(int line);
@@ -175,11 +198,13 @@ module fdc_slice_tb;
   endfunction
 
   function automatic logic op_ready(int index);
-    logic [3:0] flags;
+    logic [7:0] flags;
     int line;
-    flags = op_words[index][47:44];
+    flags = op_flags(index);
     line = op_line(index);
-    if (flags[0])
+    if (flags[CUT_AT_ACK] || flags[CUT_EARLY])
+      return stream_state == GAP && line_index == line && next_pair == 0 && now >= last_pair_cycle + CUT_SETTLE;
+    if (flags[AFTER_RESET])
       return released_line == line - 1;
     if (line == 0 || released_line == line - 1 || sent_line >= line)
       return 1'b1;
@@ -199,9 +224,10 @@ module fdc_slice_tb;
     driver_errors++;
   endtask
 
+  // Pairs offered in reset must be ignored
   task automatic drive_idle();
-    pix_valid = 1'b0;
-    pix_sol = 1'b0;
+    pix_valid = !rst_n && 1'($urandom);
+    pix_sol = !rst_n && 1'($urandom);
     pix_data = 20'($urandom);
     pix_tag = 15'($urandom);
     drive_label = 1'b0;
@@ -210,6 +236,10 @@ module fdc_slice_tb;
   task automatic drive_pair_now();
     logic [19:0] tag;
     tag = line_words[line_index * LINE_WORDS];
+    if (ahead_open && line_index == ahead_line && next_pair > ahead_pair && (!ahead_acked || now < ahead_ready))
+      driver_fail($sformatf("pair %0d of line %0d enters less than %0d cycles after the gain write to 0x%03h",
+                            next_pair, line_index, GAIN_HOLD, ahead_addr));
+    last_pair_cycle = now;
     pix_valid = 1'b1;
     pix_sol = next_pair == 0;
     pix_data = line_words[line_index * LINE_WORDS + 1 + next_pair];
@@ -262,7 +292,6 @@ module fdc_slice_tb;
   task automatic stream_step();
     case (stream_state)
       BOOT: begin
-        drive_idle();
         if (reset_left > 1) begin
           reset_left--;
         end else begin
@@ -271,6 +300,7 @@ module fdc_slice_tb;
           stream_state = GAP;
           gap_left = int'(gap_word(0, 0) & 32'hFFFF);
         end
+        drive_idle();
       end
       GAP: begin
         drive_idle();
@@ -278,7 +308,7 @@ module fdc_slice_tb;
           stream_state = DRAIN;
         end else if (gap_left > 0) begin
           gap_left--;
-        end else if (!cfg_pending_through(line_index) && now >= hold_until) begin
+        end else if (rst_n && !cfg_pending_through(line_index) && now >= hold_until) begin
           if (cut_here()) begin
             start_cut();
           end else begin
@@ -298,7 +328,6 @@ module fdc_slice_tb;
         end
       end
       CUT: begin
-        drive_idle();
         if (reset_left > 0) begin
           reset_left--;
         end else begin
@@ -311,6 +340,7 @@ module fdc_slice_tb;
           if (line_index < line_count)
             gap_left = int'(gap_word(line_index, 0) & 32'hFFFF);
         end
+        drive_idle();
       end
       DRAIN: begin
         drive_idle();
@@ -322,13 +352,13 @@ module fdc_slice_tb;
   endtask
 
   task automatic cfg_idle();
-    cfg_req = 1'b0;
+    cfg_req = !rst_n && 1'($urandom);
     cfg_we = 1'($urandom);
     cfg_addr = 12'($urandom);
     cfg_wdata = $urandom;
   endtask
 
-  task automatic cfg_issue(logic write, logic [11:0] addr, logic [31:0] data, int line);
+  task automatic cfg_issue(logic write, logic [11:0] addr, logic [31:0] data, int line, logic [7:0] flags, int pair);
     cfg_req = 1'b1;
     cfg_we = write;
     cfg_addr = addr;
@@ -339,6 +369,16 @@ module fdc_slice_tb;
     busy_gain_write = write && addr < 12'(COLUMNS);
     busy_addr = addr;
     busy_expect = data;
+    busy_flags = flags;
+    busy_cycle = now;
+    busy_pair = pair;
+    if (flags[AHEAD]) begin
+      ahead_open = 1'b1;
+      ahead_acked = 1'b0;
+      ahead_line = line - 1;
+      ahead_pair = pair;
+      ahead_addr = addr;
+    end
   endtask
 
   task automatic cfg_complete();
@@ -349,22 +389,56 @@ module fdc_slice_tb;
       driver_fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", busy_addr, sampled_rdata, busy_expect));
     if (busy_gain_write && hold_until < sampled_ack_cycle + GAIN_HOLD)
       hold_until = sampled_ack_cycle + GAIN_HOLD;
+    if (busy_flags[AHEAD]) begin
+      ahead_acked = 1'b1;
+      ahead_ready = sampled_ack_cycle + GAIN_HOLD;
+    end
+  endtask
+
+  // RESETS FROM THE CONFIGURATION OPS
+  // A cut at the acknowledge lowers rst_n in the ack cycle itself, so the
+  // monitor sees the reset and the ack in the same cycle.
+  task automatic cut_transfer();
+    if (busy_flags[CUT_AT_ACK] && busy_read && cfg_rdata !== busy_expect)
+      driver_fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", busy_addr, cfg_rdata, busy_expect));
+    busy = 1'b0;
+    rst_n = 1'b0;
+    cut_left = RESET_CYCLES;
+    line_start = -1;
+  endtask
+
+  task automatic reset_step();
+    if (cut_left > 0) begin
+      cut_left--;
+      if (cut_left == 0) begin
+        rst_n = 1'b1;
+        released_line = line_index - 1;
+        release_cycle = now;
+      end
+    end else if (busy && busy_flags[CUT_AT_ACK] && cfg_ack === 1'b1) begin
+      cut_transfer();
+    end else if (busy && busy_flags[CUT_EARLY] && now == busy_cycle + longint'(busy_pair)) begin
+      if (cfg_ack !== 1'b0)
+        driver_fail($sformatf("transfer to 0x%03h acknowledged before its planned cut", busy_addr));
+      cut_transfer();
+    end
   endtask
 
   task automatic cfg_step();
-    logic [3:0] flags;
+    logic [7:0] flags;
     if (busy)
       return;
     if (!started || !rst_n) begin
       cfg_idle();
     end else if (gain_next < COLUMNS) begin
-      cfg_issue(1'b1, 12'(gain_next), gain_words[gain_next], 0);
+      cfg_issue(1'b1, 12'(gain_next), gain_words[gain_next], 0, '0, 0);
       gain_next++;
     end else if (op_next < op_count && op_ready(op_next)) begin
-      flags = op_words[op_next][47:44];
-      if (flags[0] && release_cycle != now)
+      flags = op_flags(op_next);
+      if (flags[AFTER_RESET] && release_cycle != now)
         driver_fail("bench vectors delay the access after a reset");
-      cfg_issue(flags[1], op_words[op_next][43:32], op_words[op_next][31:0], op_line(op_next));
+      cfg_issue(flags[WRITE], op_words[op_next][43:32], op_words[op_next][31:0], op_line(op_next), flags,
+                op_pair(op_next));
       op_next++;
     end else begin
       cfg_idle();
@@ -374,9 +448,10 @@ module fdc_slice_tb;
   always @(negedge clk) begin
     if (!finished) begin
       cfg_complete();
+      reset_step();
       stream_step();
       cfg_step();
-      if (stream_state == DRAIN && drain_left == 0 && !busy && op_next >= op_count)
+      if (stream_state == DRAIN && drain_left == 0 && !busy && op_next >= op_count && cut_left == 0)
         finish_run();
     end
   end
@@ -387,8 +462,13 @@ module fdc_slice_tb;
   int     expect_index [16];
   longint reset_low = 0;
   logic   outstanding = 1'b0;
+  logic   outstanding_write = 1'b0;
+  logic   outstanding_gain = 1'b0;
+  logic   pair_gap = 1'b0;                // a cycle without a pair since the request
   longint request_cycle = 0;
   longint labels_checked = 0;
+  logic [3:0]  last_class = '0;
+  logic [31:0] last_rdata = '0;
 
   task automatic monitor_fail(string message);
     $display("BENCH FAIL cycle %0d: %s", now, message);
@@ -411,6 +491,8 @@ module fdc_slice_tb;
     logic [3:0] expected;
     slot = int'((now - LATENCY) & 15);
     if (lbl_valid !== expect_valid[slot]) begin
+      if (lbl_valid)
+        last_class = lbl_class;
       if (expect_valid[slot])
         monitor_fail($sformatf("no label for columns %0d and %0d, due %0d cycles after its pair",
                                2 * (expect_index[slot] % PAIRS), 2 * (expect_index[slot] % PAIRS) + 1, LATENCY));
@@ -427,6 +509,10 @@ module fdc_slice_tb;
                                  index / PAIRS, 2 * (index % PAIRS) + half, expected[2 * half +: 2],
                                  lbl_class[2 * half +: 2]));
       labels_checked++;
+      last_class = lbl_class;
+    end else if (lbl_class !== last_class) begin
+      monitor_fail($sformatf("lbl_class moved from %h to %h with lbl_valid low", last_class, lbl_class));
+      last_class = lbl_class;
     end
 
     slot = int'(now & 15);
@@ -439,12 +525,25 @@ module fdc_slice_tb;
     if (cfg_ack) begin
       if (!outstanding)
         monitor_fail("cfg_ack without an outstanding request");
+      else if (outstanding_write && cfg_rdata !== '0)
+        monitor_fail($sformatf("cfg_rdata is 0x%08h with the acknowledge of a write", cfg_rdata));
+      else if (outstanding_gain && !pair_gap)
+        monitor_fail("gain access acknowledged with a pair in every cycle since its request");
       outstanding = 1'b0;
+      last_rdata = cfg_rdata;
+    end else if (cfg_rdata !== last_rdata) begin
+      monitor_fail($sformatf("cfg_rdata moved from 0x%08h to 0x%08h between acknowledges", last_rdata, cfg_rdata));
+      last_rdata = cfg_rdata;
     end
-    if (cfg_req && !cfg_ack) begin
+    if (cfg_req && !cfg_ack && !outstanding) begin
       outstanding = 1'b1;
+      outstanding_write = cfg_we;
+      outstanding_gain = cfg_addr < 12'(COLUMNS);
+      pair_gap = 1'b0;
       request_cycle = now;
     end
+    if (outstanding && !pix_valid)
+      pair_gap = 1'b1;
     if (outstanding && now - request_cycle > ACK_LIMIT)
       monitor_fail($sformatf("no cfg_ack %0d cycles after the request for 0x%03h", ACK_LIMIT, cfg_addr));
   endtask
@@ -456,12 +555,16 @@ module fdc_slice_tb;
         reset_low++;
         clear_pipe();
         outstanding = 1'b0;
-        if (started && reset_low > RESET_GRACE && (lbl_valid !== 1'b0 || cfg_ack !== 1'b0))
+        last_class = '0;
+        last_rdata = '0;
+        // Outputs are judged from the second cycle of the power-up reset, because its first edge clears them
+        if ((started || reset_low > 1) && (lbl_valid !== 1'b0 || cfg_ack !== 1'b0))
           monitor_fail($sformatf("lbl_valid %b, cfg_ack %b in reset", lbl_valid, cfg_ack));
       end else begin
         reset_low = 0;
-        if ($isunknown({lbl_valid, cfg_ack}))
-          monitor_fail($sformatf("unknown output after reset: lbl_valid %b, cfg_ack %b", lbl_valid, cfg_ack));
+        if ($isunknown({lbl_valid, lbl_sol, lbl_class, cfg_ack, cfg_rdata}))
+          monitor_fail($sformatf("unknown output after reset: lbl_valid %b, lbl_sol %b, lbl_class %b, cfg_ack %b, cfg_rdata %h",
+                                 lbl_valid, lbl_sol, lbl_class, cfg_ack, cfg_rdata));
         check_labels();
         check_cfg();
         sampled_ack = cfg_ack === 1'b1;
