@@ -1,0 +1,54 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_DIR      := $(PROJECT_ROOT)/flow/fdc_top
+TOP_BUILD    := $(PROJECT_ROOT)/build/fdc_top
+export PROJECT_ROOT
+
+export DESIGN_NAME     = fdc_top
+export DESIGN_NICKNAME = fdc_top
+
+include $(PROJECT_ROOT)/flow/common/platform.mk
+
+# INPUTS
+# flow.mk passes the netlist, the SDC and the partition views.
+export SYNTH_NETLIST_FILES ?= $(TOP_BUILD)/synth/fdc_top.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/fdc_top_func.sdc
+export WORK_HOME           ?= $(TOP_BUILD)/orfs
+SLICE_LEF      ?= $(PROJECT_ROOT)/build/fdc_slice/views/fdc_slice.lef
+SLICE_SLOW_LIB ?= $(PROJECT_ROOT)/build/fdc_slice/views/fdc_slice_slow.lib
+SLICE_FAST_LIB ?= $(PROJECT_ROOT)/build/fdc_slice/views/fdc_slice_fast.lib
+
+export ADDITIONAL_LEFS      += $(SLICE_LEF)
+export ADDITIONAL_SLOW_LIBS  = $(SLICE_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS  = $(SLICE_FAST_LIB)
+export ADDITIONAL_LIBS       = $(SLICE_SLOW_LIB)
+
+# The flow leaves scan_en and scan_mode free, so that shift paths get hold repair.
+export FDC_SCAN_FREE = 1
+
+# FLOORPLAN
+# The die follows from the partition size in floorplan.tcl.
+export PRE_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export TAPCELL_TCL         = $(TOP_DIR)/rows.tcl
+export PDN_TCL             = $(TOP_DIR)/pdn.tcl
+
+# Signals may use TopMetal1 between the supply straps, also over the
+# partitions, which have nothing but their straps there: without it the
+# column channel overflows. TopMetal2 is the chip's.
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+export SCAN_CHAIN_FILE      = $(TOP_BUILD)/scan/chains.txt
+export PLACE_DENSITY        = 0.60
+export GPL_TIMING_DRIVEN    = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/partition_antennas.tcl

@@ -1,0 +1,141 @@
+TOP_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW   := $(TOP_ROOT)/flow/fdc_top
+TOP_COMMON := $(TOP_ROOT)/flow/common
+TOP_BUILD  := $(TOP_ROOT)/build/fdc_top
+
+-include $(TOP_ROOT)/tools/tools.mk
+PNR_EXE ?= $(PNR_CMD)
+
+# INPUTS
+# Stand-in partition views of the planned size serve until the partition's
+# own are written (make top-standin).
+TOP_NETLIST ?= $(TOP_BUILD)/synth/fdc_top.v
+TOP_SDC     ?= $(TOP_ROOT)/constraints/fdc_top_func.sdc
+TOP_VIEWS   ?= $(TOP_ROOT)/build/fdc_slice/views
+TOP_STANDIN := $(TOP_BUILD)/standin
+TOP_SLICE_LEF  ?= $(firstword $(wildcard $(TOP_VIEWS)/fdc_slice.lef) $(TOP_STANDIN)/fdc_slice.lef)
+TOP_SLICE_SLOW ?= $(firstword $(wildcard $(TOP_VIEWS)/fdc_slice_slow.lib) $(TOP_STANDIN)/fdc_slice.lib)
+TOP_SLICE_FAST ?= $(firstword $(wildcard $(TOP_VIEWS)/fdc_slice_fast.lib) $(TOP_STANDIN)/fdc_slice.lib)
+TOP_THREADS ?= 6
+
+TOP_RESULTS = $(TOP_BUILD)/orfs/results/ihp-sg13g2/fdc_top/base
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
+  SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
+  SLICE_LEF=$(TOP_BUILD)/slice/fdc_slice.lef SLICE_SLOW_LIB=$(TOP_SLICE_SLOW) SLICE_FAST_LIB=$(TOP_SLICE_FAST)
+TOP_PNR = $(PNR_EXE) -no_init -exit -threads $(TOP_THREADS)
+TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(TOP_ROOT)/build/lib/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(TOP_BUILD)/slice/fdc_slice.lef
+TOP_PICTURE = LEF_FILES="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+.PHONY: top-standin top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-timing top-cts-timing top-check top-check-case top-clean
+
+ifeq ($(strip $(PNR_EXE)),)
+top-synth top-floorplan top-place top-cts top-grt top-route top-finish:
+	@echo "PNR_EXE is not set: tools/tools.mk defines the place-and-route command" >&2
+	@exit 1
+else
+top-synth: $(TOP_BUILD)/stamps/synth.done
+top-floorplan: $(TOP_BUILD)/stamps/floorplan.done
+top-place: $(TOP_BUILD)/stamps/place.done
+top-cts: $(TOP_BUILD)/stamps/cts.done
+top-grt: $(TOP_BUILD)/stamps/grt.done
+top-route: $(TOP_BUILD)/stamps/route.done
+top-finish: $(TOP_BUILD)/stamps/finish.done
+endif
+
+top-standin:
+	tclsh $(TOP_FLOW)/standin_views.tcl $(TOP_STANDIN)
+
+# PARTITION ABSTRACT
+# The abstract obstructs all of TopMetal1, where the partition has nothing
+# but its supply straps. That keeps the top's straps off the strap pins and
+# its signals off the free tracks between them, so the top reads a copy
+# without the TopMetal1 obstruction.
+$(TOP_BUILD)/slice/fdc_slice.lef: $(TOP_SLICE_LEF)
+	mkdir -p $(@D)
+	awk '/^ *OBS/ { obs = 1 } obs && /^ *LAYER / { skip = ($$2 == "TopMetal1") } \
+	  obs && /^ *END *$$/ { obs = 0; skip = 0 } !skip' $< > $@
+
+# STAGES
+$(TOP_BUILD)/stamps/synth.done: $(TOP_NETLIST) $(TOP_SDC) $(TOP_BUILD)/slice/fdc_slice.lef $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST)
+	mkdir -p $(TOP_RESULTS) $(@D)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(TOP_SDC)" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth
+	touch $@
+
+$(TOP_BUILD)/stamps/floorplan.done: $(TOP_BUILD)/stamps/synth.done $(TOP_BUILD)/slice/fdc_slice.lef \
+		$(wildcard $(TOP_FLOW)/*.tcl $(TOP_FLOW)/*.mk $(TOP_COMMON)/*)
+	$(TOP_ORFS) do-floorplan
+	DB_IN=$(TOP_RESULTS)/2_floorplan.odb DEF_OUT=$(TOP_BUILD)/floorplan.def $(TOP_PNR) $(TOP_COMMON)/write_def.tcl
+	mkdir -p $(TOP_BUILD)/pictures
+	DEF_IN=$(TOP_BUILD)/floorplan.def IMAGE_OUT=$(TOP_BUILD)/pictures/floorplan.png \
+	  $(TOP_PICTURE) $(TOP_COMMON)/picture.tcl
+	touch $@
+
+$(TOP_BUILD)/stamps/place.done: $(TOP_BUILD)/stamps/floorplan.done
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	DB_IN=$(TOP_RESULTS)/3_3_place_gp.odb DEF_OUT=$(TOP_BUILD)/global_placed.def $(TOP_PNR) $(TOP_COMMON)/write_def.tcl
+	DB_IN=$(TOP_RESULTS)/3_6_place_repair_timing.odb DEF_OUT=$(TOP_BUILD)/placed.def $(TOP_PNR) $(TOP_COMMON)/write_def.tcl
+	DEF_IN=$(TOP_BUILD)/placed.def IMAGE_OUT=$(TOP_BUILD)/pictures/placed.png \
+	  $(TOP_PICTURE) $(TOP_FLOW)/picture_cells.tcl
+	touch $@
+
+# The flow's CTS stage reads 3_place.odb, so it takes the repaired placement.
+$(TOP_BUILD)/stamps/cts.done: $(TOP_BUILD)/stamps/place.done $(TOP_FLOW)/post_cts.tcl
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+	DB_IN=$(TOP_RESULTS)/4_cts.odb DEF_OUT=$(TOP_BUILD)/cts.def $(TOP_PNR) $(TOP_COMMON)/write_def.tcl
+	touch $@
+
+$(TOP_BUILD)/stamps/grt.done: $(TOP_BUILD)/stamps/cts.done $(TOP_FLOW)/partition_antennas.tcl
+	$(TOP_ORFS) do-5_1_grt
+	DB_IN=$(TOP_RESULTS)/5_1_grt.odb DEF_OUT=$(TOP_BUILD)/grt.def $(TOP_PNR) $(TOP_COMMON)/write_def.tcl
+	touch $@
+
+$(TOP_BUILD)/stamps/route.done: $(TOP_BUILD)/stamps/grt.done
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DB_IN=$(TOP_RESULTS)/5_route.odb DEF_OUT=$(TOP_BUILD)/routed.def $(TOP_PNR) $(TOP_COMMON)/write_def.tcl
+	touch $@
+
+# The GDS merge waits for the partition's GDS, so this stops at the final
+# database, its DEF and the flow's final report.
+$(TOP_BUILD)/stamps/finish.done: $(TOP_BUILD)/stamps/route.done
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	mkdir -p $(TOP_BUILD)/final
+	DB_IN=$(TOP_RESULTS)/6_1_fill.odb DEF_OUT=$(TOP_BUILD)/final/fdc_top.def $(TOP_PNR) $(TOP_COMMON)/write_def.tcl
+	touch $@
+
+# TIMING
+# Slow-corner setup and fast-corner hold with placement parasitics, on the
+# placed design (top-timing) and after the clock tree (top-cts-timing)
+TOP_CELL_LIBS = $(TOP_ROOT)/build/lib/sg13g2_stdcell
+TOP_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+TOP_TIMING = SLOW_LIBS="$(TOP_CELL_LIBS)_slow_1p08V_125C.lib $(TOP_SRAM_LIB)_slow_1p08V_125C.lib $(TOP_SLICE_SLOW)" \
+  FAST_LIBS="$(TOP_CELL_LIBS)_fast_1p32V_m40C.lib $(TOP_SRAM_LIB)_fast_1p32V_m55C.lib $(TOP_SLICE_FAST)" \
+  SDC_IN=$(TOP_SDC) FDC_SCAN_FREE=1 $(TOP_PNR) $(TOP_FLOW)/timing.tcl
+
+top-timing: $(TOP_BUILD)/stamps/place.done
+	DB_IN=$(TOP_RESULTS)/3_6_place_repair_timing.odb CLOCK_TREE_BUILT=0 $(TOP_TIMING) | tee $(TOP_BUILD)/placed_timing.rpt
+
+top-cts-timing: $(TOP_BUILD)/stamps/cts.done
+	DB_IN=$(TOP_RESULTS)/4_cts.odb CLOCK_TREE_BUILT=1 $(TOP_TIMING) | tee $(TOP_BUILD)/cts_timing.rpt
+
+# FLOORPLAN CHECK
+TOP_CHECK_LEFS = $(TOP_ROOT)/build/lib/sg13g2_stdcell.lef \
+  $(foreach name,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(name).lef)
+top-check: $(TOP_BUILD)/stamps/place.done
+	python3 $(TOP_ROOT)/scripts/check_floorplan_top.py --def $(TOP_BUILD)/placed.def \
+	  --lef $(TOP_CHECK_LEFS) $(TOP_BUILD)/slice/fdc_slice.lef \
+	  --slice-def $(TOP_ROOT)/build/fdc_slice/placed.def --config $(TOP_FLOW)/config.mk
+
+# The check must reject the floorplan in tests/cases
+top-check-case: top-standin
+	! python3 $(TOP_ROOT)/scripts/check_floorplan_top.py --def $(TOP_ROOT)/tests/cases/top_floorplan_bad.def \
+	  --lef $(TOP_CHECK_LEFS) $(TOP_STANDIN)/fdc_slice.lef \
+	  --slice-def $(TOP_ROOT)/tests/cases/top_partition_full.def --config $(TOP_FLOW)/config.mk
+
+top-clean:
+	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/stamps

@@ -1,0 +1,64 @@
+# The partition abstract has no antenna values, so a net that crosses a
+# partition edge can break the antenna rule in the GDS while check_antennas
+# passes. A diode is placed beside every partition input and beside every
+# gate that a partition output drives, before the router's first pass.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if {$diode_master eq "NULL"} {
+  error "partition antennas: no sg13g2_antennanp in the libraries"
+}
+
+proc fdc_add_diode {block master net x y} {
+  set name "partition_diode_[llength [$block getInsts]]"
+  while {[$block findInst $name] ne "NULL"} {
+    append name _
+  }
+  set diode [odb::dbInst_create $block $master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+
+set inputs 0
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fdc_slice"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      # Beside the pin, just outside the partition edge that holds it
+      lassign [$iterm getAvgXY] found x y
+      set bounds [$inst getBBox]
+      set step [expr {round(2.0 * [[ord::get_db] getDbuPerMicron])}]
+      if {$x <= [$bounds xMin] + $step} {
+        set x [expr {[$bounds xMin] - 3 * $step}]
+      } elseif {$x >= [$bounds xMax] - $step} {
+        set x [expr {[$bounds xMax] + $step}]
+      } elseif {$y <= [$bounds yMin] + $step} {
+        set y [expr {[$bounds yMin] - 3 * $step}]
+      } else {
+        set y [expr {[$bounds yMax] + $step}]
+      }
+      fdc_add_diode $block $diode_master $net $x $y
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
+          lassign [[$load getInst] getLocation] x y
+          fdc_add_diode $block $diode_master $net $x $y
+          incr gates
+        }
+      }
+    }
+  }
+}
+puts "partition antennas: $inputs diodes at partition inputs, $gates at gates that partitions drive"
+
+global_connect
+detailed_placement
+check_placement

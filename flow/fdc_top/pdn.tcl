@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] floorplan.tcl]
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# TopMetal1 continues the partition straps on their pitch and offsets, so
+# that each partition strap lies under a top strap of its own net. Offsets
+# give the strap centres from the die origin, where the core starts.
+set pitch $::fdc_strap_pitch
+set vdd_offset [expr {fmod($::fdc_array_x + $::fdc_vdd_offset, $pitch)}]
+set vss_offset [expr {fmod($::fdc_array_x + $::fdc_vss_offset, $pitch)}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width $::fdc_strap_width -pitch $pitch -offset $vdd_offset -nets VDD
+add_pdn_stripe -grid top -layer TopMetal1 -width $::fdc_strap_width -pitch $pitch -offset $vss_offset -nets VSS
+
+# Metal5 runs between the rails, a quarter of a row pair off the VSS rails
+# (which lie on multiples of 7.56 um), so that it never covers a rail and
+# the stacked vias from the rails to TopMetal1 pass it.
+set row_pair 7.56
+set metal5_width 2.0
+set metal5_pitch [expr {10 * $row_pair}]
+add_pdn_stripe -grid top -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
+  -offset [expr {$row_pair / 4.0}] -nets VDD
+add_pdn_stripe -grid top -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
+  -offset [expr {$row_pair * 5 + $row_pair / 4.0}] -nets VSS
+
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {Metal5 TopMetal1}
+
+# RECORD FIFO SRAMS
+# Turned to R270, the SRAM supply pins are horizontal Metal4 bars: VDD! in the
+# 47 um band at the pin edge, VDDARRAY! from 53 um and VSS! across. The top's
+# TopMetal1 straps cross both bands (macros.tcl places the SRAMs so), and
+# this grid only adds the stacked vias from them down to Metal4.
+define_pdn_grid -macro -name sram -cells {RM_IHPSG13_2P_512x32_c2_bm_bist} \
+  -orient {R90 R270 MXR90 MYR90} -grid_over_boundary
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+
+# PARTITION STRAPS
+source [file join [file dirname [info script]] partition_straps.tcl]

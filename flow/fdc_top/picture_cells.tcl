@@ -1,0 +1,17 @@
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_IN)
+
+# Cells, macros and blockages only: the grid and its pins would hide the
+# cells at this scale
+foreach net {VDD VSS} {
+  set net [[ord::get_db_block] findNet $net]
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+  foreach bterm [$net getBTerms] {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+save_image -width 2000 $::env(IMAGE_OUT)

@@ -1,0 +1,7 @@
+# The port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the SDC is read again before the
+# timing repair that the flow would otherwise run inside its CTS step.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+repair_timing_helper
+detailed_placement
