@@ -55,7 +55,7 @@ What a reset of one domain alone does:
 No port takes a transfer while the logic behind it is in reset: beats are not
 captured while the camera domain or the core is in reset, ``ahb_hreadyout``
 is high and no transfer is accepted while ``rst_ahb_n`` is low. From the rise
-of ``rst_ahb_n`` until the slave leaves reset two ``clk_ahb`` cycles later,
+of ``rst_ahb_n`` until the slave leaves reset four ``clk_ahb`` cycles later,
 ``ahb_hreadyout`` is low, so a transfer started in the first cycle after the
 reset ends waits in its address phase and then completes normally.
 

@@ -69,7 +69,8 @@ def label_lines(lines):
     """Label lines of one acquisition.
 
     lines[k] describes trigger k as 'full', 'short' or 'none' (no burst).
-    Returns (trigger index of DF(n+1), n, invalid) in order.
+    Returns (trigger index of DF(n+1), n, invalid) in order. n is also the
+    line number, so a failed bracket leaves a gap.
     """
     result = []
     n = 0

@@ -22,6 +22,10 @@ RESTART_AT_ONCE = 8
 
 FRAMING = 1
 
+CORE_PERIOD = 7.843
+CAMERA_PERIOD = 10.0
+FRACTION_WAIT = 32      # core cycles from a trigger to the first beat in the core
+
 
 # GAINS AND IMAGES
 
@@ -250,7 +254,7 @@ def expected_lines(acquisition, images, gains, weight_sets, period):
         return corrected[key]
 
     result = []
-    for number, (k, n, invalid) in enumerate(found):
+    for k, n, invalid in found:
         fb, fd = fractions[n]
         variants = []
         for weight in weight_sets:
@@ -259,7 +263,7 @@ def expected_lines(acquisition, images, gains, weight_sets, period):
             labels = labels_for(line(3 * n, 0), line(3 * n + 3, 0), line(3 * n + 1, 1),
                                 line(3 * n + 2, 2), line(k, 1), fb, fd, weights, thresholds)
             variants.append(runs_of(labels))
-        result.append({"number": number, "invalid": invalid, "variants": variants,
+        result.append({"number": n, "invalid": invalid, "variants": variants,
                        "fractions": (fb, fd)})
     return result
 
@@ -273,6 +277,9 @@ def write_hex(path, words, digits):
 
 def write_test(name, acquisitions, weight_sets, period, window, latency, images, gains,
                commit_trigger=0):
+    if latency * CAMERA_PERIOD < FRACTION_WAIT * CORE_PERIOD:
+        raise SystemExit("%s: camera latency of %d cycles is shorter than %d core cycles"
+                         % (name, latency, FRACTION_WAIT))
     folder = os.path.join(ROOT, "top_" + name)
     os.makedirs(folder, exist_ok=True)
     scenario = [(0xF << 60) | (commit_trigger << 48) | (period << 32) | (window << 16) | latency]

@@ -76,6 +76,18 @@ module fdc_top (
     .rst_out_n (ahb_rst_n)
   );
 
+  // The slave leaves reset two cycles after the fabric domain, once the
+  // core-in-reset level below has passed its synchronizer, so the first
+  // transfer is judged on the real core state.
+  logic ahb_slave_rst_n;
+
+  fdc_reset_sync u_ahb_slave_reset (
+    .clk       (clk_ahb),
+    .rst_in_n  (ahb_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (ahb_slave_rst_n)
+  );
+
   // RESET LEVELS ACROSS DOMAINS
   logic core_in_reset_cam;
   logic cam_in_reset_core;
@@ -106,7 +118,7 @@ module fdc_top (
   fdc_sync #(.RESET_VALUE(1'b1)) u_ahb_level_core (
     .clk   (clk_core),
     .rst_n (core_rst_n),
-    .d     (~ahb_rst_n),
+    .d     (~ahb_slave_rst_n),
     .q     (ahb_in_reset_core)
   );
 
@@ -175,11 +187,11 @@ module fdc_top (
   // synchronizer is held in its address phase, so it is never lost with OKAY.
   logic slave_hreadyout;
 
-  assign ahb_hreadyout = ~rst_ahb_n | (ahb_rst_n & slave_hreadyout);
+  assign ahb_hreadyout = ~rst_ahb_n | (ahb_slave_rst_n & slave_hreadyout);
 
   fdc_ahb_slave u_ahb_slave (
     .clk           (clk_ahb),
-    .rst_n         (ahb_rst_n),
+    .rst_n         (ahb_slave_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans[1]),

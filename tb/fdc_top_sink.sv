@@ -72,16 +72,32 @@ module fdc_top_sink (
     return -1;
   endfunction
 
-  // Missing lines count as lost. Runs left over belong to no LINE record.
-  function automatic void end_acquisition(int line_count);
-    if (last_line + 1 < line_count) begin
-      fail($sformatf("acquisition %0d: %0d of %0d label lines never closed", acquisition,
-                     line_count - last_line - 1, line_count));
-      lines_lost += line_count - last_line - 1;
+  // Label lines of this acquisition numbered above low and up to high
+  function automatic int model_lines(int low, int high);
+    int count;
+    count = 0;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      if (expected_lines[i] === '1)
+        break;
+      if (int'(expected_lines[i][63:56]) == acquisition && expected_lines[i][38:37] == 2'd0
+          && int'(expected_lines[i][55:40]) > low && int'(expected_lines[i][55:40]) <= high)
+        count++;
     end
-    if (last_line + 1 > line_count)
-      fail($sformatf("acquisition %0d: %0d label lines, model has %0d", acquisition,
-                     last_line + 1, line_count));
+    return count;
+  endfunction
+
+  // Model lines never closed count as lost. Runs left over belong to no LINE record.
+  function automatic void end_acquisition(int line_count);
+    int open_lines;
+    open_lines = model_lines(last_line, 1 << 16);
+    if (open_lines != 0) begin
+      fail($sformatf("acquisition %0d: %0d of %0d label lines never closed", acquisition,
+                     open_lines, line_count));
+      lines_lost += open_lines;
+    end
+    if (model_lines(-1, 1 << 16) != line_count)
+      fail($sformatf("acquisition %0d: model has %0d label lines, scenario says %0d", acquisition,
+                     model_lines(-1, 1 << 16), line_count));
     foreach (received[line])
       if (received[line].size() != 0)
         fail($sformatf("acquisition %0d: %0d runs of line %0d without a LINE record",
@@ -118,6 +134,8 @@ module fdc_top_sink (
     int expected_total;
     int received_total;
     int entry;
+    int missing;
+    int closed;
     bit group_bad;
     int counts [longint unsigned];
     line = int'(word[15:0]);
@@ -131,19 +149,34 @@ module fdc_top_sink (
       fail($sformatf("LINE record of line %0d after line %0d", line, last_line));
       return;
     end
-    if (missed != 255 && missed != line - last_line - 1)
+    group_bad = 0;
+    if (find_line(line, 0) < 0) begin
+      fail($sformatf("acquisition %0d: label line %0d is not in the model", acquisition, line));
+      group_bad = 1;
+    end
+    missing = model_lines(last_line, line - 1);
+    if (missed != 255 ? missed != missing : missing < 255)
       fail($sformatf("line %0d reports %0d missed line ends, %0d are missing", line, missed,
-                     line - last_line - 1));
+                     missing));
     line_record_seen[line] = 1;
     missed_field[line] = missed;
     expected_total = 0;
     received_total = 0;
-    group_bad = 0;
     for (int number = last_line + 1; number <= line; number++) begin
+      // Numbers of failed brackets are skipped and must carry no runs
+      if (find_line(number, 0) < 0) begin
+        if (received.exists(number) && received[number].size() != 0) begin
+          fail($sformatf("acquisition %0d: %0d RUN records for line %0d, which is no label line",
+                         acquisition, received[number].size(), number));
+          group_bad = 1;
+          received.delete(number);
+        end
+        continue;
+      end
       entry = find_line(number, number >= switch_line);
       if (entry < 0) begin
-        fail($sformatf("acquisition %0d: label line %0d is not in the model", acquisition,
-                       number));
+        fail($sformatf("acquisition %0d: label line %0d has no weight set %0d in the model",
+                       acquisition, number, number >= switch_line));
         group_bad = 1;
         continue;
       end
@@ -174,11 +207,12 @@ module fdc_top_sink (
                      received_total, dropped, expected_total));
       group_bad = 1;
     end
-    lines_checked += line - last_line;
+    closed = model_lines(last_line, line);
+    lines_checked += closed;
     if (group_bad)
-      lines_lost += line - last_line;
+      lines_lost += closed;
     if (dropped != 0 || missed != 0)
-      lines_with_drops += line - last_line;
+      lines_with_drops += closed;
     lines_missed += missed;
     dropped_total += dropped;
     acquisition_dropped += dropped;

@@ -161,6 +161,8 @@ module fdc_top_tb;
   task automatic finish();
     int total;
     total = errors + sink.errors;
+    if (shortest_latency < 1.0e9)
+      $display("shortest camera latency %0.1f core cycles", shortest_latency / core_period);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -214,14 +216,15 @@ module fdc_top_tb;
 
   task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                               input logic [2:0] size, output logic [31:0] rdata,
-                              output bit error, output bit aborted);
+                              output bit error, output bit aborted, input bit at_once = 0);
     bit      core_reset_at_accept;
     realtime accept_time;
     ahb_lock();
     aborted = 0;
     error = 0;
     rdata = '0;
-    ahb_edge();
+    if (!at_once)
+      ahb_edge();
     ahb_hsel = 1'b1;
     ahb_htrans = 2'd2;
     ahb_haddr = address;
@@ -329,12 +332,22 @@ module fdc_top_tb;
 
   // AHB RESPONSE RULES
   logic previous_first_error = 1'b0;
+  int   release_edges = 2;
 
+  // Two edges after the fabric reset rises the slave is still in reset and
+  // must hold hreadyout low, so no transfer is taken before it can answer.
   always @(posedge clk_ahb) begin
     if (!rst_ahb_n) begin
       if (!ahb_hreadyout)
         fail("ahb_hreadyout low while the fabric domain is in reset");
       previous_first_error <= 1'b0;
+      release_edges = 0;
+    end else if (release_edges < 2) begin
+      if (ahb_hreadyout)
+        fail($sformatf("ahb_hreadyout high at fabric edge %0d after the reset", release_edges + 1));
+      if (ahb_hresp)
+        fail("ahb_hresp high while the fabric reset is released");
+      release_edges++;
     end else begin
       if (previous_first_error && !(ahb_hresp && ahb_hreadyout))
         fail("ERROR response without its second cycle");
@@ -430,6 +443,7 @@ module fdc_top_tb;
   int     trigger_width = 0;
   logic   previous_trigger = 1'b0;
   logic [2:0] current_strobe;
+  realtime last_trigger_time = -1.0;
 
   function automatic void on_trigger(int k);
     logic [63:0] entry;
@@ -470,6 +484,7 @@ module fdc_top_tb;
         if (trigger_index == 0)
           first_trigger_cycle = core_cycle;
         last_trigger_cycle = core_cycle;
+        last_trigger_time = $realtime;
         current_strobe = trig_strobe;
         trigger_width = 0;
         on_trigger(trigger_index);
@@ -492,6 +507,24 @@ module fdc_top_tb;
     end
   end
 
+  // CAMERA LATENCY
+  // The fractions of a tag are ready 25 core cycles after its trigger, and the
+  // first beat must reach the core 32 cycles after it. The beat is timed at the
+  // port, before the camera FIFO, so the check errs on the safe side.
+  localparam int FRACTION_WAIT = 32;
+
+  realtime shortest_latency = 1.0e9;
+
+  always @(posedge cam_valid) begin
+    if (last_trigger_time >= 0.0) begin
+      if ($realtime - last_trigger_time < FRACTION_WAIT * core_period)
+        fail($sformatf("burst %0.1f ns after trigger %0d, less than %0d core cycles",
+                       $realtime - last_trigger_time, trigger_index - 1, FRACTION_WAIT));
+      if ($realtime - last_trigger_time < shortest_latency)
+        shortest_latency = $realtime - last_trigger_time;
+    end
+  end
+
   // ACQUISITION
   longint start_accept_cycle;
   longint start_done_cycle;
@@ -499,6 +532,7 @@ module fdc_top_tb;
   task automatic start_acquisition();
     while (ahb_locked) core_cycles(1);
     trigger_index = 0;
+    last_trigger_time = -1.0;
     fork
       begin
         @(ahb_accepted);
@@ -896,11 +930,21 @@ module fdc_top_tb;
           pulse_reset(4, 100.0);
         end
       join
-      @(posedge clk_ahb);
-      ahb_transfer(1, CAM_WINDOW, 32'(512 + k), 3'd2, data, error, aborted);
-      read_after_reset(CAM_WINDOW, data);
-      if (data != 32'(512 + k) && data != 32'(256 + k) && data != 32'(window))
-        fail($sformatf("CAM_WINDOW %0d after a fabric reset", data));
+
+      // Even k present the next write as the reset rises, odd k one edge later.
+      // Both wait in the address phase and must complete with their effect.
+      if (k % 2 == 0) begin
+        wait (!ahb_locked);
+        ahb_transfer(1, CAM_WINDOW, 32'(512 + k), 3'd2, data, error, aborted, 1);
+      end else begin
+        ahb_transfer(1, CAM_WINDOW, 32'(512 + k), 3'd2, data, error, aborted);
+      end
+      if (aborted)
+        fail($sformatf("write CAM_WINDOW after fabric reset %0d aborted", k));
+      else if (error)
+        fail($sformatf("write CAM_WINDOW after fabric reset %0d, accepted at %0.1f ns: ERROR",
+                       k, ahb_accept_time));
+      expect_read(CAM_WINDOW, 32'(512 + k), "CAM_WINDOW written after a fabric reset");
       ahb_write(CAM_WINDOW, 32'(window));
       expect_read(CAM_WINDOW, 32'(window), "CAM_WINDOW after a fabric reset");
     end
@@ -947,6 +991,12 @@ module fdc_top_tb;
     rst_core_n = 1'b1;
     rst_cam_n = 1'b1;
     rst_ahb_n = 1'b1;
+
+    // Apply the resets a second time. The partition reset is made on the core
+    // clock, and from a random start it can be low from time 0 with no falling
+    // edge, which a two-state simulator needs to clear the partition's flops.
+    #50.0;
+    pulse_reset(7, 100.0);
     @(posedge clk_ahb);
     if (test != "resets")
       core_cycles(20);
