@@ -73,7 +73,80 @@ audit-case: lib
 -include flow/fdc_slice/flow.mk
 -include flow/fdc_top/flow.mk
 
+include tools/equiv.mk
+
+# FLOW GATE
+GATE_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+GATE_SRAM_ROOT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GATE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(LIB_DIR)/sg13g2_stdcell.lef \
+  $(foreach sram,$(GATE_SRAMS),$(GATE_SRAM_ROOT)/lef/$(sram).lef)
+GATE_SLOW_LIBS := $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(GATE_SRAMS),$(GATE_SRAM_ROOT)/lib/$(sram)_slow_1p08V_125C.lib)
+GATE_FAST_LIBS := $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(GATE_SRAMS),$(GATE_SRAM_ROOT)/lib/$(sram)_fast_1p32V_m55C.lib)
+GATE_BUILD := $(BUILD)/ci_checks
+GATE_THREADS ?= 4
+
+# The newest of a level's layout DEFs is judged. Every DEF but placed.def
+# has a clock tree, and the routed and final ones have detailed routes.
+gate_newest_def = $(firstword $(shell ls -t $(wildcard $(foreach stage,placed cts grt route routed,\
+  $(BUILD)/$(1)/$(stage).def) $(BUILD)/$(1)/final/$(1).def) 2>/dev/null))
+gate_stage_flags = $(if $(filter-out %/placed.def,$(1)),--tree-built) \
+  $(if $(filter %/route.def %/routed.def %/final/fdc_slice.def %/final/fdc_top.def,$(1)),--routed)
+GATE = python3 scripts/flow_gate.py --router "$(PNR_EXE)" --threads $(GATE_THREADS) --pending signoff/pending
+
+.PHONY: gate gate-slice gate-top gate-slice-case
+
+gate: gate-slice gate-top
+
+gate-slice: | lib
+	mkdir -p $(GATE_BUILD)
+	$(GATE) --level fdc_slice --def "$(call gate_newest_def,fdc_slice)" \
+	  $(call gate_stage_flags,$(call gate_newest_def,fdc_slice)) \
+	  --drc-report $(BUILD)/fdc_slice/orfs/reports/ihp-sg13g2/fdc_slice/base/5_route_drc.rpt \
+	  --sdc constraints/fdc_slice_func.sdc --lef $(GATE_LEFS) \
+	  --slow-lib $(GATE_SLOW_LIBS) --fast-lib $(GATE_FAST_LIBS) --log $(GATE_BUILD)/gate_slice.log
+
+gate-top: | lib
+	mkdir -p $(GATE_BUILD)
+	$(GATE) --level fdc_top --def "$(call gate_newest_def,fdc_top)" \
+	  $(call gate_stage_flags,$(call gate_newest_def,fdc_top)) \
+	  --drc-report $(BUILD)/fdc_top/orfs/reports/ihp-sg13g2/fdc_top/base/5_route_drc.rpt \
+	  --sdc constraints/fdc_top_func.sdc --lef $(GATE_LEFS) $(BUILD)/fdc_top/slice/fdc_slice.lef \
+	  --slow-lib $(GATE_SLOW_LIBS) $(SLICE_VIEWS)/fdc_slice_slow.lib \
+	  --fast-lib $(GATE_FAST_LIBS) $(SLICE_VIEWS)/fdc_slice_fast.lib --log $(GATE_BUILD)/gate_top.log
+
+# The gate must reject a copy of the partition DEF whose second SRAM is
+# placed onto the first.
+gate-slice-case: | lib
+	mkdir -p $(GATE_BUILD)/gate_case
+	awk '/RM_IHPSG13_.*[+] (FIXED|PLACED) [(]/ { count++; \
+	    if (count == 1) { split($$0, part, "[()]"); place = part[2] } \
+	    else if (count == 2) { sub(/[(][^)]*[)]/, "(" place ")") } } { print }' \
+	  $(BUILD)/fdc_slice/placed.def > $(GATE_BUILD)/gate_case/overlap.def
+	! $(GATE) --level fdc_slice --def $(GATE_BUILD)/gate_case/overlap.def \
+	  --sdc constraints/fdc_slice_func.sdc --lef $(GATE_LEFS) \
+	  --slow-lib $(GATE_SLOW_LIBS) --fast-lib $(GATE_FAST_LIBS) --log $(GATE_BUILD)/gate_case/gate.log
+
 # CI
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# LAYOUT PICTURES
+# The small pictures in doc/pictures are generated here, from the latest
+# layout of each level.
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(LIB_DIR)/sg13g2_stdcell.lef \
+	$(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=800 openroad -no_init -exit
+SLICE_PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/fdc_slice/placed.def $(BUILD)/fdc_slice/grt.def $(BUILD)/fdc_slice/final/fdc_slice.def))
+TOP_PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/fdc_top/placed.def $(BUILD)/fdc_top/routed.def))
+
+.PHONY: pictures
+pictures:
+	mkdir -p doc/pictures
+	LEF_FILES="$(PICTURE_LEFS)" DEF_IN=$(SLICE_PICTURE_DEF) IMAGE_OUT=doc/pictures/fdc_slice.png \
+		$(PICTURE_RUN) flow/common/picture.tcl
+	LEF_FILES="$(PICTURE_LEFS) $(BUILD)/fdc_top/slice/fdc_slice.lef" DEF_IN=$(TOP_PICTURE_DEF) \
+		IMAGE_OUT=doc/pictures/fdc_top.png $(PICTURE_RUN) flow/fdc_top/picture_cells.tcl

@@ -473,6 +473,15 @@ module fdc_top_tb;
     endcase
   endfunction
 
+  int core_reset_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n)
+      core_reset_edges <= 0;
+    else
+      core_reset_edges <= core_reset_edges + 1;
+  end
+
   always @(posedge clk_core) begin
     if (rst_core_n) begin
       if (trig_line && !previous_trigger) begin
@@ -502,7 +511,8 @@ module fdc_top_tb;
       previous_trigger = trig_line;
     end else begin
       previous_trigger = 1'b0;
-      if (trig_line)
+      // The reset needs a clock edge to act from a random start
+      if (trig_line && core_reset_edges >= 2)
         fail("trig_line high in core reset");
     end
   end

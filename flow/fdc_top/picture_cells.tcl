@@ -14,4 +14,8 @@ foreach net {VDD VSS} {
     odb::dbBTerm_destroy $bterm
   }
 }
-save_image -width 2000 $::env(IMAGE_OUT)
+set width 2000
+if { [info exists ::env(IMAGE_WIDTH)] } {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE_OUT)

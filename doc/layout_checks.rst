@@ -1,0 +1,76 @@
+Isernia-FDC layout checks
+=========================
+
+Each level of the block is checked at every layout landing in two ways
+before the sign-off run. The equivalence step proves that the netlist of the
+newest layout database still matches the RTL. The flow gate looks at the
+newest layout DEF for faults that the sign-off run would only find much
+later. Both work at ``fdc_slice`` and at ``fdc_top``, and both write under
+``build/ci_checks/``.
+
+Equivalence
+-----------
+
+We write the netlist from the newest stage database of the level with the
+router and compare it with the RTL in functional mode. Scan is inserted in
+layout and is absent from the RTL, so ``scan_en`` and ``scan_mode`` are held
+at 0 and the ``scan_out`` ports are taken off both sides. At the top the
+partition is a black box on both sides and is proved at its own level.
+
+The step passes only when the checker reports the two designs equivalent. An
+undecided proof, a time-out or a refused input fails. The tools, the job
+settings and the exit codes are described in the tool notes, section
+Equivalence.
+
+============================  ==============================================
+Target                        What it proves
+============================  ==============================================
+``make equiv-slice``          partition netlist equals its RTL
+``make equiv-top``            top netlist equals its RTL, partitions boxed
+``make equiv-slice-case``     an inverted ``lbl_valid`` is found (exit 1)
+============================  ==============================================
+
+Note that the checker is run with ``control_rule: off`` at the top, because
+it has three clocks. Glitches and clock-domain crossings are therefore not
+covered by this step. Crossings are judged by the sign-off run.
+
+Flow gate
+---------
+
+``scripts/flow_gate.py`` runs ``scripts/flow_gate.tcl`` in the router on the
+newest of ``placed.def``, ``cts.def``, ``grt.def``, ``routed.def`` (or
+``route.def``) and ``final/LEVEL.def`` of the level. It reads the level's functional SDC and the slow
+and fast libraries (at the top also the partition's LEF and timing views),
+and prints one line per item and a last line ``N passed, M failed``. It exits
+1 when an item fails.
+
+=================  ==========================================================
+Item               Fails when
+=================  ==========================================================
+macros_in_die      a macro lies partly outside the die
+macro_overlap      two macros overlap
+placement          ``check_placement`` finds an illegal cell
+power_grid:NET     ``check_power_grid`` finds a supply shape unconnected
+unrouted_nets      a net of two or more pins has no wire (routed DEF only)
+router_drc         the router's DRC report lists a violation, or is missing
+                   (routed DEF only)
+setup_slack        worst setup slack at the slow corner is negative
+hold_slack         worst hold slack at the fast corner is negative
+=================  ==========================================================
+
+Clocks are propagated for every DEF after ``placed.def``. Parasitics are the
+placement estimate up to global routing, and extraction once the DEF is
+detail-routed. A missing input, a router crash or a missing or unparsed
+finding is a failure too.
+
+Negative slack is accepted while it is an open item. A row in
+``signoff/pending`` whose key is ``LEVEL:slack`` or
+``LEVEL:slack:setup...`` (``hold`` likewise) covers the level, with ``*``
+allowed in the name and item as the sign-off run allows. An absent file has
+no rows. A row that does not read as ``KEY  reason`` fails the gate.
+
+Unconstrained endpoints and constraints that match nothing are left to
+``signoff run --early``, which checks them at every landing.
+
+``make gate-slice-case`` places the second SRAM of the partition onto the
+first in a copy of ``placed.def``, and passes only if the gate fails.
