@@ -9,7 +9,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 PLACEMENT_ITEMS = ["macros_in_die", "macro_overlap", "placement", "setup_slack", "hold_slack"]
-KEY = re.compile(r"^[\w*./-]+(?::[\w*./-]+){1,2}$")
+KEY = re.compile(r"^[\w*./-]+(?::[\w*./-]+){0,2}$")
 
 
 class Gate:
