@@ -81,6 +81,7 @@
       "+test=ahb",
       "+test=dma_stall",
       "+test=web",
+      "+test=banks",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },

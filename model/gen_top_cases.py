@@ -109,7 +109,25 @@ def make_images():
         for start, width, value in defects:
             patch(image, start, width, value)
         images.append(image)
+
+    # bank probes 24-29: two BF, two DF and two TR lines of random segments
+    images.extend(segment_pair(rng, 250))
+    images.extend(segment_pair(rng, 200))
+    images.extend(segment_pair(rng, 300))
     return images
+
+
+def segment_pair(rng, spread):
+    """Two lines of segments 4 to 16 columns wide, the second a step away from the first."""
+    first = []
+    second = []
+    while len(first) < COLUMNS:
+        width = rng.randint(2, 8) * 2
+        level = rng.randint(40, 980)
+        step = rng.randint(-spread, spread)
+        first.extend([level] * width)
+        second.extend([min(1023, max(0, level + step))] * width)
+    return [first[:COLUMNS], second[:COLUMNS]]
 
 
 def sparse_columns():
@@ -133,6 +151,9 @@ ALTERNATING = weight_set([[0, 0, 0, 0, 0, 0], [0, 0, 2, 0, 0, 0], [-2, 0, 0, 0, 
                          [0, 150, -160])
 PROBE = weight_set([[0, 1, 0, 0, 0, 0], [0, 0, 1, 0, 0, 0], [0, 0, 0, 0, 0, 0]],
                    [100, 100, 0])
+# every class leans on a high weight (features 4 and 5)
+BANKS = weight_set([[1, 0, 0, 3, 0, 2], [0, 1, -1, 0, 3, 0], [-1, 0, 2, 1, 1, -2]],
+                   [450, 125, 143])
 SPARSE = weight_set([[0, 0, 0, 2, 0, 0], [0, 0, 2, 0, 0, 0], [0, 0, 0, 0, 2, 0]],
                     [80, 150, 80])
 
@@ -379,6 +400,14 @@ def main():
     for k, t in enumerate(web):
         t["mode"] = modes[k]
     write_test("web", [Acquisition(web)], [PROBE], 1000, 300, 60, images, gains)
+
+    # distinct lines in every bank of every slice, fractions changing from line to line
+    modes = ([FORWARD] * 4 + [0x30] * 2 + [REVERSE_FAST] * 2 + [FORWARD] + [REVERSE_FAST] * 6
+             + [STOP] + [REVERSE_FAST])
+    banks = cycle_images(17, [24, 25], [26, 27], [28, 29])
+    for k, t in enumerate(banks):
+        t["mode"] = modes[k]
+    write_test("banks", [Acquisition(banks)], [BANKS], 1000, 300, 60, images, gains)
 
     # sparse lines for the register and reset runs
     sparse = cycle_images(8, [20, 23], [21], [22])

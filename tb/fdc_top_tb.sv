@@ -219,6 +219,7 @@ module fdc_top_tb;
                               output bit error, output bit aborted, input bit at_once = 0);
     bit      core_reset_at_accept;
     realtime accept_time;
+    int      wait_states;
     ahb_lock();
     aborted = 0;
     error = 0;
@@ -243,12 +244,20 @@ module fdc_top_tb;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'd0;
     ahb_hwdata = wdata;
+    wait_states = 0;
     while (!aborted) begin
       ahb_edge();
       if (!rst_ahb_n)
         aborted = 1;
       else if (sampled_hreadyout)
         break;
+      wait_states++;
+      // A gain access can wait behind a padded line, about 200 fabric cycles
+      if (wait_states == 2000) begin
+        fail($sformatf("%s %04x has no response after %0d wait states", write ? "write" : "read",
+                       address, wait_states));
+        finish();
+      end
     end
     if (!aborted) begin
       error = sampled_hresp;
@@ -433,11 +442,25 @@ module fdc_top_tb;
       ahb_write(COMMIT, 32'd1);
   endtask
 
+  function automatic logic [31:0] register_value(int index, logic [31:0] data);
+    if (index >= 6)
+      return 32'(signed'(data[18:0]));
+    return index % 2 == 1 ? data & 32'h0000_FFFF : data;
+  endfunction
+
+  // Reads come from slice 0 only, writes go to all four
+  task automatic check_weights(int set);
+    for (int i = 0; i < 9; i++)
+      expect_read(PARTITION + 16'((i < 6 ? i : i + 2) * 4),
+                  register_value(i, weights[set * 9 + i]), $sformatf("partition register %0d", i));
+  endtask
+
   // TRIGGERS
   int     trigger_index = 0;
   int     trigger_limit = 0;
   int     scenario_acquisition = -1;
   bit     free_running = 0;
+  int     free_beats = 512;
   longint last_trigger_cycle = 0;
   longint first_trigger_cycle = 0;
   int     trigger_width = 0;
@@ -452,7 +475,7 @@ module fdc_top_tb;
     if (sink.verbose)
       $display("[%0t] trigger %0d strobes %03b", $time, k, trig_strobe);
     if (free_running) begin
-      camera.schedule(k % 3 == 0 ? 20 : k % 3 == 1 ? 21 : 22, 512, latency);
+      camera.schedule(k % 3 == 0 ? 20 : k % 3 == 1 ? 21 : 22, free_beats, latency);
       return;
     end
     if (scenario_acquisition < 0 || k >= trigger_limit) begin
@@ -768,6 +791,19 @@ module fdc_top_tb;
       fail("line 4 does not report the two missed line ends");
   endtask
 
+  task automatic test_banks();
+    load_gains(0);
+    write_weights(0, 1);
+    check_weights(0);
+    configure(period, window);
+    stall = 2'd0;
+    run_acquisition(0);
+    if (sink.lines_lost != 0)
+      fail($sformatf("%0d label lines lost", sink.lines_lost));
+    if (sink.lines_checked != 5)
+      fail($sformatf("%0d label lines checked", sink.lines_checked));
+  endtask
+
   task automatic test_web();
     load_gains(0);
     write_weights(0, 1);
@@ -787,6 +823,9 @@ module fdc_top_tb;
     logic [31:0] data;
     logic [15:0] addresses [$];
     logic [31:0] values [$];
+    logic [31:0] registers [9];
+    bit          error;
+    bit          aborted;
     check_reset_values();
     expect_read(STATUS, 32'd0, "STATUS after reset");
     check_position();
@@ -841,12 +880,71 @@ module fdc_top_tb;
     for (int i = 0; i < 4; i++)
       expect_read(addresses[i], values[i] & 32'h3FFF_FFFF, "GAIN after a burst");
 
+    // every weight and threshold register, no field left at zero
+    for (int i = 0; i < 9; i++) begin
+      logic [31:0] pattern;
+      pattern = 32'hC3A5_9617 ^ (32'h1111_1111 * (i + 1)) ^ 32'(i << 18);
+      ahb_write(PARTITION + 16'((i < 6 ? i : i + 2) * 4), pattern);
+      registers[i] = register_value(i, pattern);
+    end
+    for (int i = 0; i < 9; i++)
+      expect_read(PARTITION + 16'((i < 6 ? i : i + 2) * 4), registers[i],
+                  $sformatf("partition register %0d", i));
+    for (int i = 0; i < 9; i++) begin
+      ahb_write(PARTITION + 16'((i < 6 ? i : i + 2) * 4), ~registers[i]);
+      expect_read(PARTITION + 16'((i < 6 ? i : i + 2) * 4), register_value(i, ~registers[i]),
+                  $sformatf("partition register %0d inverted", i));
+    end
+
+    // fabric reset while the core still carries out a partition transfer
+    for (int k = 0; k < 12; k++) begin
+      logic [15:0] address;
+      address = gain_address(k % 4 * 1024 + 600 + k);
+      fork
+        ahb_transfer(k % 3 != 2, address, 32'h0123_4567 + k, 3'd2, data, error, aborted);
+        begin
+          @(ahb_accepted);
+          core_cycles(k / 2);
+          #0.6;
+          pulse_reset(4, 100.0);
+        end
+      join
+      ahb_write(address, 32'h0765_4321 * (k + 1));
+      expect_read(address, 32'h0765_4321 * (k + 1) & 32'h3FFF_FFFF,
+                  "GAIN written after a fabric reset");
+    end
+
+    // A gain access waits while a short line is padded, one pair a cycle. A
+    // fabric reset in that wait must leave the core ready for the next transfer.
+    configure(period, window);
+    free_running = 1;
+    free_beats = 8;
+    start_acquisition();
+    for (int k = 0; k < 4; k++) begin
+      @(posedge trig_line);
+      core_cycles(150);
+      fork
+        ahb_transfer(k % 2, gain_address(k * 1024 + 700), 32'h0246_8ACE, 3'd2, data, error,
+                     aborted);
+        begin
+          @(ahb_accepted);
+          core_cycles(4 * k);
+          #0.6;
+          pulse_reset(4, 100.0);
+        end
+      join
+      expect_read(STATUS, 32'd0, "STATUS after a fabric reset in a padded line");
+    end
+    ahb_write(CTRL, 32'd0);
+    core_cycles(period + window);
+    while (!camera.idle()) core_cycles(1);
+    free_running = 0;
+    free_beats = 512;
+
     // broadcast weights, seen in the labels of every slice
     load_gains(1);
     write_weights(0, 1);
-    for (int i = 0; i < 9; i++)
-      expect_read(PARTITION + 16'((i < 6 ? i : i + 2) * 4),
-                  i < 6 ? weights[i] : 32'(signed'(weights[i][18:0])), "broadcast weight");
+    check_weights(0);
     configure(period, window);
     run_acquisition(0);
   endtask
@@ -1015,6 +1113,7 @@ module fdc_top_tb;
       "framing": test_framing();
       "dma_stall": test_dma_stall();
       "web": test_web();
+      "banks": test_banks();
       "ahb": test_ahb();
       "resets": begin
         check_reset_values();
