@@ -9,8 +9,10 @@ in the north-east corner.
 Views
 -----
 
-The Makefile builds the hand-off views of each level under ``build/`` from a
-clean checkout. None of them is committed.
+The views below are the hand-off set. They are built under ``build/`` from a
+clean checkout, and none of them is committed. Today the partition's LEF
+abstract and Liberty models are built from its globally routed database,
+and the top's GDS, routed netlist and SPEF are not built yet.
 
 =================  ==========================================================
 View               Contents
@@ -80,6 +82,12 @@ Clocks and resets
   own clock. It must stay low for at least 100 ns (interface note, section
   Clocks and resets), with its clock running. The resets may come in any
   order and may overlap.
+- The AHB slave holds ``ahb_hreadyout`` low while it is in reset, which is
+  from the fall of ``rst_ahb_n`` until two ``clk_ahb`` cycles after its rise.
+  AHB-Lite asks for HREADYOUT high during reset. We keep it low so that a
+  transfer started right after the release waits instead of ending OKAY
+  before the slave can see it. On a shared bus the interconnect must not
+  take this low level as a stalled data phase of another slave.
 - In functional use ``scan_mode`` and ``scan_en`` are tied to 0.
 - For test, every clock runs at 20 MHz with ``scan_mode`` and ``scan_en`` at
   1. There are six chains. Chains 0 to 3 are on ``clk_core``, chain 4 on
@@ -89,8 +97,8 @@ Clocks and resets
 What is estimated
 -----------------
 
-No level has been routed yet, and the hand-off views have not been built.
-Until the first routed run, these figures come from the plan:
+No level has been signed off, and the hand-off views are not all built.
+Until they are, these figures come from the plan:
 
 - the outline, the partition size (1,314 um) and the channel widths,
 - the cell counts (26,000 per partition, 18,000 at the top),

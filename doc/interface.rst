@@ -53,11 +53,13 @@ What a reset of one domain alone does:
   but it is not acknowledged, and no response reaches the fabric.
 
 No port takes a transfer while the logic behind it is in reset: beats are not
-captured while the camera domain or the core is in reset, ``ahb_hreadyout``
-is high and no transfer is accepted while ``rst_ahb_n`` is low. From the rise
-of ``rst_ahb_n`` until the slave leaves reset four ``clk_ahb`` cycles later,
-``ahb_hreadyout`` is low, so a transfer started in the first cycle after the
-reset ends waits in its address phase and then completes normally.
+captured while the camera domain or the core is in reset, and
+``ahb_hreadyout`` is low while the slave is in reset. The slave's reset lasts from the fall of
+``rst_ahb_n`` until two ``clk_ahb`` cycles after it rises, so a transfer
+started in the first cycle after the reset ends waits in its address phase
+and then completes normally. AHB-Lite asks for HREADYOUT high during reset,
+when masters keep HTRANS at IDLE, so the low level only stretches a
+transfer that starts right after the release (see the integration notes).
 
 Top ports
 ---------

@@ -86,8 +86,10 @@ module fdc_ahb_slave (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      // Low in reset, so a transfer that starts before the synchronized
+      // release waits in its address phase instead of ending OKAY unseen.
       state         <= IDLE;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b0;
       req_toggle    <= 1'b0;
       req_write     <= 1'b0;

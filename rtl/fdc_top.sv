@@ -76,18 +76,6 @@ module fdc_top (
     .rst_out_n (ahb_rst_n)
   );
 
-  // The slave leaves reset two cycles after the fabric domain, once the
-  // core-in-reset level below has passed its synchronizer, so the first
-  // transfer is judged on the real core state.
-  logic ahb_slave_rst_n;
-
-  fdc_reset_sync u_ahb_slave_reset (
-    .clk       (clk_ahb),
-    .rst_in_n  (ahb_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (ahb_slave_rst_n)
-  );
-
   // RESET LEVELS ACROSS DOMAINS
   logic core_in_reset_cam;
   logic cam_in_reset_core;
@@ -108,9 +96,11 @@ module fdc_top (
     .q     (cam_in_reset_core)
   );
 
+  // Not reset with the fabric, so the slave sees the real core state in the
+  // first transfer after its own reset.
   fdc_sync #(.RESET_VALUE(1'b1)) u_core_level_ahb (
     .clk   (clk_ahb),
-    .rst_n (ahb_rst_n),
+    .rst_n (1'b1),
     .d     (~core_rst_n),
     .q     (core_in_reset_ahb)
   );
@@ -118,7 +108,7 @@ module fdc_top (
   fdc_sync #(.RESET_VALUE(1'b1)) u_ahb_level_core (
     .clk   (clk_core),
     .rst_n (core_rst_n),
-    .d     (~ahb_slave_rst_n),
+    .d     (~ahb_rst_n),
     .q     (ahb_in_reset_core)
   );
 
@@ -183,15 +173,9 @@ module fdc_top (
   logic [15:0] line_count;
   logic [31:0] drop_count;
 
-  // A transfer that starts while the released reset is still in the
-  // synchronizer is held in its address phase, so it is never lost with OKAY.
-  logic slave_hreadyout;
-
-  assign ahb_hreadyout = ~rst_ahb_n | (ahb_slave_rst_n & slave_hreadyout);
-
   fdc_ahb_slave u_ahb_slave (
     .clk           (clk_ahb),
-    .rst_n         (ahb_slave_rst_n),
+    .rst_n         (ahb_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans[1]),
@@ -199,7 +183,7 @@ module fdc_top (
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
     .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (slave_hreadyout),
+    .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .core_in_reset (core_in_reset_ahb),

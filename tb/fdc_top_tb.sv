@@ -343,15 +343,20 @@ module fdc_top_tb;
   logic previous_first_error = 1'b0;
   int   release_edges = 2;
 
-  // Two edges after the fabric reset rises the slave is still in reset and
-  // must hold hreadyout low, so no transfer is taken before it can answer.
+  int   fabric_reset_edges = 0;
+
+  // The slave holds hreadyout low in reset and for two edges after the fabric
+  // reset rises, so no transfer is taken before it can answer. Its reset needs
+  // an edge to act from a random start.
   always @(posedge clk_ahb) begin
     if (!rst_ahb_n) begin
-      if (!ahb_hreadyout)
-        fail("ahb_hreadyout low while the fabric domain is in reset");
+      if (ahb_hreadyout && fabric_reset_edges >= 2)
+        fail("ahb_hreadyout high while the fabric domain is in reset");
+      fabric_reset_edges++;
       previous_first_error <= 1'b0;
       release_edges = 0;
     end else if (release_edges < 2) begin
+      fabric_reset_edges = 0;
       if (ahb_hreadyout)
         fail($sformatf("ahb_hreadyout high at fabric edge %0d after the reset", release_edges + 1));
       if (ahb_hresp)
