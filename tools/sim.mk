@@ -1,0 +1,60 @@
+# SIMULATION
+SIM_THREADS ?= 4
+SIM_TIMEOUT ?= 1800
+SIM_BATCH = $(SIM_CMD) sim --threads $(SIM_THREADS) -nospecify
+SIM_NETLIST_WRITER = $(PNR_EXE) -no_init -exit -threads $(SIM_THREADS) $(CURDIR)/flow/common/write_netlist.tcl
+SIM_STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
+sim_newest_db = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(SIM_STAGES),\
+  $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/$(stage).odb)) 2>/dev/null))
+
+# SCAN SHIFT
+# The netlist of each level's newest database is shifted in the shift mode
+# with cell models read from the kit's Liberty, and the top with the
+# partition's own layout netlist in all four places.
+SCAN_BUILD := $(BUILD)/scan_sim
+SCAN_RUN = python3 tests/scan/run_scan.py --timeout $(SIM_TIMEOUT) \
+  --simulator "$(SIM_BATCH) --top scan_tb -f" --write-netlist "$(SIM_NETLIST_WRITER)"
+SCAN_SLICE = --level fdc_slice --db "$(call sim_newest_db,fdc_slice)" --chains $(BUILD)/fdc_slice/scan/chains.txt
+
+.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-case
+
+scan-sim: scan-sim-slice scan-sim-top
+
+scan-sim-slice:
+	$(SCAN_RUN) $(SCAN_SLICE) --work $(SCAN_BUILD)/fdc_slice
+
+scan-sim-top:
+	$(SCAN_RUN) --level fdc_top --db "$(call sim_newest_db,fdc_top)" --chains $(BUILD)/fdc_top/scan/chains.txt \
+	  --partition-db "$(call sim_newest_db,fdc_slice)" --partition-chains $(BUILD)/fdc_slice/scan/chains.txt \
+	  --work $(SCAN_BUILD)/fdc_top
+
+# The SCD pin in the middle of partition chain 2 is tied low in a copy of the
+# netlist, and chain 2 alone must fail.
+scan-sim-case:
+	$(SCAN_RUN) $(SCAN_SLICE) --cut 2 --work $(SCAN_BUILD)/case
+
+# UNKNOWNS AFTER RESET
+# Each level runs from an unknown state as RTL, as its synthesized netlist
+# and as the netlist of its newest layout database.
+XCHECK_BUILD := $(BUILD)/xcheck
+XCHECK_RUN = python3 tests/xcheck/run_xcheck.py --timeout $(SIM_TIMEOUT) --write-netlist "$(SIM_NETLIST_WRITER)"
+XCHECK_SLICE = $(XCHECK_RUN) --level fdc_slice --simulator "$(SIM_BATCH) --top xcheck_slice_tb -f"
+
+.PHONY: xcheck xcheck-slice xcheck-top xcheck-case
+
+xcheck: xcheck-slice xcheck-top
+
+xcheck-slice: $(SLICE_SYNTH)/fdc_slice.v
+	$(XCHECK_SLICE) --work $(XCHECK_BUILD)/fdc_slice \
+	  --rtl $(SLICE_RTL) --netlist $(SLICE_SYNTH)/fdc_slice.v --layout-db "$(call sim_newest_db,fdc_slice)"
+
+xcheck-top: $(TOP_SYNTH)/fdc_top.v $(SLICE_SYNTH)/fdc_slice.v
+	$(XCHECK_RUN) --level fdc_top --simulator "$(SIM_BATCH) --top xcheck_top_tb -f" --work $(XCHECK_BUILD)/fdc_top \
+	  --rtl $(TOP_RTL) --netlist $(TOP_SYNTH)/fdc_top.v $(SLICE_SYNTH)/fdc_slice.v \
+	  --layout-db "$(call sim_newest_db,fdc_top)" --partition-db "$(call sim_newest_db,fdc_slice)"
+
+# A copy of the partition RTL whose lbl_valid keeps no reset value must fail
+# on lbl_valid alone.
+xcheck-case:
+	$(XCHECK_SLICE) --work $(XCHECK_BUILD)/case --rtl $(SLICE_RTL) \
+	  --drop-reset fdc_slice_classify.sv lbl_valid --expect-fail lbl_valid
