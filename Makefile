@@ -150,3 +150,4 @@ pictures:
 		$(PICTURE_RUN) flow/common/picture.tcl
 	LEF_FILES="$(PICTURE_LEFS) $(BUILD)/fdc_top/slice/fdc_slice.lef" DEF_IN=$(TOP_PICTURE_DEF) \
 		IMAGE_OUT=doc/pictures/fdc_top.png $(PICTURE_RUN) flow/fdc_top/picture_cells.tcl
+include tools/sim.mk
