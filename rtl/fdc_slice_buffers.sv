@@ -304,14 +304,14 @@ module fdc_slice_buffers (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) p5_take |-> filled_first[popped_early[1:0]]);
-  assert property (@(posedge clk) disable iff (!rst_n) p6_take |-> filled_first[popped[1:0]] && filled_second[popped[1:0]]);
-  assert property (@(posedge clk) disable iff (!rst_n) (tag2_valid && !tag2_second) |-> !filled_first[tag2_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) (tag2_valid && tag2_second) |-> !filled_second[tag2_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> !active);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) p5_take |-> filled_first[popped_early[1:0]]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) p6_take |-> filled_first[popped[1:0]] && filled_second[popped[1:0]]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (tag2_valid && !tag2_second) |-> !filled_first[tag2_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (tag2_valid && tag2_second) |-> !filled_second[tag2_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> !active);
 
   for (genvar i = 0; i < 3; i++) begin : g_collision
-    assert property (@(posedge clk) disable iff (!rst_n) !(wr_en[i] && rd_en[i] && wr_addr[i] == rd_addr[i]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wr_en[i] && rd_en[i] && wr_addr[i] == rd_addr[i]));
   end
 `endif
 

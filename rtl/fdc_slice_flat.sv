@@ -216,7 +216,7 @@ module fdc_slice_flat (
 
 `ifndef SYNTHESIS
   // Every line is 512 pairs, so a line always starts at pair 0
-  assert property (@(posedge clk) disable iff (!rst_n) (pix_valid && pix_sol) |-> pair_index == 9'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pix_valid && pix_sol) |-> pair_index == 9'd0);
 `endif
 
 endmodule

@@ -230,7 +230,7 @@ module fdc_slice_gain (
 
 `ifndef SYNTHESIS
   // The head entry must hold the word of the pair that takes it
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pix_valid |-> (slot_addr[pair_index[2:0]] == pair_index && ahead != 9'd0 && !(tag0_valid && !tag0_cfg && tag0_addr == pair_index) && !(tag1_valid && !tag1_cfg && tag1_addr == pair_index) && !(tag2_valid && !tag2_cfg && tag2_addr == pair_index)));
 `endif
 
