@@ -70,6 +70,14 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The partition takes rst_n straight from the top, whose reset synchronizers
+# use scan_mode for their bypass. The port stays so that the partition and
+# the top keep one scan interface.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "no reset is generated inside the partition, so nothing here reads scan_mode"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

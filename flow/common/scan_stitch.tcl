@@ -78,7 +78,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan stitch: scan_in\[$chain\] or scan_out\[$chain\] has no net"
   }
 
-  set previous $in_net
+  # Each chain starts at a buffer beside its input pin, so that no port
+  # meets a flop directly.
+  set chain_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm X] connect $chain_net
+  set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $in_buffer setLocation \
+    [expr { min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$in_buffer getMaster] getWidth]) }] \
+    [expr { min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$in_buffer getMaster] getHeight]) }]
+  $in_buffer setPlacementStatus PLACED
+
+  set previous $chain_net
   set position 0
   foreach flop [lindex $chains $chain] {
     set scan_input [$flop findITerm SCD]

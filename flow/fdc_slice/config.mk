@@ -43,6 +43,13 @@ export STRAP_PITCH      = 84
 export STRAP_VDD_OFFSET = 21
 export STRAP_VSS_OFFSET = 63
 
+# Metal5 strap positions are counted in rows from the core's south edge.
+# Half rows put them midway between two rails.
+export CORE_STRAP_WIDTH   = 1.6
+export CORE_STRAP_ROWS    = 14
+export CORE_STRAP_VSS_ROW = 4.5
+export CORE_STRAP_VDD_ROW = 11.5
+
 # PLACEMENT
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
@@ -51,7 +58,16 @@ export SCAN_CHAIN_FILE   = $(SLICE_BUILD)/scan/chains.txt
 export SCAN_NO_END_PATTERN = *stage1*
 
 # CLOCK TREE
-export CTS_BUF_DISTANCE = 100
+# Registers on port paths must stay within 3 % of the period (235 ps) of the
+# mean clock arrival at every corner. The bound holds the whole tree well
+# inside that, routing included.
+export CTS_SKEW_LIMIT = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_DIR)/post_cts.tcl
 export SLICE_SDC_FILE = $(SDC_FILE)
+
+# ROUTING
+# Antennas left after detailed routing get diodes and another routing pass.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+include $(PROJECT_ROOT)/tools/layout.mk

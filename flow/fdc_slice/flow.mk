@@ -10,7 +10,7 @@ PNR_EXE ?= $(PNR_CMD)
 # INPUTS
 # A stand-in netlist and SDC serve until synthesis and constraints exist.
 SLICE_NETLIST ?= $(firstword $(wildcard $(SLICE_BUILD)/synth/fdc_slice.v) $(SLICE_BUILD)/stub/fdc_slice_stub.v)
-SLICE_SDC     ?= $(firstword $(wildcard $(SLICE_ROOT)/constraints/fdc_slice_func.sdc) $(SLICE_BUILD)/stub/stub.sdc)
+SLICE_SDC     ?= $(if $(wildcard $(SLICE_ROOT)/constraints/fdc_slice_func.sdc),$(SLICE_FLOW)/layout.sdc,$(SLICE_BUILD)/stub/stub.sdc)
 SLICE_THREADS ?= 6
 
 SLICE_RESULTS = $(SLICE_BUILD)/orfs/results/ihp-sg13g2/fdc_slice/base
@@ -22,19 +22,22 @@ SLICE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(SLICE_ROOT)
   $(foreach name,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(name).lef)
 SLICE_PICTURE = LEF_FILES="$(SLICE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-SLICE_SETTINGS = $(SLICE_FLOW)/config.mk $(SLICE_COMMON)/platform.mk \
+SLICE_SETTINGS = $(SLICE_FLOW)/config.mk $(SLICE_COMMON)/platform.mk $(SLICE_ROOT)/tools/layout.mk \
   $(SLICE_COMMON)/tracks.tcl $(SLICE_COMMON)/fastroute.tcl
 SLICE_FLOORPLAN_INPUTS = $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pins.tcl \
   $(SLICE_FLOW)/rows.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_COMMON)/scan_swap.tcl
 SLICE_PLACE_INPUTS = $(SLICE_COMMON)/scan_stitch.tcl
 SLICE_CTS_INPUTS = $(SLICE_FLOW)/post_cts.tcl
 SLICE_GRT_INPUTS =
-SLICE_VIEWS_INPUTS = $(SLICE_FLOW)/views.tcl
+SLICE_ROUTE_INPUTS =
+SLICE_FINISH_INPUTS = $(SLICE_COMMON)/gds_pins.py $(SLICE_COMMON)/write_netlist.tcl
+SLICE_VIEWS_INPUTS = $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/flow.mk
 
-.PHONY: slice-floorplan slice-place slice-cts slice-grt slice-views slice-check slice-report slice-clean FORCE
+.PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-finish slice-views slice-check \
+  slice-report slice-clean FORCE
 
 ifeq ($(strip $(PNR_EXE)),)
-slice-floorplan slice-place slice-cts slice-grt slice-views:
+slice-floorplan slice-place slice-cts slice-grt slice-route slice-finish slice-views:
 	@echo "PNR_EXE is not set: tools/tools.mk defines the place-and-route command" >&2
 	@exit 1
 else
@@ -42,6 +45,8 @@ slice-floorplan: $(SLICE_STAMPS)/floorplan.done
 slice-place: $(SLICE_STAMPS)/place.done
 slice-cts: $(SLICE_STAMPS)/cts.done
 slice-grt: $(SLICE_STAMPS)/grt.done
+slice-route: $(SLICE_STAMPS)/route.done
+slice-finish: $(SLICE_STAMPS)/finish.done
 slice-views: $(SLICE_STAMPS)/views.done
 endif
 
@@ -58,7 +63,8 @@ $(SLICE_STAMPS)/%.sum: FORCE
 	@echo "netlist $(SLICE_NETLIST) sdc $(SLICE_SDC)" >> $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-SLICE_SYNTH_INPUTS = $(SLICE_NETLIST) $(wildcard $(dir $(SLICE_SDC))*.sdc)
+SLICE_SYNTH_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(wildcard $(SLICE_ROOT)/constraints/fdc_slice_*.sdc \
+  $(SLICE_ROOT)/constraints/fdc_environment.sdc)
 
 # STAGES
 $(SLICE_STAMPS)/synth.done: $(SLICE_STAMPS)/synth.sum
@@ -98,24 +104,55 @@ $(SLICE_STAMPS)/grt.done: $(SLICE_STAMPS)/grt.sum $(SLICE_STAMPS)/cts.done
 	DB_IN=$(SLICE_RESULTS)/5_1_grt.odb DEF_OUT=$(SLICE_BUILD)/grt.def $(SLICE_PNR) $(SLICE_COMMON)/write_def.tcl
 	touch $@
 
+# ROUTING
+$(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/route.sum $(SLICE_STAMPS)/grt.done
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DB_IN=$(SLICE_RESULTS)/5_route.odb DEF_OUT=$(SLICE_BUILD)/routed.def $(SLICE_PNR) $(SLICE_COMMON)/write_def.tcl
+	touch $@
+
+# FINAL DATABASE
+# Pin shapes that the merged GDS has on the pin purpose alone are copied to
+# the drawing purpose, where the top's wires and the rule deck see them.
+SLICE_FINAL = $(SLICE_BUILD)/final
+$(SLICE_STAMPS)/finish.done: $(SLICE_STAMPS)/finish.sum $(SLICE_STAMPS)/route.done
+	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(SLICE_FINAL)
+	DB_IN=$(SLICE_RESULTS)/6_final.odb DEF_OUT=$(SLICE_FINAL)/fdc_slice.def $(SLICE_PNR) $(SLICE_COMMON)/write_def.tcl
+	DB_IN=$(SLICE_RESULTS)/6_final.odb VERILOG_OUT=$(SLICE_FINAL)/fdc_slice.v $(SLICE_PNR) $(SLICE_COMMON)/write_netlist.tcl
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_FINAL)/fdc_slice.sdc
+	klayout -b -r $(SLICE_COMMON)/gds_pins.py -rd input=$(SLICE_RESULTS)/6_final.gds -rd output=$(SLICE_FINAL)/fdc_slice.gds
+	DEF_IN=$(SLICE_FINAL)/fdc_slice.def IMAGE_OUT=$(SLICE_BUILD)/pictures/final.png \
+	  $(SLICE_PICTURE) $(SLICE_COMMON)/picture.tcl
+	touch $@
+
+# VIEWS FOR THE TOP
 # One session for each corner, so that no view takes another corner's delays.
-$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/views.sum $(SLICE_STAMPS)/grt.done
+$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/views.sum $(SLICE_STAMPS)/finish.done
 	mkdir -p $(SLICE_BUILD)/views
 	for corner in slow typ fast; do \
-	  CORNER=$$corner DB_IN=$(SLICE_RESULTS)/5_1_grt.odb SDC_IN=$(SLICE_RESULTS)/5_1_grt.sdc \
+	  CORNER=$$corner DB_IN=$(SLICE_RESULTS)/6_final.odb SDC_IN=$(SLICE_FINAL)/fdc_slice.sdc \
 	    VIEW_DIR=$(SLICE_BUILD)/views LIB_DIR=$(SLICE_ROOT)/build/lib \
 	    $(SLICE_PNR) $(SLICE_FLOW)/views.tcl || exit 1; \
 	done
+	cp $(SLICE_FINAL)/fdc_slice.gds $(SLICE_FINAL)/fdc_slice.v $(SLICE_BUILD)/views/
+	# TopMetal1 holds nothing but the supply straps, which are pins, so the
+	# blanket obstruction there goes: the top joins the straps and routes
+	# between them.
+	awk '/^ *OBS/ { obs = 1 } obs && /^ *LAYER / { skip = ($$2 == "TopMetal1") } \
+	  obs && /^ *END *$$/ { obs = 0; skip = 0 } !skip' $(SLICE_BUILD)/views/fdc_slice.lef \
+	  > $(SLICE_BUILD)/views/fdc_slice.lef.new
+	mv $(SLICE_BUILD)/views/fdc_slice.lef.new $(SLICE_BUILD)/views/fdc_slice.lef
 	touch $@
 
 # Slack at the slow and fast corners, clock skew and area of each stage so far
 SLICE_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 slice-report:
 	mkdir -p $(SLICE_BUILD)/reports
-	for stage in 3_place 4_cts 5_1_grt; do \
+	for stage in 3_place 4_cts 5_1_grt 5_route 6_final; do \
 	  [ -f $(SLICE_RESULTS)/$$stage.odb ] || continue; \
 	  DB_IN=$(SLICE_RESULTS)/$$stage.odb SDC_IN=$(SLICE_SDC) FDC_SCAN_FREE=1 \
 	    TREE_BUILT=$$([ $$stage = 3_place ] && echo 0 || echo 1) \
+	    ROUTED=$$(case $$stage in 5_route|6_final) echo 1;; *) echo 0;; esac) \
 	    SLOW_LIB_FILES="$(SLICE_ROOT)/build/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	      $(SLICE_SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
 	      $(SLICE_SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \

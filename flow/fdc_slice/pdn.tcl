@@ -27,9 +27,16 @@ foreach net {VDD VSS} {
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# The core has no Metal5 straps. With them pdngen could not join the rails
-# near each strap to TopMetal1 and stopped (PDN-0179), so Metal5 is used over
-# the upright SRAMs only.
+# Metal5 straps run east to west between the TopMetal1 straps, midway
+# between two rails. Centred on a rail, the straps left pdngen unable to
+# join the rails around them to TopMetal1 (PDN-0179).
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+foreach net {VDD VSS} {
+  add_pdn_stripe -grid core -layer Metal5 -nets $net -width $::env(CORE_STRAP_WIDTH) \
+    -pitch [expr { $::env(CORE_STRAP_ROWS) * $row_height }] \
+    -offset [expr { $::env(CORE_STRAP_${net}_ROW) * $row_height }]
+}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRIDS
 # In R0 and MX the Metal4 supply bars are vertical, so Metal5 straps cross

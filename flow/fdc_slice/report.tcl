@@ -14,7 +14,11 @@ if { [info exists ::env(TREE_BUILT)] && $::env(TREE_BUILT) } {
   set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if { [info exists ::env(ROUTED)] && $::env(ROUTED) } {
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 puts "SETUP"
 report_worst_slack -max -digits 3

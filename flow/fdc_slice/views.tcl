@@ -28,7 +28,7 @@ read_sdc $::env(VIEW_DIR)/fdc_slice_views.sdc
 set_propagated_clock [all_clocks]
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name fdc_slice_$corner $::env(VIEW_DIR)/fdc_slice_$corner.lib
