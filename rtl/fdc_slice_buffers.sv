@@ -282,6 +282,18 @@ module fdc_slice_buffers (
   assign b1_pixels = p6_odd ? queue_b1[popped[1:0]][31:16] : queue_b1[popped[1:0]][15:0];
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has been seen, because from a random
+  // power-up state the partition reset reaches the flops two edges late.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Queue fill for the checks below
   logic [3:0] filled_first;
   logic [3:0] filled_second;
@@ -304,14 +316,14 @@ module fdc_slice_buffers (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) p5_take |-> filled_first[popped_early[1:0]]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) p6_take |-> filled_first[popped[1:0]] && filled_second[popped[1:0]]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (tag2_valid && !tag2_second) |-> !filled_first[tag2_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (tag2_valid && tag2_second) |-> !filled_second[tag2_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> !active);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) p5_take |-> filled_first[popped_early[1:0]]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) p6_take |-> filled_first[popped[1:0]] && filled_second[popped[1:0]]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (tag2_valid && !tag2_second) |-> !filled_first[tag2_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (tag2_valid && tag2_second) |-> !filled_second[tag2_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) start |-> !active);
 
   for (genvar i = 0; i < 3; i++) begin : g_collision
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wr_en[i] && rd_en[i] && wr_addr[i] == rd_addr[i]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(wr_en[i] && rd_en[i] && wr_addr[i] == rd_addr[i]));
   end
 `endif
 

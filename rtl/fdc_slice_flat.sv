@@ -215,8 +215,20 @@ module fdc_slice_flat (
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has been seen, because from a random
+  // power-up state the partition reset reaches the flops two edges late.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Every line is 512 pairs, so a line always starts at pair 0
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pix_valid && pix_sol) |-> pair_index == 9'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (pix_valid && pix_sol) |-> pair_index == 9'd0);
 `endif
 
 endmodule

@@ -229,8 +229,20 @@ module fdc_slice_gain (
   assign head_gains = slot_gains[pair_index[2:0]];
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has been seen, because from a random
+  // power-up state the partition reset reaches the flops two edges late.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The head entry must hold the word of the pair that takes it
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     pix_valid |-> (slot_addr[pair_index[2:0]] == pair_index && ahead != 9'd0 && !(tag0_valid && !tag0_cfg && tag0_addr == pair_index) && !(tag1_valid && !tag1_cfg && tag1_addr == pair_index) && !(tag2_valid && !tag2_cfg && tag2_addr == pair_index)));
 `endif
 
