@@ -71,6 +71,32 @@ proc fdc_first_stage {inst domain_of} {
   return 0
 }
 
+# A chain's last flop drives scan_out in functional mode too, so it must be
+# one that the reset clears, or scan_out is unknown after reset.
+proc fdc_has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driven 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      if {[string match *tie* [[[$other getInst] getMaster] getName]]} {
+        return 0
+      }
+      set driven 1
+    }
+  }
+  if {!$driven && [llength [$net getBTerms]] == 0} {
+    return 0
+  }
+  return 1
+}
+
 # ORDER BY LOCATION
 # Flops are taken row band by row band, alternating direction, and each
 # domain's list is cut into as many chains as it has.
@@ -120,15 +146,16 @@ dict for {domain chains} $domain_chains {
       error "scan_stitch: chain $chain has no flops"
     }
 
-    # Move a synchronizer's first stage off the end of the chain
+    # End on a flop with a reset that is no synchronizer's first stage
     set end [expr {[llength $members] - 1}]
     for {set index $end} {$index >= 0} {incr index -1} {
-      if {![fdc_first_stage [lindex $members $index] $domain_of]} {
+      set candidate [lindex $members $index]
+      if {![fdc_first_stage $candidate $domain_of] && [fdc_has_reset $candidate]} {
         break
       }
     }
     if {$index < 0} {
-      error "scan_stitch: chain $chain holds only synchronizer first stages"
+      error "scan_stitch: chain $chain has no flop with a reset that may end it"
     }
     if {$index != $end} {
       set keep [lindex $members $index]
