@@ -151,3 +151,15 @@ pictures:
 	LEF_FILES="$(PICTURE_LEFS) $(BUILD)/fdc_top/slice/fdc_slice.lef" DEF_IN=$(TOP_PICTURE_DEF) \
 		IMAGE_OUT=doc/pictures/fdc_top.png $(PICTURE_RUN) flow/fdc_top/picture_cells.tcl
 include tools/sim.mk
+
+# OWN CHECKS ACROSS LEVELS
+SLICE_SIGNOFF ?= build/signoff/fdc_slice
+TOP_SIGNOFF ?= build/signoff/fdc_top
+include flow/own_checks.mk
+
+# SIGN-OFF
+# Rebuilds both levels to GDS and runs the sign-off command and the
+# project's own checks; it takes about an hour and a half.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

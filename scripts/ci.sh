@@ -41,18 +41,23 @@ step audit make audit
 step audit-case make audit-case
 
 # PARTITION LAYOUT
-step slice-layout make slice-grt slice-views
+step slice-layout make slice-finish slice-views
 step slice-check make slice-check
 step slice-early signoff run signoff/fdc_slice.toml --early build/fdc_slice/placed.def --out build/ci/signoff/slice-early
 step slice-gate make gate-slice
 step slice-equiv make equiv-slice
 
 # TOP LAYOUT
-step top-layout make top-place
+step top-layout make top-finish
 step top-check make top-check
 step top-early signoff run signoff/fdc_top.toml --early build/fdc_top/placed.def --out build/ci/signoff/top-early
 step top-gate make gate-top
 step top-equiv make equiv-top
+
+# OWN CHECKS ON THE LAYOUT NETLISTS
+step final-audit make audit AUDIT_SLICE=build/fdc_slice/final/fdc_slice.v AUDIT_TOP=build/fdc_top/final/fdc_top.v
+step scan-sim make scan-sim scan-sim-case
+step xcheck make xcheck xcheck-case
 
 echo "ci:$failed_steps"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Rebuilds every level to GDS, runs the sign-off command on each and then
+# the project's own checks. Every step runs; the count comes last.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_all
+jobs=${SIGNOFF_JOBS:-6}
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+  local name=$1
+  shift
+  local log=build/signoff_all/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+}
+
+# PARTITION
+step slice-build make lib synth-slice slice-finish slice-views
+step slice-signoff signoff run signoff/fdc_slice.toml --out build/signoff/fdc_slice -j "$jobs"
+
+# TOP
+step top-build make synth-top top-finish
+step top-signoff signoff run signoff/fdc_top.toml --out build/signoff/fdc_top -j "$jobs"
+
+# OWN CHECKS
+step audit make audit AUDIT_SLICE=build/fdc_slice/final/fdc_slice.v AUDIT_TOP=build/fdc_top/final/fdc_top.v
+step floorplan make slice-check top-check
+step scan-sim make scan-sim
+step xcheck make xcheck
+step flat-timing make flat-timing
+step ir-sum make ir-sum
+
+echo "signoff:$failed_steps"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
