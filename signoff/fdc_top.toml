@@ -5,7 +5,7 @@ design = "designs/fdc_top.json"
 slice_views = "build/fdc_slice/views"
 final = "build/fdc_top/final"
 
-# Layout results as the top flow will write them
+# Final database and merged GDS of make top-finish
 [files]
 synth = "build/fdc_top/synth/fdc_top.v"
 def = "$final/fdc_top.def"
@@ -32,6 +32,8 @@ name = "fdc_slice"
 lef = "$slice_views/fdc_slice.lef"
 gds = "$slice_views/fdc_slice.gds"
 lib = { slow = "$slice_views/fdc_slice_slow.lib", typical = "$slice_views/fdc_slice_typ.lib", fast = "$slice_views/fdc_slice_fast.lib" }
+# The partition's own passing run, on the same GDS
+report = "build/fdc_slice_signoff/full/report.json"
 
 # PORTS
 [[timing.port]]

@@ -16,11 +16,13 @@ export WORK_HOME           ?= $(TOP_BUILD)/orfs
 SLICE_LEF      ?= $(PROJECT_ROOT)/build/fdc_slice/views/fdc_slice.lef
 SLICE_SLOW_LIB ?= $(PROJECT_ROOT)/build/fdc_slice/views/fdc_slice_slow.lib
 SLICE_FAST_LIB ?= $(PROJECT_ROOT)/build/fdc_slice/views/fdc_slice_fast.lib
+SLICE_GDS      ?= $(PROJECT_ROOT)/build/fdc_slice/views/fdc_slice.gds
 
 export ADDITIONAL_LEFS      += $(SLICE_LEF)
 export ADDITIONAL_SLOW_LIBS  = $(SLICE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS  = $(SLICE_FAST_LIB)
 export ADDITIONAL_LIBS       = $(SLICE_SLOW_LIB)
+export ADDITIONAL_GDS       += $(SLICE_GDS)
 
 # The flow leaves scan_en and scan_mode free, so that shift paths get hold repair.
 export FDC_SCAN_FREE = 1
@@ -40,15 +42,23 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/sram_flops.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+# The 83 camera pins packed at the track pitch overflowed the die edge.
+export PLACE_PINS_ARGS      = -min_distance 5
 export SCAN_CHAIN_FILE      = $(TOP_BUILD)/scan/chains.txt
 export PLACE_DENSITY        = 0.60
 export GPL_TIMING_DRIVEN    = 1
 
 # CLOCK TREE
+# Registers on port paths must stay within 3 % of the period (235 ps) of the
+# mean arrival. Unbounded, the tree spent 2 ns of skew on data paths.
+export CTS_SKEW_LIMIT = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/partition_antennas.tcl
+
+include $(PROJECT_ROOT)/tools/layout_top.mk

@@ -101,6 +101,16 @@ set ::fdc_keepout [list [expr {$::fdc_die_width - $::fdc_keepout_size}] \
 puts [format "floorplan: die %.2f x %.2f um, array at (%.2f, %.2f), step %.2f um, channel %.2f um" \
   $::fdc_die_width $::fdc_die_height $::fdc_array_x $::fdc_array_y $::fdc_step $::fdc_channel]
 
+# DIODE ROW
+# The one row of the channel between the partition rows that keeps its sites,
+# next to the upper partitions and clear of their 6 um row halo
+set fdc_row_height 3.78
+set fdc_row_halo 6.0
+set fdc_upper_edge [expr {$::fdc_array_y + $::fdc_step_y}]
+set fdc_diode_y [expr {floor(($fdc_upper_edge - $fdc_row_halo - $fdc_row_height) / $fdc_row_height + 1e-6) * $fdc_row_height}]
+set ::fdc_diode_row [list [expr {$::fdc_array_x - 10.0}] $fdc_diode_y \
+  [expr {$::fdc_array_x + $::fdc_step + $::fdc_side + 10.0}] [expr {$fdc_diode_y + $fdc_row_height}]]
+
 # The core is the die: there is no ring, and the straps are the block's pins.
 set ::env(DIE_AREA) [list 0 0 $::fdc_die_width $::fdc_die_height]
 set ::env(CORE_AREA) $::env(DIE_AREA)

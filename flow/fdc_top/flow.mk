@@ -16,22 +16,24 @@ TOP_STANDIN := $(TOP_BUILD)/standin
 TOP_SLICE_LEF  ?= $(firstword $(wildcard $(TOP_VIEWS)/fdc_slice.lef) $(TOP_STANDIN)/fdc_slice.lef)
 TOP_SLICE_SLOW ?= $(firstword $(wildcard $(TOP_VIEWS)/fdc_slice_slow.lib) $(TOP_STANDIN)/fdc_slice.lib)
 TOP_SLICE_FAST ?= $(firstword $(wildcard $(TOP_VIEWS)/fdc_slice_fast.lib) $(TOP_STANDIN)/fdc_slice.lib)
+TOP_SLICE_GDS  ?= $(TOP_VIEWS)/fdc_slice.gds
 TOP_THREADS ?= 6
 
 TOP_RESULTS = $(TOP_BUILD)/orfs/results/ihp-sg13g2/fdc_top/base
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
-  SLICE_LEF=$(TOP_BUILD)/slice/fdc_slice.lef SLICE_SLOW_LIB=$(TOP_SLICE_SLOW) SLICE_FAST_LIB=$(TOP_SLICE_FAST)
+  SLICE_LEF=$(TOP_BUILD)/slice/fdc_slice.lef SLICE_SLOW_LIB=$(TOP_SLICE_SLOW) SLICE_FAST_LIB=$(TOP_SLICE_FAST) \
+  SLICE_GDS=$(TOP_SLICE_GDS)
 TOP_PNR = $(PNR_EXE) -no_init -exit -threads $(TOP_THREADS)
 TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(TOP_ROOT)/build/lib/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(TOP_BUILD)/slice/fdc_slice.lef
 TOP_PICTURE = LEF_FILES="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: top-standin top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-timing top-cts-timing top-check top-check-case top-clean
+.PHONY: top-standin top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish top-timing top-cts-timing top-check top-check-case top-clean
 
 ifeq ($(strip $(PNR_EXE)),)
-top-synth top-floorplan top-place top-cts top-grt top-route top-finish:
+top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish:
 	@echo "PNR_EXE is not set: tools/tools.mk defines the place-and-route command" >&2
 	@exit 1
 else
@@ -41,6 +43,7 @@ top-place: $(TOP_BUILD)/stamps/place.done
 top-cts: $(TOP_BUILD)/stamps/cts.done
 top-grt: $(TOP_BUILD)/stamps/grt.done
 top-route: $(TOP_BUILD)/stamps/route.done
+top-eco: $(TOP_BUILD)/stamps/eco.done
 top-finish: $(TOP_BUILD)/stamps/finish.done
 endif
 
@@ -48,14 +51,14 @@ top-standin:
 	tclsh $(TOP_FLOW)/standin_views.tcl $(TOP_STANDIN)
 
 # PARTITION ABSTRACT
-# The abstract obstructs all of TopMetal1, where the partition has nothing
-# but its supply straps. That keeps the top's straps off the strap pins and
-# its signals off the free tracks between them, so the top reads a copy
-# without the TopMetal1 obstruction.
+# The top routes signals over the partitions on TopMetal1, between their
+# supply straps, so an abstract that obstructs TopMetal1 is refused. The
+# copy keeps the path that the gate and picture targets read.
 $(TOP_BUILD)/slice/fdc_slice.lef: $(TOP_SLICE_LEF)
 	mkdir -p $(@D)
-	awk '/^ *OBS/ { obs = 1 } obs && /^ *LAYER / { skip = ($$2 == "TopMetal1") } \
-	  obs && /^ *END *$$/ { obs = 0; skip = 0 } !skip' $< > $@
+	! awk '/^ *OBS/ { obs = 1 } obs && /^ *LAYER +TopMetal1/ { found = 1 } \
+	  obs && /^ *END *$$/ { obs = 0 } END { exit !found }' $<
+	cp $< $@
 
 # STAGES
 $(TOP_BUILD)/stamps/synth.done: $(TOP_NETLIST) $(TOP_SDC) $(TOP_BUILD)/slice/fdc_slice.lef $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST)
@@ -95,17 +98,31 @@ $(TOP_BUILD)/stamps/grt.done: $(TOP_BUILD)/stamps/cts.done $(TOP_FLOW)/partition
 	DB_IN=$(TOP_RESULTS)/5_1_grt.odb DEF_OUT=$(TOP_BUILD)/grt.def $(TOP_PNR) $(TOP_COMMON)/write_def.tcl
 	touch $@
 
+# The detailed route is kept as 5_2_route_pre_eco.odb, and the ECO below
+# writes the 5_2_route.odb that the fill step reads.
 $(TOP_BUILD)/stamps/route.done: $(TOP_BUILD)/stamps/grt.done
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
+	touch $@
+
+# TIMING ECO
+$(TOP_BUILD)/stamps/eco.done: $(TOP_BUILD)/stamps/route.done $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/tools/layout_top_eco.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	test -f $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	DB_IN=$(TOP_RESULTS)/5_route.odb DEF_OUT=$(TOP_BUILD)/routed.def $(TOP_PNR) $(TOP_COMMON)/write_def.tcl
 	touch $@
 
-# The GDS merge waits for the partition's GDS, so this stops at the final
-# database, its DEF and the flow's final report.
-$(TOP_BUILD)/stamps/finish.done: $(TOP_BUILD)/stamps/route.done
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# FINAL DATABASE AND GDS
+# The GDS merges the SRAMs' and the partition's GDS. Top-level pin shapes are
+# copied to the drawing purpose, as in the partition's own GDS.
+$(TOP_BUILD)/stamps/finish.done: $(TOP_BUILD)/stamps/eco.done $(TOP_SLICE_GDS)
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(TOP_BUILD)/final
-	DB_IN=$(TOP_RESULTS)/6_1_fill.odb DEF_OUT=$(TOP_BUILD)/final/fdc_top.def $(TOP_PNR) $(TOP_COMMON)/write_def.tcl
+	DB_IN=$(TOP_RESULTS)/6_final.odb DEF_OUT=$(TOP_BUILD)/final/fdc_top.def $(TOP_PNR) $(TOP_COMMON)/write_def.tcl
+	klayout -b -r $(TOP_COMMON)/gds_pins.py -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_BUILD)/final/fdc_top.gds
+	DEF_IN=$(TOP_BUILD)/final/fdc_top.def IMAGE_OUT=$(TOP_BUILD)/pictures/final.png \
+	  $(TOP_PICTURE) $(TOP_COMMON)/picture.tcl
 	touch $@
 
 # TIMING

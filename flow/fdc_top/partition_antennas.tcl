@@ -19,8 +19,33 @@ proc fdc_add_diode {block master net x y} {
   $diode setPlacementStatus PLACED
 }
 
+# The diode row between the partition rows is opened for them now
+source [file join [file dirname [info script]] floorplan.tcl]
+set microns [[ord::get_db] getDbuPerMicron]
+set diode_box [lmap value $::fdc_diode_row {expr {round($value * $microns)}}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $diode_box} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Pins on the channel between the partition columns have no row within
+# reach, and a diode legalized hundreds of microns away would only add wire.
+proc fdc_row_near {block x y reach} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
+        && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set inputs 0
 set gates 0
+set unprotected {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fdc_slice"} {
     continue
@@ -44,6 +69,10 @@ foreach inst [$block getInsts] {
       } else {
         set y [expr {[$bounds yMax] + $step}]
       }
+      if {![fdc_row_near $block $x $y [expr {5 * $step}]]} {
+        lappend unprotected "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
       fdc_add_diode $block $diode_master $net $x $y
       incr inputs
     } elseif {[$iterm isOutputSignal]} {
@@ -58,6 +87,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "partition antennas: $inputs diodes at partition inputs, $gates at gates that partitions drive"
+puts "partition antennas: [llength $unprotected] inputs with no row beside them: [lsort $unprotected]"
 
 global_connect
 detailed_placement

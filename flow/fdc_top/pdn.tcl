@@ -26,13 +26,34 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $::fdc_strap_width -pitch $pitc
 # Metal5 runs between the rails, a quarter of a row pair off the VSS rails
 # (which lie on multiples of 7.56 um), so that it never covers a rail and
 # the stacked vias from the rails to TopMetal1 pass it.
+# The pair is shifted by whole row pairs until neither strap crosses the
+# channel between the partition rows, whose horizontal tracks all carry
+# signals.
 set row_pair 7.56
 set metal5_width 2.0
 set metal5_pitch [expr {10 * $row_pair}]
-add_pdn_stripe -grid top -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-  -offset [expr {$row_pair / 4.0}] -nets VDD
-add_pdn_stripe -grid top -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-  -offset [expr {$row_pair * 5 + $row_pair / 4.0}] -nets VSS
+set channel_low [expr {$::fdc_array_y + $::fdc_side - $metal5_width}]
+set channel_high [expr {$::fdc_array_y + $::fdc_step_y + $metal5_width}]
+for {set shift 0} {$shift < 10} {incr shift} {
+  set vdd_strap [expr {$row_pair / 4.0 + $shift * $row_pair}]
+  set vss_strap [expr {$vdd_strap + 5 * $row_pair}]
+  set clear 1
+  foreach strap [list $vdd_strap $vss_strap] {
+    set next [expr {$strap + ceil(($channel_low - $strap) / $metal5_pitch) * $metal5_pitch}]
+    if {$next < $channel_high} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    break
+  }
+}
+if {!$clear} {
+  error "pdn: no Metal5 strap offset keeps the channel between the partition rows clear"
+}
+add_pdn_stripe -grid top -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $vdd_strap -nets VDD
+add_pdn_stripe -grid top -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $vss_strap -nets VSS
+puts [format "pdn: Metal5 straps of VDD at %.2f um and VSS at %.2f um, every %.2f um" $vdd_strap $vss_strap $metal5_pitch]
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {Metal5 TopMetal1}

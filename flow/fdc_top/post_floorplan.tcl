@@ -26,5 +26,14 @@ set channel_y1 [expr {$::fdc_array_y - $row_reach}]
 set channel_y2 [expr {$::fdc_array_y + $::fdc_step_y + $::fdc_side_y + $row_reach}]
 create_blockage -region [list $channel_x1 $channel_y1 $channel_x2 $channel_y2]
 
+# CHANNEL BETWEEN PARTITION ROWS
+# Repair buffers and read multiplexer gates placed here drove the
+# configuration buses of u_slice2 and u_slice3 along the channel, which then
+# overflowed. Only the row next to the upper partitions keeps its sites, for
+# the diodes at their south pins (rows.tcl blocks it until then). The buses
+# then reach those pins straight over the lower partitions.
+create_blockage -region [list [lindex $::fdc_diode_row 0] [expr {$::fdc_array_y + $::fdc_side - $row_reach}] \
+  [lindex $::fdc_diode_row 2] [lindex $::fdc_diode_row 1]]
+
 # SCAN FLOPS
 source [file join $::env(PROJECT_ROOT) flow common scan_swap.tcl]

@@ -45,3 +45,8 @@ foreach box $blockages {
   }
 }
 puts "rows: $split rows split around [llength $blockages] hard blockages"
+
+# DIODE ROW
+# Blocked until partition_antennas.tcl places the diodes there
+source [file join [file dirname [info script]] floorplan.tcl]
+create_blockage -region $::fdc_diode_row
