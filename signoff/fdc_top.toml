@@ -146,3 +146,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+# Burst type, protection and the BUSY code are not decoded: every beat is a
+# transfer of its own, and BUSY counts as IDLE (interface note, Registers
+# at the top).
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB slave takes each beat alone and reads only htrans[1], so burst type, protection and the BUSY bit are not decoded"

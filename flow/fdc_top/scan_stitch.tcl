@@ -168,6 +168,11 @@ dict for {domain chains} $domain_chains {
     if {$domain eq "clk_core"} {
       set head [$out_port getNet]
       $out_port disconnect
+      # The partition's tail net keeps the port's name after the port moves
+      # on, and a Verilog netlist would then join the two.
+      if {$head ne "NULL"} {
+        $head rename "scan_partition_tail_$chain"
+      }
     } else {
       set head [[fdc_port_net $block "scan_in\[$chain\]"] getNet]
       set old [$out_port getNet]
