@@ -48,8 +48,11 @@ def read_pending(path, gate):
 
 def covering_row(rows, level, side):
     for key, reason in rows:
+        # The gate's own estimate can be open on its own, under gate-LEVEL-SIDE
+        if key == f"gate-{level}-{side}":
+            return key, reason
         parts = key.split(":")
-        if not fnmatch.fnmatchcase(level, parts[0]) or parts[1] != "slack":
+        if len(parts) < 2 or not fnmatch.fnmatchcase(level, parts[0]) or parts[1] != "slack":
             continue
         if len(parts) == 2 or parts[2] == "*" or parts[2].startswith(side):
             return key, reason
