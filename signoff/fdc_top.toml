@@ -27,13 +27,18 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The top is over 10,000 cells, so its decks run as at a release: the kit's
+# main rules without the extra ones, which take over an hour on this die.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "fdc_slice"
 lef = "$slice_views/fdc_slice.lef"
 gds = "$slice_views/fdc_slice.gds"
 lib = { slow = "$slice_views/fdc_slice_slow.lib", typical = "$slice_views/fdc_slice_typ.lib", fast = "$slice_views/fdc_slice_fast.lib" }
 # The partition's own passing run, on the same GDS
-report = "build/fdc_slice_signoff/full/report.json"
+report = "build/signoff/fdc_slice/report.json"
 
 # PORTS
 [[timing.port]]
