@@ -8,13 +8,14 @@ boundaries and corners, the clock and power plans and the block's own hazards.
 Only faults that could be shown with a failing case were kept, and the plan
 was fixed as the table says.
 
-A second reading worked four more cases (rows 8 to 11) through the fixed plan,
-and the plan held for them. They stay in the table because a test must show
-that the RTL keeps to it.
+A second reading of the fixed plan found four more faults (rows 8 to 11),
+each with its failing case, and the plan was fixed for them too.
 
 Tests are ``+test=NAME`` runs of ``tb/fdc_slice_tb.sv`` (partition) and
-``tb/fdc_top_tb.sv`` (top). Power findings are covered by the grid, macros and
-ir checks of the ``signoff`` command.
+``tb/fdc_top_tb.sv`` (top), run by the bench check of the ``signoff``
+command. Power findings are covered by its grid, macros and ir checks.
+"passes" means that the named runs passed in the CI run named in the README,
+with the RTL of that commit. The runs are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,7 @@ ir checks of the ``signoff`` command.
        previous one, and each line-start control travels with its own pairs.
        The 544-cycle line budget is 512 pairs and up to 32 bubbles.
      - partition ``gap0`` and ``bubbles``, top ``workload``
-     - not run yet
+     - passes
    * - 2
      - Turned by 90 degrees, an SRAM has its Metal4 supply pins parallel to
        the Metal5 straps. Ten of the 18 SRAMs (two line buffers per partition
@@ -48,7 +49,8 @@ ir checks of the ``signoff`` command.
        or MX keep the Metal5 straps.
      - grid and macros checks of ``fdc_slice`` and ``fdc_top``, ir check of
        ``fdc_slice``
-     - not run yet
+     - grid, macros and ir pass at the partition (signoff-e057fb8) and grid
+       and macros at the top (top-1807e75)
    * - 3
      - Triggers BF, DF, TR, BF, DF fire and the camera misses the second BF.
        Bursts matched to tags in order put the DF line in the BF slot and the
@@ -61,7 +63,7 @@ ir checks of the ``signoff`` command.
        framing error. A label line whose DF line fails after its labels have
        started ends with an invalid LINE record.
      - top ``framing``
-     - not run yet
+     - passes
    * - 4
      - A weight write waits for the core when ``rst_core_n`` falls. Clearing
        the handshake looks like an acknowledge, so the write ends OKAY and
@@ -71,7 +73,7 @@ ir checks of the ``signoff`` command.
        every transfer, including one already in its wait state, gets the
        two-cycle ERROR response.
      - top ``resets`` and ``ahb``
-     - not run yet
+     - passes
    * - 5
      - Partitions own Metal1 to TopMetal1 and TopMetal2 belongs to the chip.
        The top has no layer that crosses the partition TopMetal1 straps, so
@@ -84,7 +86,8 @@ ir checks of the ``signoff`` command.
        and exposes TopMetal1 as its supply pins.
      - grid and ir checks of ``fdc_top``, summed drop of a partition and the
        top
-     - not run yet
+     - grid passes at the top (top-1807e75); the summed drop is not judged
+       yet
    * - 6
      - A full weight set takes at least eight AHB writes of 130 to 160 ns
        each. With shadows loading at every line start, about 8 to 22% of the
@@ -94,7 +97,7 @@ ir checks of the ``signoff`` command.
      - Shadows load together at the first label line after a write to
        COMMIT, and a pending flag can be read.
      - partition ``cfg_stream``, top ``workload``
-     - not run yet
+     - passes
    * - 7
      - ``rec_tready`` stays low while a line of alternating labels closes
        4,096 runs. The record FIFO fills before the line ends, its LINE record
@@ -105,7 +108,7 @@ ir checks of the ``signoff`` command.
        entries are free, which keeps two for LINE records. A line end that
        finds the FIFO full is counted in the next LINE record.
      - top ``dma_stall``
-     - not run yet
+     - passes
    * - 8
      - The flops that drive the address and enables of ``u_gain`` clear
        asynchronously in a core reset and can change inside the macro's setup
@@ -116,7 +119,7 @@ ir checks of the ``signoff`` command.
        ``clk_core``, so the SRAM controls change only after a clock edge,
        inside timed paths. The 100 ns minimum reset covers those cycles.
      - partition ``reset`` (gains survive), top ``resets``
-     - not run yet
+     - passes
    * - 9
      - Up to eight runs can close in a cycle, but one record is written per
        cycle, so runs can be lost in the per-slice queues without being
@@ -126,7 +129,7 @@ ir checks of the ``signoff`` command.
        counted in the dropped field of the next LINE record and in
        DROP_COUNT.
      - top ``dma_stall`` with dense defects
-     - not run yet
+     - passes
    * - 10
      - When the web stops or reverses, a fraction of 64/64 wraps to 0, a zero
        span gives 0/0, and reversed brackets give a negative fraction.
@@ -136,7 +139,7 @@ ir checks of the ``signoff`` command.
        note, section Positions and fractions), in the reference model and in
        the RTL.
      - top ``web``
-     - not run yet
+     - passes
    * - 11
      - The acknowledge and the core-in-reset level pass separate
        synchronizers, and the fabric side can see the cleared acknowledge a
@@ -146,7 +149,7 @@ ir checks of the ``signoff`` command.
        overrides completion, and the fabric's request toggle is cleared only
        from the level.
      - top ``resets`` (core reset swept over an AHB wait state)
-     - not run yet
+     - passes
 
 Cases that held without a change include the partition area and pinwheel, the
 die with the PLL keep-out clear of the north-east partition, the line buffer

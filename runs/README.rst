@@ -1,0 +1,136 @@
+Runs
+====
+
+Each row is one layout run of one level. Slack is read by the layout gate or
+the partition report script on that stage's database, setup at the slow
+corner and hold at the fast corner, with 5% derates and the specification's
+uncertainty. Before the clock tree, clocks are ideal, so hold at placement
+says little. Overflow is global routing's, against the reduced capacity that
+the flow sets. A run named ``ci-COMMIT`` is ``make ci`` from a clean checkout
+of that commit, ``signoff-COMMIT`` a whole run of the sign-off command on the
+layout built from that commit, and ``top-COMMIT`` the command's layout and
+timing checks on the top. A run named ``trial-N`` was made on a working tree before the
+commit named, and its figures are not reproduced by a committed state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area, utilization
+   * - trial-1 (before ``d1b892b``)
+     - ``fdc_slice``
+     - placement
+     - +0.238
+     - 0
+     - -0.613 (ideal clocks)
+     - not routed
+     - not routed
+     - 60%
+   * - trial-1 (before ``d1b892b``)
+     - ``fdc_slice``
+     - global route
+     - +0.276
+     - 0
+     - +0.100
+     - 1 edge, 1 track
+     - not routed
+     - 1,047,183 um2, 61%
+   * - trial-2 (before ``88c916d``)
+     - ``fdc_top``
+     - placement, timing-driven off
+     - -2.13
+     - -175.85
+     - not read
+     - not routed
+     - not routed
+     - not read
+   * - trial-2 (before ``88c916d``)
+     - ``fdc_top``
+     - placement, timing-driven on
+     - 0.000
+     - 0
+     - +0.068
+     - not routed
+     - not routed
+     - partitions 60.4%
+   * - trial-2 (before ``88c916d``)
+     - ``fdc_top``
+     - detailed route (sign-off ``slack``)
+     - +0.066
+     - 0
+     - +0.004
+     - 4,479 tracks on 1,277 edges
+     - 0 (router); 118 shorts and 8 spacing on TopMetal1 at sign-off
+     - not read
+   * - ci-35645a6
+     - ``fdc_slice``
+     - placement
+     - +0.373
+     - 0
+     - -0.618 (ideal clocks)
+     - not routed
+     - not routed
+     - 1,036,585 um2, 61%
+   * - ci-35645a6
+     - ``fdc_slice``
+     - clock tree
+     - +0.624
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - 1,053,341 um2, 62%
+   * - ci-35645a6
+     - ``fdc_slice``
+     - global route
+     - +0.614
+     - 0
+     - +0.100
+     - 3 edges, 3 tracks
+     - not routed
+     - 1,056,032 um2, 62%
+   * - ci-35645a6
+     - ``fdc_top``
+     - placement
+     - -0.15 (``clk_core``), -1.76 (``rst_ahb_n`` to ``ahb_hreadyout``)
+     - not read
+     - +0.066
+     - not routed
+     - not routed
+     - 7,589,900 um2, 80% of the core with partitions
+   * - signoff-e057fb8
+     - ``fdc_slice``
+     - whole sign-off run, SIGNOFF PASS
+     - +0.307
+     - 0
+     - +0.047
+     - none after repair
+     - 0 (router), DRC and LVS clean
+     - 451,425 um2 of cells, 61.7%
+   * - top-1807e75
+     - ``fdc_top``
+     - routed, ECO, GDS; sign-off layout and timing checks pass
+     - +0.143
+     - 0
+     - +0.064
+     - 0
+     - 0 (router); DRC not finished
+     - 398,261 um2 of cells
+
+Records
+-------
+
+- ``top_placement_timing.rst``: the top's first placement and timing-driven
+  placement.
+- ``slice_mutants.rst``: the partition testbench against mutants.
+- ``top_ahb_release.rst``: AHB transfers right after a fabric reset.
+- ``slice_backend.rst``: the partition's clock tree, grid, routing and
+  sign-off.
+- ``top_backend.rst``: the top's channel congestion, routing and ECO.
