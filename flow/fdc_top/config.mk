@@ -49,6 +49,7 @@ export PLACE_PINS_ARGS      = -min_distance 5
 export SCAN_CHAIN_FILE      = $(TOP_BUILD)/scan/chains.txt
 export PLACE_DENSITY        = 0.60
 export GPL_TIMING_DRIVEN    = 1
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
 
 # CLOCK TREE
 # Registers on port paths must stay within 3 % of the period (235 ps) of the

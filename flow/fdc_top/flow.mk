@@ -120,6 +120,7 @@ $(TOP_BUILD)/stamps/finish.done: $(TOP_BUILD)/stamps/eco.done $(TOP_SLICE_GDS)
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(TOP_BUILD)/final
 	DB_IN=$(TOP_RESULTS)/6_final.odb DEF_OUT=$(TOP_BUILD)/final/fdc_top.def $(TOP_PNR) $(TOP_COMMON)/write_def.tcl
+	DB_IN=$(TOP_RESULTS)/6_final.odb VERILOG_OUT=$(TOP_BUILD)/final/fdc_top.v $(TOP_PNR) $(TOP_COMMON)/write_netlist.tcl
 	klayout -b -r $(TOP_COMMON)/gds_pins.py -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_BUILD)/final/fdc_top.gds
 	DEF_IN=$(TOP_BUILD)/final/fdc_top.def IMAGE_OUT=$(TOP_BUILD)/pictures/final.png \
 	  $(TOP_PICTURE) $(TOP_COMMON)/picture.tcl
