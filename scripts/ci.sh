@@ -4,25 +4,8 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failed_steps=""
-
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failed_steps="$failed_steps $name"
-    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/    /'
-  fi
-}
+step_logs=build/ci
+source scripts/steps.sh
 
 signoff_only() {
   local level=$1 checks=$2 out=$3
@@ -59,6 +42,4 @@ step final-audit make audit AUDIT_SLICE=build/fdc_slice/final/fdc_slice.v AUDIT_
 step scan-sim make scan-sim scan-sim-case
 step xcheck make xcheck xcheck-case
 
-echo "ci:$failed_steps"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish ci

@@ -6,25 +6,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_all
 jobs=${SIGNOFF_JOBS:-6}
-passed=0
-failed=0
-failed_steps=""
-
-step() {
-  local name=$1
-  shift
-  local log=build/signoff_all/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failed_steps="$failed_steps $name"
-    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/    /'
-  fi
-}
+step_logs=build/signoff_all
+source scripts/steps.sh
 
 # PARTITION
 step slice-build make lib synth-slice slice-finish slice-views
@@ -42,6 +25,4 @@ step xcheck make xcheck
 step flat-timing make flat-timing
 step ir-sum make ir-sum
 
-echo "signoff:$failed_steps"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish signoff
