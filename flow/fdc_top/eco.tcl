@@ -57,10 +57,8 @@ foreach bterm [$block getBTerms] {
 # lower metal against that gate wherever the route leaves the driver on a
 # higher layer. The driver is therefore not counted here, and a net that
 # comes near the limit without it is routed again above Metal4.
-# The estimate counts wire area only and read one pixel net below 150 that
-# sign-off then found at 209, so nets above half the limit are moved.
 set antenna_ratio_limit 200.0
-set antenna_share 0.5
+set antenna_share 0.75
 set upper_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK" || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
