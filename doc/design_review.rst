@@ -49,8 +49,8 @@ with the RTL of that commit. The runs are in ``runs/``.
        or MX keep the Metal5 straps.
      - grid and macros checks of ``fdc_slice`` and ``fdc_top``, ir check of
        ``fdc_slice``
-     - grid, macros and ir pass at the partition (signoff-e057fb8) and grid
-       and macros at the top (top-1807e75)
+     - grid, macros and ir pass at the partition (signoff-e057fb8) and at
+       the top (signoff-6e1fe67)
    * - 3
      - Triggers BF, DF, TR, BF, DF fire and the camera misses the second BF.
        Bursts matched to tags in order put the DF line in the BF slot and the
@@ -86,8 +86,8 @@ with the RTL of that commit. The runs are in ``runs/``.
        and exposes TopMetal1 as its supply pins.
      - grid and ir checks of ``fdc_top``, summed drop of a partition and the
        top
-     - grid passes at the top (top-1807e75); the summed drop is not judged
-       yet
+     - grid and ir pass at the top (signoff-6e1fe67); a partition and the
+       top add up to 0.047% of drop
    * - 6
      - A full weight set takes at least eight AHB writes of 130 to 160 ns
        each. With shadows loading at every line start, about 8 to 22% of the

@@ -446,16 +446,34 @@ the top's levels check needs a passing partition run on the same GDS and RTL.
 Open points
 -----------
 
-The interface note (section Partition ``fdc_slice``) bounds a line at 544
-cycles at the partition pins. At the top, pairs follow the camera beats and a
-line spans about 653 cycles. The 544 cycles are the partition's capacity, and
-the partition must not depend on the number of bubbles in a line. The top
-testbench covers the camera-paced case, and the partition testbench so far
-runs lines of up to 32 bubbles.
+The interface note (section Partition ``fdc_slice``) gives the partition's
+line budget as 544 cycles, which is its capacity. At the top, pairs follow
+the camera beats and a line spans about 653 cycles, so the partition must
+not depend on the number of bubbles in a line. The top testbench covers the
+camera-paced case, and the partition testbench runs lines of up to 32
+bubbles and lines with none.
 
-The busiest channel segment carries the 91 south-edge pins of ``u_slice2``
-or ``u_slice3`` and a pixel bus of 37 wires, close to the 130 tracks of a
-30 um channel (estimate). The top has not been routed yet, and this is the first figure to
-check. Bringing the configuration buses of ``u_slice2`` and ``u_slice3`` in
-from opposite ends of the horizontal channel (the west strip and the east
-column) keeps each segment to one configuration bus.
+The top's busiest channel was the horizontal one between the partition
+rows. It overflowed while repair cells sat in it; with the channel kept free
+of cells, the configuration and pixel buses cross the lower partitions on
+TopMetal1 between the partitions' straps (the runs folder has the record).
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The whole
+sign-off run of the partition and the layout and timing checks of the top
+asked for no further RTL change. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+The outlines, from the placed designs:
+
+==============  ============  =============  ================
+Level           Width (um)    Height (um)    Area (mm2)
+==============  ============  =============  ================
+``fdc_slice``   1,314.00      1,314.00       1.727
+``fdc_top``     3,349.92      2,832.48       9.489
+==============  ============  =============  ================
+
+The partition sits at 61.7% utilization (sign-off), against the target of
+62%.

@@ -123,6 +123,24 @@ commit named, and its figures are not reproduced by a committed state.
      - 0
      - 0 (router); DRC not finished
      - 398,261 um2 of cells
+   * - signoff-6e1fe67
+     - ``fdc_top``
+     - whole sign-off run, SIGNOFF FAIL on antenna alone (1 net)
+     - +0.103
+     - 0
+     - +0.106
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 401,331 um2 of cells, 80.2% with partitions
+   * - ci-6e1fe67
+     - ``fdc_top``
+     - routed from a clean checkout; sign-off slack and antenna pass
+     - +0.068
+     - 0
+     - +0.091
+     - 0
+     - 0 (router)
+     - not read
 
 Records
 -------
@@ -134,3 +152,5 @@ Records
 - ``slice_backend.rst``: the partition's clock tree, grid, routing and
   sign-off.
 - ``top_backend.rst``: the top's channel congestion, routing and ECO.
+- ``top_signoff_6e1fe67.rst``: the first whole sign-off run of the top, and
+  the checks across the levels.
