@@ -42,7 +42,8 @@ $(SLICE_SYNTH)/fdc_slice.v: $(SLICE_RTL) constraints/fdc_slice_func.sdc constrai
 
 # The partition is a black box here, and its timing view is read once layout has written it
 $(TOP_SYNTH)/fdc_top.v: $(TOP_RTL) constraints/fdc_top_func.sdc constraints/fdc_top_ports.sdc \
-		constraints/fdc_environment.sdc $(SYNTH_SCRIPT) $(DONT_USE_LIST) | lib
+		constraints/fdc_environment.sdc $(SYNTH_SCRIPT) $(DONT_USE_LIST) \
+		$(wildcard $(SLICE_VIEWS)/fdc_slice_slow.lib $(SLICE_VIEWS)/fdc_slice.lef) | lib
 	mkdir -p $(TOP_SYNTH)
 	$(SYNTH_RUN) top=fdc_top sdc=constraints/fdc_top_func.sdc out=$(TOP_SYNTH) \
 		lib_dir=$(LIB_DIR) dont_use=$(DONT_USE_LIST) threads=$(SYNTH_THREADS) blackbox=fdc_slice \
