@@ -141,6 +141,15 @@ commit named, and its figures are not reproduced by a committed state.
      - 0
      - 0 (router)
      - not read
+   * - ci-fd43ea5
+     - both levels
+     - ``make ci`` from a clean checkout, 19 passed, 0 failed; the top's layout is that of ci-6e1fe67
+     - as ci-6e1fe67
+     - 0
+     - as ci-6e1fe67
+     - 0
+     - 0 (router)
+     - as ci-6e1fe67
 
 Records
 -------

@@ -27,13 +27,12 @@ Figures come from the runs named in the last column, which are listed in
 `fdc_slice` at commit `e057fb8`, whose RTL, constraints and layout scripts
 are unchanged up to the commit of this README. `signoff-6e1fe67` is the whole
 sign-off run of `fdc_top` at commit `6e1fe67`, with the flat timing and
-summed drop checks on the two runs. Its top netlist was synthesized
-with the partition's timing views, as `make signoff` and `make ci` now do.
-`ci-6e1fe67` is `make ci` from a clean checkout of commit `6e1fe67`, which
-still synthesized the top before the partition's views existed, with the
-partition as a black box of estimated timing. That gave a slightly different
-top, on which the sign-off command's slack and antenna checks pass (setup
-+0.068 ns, hold +0.091 ns).
+summed drop checks on the two runs. Its top layout was built
+incrementally in a working tree. `ci-6e1fe67` is `make ci` from a clean
+checkout of commit `6e1fe67`, and `ci-fd43ea5` the same at `fd43ea5`; both
+build one and the same top layout, which differs slightly from the working
+tree's, and on which the sign-off command's slack and antenna checks pass
+(setup +0.068 ns, hold +0.091 ns). The whole run was not repeated on it.
 
 | Target | Specification | `fdc_slice` | `fdc_top` | Runs |
 |---|---|---|---|---|
@@ -129,12 +128,13 @@ What is open
   Metal4, and passed the other 29 checks. The ECO's own antenna estimate
   missed that net (the same nets were moved with its share lowered from 0.75
   to 0.5), so the pixel pins on the column channel, which have no diode row,
-  are the next work. The top synthesized without the partition's views
-  passed the antenna check (ci-6e1fe67), which shows how close that net is.
+  are the next work. The top built from a clean checkout passed the antenna
+  check (ci-6e1fe67), which shows how close that net is, but has had no
+  whole run.
 - The layout gate's own slack estimates read -0.096 ns of hold at the
   partition and -0.208 ns of hold at the top, where sign-off reads +0.047
   and +0.106 ns on the same layouts, because the gate extracts once at
-  nominal RC. On the top of ci-6e1fe67 it also read -0.031 ns of setup
+  nominal RC. On the top of a clean checkout it also read -0.031 ns of setup
   against sign-off's +0.068 ns. These stand in `signoff/pending`.
 - The locked limits give 52,000 cells for the partition and 36,000 for the
   top, twice the specification's estimates. The counts above are held to the
