@@ -24,3 +24,8 @@ uncertainty_ns = [0.05, 1.5]
 [[goal]]
 figure = "bench_line_cycles"
 max = 544
+
+# Outline at RTL freeze: 1,314 x 1,314 um, the partition at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1730000

@@ -77,3 +77,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_lines_lost"
 max = 0
+
+# Outline at RTL freeze: about 3,350 x 2,832 um, the 2 x 2 partition array
+# with 30 um channels, the west and south strips and the east column
+[[goal]]
+figure = "die_area_um2"
+max = 9500000
