@@ -53,6 +53,7 @@ export CORE_STRAP_VDD_ROW = 11.5
 # PLACEMENT
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(SLICE_DIR)/pin_diodes.tcl
 export SCAN_CHAIN_COUNT  = 4
 export SCAN_CHAIN_FILE   = $(SLICE_BUILD)/scan/chains.txt
 export SCAN_NO_END_PATTERN = *stage1*

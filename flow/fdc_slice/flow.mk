@@ -26,12 +26,12 @@ SLICE_SETTINGS = $(SLICE_FLOW)/config.mk $(SLICE_COMMON)/platform.mk $(SLICE_ROO
   $(SLICE_COMMON)/tracks.tcl $(SLICE_COMMON)/fastroute.tcl
 SLICE_FLOORPLAN_INPUTS = $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pins.tcl \
   $(SLICE_FLOW)/rows.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_COMMON)/scan_swap.tcl
-SLICE_PLACE_INPUTS = $(SLICE_COMMON)/scan_stitch.tcl
+SLICE_PLACE_INPUTS = $(SLICE_COMMON)/scan_stitch.tcl $(SLICE_FLOW)/pin_diodes.tcl
 SLICE_CTS_INPUTS = $(SLICE_FLOW)/post_cts.tcl
 SLICE_GRT_INPUTS =
 SLICE_ROUTE_INPUTS =
 SLICE_FINISH_INPUTS = $(SLICE_COMMON)/gds_pins.py $(SLICE_COMMON)/write_netlist.tcl
-SLICE_VIEWS_INPUTS = $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/flow.mk
+SLICE_VIEWS_INPUTS = $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/flow.mk $(SLICE_COMMON)/extract_corner.tcl
 
 .PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-finish slice-views slice-check \
   slice-report slice-clean FORCE
