@@ -4,7 +4,3 @@ proc fdc_eco_repair {hold_margin} {
   repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" \
     -hold_margin $hold_margin -setup_margin 0
 }
-
-proc fdc_eco_route_above {net layer} {
-  set_net_routing -layers $layer-TopMetal1 [$net getName]
-}
