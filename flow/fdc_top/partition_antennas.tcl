@@ -1,7 +1,7 @@
-# The partition abstract has no antenna values, so a net that crosses a
-# partition edge can break the antenna rule in the GDS while check_antennas
-# passes. A diode is placed beside every partition input and beside every
-# gate that a partition output drives, before the router's first pass.
+# Each partition input but the clock has a diode inside the partition, which
+# the abstract gives as the pin's diffusion area. The clock pins get a diode
+# beside them here, as does every top gate that a partition output drives,
+# before the router's first pass.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 if {$diode_master eq "NULL"} {
@@ -44,6 +44,7 @@ proc fdc_row_near {block x y reach} {
 }
 
 set inputs 0
+set inside 0
 set gates 0
 set unprotected {}
 foreach inst [$block getInsts] {
@@ -55,7 +56,13 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$iterm isInputSignal]} {
+    set diffusion 0.0
+    foreach entry [[$iterm getMTerm] getDiffArea] {
+      set diffusion [expr {$diffusion + [lindex $entry 0]}]
+    }
+    if {[$iterm isInputSignal] && $diffusion > 0} {
+      incr inside
+    } elseif {[$iterm isInputSignal]} {
       # Beside the pin, just outside the partition edge that holds it
       lassign [$iterm getAvgXY] found x y
       set bounds [$inst getBBox]
@@ -86,8 +93,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "partition antennas: $inputs diodes at partition inputs, $gates at gates that partitions drive"
-puts "partition antennas: [llength $unprotected] inputs with no row beside them: [lsort $unprotected]"
+puts "partition antennas: $inside partition inputs with their own diode, $inputs diodes at the others, $gates at gates that partitions drive"
+if {$unprotected ne ""} {
+  error "partition antennas: [llength $unprotected] partition inputs have no diode and no row beside them: [lsort $unprotected]"
+}
 
 global_connect
 detailed_placement
