@@ -11,10 +11,14 @@ source scripts/steps.sh
 
 # PARTITION
 step slice-build make lib synth-slice slice-finish slice-views
-step slice-signoff signoff run signoff/fdc_slice.toml --out build/signoff/fdc_slice -j "$jobs"
+
+# The partition's run and the top's layout need nothing of each other, so
+# they go side by side. The top's run needs the partition's report.
+step_background slice-signoff signoff run signoff/fdc_slice.toml --out build/signoff/fdc_slice -j "$jobs"
 
 # TOP
 step top-build make synth-top top-finish
+step_wait slice-signoff
 step top-signoff signoff run signoff/fdc_top.toml --out build/signoff/fdc_top -j "$jobs"
 
 # OWN CHECKS

@@ -25,3 +25,31 @@ finish() {
   echo "$passed passed, $failed failed"
   [ "$failed" -eq 0 ]
 }
+
+# A step that goes on beside the next ones, counted when it is waited for
+declare -A background_pids
+step_background() {
+  local name=$1
+  shift
+  local log=$step_logs/$name.log
+  rm -f "$step_logs/$name.rc"
+  ( start=$SECONDS; "$@" > "$log" 2>&1; echo "$? $((SECONDS - start))" > "$step_logs/$name.rc" ) &
+  background_pids[$name]=$!
+}
+
+step_wait() {
+  local name=$1
+  local log=$step_logs/$name.log
+  local result=(1 0)
+  wait "${background_pids[$name]}"
+  [ -f "$step_logs/$name.rc" ] && read -r -a result < "$step_logs/$name.rc"
+  if [ "${result[0]}" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $name  (${result[1]} s, beside the steps above)"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    echo "FAIL  $name  (${result[1]} s, beside the steps above), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+}
