@@ -40,48 +40,29 @@ if { $corner ne "slow" } {
 set lef_file $::env(VIEW_DIR)/fdc_slice.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
 
-# PIN DIFFUSION
-# The abstract writer gives each pin the gate area behind it but not the
-# diodes and drivers on its net, so the top's antenna check would miss the
-# pin diodes. Their diffusion area is added to every pin that lacks it.
-set diffusion {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set area 0.0
-  foreach iterm [$net getITerms] {
-    foreach entry [[$iterm getMTerm] getDiffArea] {
-      set area [expr {$area + [lindex $entry 0]}]
-    }
-  }
-  if {$area > 0} {
-    dict set diffusion [$bterm getName] $area
-  }
-}
+# PIN DIODES IN THE ABSTRACT
+# The top's antenna check sees a pin diode only through the abstract's
+# ANTENNADIFFAREA, so every input but the clock must carry one.
 set input [open $lef_file]
-set lines [split [read $input] \n]
-close $input
-set output [open $lef_file w]
 set pin ""
-set added 0
-foreach line $lines {
+set protected {}
+foreach line [split [read $input] \n] {
   if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
     set pin $name
-    set pending [dict exists $diffusion $pin]
-  } elseif {$pin ne "" && [regexp {ANTENNADIFFAREA} $line]} {
-    set pending 0
-  } elseif {$pin ne "" && $pending && [regexp {^\s*(PORT|ANTENNAPARTIAL|ANTENNAMODEL|ANTENNAGATEAREA)} $line]} {
-    puts $output [format "    ANTENNADIFFAREA %.4f ;" [dict get $diffusion $pin]]
-    set pending 0
-    incr added
+  } elseif {$pin ne "" && [regexp {^\s*ANTENNADIFFAREA} $line]} {
+    dict set protected $pin 1
   }
-  if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
-    set pin ""
-  }
-  puts $output $line
 }
-close $output
-puts "views: diffusion area added to $added of [dict size $diffusion] pins"
-
+close $input
+set missing {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] ne "CLOCK"
+      && ![dict exists $protected [$bterm getName]]} {
+    lappend missing [$bterm getName]
+  }
+}
+if {$missing ne ""} {
+  error "views: [llength $missing] inputs have no diffusion area in the abstract: [lrange $missing 0 9]"
+}
+puts "views: [dict size $protected] pins carry diffusion area in the abstract"

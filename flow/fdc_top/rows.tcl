@@ -1,31 +1,11 @@
 # IHP needs no taps: rows are only cut around the macros.
 cut_rows -halo_width_x 6 -halo_width_y 6
 
-# NOTCH BLOCKAGES
-# Macro placement keeps cells off the fixed macros by soft halos, and also
-# fills the notch between a halo and the die edge. That filled the north
-# half of the west strip, where the sequencer belongs, so every soft
-# blockage that covers no macro goes.
-set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-  set inst [$blockage getInstance]
-  if {![$blockage isSoft] || $inst eq "NULL"} {
-    continue
-  }
-  set box [$blockage getBBox]
-  set macro [$inst getBBox]
-  if {[$box xMax] <= [$macro xMin] || [$box xMin] >= [$macro xMax]
-      || [$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} {
-    puts [format "rows: notch blockage of %s at (%.1f %.1f) (%.1f %.1f) removed" [$inst getName] \
-      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
 # ROWS UNDER HARD BLOCKAGES
 # cut_rows leaves the rows under placement blockages, and their rails would
 # reach into the keep-out and the column channel. Each such row is split
 # around every hard blockage.
+set block [ord::get_db_block]
 set blockages {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
