@@ -35,26 +35,5 @@ create_blockage -region [list $channel_x1 $channel_y1 $channel_x2 $channel_y2]
 create_blockage -region [list [lindex $::fdc_diode_row 0] [expr {$::fdc_array_y + $::fdc_side - $row_reach}] \
   [lindex $::fdc_diode_row 2] [lindex $::fdc_diode_row 1]]
 
-# SEQUENCER
-# At the north end of the west strip, below the encoder and trigger pins.
-# Its cells are held there, because the global placer otherwise follows the
-# fraction and record paths into the south strip and the east column.
-set region [odb::dbRegion_create $block sequencer]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region 0 [fdc_dbu [expr {$::fdc_array_y + $::fdc_step_y}]] \
-  [fdc_dbu [expr {$::fdc_array_x - 6.0}]] [fdc_dbu $::fdc_die_height]
-set group [odb::dbGroup_create $region sequencer]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_sequencer.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-if {$members == 0} {
-  error "post floorplan: no u_sequencer cells for the sequencer region"
-}
-puts "post floorplan: $members sequencer cells held at the north end of the west strip"
-
 # SCAN FLOPS
 source [file join $::env(PROJECT_ROOT) flow common scan_swap.tcl]
