@@ -210,9 +210,10 @@ line of 1,024 columns is 512 pairs, and we budget 544 cycles for it, which
 allows 32 bubbles. The partition does not stall.
 
 At the camera's full rate a line is 512 beats and 4 idle cycles at 10 ns,
-5,160 ns in all, or 658 core cycles. One lane would need 1,024 cycles a line,
-so ``LANES`` = 1 cannot keep up and is accepted only as a fallback if the
-partition does not fit.
+5,160 ns in all, or 658 core cycles. One lane would need 1,024 cycles a line
+and could not keep up with the camera, so the design is fixed at ``LANES`` =
+2. The partition fits at that size, and elaboration stops on any other
+value.
 The slicer pops beats as they arrive. At the partition pins a line from the
 camera is therefore spread over about 653 cycles with a bubble after about
 every fourth pair, and the next line starts 5 to 7 cycles after the last
