@@ -17,9 +17,11 @@ FLAT_RUN = python3 scripts/flat_timing.py --lib-dir $(LIB_DIR) \
 	--sram-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --constraints constraints \
 	--sta "$(FLAT_STA)" --threads $(FLAT_THREADS)
 
+# The cells are timed with the flow platform's Liberty, as in sign-off.
 flat-timing: | $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 	mkdir -p $(FLAT_BUILD)
-	$(FLAT_RUN) --top-dir $(TOP_SIGNOFF) --slice-dir $(SLICE_SIGNOFF) --out $(FLAT_BUILD) \
+	$(FLAT_RUN) --lib-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lib \
+		--top-dir $(TOP_SIGNOFF) --slice-dir $(SLICE_SIGNOFF) --out $(FLAT_BUILD) \
 		2>&1 | tee $(FLAT_BUILD)/flat_timing.log; exit $${PIPESTATUS[0]}
 
 # Both runs must fail on the named item: a core clock tightened to FLAT_CASE_PERIOD, and a
@@ -51,3 +53,30 @@ ir-sum-case:
 		> $(IR_SUM_BUILD)/case.log 2>&1
 	grep '^FAIL  sum/VDD ' $(IR_SUM_BUILD)/case.log
 	tail -n 1 $(IR_SUM_BUILD)/case.log
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck lets any diffusion on a net protect it, also a
+# driver that only a higher metal joins. The copy made here in the build
+# folder counts a layer's metal only while no diffusion is joined below it,
+# and lists every gate from ANTENNA_LISTED on, so that the worst ratios show.
+# It takes half an hour on the top and is run by hand, not by make signoff.
+ANTENNA_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_LISTED ?= 100
+.PHONY: antenna-strict-fdc_slice antenna-strict-fdc_top antenna-strict-case
+
+antenna-strict-fdc_slice antenna-strict-fdc_top: antenna-strict-%:
+	rm -rf $(BUILD)/antenna_strict/$* && mkdir -p $(BUILD)/antenna_strict/$*
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" \
+	  -e "s/^ant_b_ratio = drc_rules\['Ant_b'\].to_f/ant_b_ratio = (\$$listed || drc_rules['Ant_b']).to_f/" \
+	  $(ANTENNA_DECK_DIR)/antenna.drc > $(BUILD)/antenna_strict/$*/strict.drc
+	grep -q 'listed ||' $(BUILD)/antenna_strict/$*/strict.drc
+	klayout -b -r $(BUILD)/antenna_strict/$*/strict.drc -rd input=$(abspath $(BUILD)/$*/final/$*.gds) -rd topcell=$* \
+	  -rd report=$(abspath $(BUILD)/antenna_strict/$*/antenna.lyrdb) -rd listed=$(ANTENNA_LISTED) \
+	  > $(BUILD)/antenna_strict/$*/deck.log 2>&1
+	python3 scripts/antenna_ratios.py $(BUILD)/antenna_strict/$*/antenna.lyrdb --listed-from $(ANTENNA_LISTED) \
+	  | tee $(BUILD)/antenna_strict/$*/ratios.txt; exit $${PIPESTATUS[0]}
+
+# The report in tests/cases has one gate over the limit
+antenna-strict-case:
+	! python3 scripts/antenna_ratios.py tests/cases/antenna_strict_bad.lyrdb --listed-from 100
