@@ -2,7 +2,8 @@ import pya
 
 # The top's router and the rule deck see a pin only where the metal is also
 # on the drawing purpose. Any part of a top-level pin shape that has no
-# drawn metal under it is copied there.
+# drawn metal under it is copied there. Only the drawn shapes that touch a
+# pin are read, which keeps this quick on a large top.
 pin_datatype = int(globals().get("pin_datatype", "2"))
 drawing_datatype = int(globals().get("drawing_datatype", "0"))
 
@@ -17,7 +18,9 @@ for index in list(layout.layer_indexes()):
         continue
     target = layout.layer(info.layer, drawing_datatype)
     pins = pya.Region(top.shapes(index))
-    drawn = pya.Region(top.begin_shapes_rec(target))
+    drawn = pya.Region()
+    for pin in pins.each_merged():
+        drawn.insert(pya.Region(top.begin_shapes_rec_touching(target, pin.bbox())))
     missing = pins - drawn
     top.shapes(target).insert(missing)
     copied += missing.count()
