@@ -42,7 +42,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/sram_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 # The 83 camera pins packed at the track pitch overflowed the die edge.
 export PLACE_PINS_ARGS      = -min_distance 5

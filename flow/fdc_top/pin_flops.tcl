@@ -1,0 +1,157 @@
+# TRIGGER AND ENCODER REGISTERS AT THE NORTH PINS
+# The sequencer stays with its arithmetic beside the register bank, five
+# millimetres from the encoder and trigger pins on the north edge. Its
+# trigger registers and the encoder synchronizers are moved under those
+# pins, so that the trigger outputs leave a register at the pin and the long
+# wire falls inside the core clock cycle. The buffers and inverter pairs
+# that global placement strung between port and register are taken out
+# first; the repairs that follow buffer the moved nets afresh.
+set block [ord::get_db_block]
+
+proc fdc_is_register {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+proc fdc_is_repeater {inst} {
+  return [string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]
+}
+
+proc fdc_pin_of {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ($output ? [$iterm isOutputSignal] : [$iterm isInputSignal])} {
+      return $iterm
+    }
+  }
+  error "pin flops: [$inst getName] has no connected [expr {$output ? {output} : {input}}]"
+}
+
+# Repeaters from an output port back to its register
+proc fdc_chain_back {net} {
+  set chain {}
+  while {[llength $chain] < 40} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "pin flops: net [$net getName] has no driver"
+    }
+    if {[fdc_is_register $driver]} {
+      return [list $driver $chain]
+    }
+    if {![fdc_is_repeater $driver]} {
+      error "pin flops: [$driver getName] between port and register is no buffer or inverter"
+    }
+    lappend chain $driver
+    set net [[fdc_pin_of $driver 0] getNet]
+  }
+  error "pin flops: no register within 40 cells"
+}
+
+# Repeaters from an input port forward to its first register
+proc fdc_chain_forward {net} {
+  set chain {}
+  while {[llength $chain] < 40} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SCD SCE}} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "pin flops: net [$net getName] has [llength $loads] loads, expected one"
+    }
+    set load [[lindex $loads 0] getInst]
+    if {[fdc_is_register $load]} {
+      return [list [lindex $loads 0] $chain]
+    }
+    if {![fdc_is_repeater $load]} {
+      error "pin flops: [$load getName] between port and register is no buffer or inverter"
+    }
+    lappend chain $load
+    set net [[fdc_pin_of $load 1] getNet]
+  }
+  error "pin flops: no register within 40 cells"
+}
+
+proc fdc_remove_chain {chain} {
+  set inverters 0
+  set nets {}
+  foreach inst $chain {
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      incr inverters
+    }
+  }
+  if {$inverters % 2} {
+    error "pin flops: an odd number of inverters on [[lindex $chain 0] getName]"
+  }
+  foreach inst $chain {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach net [lsort -unique $nets] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc fdc_place_at {inst x y} {
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+set row_height 3.78
+set moved {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set port_net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [expr {[ord::dbu_to_microns [$box yMin]] - 2 * $row_height}]
+
+  if {[string match trig_* $name]} {
+    # The register's output net joins the port net, which keeps its name
+    lassign [fdc_chain_back $port_net] register chain
+    set output_net [[$register findITerm Q] getNet]
+    if {$chain ne ""} {
+      set first [lindex $chain end]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $first} {
+          $iterm disconnect
+          $iterm connect $port_net
+        }
+      }
+      fdc_remove_chain $chain
+    }
+    fdc_place_at $register $x $y
+    lappend moved "$name: [$register getName], [llength $chain] repeaters taken out"
+  } elseif {[string match enc_* $name]} {
+    lassign [fdc_chain_forward $port_net] data_pin chain
+    set first_stage [$data_pin getInst]
+    if {$chain ne ""} {
+      $data_pin disconnect
+      fdc_remove_chain $chain
+      $data_pin connect $port_net
+    }
+    lassign [fdc_chain_forward [[$first_stage findITerm Q] getNet]] second_pin second_chain
+    if {$second_chain ne ""} {
+      error "pin flops: repeaters between the synchronizer stages of $name"
+    }
+    fdc_place_at $first_stage $x $y
+    fdc_place_at [$second_pin getInst] $x [expr {$y - $row_height}]
+    lappend moved "$name: [$first_stage getName] and [[$second_pin getInst] getName], [llength $chain] repeaters taken out"
+  }
+}
+if {[llength $moved] != 6} {
+  error "pin flops: expected six encoder and trigger ports, found [llength $moved]"
+}
+foreach line $moved {
+  puts "pin flops: $line"
+}

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] sram_flops.tcl]
+source [file join [file dirname [info script]] pin_flops.tcl]
