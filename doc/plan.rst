@@ -364,66 +364,54 @@ with its pins facing west towards the merger and FIFO logic. They stand one
 above the other, 40 um in from the east edge to let the ``rec_*`` wires
 pass, and the ``rec_*`` pins are on the east edge below the keep-out.
 
-The sequencer is at the north end of the west strip, next to the encoder and
-trigger pins at the west end of the north edge.
+The sequencer's logic stays where placement puts it, in the south strip and
+the east column beside the register bank and the merger, which hold its
+configuration, reset tree and fraction consumers. Only its trigger registers
+and the two stages of each encoder synchronizer sit at the north end of the
+west strip, under the encoder and trigger pins, so that each trigger output
+leaves a register at its pin and the five millimetres to the rest of the
+sequencer fall inside the core clock cycle. We first planned the whole
+sequencer under the pins. Moved there after global placement, it left 945
+paths failing by up to 8.45 ns, and the repair that followed added 12,000
+buffers and overflowed global routing by 557,000 tracks. The record "Top
+closure" in the runs folder has the figures before and after.
 
-The top does not route over a partition. ``u_slice1`` and ``u_slice3`` get
-their pixel buses through the vertical channel, the labels of ``u_slice0``
-and ``u_slice2`` reach the merger through the channels, and ``u_slice2`` and
-``u_slice3`` get their south-edge pins from the horizontal channel. A
-30 um channel holds about 62 tracks on each vertical layer (Metal2, Metal4)
-and 71 on each horizontal one (Metal3, Metal5), about 130 in each direction
-before the supply straps.
+Routing over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power grid
-----------
+The top routes signals over the partitions on TopMetal1, in the gaps between
+the partitions' own TopMetal1 supply straps. A partition routes on Metal2 to
+Metal5 and holds nothing on TopMetal1 but its straps, so its abstract
+obstructs Metal1 to Metal5 over the whole outline and leaves TopMetal1 open.
+TopMetal2 is left to the chip.
 
-The block has one supply (VDD, VSS). The SRAM pins ``VDD!`` and
-``VDDARRAY!`` both go to VDD.
+The channels alone cannot carry the top's wiring. The first routed top
+overflowed by 4,479 tracks, 95% of them in the channel between the partition
+rows, where the configuration buses of ``u_slice2`` and ``u_slice3`` ran
+along it. The channels cannot be widened within the die-area goal: the array
+step must stay a whole number of 84 um strap pitches, so the next channel
+after 30 um is 114 um, which adds 0.24 to 0.28 mm2 where 0.011 mm2 are left.
 
-- In a partition, the Metal1 rails and horizontal Metal5 straps are tied to
-  vertical TopMetal1 straps on the 84 um pitch. The straps run to the
-  outline at the same offsets in all four copies.
-- SRAMs in R0 or MX have vertical Metal4 supply pins. Metal5 straps at a
-  30 um pitch cross them, close enough to land on the VDD band (47 um at the
-  pin edge) as well as on the VDDARRAY band (from 53 um).
-- Turned SRAMs (``u_buf_df``, ``u_buf_bf`` and both record FIFO SRAMs) have
-  those pins horizontal, parallel to Metal5. Vertical TopMetal1 straps pass
-  over them and are joined to the Metal4 pins by stacked vias. A VDD strap
-  must fall on each band. With the 84 um pitch and the present positions each
-  turned line buffer gets one VDD strap over its VDD band and two over its
-  VDDARRAY band. A change of partition side or strap offset must keep that.
-- The top continues the partition TopMetal1 straps across the channels and
-  strips at the same pitch, joins them to the top's Metal5 there and exposes
-  TopMetal1 as its supply pins. TopMetal2 is left to the chip, and the top
-  draws nothing on it.
-- The 3% static drop is shared out as 1.5% in a partition and 1.5% in the
-  top. The drops add, so we also check the sum for one partition and the top.
+In the final top, 63 nets run 85.9 mm on TopMetal1 over the partitions. The
+configuration, reset and scan nets of ``u_slice2`` and ``u_slice3`` cross the
+lower partitions once each from south to north, and the pixel buses of
+``u_slice1`` and ``u_slice3`` use the gaps beside the column channel. No top
+wire on another layer reaches more than 1.22 um into a partition, which is
+pin access. ``scripts/over_partition_routes.py`` lists every such net with
+its track, from the routed top.
 
-DFT and clock gating
---------------------
+Two straps 4 um wide on the 84 um pitch leave 38 um, which holds 14 or 15
+TopMetal1 tracks at a pitch of 2.28 um. The busiest gap uses 5 of its 15.
 
-We use full scan with ``sg13g2_sdfrbpq_1``. The flops are swapped after the
-floorplan and stitched by location after a first global placement.
-
-- Each partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), all on
-  ``clk``.
-- The top has six chains. Chains 0 to 3 run through the top's core flops and
-  through chain j of each partition in turn. Chain 4 holds the camera domain
-  and chain 5 the fabric domain.
-- In ``shift`` the resets come straight from the pins.
-
-Clock gates are ``fdc_clock_gate`` around ``sg13g2_slgcp_1``, with ``scan_en``
-on SCE, which keeps the gated flops shifting. They gate:
-
-- the classifier stages outside label lines,
-- the pack registers that collect four pixels for a line buffer word, between
-  pairs,
-- the configuration registers (weight and threshold shadows and the register
-  bank).
-
-The classifier enable travels with the pairs like the other line-start
-controls. The gate therefore stays open for the last pairs of a label line.
+The coupling between a top wire and the partition's wires below it is in
+neither level's extraction, because the top's sign-off reads each partition
+through its Liberty view. By the kit's extraction rules a TopMetal1 wire
+couples at most 0.082 fF/um to what lies under it, and one crossing of a
+partition Metal5 wire adds about 0.16 fF. The median partition net under a
+top wire gains 0.8 fF. The most, an upper bound of 25 fF, goes to the clock
+root of ``u_slice1``, which has about 100 fF of its own wire. The partition's
+timing has not been checked with this coupling, and crosstalk between the
+levels is not analysed.
 
 Sign-off
 --------
@@ -453,11 +441,6 @@ the camera beats and a line spans about 653 cycles, so the partition must
 not depend on the number of bubbles in a line. The top testbench covers the
 camera-paced case, and the partition testbench runs lines of up to 32
 bubbles and lines with none.
-
-The top's busiest channel was the horizontal one between the partition
-rows. It overflowed while repair cells sat in it; with the channel kept free
-of cells, the configuration and pixel buses cross the lower partitions on
-TopMetal1 between the partitions' straps (the runs folder has the record).
 
 RTL freeze
 ----------
