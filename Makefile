@@ -100,13 +100,18 @@ GATE = python3 scripts/flow_gate.py --router "$(PNR_EXE)" --threads $(GATE_THREA
 
 gate: gate-slice gate-top
 
+# Slack is read with the flow platform's cell Liberty, which sign-off times
+# with. The restricted copies come from the kit's newer release, whose pin
+# capacitance ranges moved the partition's slack by about 20 ps.
 gate-slice: | lib
 	mkdir -p $(GATE_BUILD)
 	$(GATE) --level fdc_slice --def "$(call gate_newest_def,fdc_slice)" \
 	  $(call gate_stage_flags,$(call gate_newest_def,fdc_slice)) \
 	  --drc-report $(BUILD)/fdc_slice/orfs/reports/ihp-sg13g2/fdc_slice/base/5_route_drc.rpt \
 	  --sdc constraints/fdc_slice_func.sdc --lef $(GATE_LEFS) \
-	  --slow-lib $(GATE_SLOW_LIBS) --fast-lib $(GATE_FAST_LIBS) --log $(GATE_BUILD)/gate_slice.log
+	  --slow-lib $(patsubst $(LIB_DIR)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(GATE_SLOW_LIBS)) \
+	  --fast-lib $(patsubst $(LIB_DIR)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(GATE_FAST_LIBS)) \
+	  --log $(GATE_BUILD)/gate_slice.log
 
 gate-top: | lib
 	mkdir -p $(GATE_BUILD)
@@ -114,8 +119,10 @@ gate-top: | lib
 	  $(call gate_stage_flags,$(call gate_newest_def,fdc_top)) \
 	  --drc-report $(BUILD)/fdc_top/orfs/reports/ihp-sg13g2/fdc_top/base/5_route_drc.rpt \
 	  --sdc constraints/fdc_top_func.sdc --lef $(GATE_LEFS) $(BUILD)/fdc_top/slice/fdc_slice.lef \
-	  --slow-lib $(GATE_SLOW_LIBS) $(SLICE_VIEWS)/fdc_slice_slow.lib \
-	  --fast-lib $(GATE_FAST_LIBS) $(SLICE_VIEWS)/fdc_slice_fast.lib --log $(GATE_BUILD)/gate_top.log
+	  --slow-lib $(patsubst $(LIB_DIR)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(GATE_SLOW_LIBS)) \
+	    $(SLICE_VIEWS)/fdc_slice_slow.lib \
+	  --fast-lib $(patsubst $(LIB_DIR)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(GATE_FAST_LIBS)) \
+	    $(SLICE_VIEWS)/fdc_slice_fast.lib --log $(GATE_BUILD)/gate_top.log
 
 # The gate must reject a copy of the partition DEF whose second SRAM is
 # placed onto the first.

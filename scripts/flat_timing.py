@@ -112,7 +112,7 @@ def run_session(arguments, mode, corner, sides, netlists, spefs):
 
 
 def read_result(path):
-    items, groups, pairs, levels = [], [], [], {}
+    items, groups, pairs, levels, paths = [], [], [], {}, []
     with open(path) as stream:
         for row in csv.reader(stream, delimiter="\t"):
             if row[0] == "item":
@@ -123,7 +123,9 @@ def read_result(path):
                 pairs.append(row[1:])
             elif row[0] == "level":
                 levels[(row[1], row[2])] = (float(row[3]), row[4])
-    return items, groups, pairs, levels
+            elif row[0] == "path":
+                paths.append(row[2:])
+    return items, groups, pairs, levels, paths
 
 
 def level(name):
@@ -215,7 +217,7 @@ def main():
         if not result.is_file():
             tally.judge(f"{name}/run", False, f"no results; the session ended with {code}")
             continue
-        items, groups, pairs, levels = read_result(result)
+        items, groups, pairs, levels, paths = read_result(result)
         for word, item, text in items:
             tally.judge(f"{name}/{item}", word == "PASS", text)
         if code != 0 and not any(word == "FAIL" for word, _, _ in items):
@@ -224,6 +226,11 @@ def main():
             tally.judge(f"{name}/run", False, "the session stopped before its timing")
         for check, pair, slack, endpoint in pairs:
             print(f"      {name}/{check}/clocks/{pair:<28} {float(slack):.3f} ns at {endpoint}")
+        if paths:
+            print(f"      worst hold paths, clock arrival at launch and capture in ns (details in {result.with_suffix('.hold_paths.rpt')})")
+        for rank, slack, role, launch, capture, clocks, start, start_level, end, end_level in paths:
+            print(f"      {rank:>2} {float(slack):7.3f} {role:<8} {launch:>6} {float(capture):6.3f}  "
+                  f"{start} ({start_level}) > {end} ({end_level}), {clocks}")
         for (check, levels_crossed), entry in levels.items():
             flat[(name, check, levels_crossed)] = entry
         for check, group, slack, endpoint in groups:

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import fnmatch
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -10,6 +12,10 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 PLACEMENT_ITEMS = ["macros_in_die", "macro_overlap", "placement", "setup_slack", "hold_slack"]
 KEY = re.compile(r"^[\w*./-]+(?::[\w*./-]+){0,2}$")
+# Sign-off scales the capacitance of one nominal extraction for its slow
+# (maximum RC) and fast (minimum RC) corners in the SPEF's C_UNIT line.
+CORNER_SCALES = {"slow": "1.12", "fast": "0.88"}
+NOMINAL_UNIT = re.compile(r"^\*C_UNIT 1 PF$", re.M)
 
 
 class Gate:
@@ -68,38 +74,97 @@ def count_drc(path):
     return violations
 
 
-def run_router(args, gate):
+def scale_spef(nominal, corner, folder):
+    scaled = folder / f"{corner}.spef"
+    with nominal.open() as source:
+        head = source.read(4096)
+        if len(NOMINAL_UNIT.findall(head)) != 1:
+            return None
+        with scaled.open("w") as target:
+            target.write(NOMINAL_UNIT.sub(f"*C_UNIT {CORNER_SCALES[corner]} PF", head))
+            shutil.copyfileobj(source, target, 1 << 20)
+    return scaled
+
+
+def run_session(args, gate, stage, threads, **settings):
     environment = dict(os.environ)
     environment.update({
+        "GATE_STAGE": stage,
         "DEF_IN": str(args.deff),
         "SDC_IN": str(args.sdc),
         "LEF_FILES": " ".join(args.lef),
-        "SLOW_LIB_FILES": " ".join(args.slow_lib),
-        "FAST_LIB_FILES": " ".join(args.fast_lib),
         "TREE_BUILT": "1" if args.tree_built else "0",
         "ROUTED": "1" if args.routed else "0",
+        **settings,
     })
-    command = [args.router, "-no_init", "-exit", "-threads", str(args.threads), str(HERE / "flow_gate.tcl")]
+    command = [args.router, "-no_init", "-exit", "-threads", str(threads), str(HERE / "flow_gate.tcl")]
     try:
         result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
-        gate.record(False, "router", f"no result within {args.timeout} s")
-        return None
+        gate.record(False, f"router/{stage}", f"no result within {args.timeout} s")
+        return None, ""
     log = result.stdout + result.stderr
-    if args.log:
-        Path(args.log).write_text(log)
     if result.returncode != 0:
         last = [line for line in log.splitlines() if line.strip()][-1:] or ["no output"]
-        gate.record(False, "router", f"exit {result.returncode}: {last[0]}")
+        gate.record(False, f"router/{stage}", f"exit {result.returncode}: {last[0]}")
     findings = {}
     for line in result.stdout.splitlines():
         if line.startswith("GATE "):
             fields = line.split(None, 3)
             if len(fields) < 3:
-                gate.record(False, "router", f"unparsed line: {line}")
+                gate.record(False, f"router/{stage}", f"unparsed line: {line}")
                 continue
             findings[fields[1]] = (fields[2], fields[3] if len(fields) > 3 else "")
-    return findings
+    return findings, log
+
+
+def extract(args, gate, findings):
+    """The slow and fast SPEFs from the layout session's nominal one, or None."""
+    nominal = args.work / "nominal.spef"
+    verdict, detail = findings.pop("extraction", ("bad", "no extraction was reported"))
+    if verdict != "ok" or not nominal.is_file():
+        gate.record(False, "extraction", f"{detail}, and {nominal} is missing" if verdict == "ok" else detail)
+        return None
+    spefs = {corner: scale_spef(nominal, corner, args.work) for corner in CORNER_SCALES}
+    if None in spefs.values():
+        gate.record(False, "extraction", f"{nominal} has no '*C_UNIT 1 PF' line to scale")
+        return None
+    gate.record(True, "extraction", f"{detail}, scaled by {CORNER_SCALES}")
+    return spefs
+
+
+def run_router(args, gate):
+    args.work.mkdir(parents=True, exist_ok=True)
+    (args.work / "nominal.spef").unlink(missing_ok=True)
+    logs = []
+    try:
+        findings, log = run_session(args, gate, "layout", args.threads, RCX_RULES=str(args.rcx_rules),
+                                    SPEF_OUT=str(args.work / "nominal.spef"))
+        logs.append(("layout", log))
+        if findings is None:
+            return None
+        spefs = {}
+        if args.routed:
+            spefs = extract(args, gate, findings)
+            if spefs is None:
+                return findings
+
+        # CORNERS
+        libraries = {"slow": args.slow_lib, "fast": args.fast_lib}
+        share = max(1, args.threads // len(libraries))
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(libraries)) as pool:
+            runs = {corner: pool.submit(run_session, args, gate, corner, share, CORNER=corner,
+                                        LIB_FILES=" ".join(libraries[corner]),
+                                        SPEF_IN=str(spefs.get(corner, "")))
+                    for corner in libraries}
+        for corner, run in runs.items():
+            corner_findings, log = run.result()
+            logs.append((corner, log))
+            findings.update(corner_findings or {})
+        return findings
+    finally:
+        if args.log:
+            Path(args.log).write_text("".join(f"==== {stage} session\n{text}\n" for stage, text in logs))
 
 
 def judge_slack(gate, findings, rows, item, side):
@@ -136,12 +201,20 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--log", help="where the router's output goes")
+    parser.add_argument("--work", type=Path, help="folder for the parasitics, beside the log by default")
+    parser.add_argument("--rcx-rules", type=Path, default=Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+                        / "ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules",
+                        help="the kit's extraction rules, which sign-off uses")
     args = parser.parse_args()
 
+    if args.work is None:
+        args.work = Path(args.log).with_suffix("") if args.log else Path("build/ci_checks") / args.level
     gate = Gate(args.level)
     gate.note("layout", f"{args.deff} ({'routed' if args.routed else 'not routed yet, so routing is not judged'})")
 
     inputs = [args.deff, args.sdc, *map(Path, args.lef + args.slow_lib + args.fast_lib)]
+    if args.routed:
+        inputs.append(args.rcx_rules)
     missing = [str(path) if path.name else "(no DEF found)" for path in inputs if not path.is_file()]
     rows = read_pending(args.pending, gate)
     if missing:

@@ -10,6 +10,51 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_IN)
 set block [ord::get_db_block]
+set routed $::env(ROUTED)
+
+# TIMING
+# Each corner is timed in a session of its own, because a session with both
+# corners loaded gives the fast corner clock latencies of the slow one. The
+# layout session before them judges the layout and extracts at nominal RC.
+if {$::env(GATE_STAGE) ne "layout"} {
+  set corner $::env(CORNER)
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+
+  # The port budgets count from the mean clock arrival at the registers, so
+  # the wires are annotated before the SDC asks for it, and once more after,
+  # because an arrival taken in the SDC freezes the reduced load of each net.
+  proc annotate {} {
+    if {$::routed} {
+      read_spef $::env(SPEF_IN)
+    } else {
+      estimate_parasitics -placement
+    }
+  }
+  if {!$routed} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  }
+  if {$::env(TREE_BUILT)} {
+    set ::clock_tree_built 1
+    annotate
+  }
+  read_sdc $::env(SDC_IN)
+  if {$::env(TREE_BUILT)} {
+    set_propagated_clock [all_clocks]
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+  set sta_recovery_removal_checks_enabled 1
+  set sta_gated_clock_checks_enabled 1
+  annotate
+
+  set side [dict get {slow max fast min} $corner]
+  set check [dict get {max setup min hold} $side]
+  finding ${check}_slack [format %.3f [worst_slack -$side]] "ns at the $corner corner"
+  report_checks -path_delay $side -format end -group_path_count 5
+  report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded -fields {slew cap} -digits 3
+  exit
+}
 
 # MACROS
 set die [$block getDieArea]
@@ -71,7 +116,7 @@ foreach net [$block getNets] {
 }
 
 # ROUTING
-if {$::env(ROUTED)} {
+if {$routed} {
   set unrouted {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -91,28 +136,16 @@ if {$::env(ROUTED)} {
   }
 }
 
-# TIMING
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
+# EXTRACTION
+# Cut resistances are set to the kit's values, as sign-off sets them,
+# whatever technology LEF the gate was given.
+if {$routed} {
+  set tech [ord::get_db_tech]
+  foreach {name ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $name] setResistance $ohms
   }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(SPEF_OUT)
+  finding extraction ok "nominal RC written to $::env(SPEF_OUT)"
 }
-if {$::env(TREE_BUILT)} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(SDC_IN)
-if {$::env(TREE_BUILT)} {
-  set_propagated_clock [all_clocks]
-}
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-if {$::env(ROUTED)} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
-
-finding setup_slack [format %.3f [worst_slack -max -corner slow]] "ns at the slow corner"
-finding hold_slack [format %.3f [worst_slack -min -corner fast]] "ns at the fast corner"
-report_checks -path_delay max -corner slow -format end -group_path_count 5
-report_checks -path_delay min -corner fast -format end -group_path_count 5
