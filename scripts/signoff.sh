@@ -6,6 +6,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_all
 jobs=${SIGNOFF_JOBS:-6}
+
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
 step_logs=build/signoff_all
 source scripts/steps.sh
 
@@ -14,12 +18,12 @@ step slice-build make lib synth-slice slice-finish slice-views
 
 # The partition's run and the top's layout need nothing of each other, so
 # they go side by side. The top's run needs the partition's report.
-step_background slice-signoff signoff run signoff/fdc_slice.toml --out build/signoff/fdc_slice -j "$jobs"
+step_background slice-signoff signoff run signoff/fdc_slice.toml --out build/signoff/fdc_slice -j "$jobs" "${record[@]}"
 
 # TOP
 step top-build make synth-top top-finish
 step_wait slice-signoff
-step top-signoff signoff run signoff/fdc_top.toml --out build/signoff/fdc_top -j "$jobs"
+step top-signoff signoff run signoff/fdc_top.toml --out build/signoff/fdc_top -j "$jobs" "${record[@]}"
 
 # OWN CHECKS
 step audit make audit AUDIT_SLICE=build/fdc_slice/final/fdc_slice.v AUDIT_TOP=build/fdc_top/final/fdc_top.v
