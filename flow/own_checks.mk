@@ -80,3 +80,20 @@ antenna-strict-fdc_slice antenna-strict-fdc_top: antenna-strict-%:
 # The report in tests/cases has one gate over the limit
 antenna-strict-case:
 	! python3 scripts/antenna_ratios.py tests/cases/antenna_strict_bad.lyrdb --listed-from 100
+
+# DOCUMENT TABLES
+# The pin table of the integration note and the routing over the partitions
+# in the plan, from the routed top
+DOC_BUILD := $(BUILD)/docs
+.PHONY: doc-tables over-partition-case
+
+doc-tables:
+	mkdir -p $(DOC_BUILD)
+	python3 scripts/pin_table.py $(BUILD)/fdc_top/final/fdc_top.def > $(DOC_BUILD)/pin_table.rst
+	python3 scripts/over_partition_routes.py --out $(DOC_BUILD)/over_partition_routes.rst
+
+# The routing table must refuse a top without partitions
+over-partition-case:
+	mkdir -p $(DOC_BUILD)
+	! python3 scripts/over_partition_routes.py --def tests/cases/over_partition_no_slice.def > $(DOC_BUILD)/case.log 2>&1
+	grep 'no instance of fdc_slice' $(DOC_BUILD)/case.log
