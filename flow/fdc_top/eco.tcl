@@ -15,10 +15,13 @@ fdc_eco_repair $eco_hold_margin
 
 # PORT BUFFERS
 # Timing repair takes the first stage of the fabric reset synchronizer off
-# the port buffer again and again. Every load of an input port is moved back
-# behind its buffer here, after the last repair.
+# the port buffer again and again, and can take a port's buffer out
+# altogether. Every load of an input port is moved back behind its buffer
+# here, after the last repair, and a port left without one gets a new
+# buffer at its pin.
 set block [ord::get_db_block]
 set rerouted {}
+set added_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -38,7 +41,17 @@ foreach bterm [$block getBTerms] {
       lappend direct $iterm
     }
   }
-  if {$buffer eq "" || $direct eq ""} {
+  if {$direct eq ""} {
+    continue
+  }
+  if {$buffer eq ""} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+      -location $location -buffer_name port_buffer -net_name port_buffered]]
+    lappend rerouted $net [[$buffer findITerm X] getNet]
+    incr added_buffers
+    puts "eco: port [$bterm getName] had no buffer, [$buffer getName] added at its pin"
     continue
   }
   set buffered [[$buffer findITerm X] getNet]
@@ -50,6 +63,9 @@ foreach bterm [$block getBTerms] {
   puts "eco: [llength $direct] loads of port [$bterm getName] moved behind [$buffer getName]"
 }
 
+if {$added_buffers} {
+  detailed_placement
+}
 if {$rerouted ne ""} {
   global_route -start_incremental
   foreach net $rerouted {

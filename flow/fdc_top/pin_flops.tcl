@@ -4,8 +4,9 @@
 # trigger registers and the encoder synchronizers are moved under those
 # pins, so that the trigger outputs leave a register at the pin and the long
 # wire falls inside the core clock cycle. The buffers and inverter pairs
-# that global placement strung between port and register are taken out
-# first; the repairs that follow buffer the moved nets afresh.
+# that global placement strung between port and register are taken out,
+# each port gets one buffer of its own beside the register, and the repairs
+# that follow buffer the moved nets afresh.
 set block [ord::get_db_block]
 
 proc fdc_is_register {inst} {
@@ -102,6 +103,11 @@ proc fdc_remove_chain {chain} {
   }
 }
 
+proc fdc_port_buffer {name} {
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  return [odb::dbInst_create [ord::get_db_block] $master port_buffer_[regsub -all {[^A-Za-z0-9_]} $name _]]
+}
+
 proc fdc_place_at {inst x y} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
@@ -117,35 +123,42 @@ foreach bterm [$block getBTerms] {
   set y [expr {[ord::dbu_to_microns [$box yMin]] - 2 * $row_height}]
 
   if {[string match trig_* $name]} {
-    # The register's output net joins the port net, which keeps its name
+    # The register drives the buffer, the buffer alone drives the port
     lassign [fdc_chain_back $port_net] register chain
     set output_net [[$register findITerm Q] getNet]
     if {$chain ne ""} {
-      set first [lindex $chain end]
-      foreach iterm [$output_net getITerms] {
-        if {[$iterm getInst] ne $first} {
-          $iterm disconnect
-          $iterm connect $port_net
-        }
-      }
       fdc_remove_chain $chain
+    } else {
+      [$register findITerm Q] disconnect
+      set output_net [odb::dbNet_create $block port_[regsub -all {[^A-Za-z0-9_]} $name _]_register]
+      [$register findITerm Q] connect $output_net
     }
-    fdc_place_at $register $x $y
+    set buffer [fdc_port_buffer $name]
+    [$buffer findITerm A] connect $output_net
+    [$buffer findITerm X] connect $port_net
+    fdc_place_at $buffer $x $y
+    fdc_place_at $register $x [expr {$y - $row_height}]
     lappend moved "$name: [$register getName], [llength $chain] repeaters taken out"
   } elseif {[string match enc_* $name]} {
+    # The port drives the buffer, the buffer the first synchronizer stage
     lassign [fdc_chain_forward $port_net] data_pin chain
     set first_stage [$data_pin getInst]
+    $data_pin disconnect
     if {$chain ne ""} {
-      $data_pin disconnect
       fdc_remove_chain $chain
-      $data_pin connect $port_net
     }
+    set buffer [fdc_port_buffer $name]
+    set inner [odb::dbNet_create $block port_[regsub -all {[^A-Za-z0-9_]} $name _]_buffered]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner
+    $data_pin connect $inner
     lassign [fdc_chain_forward [[$first_stage findITerm Q] getNet]] second_pin second_chain
     if {$second_chain ne ""} {
       error "pin flops: repeaters between the synchronizer stages of $name"
     }
-    fdc_place_at $first_stage $x $y
-    fdc_place_at [$second_pin getInst] $x [expr {$y - $row_height}]
+    fdc_place_at $buffer $x $y
+    fdc_place_at $first_stage $x [expr {$y - $row_height}]
+    fdc_place_at [$second_pin getInst] $x [expr {$y - 2 * $row_height}]
     lappend moved "$name: [$first_stage getName] and [[$second_pin getInst] getName], [llength $chain] repeaters taken out"
   }
 }
