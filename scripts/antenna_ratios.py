@@ -21,6 +21,7 @@ def read_items(path):
         sys.exit(f"antenna ratios: {path} has no items section")
     for item in items:
         category = item.findtext("category", "").strip("'")
+        cell = item.findtext("cell", "").strip("'")
         values = {}
         polygon = ""
         for value in item.iter("value"):
@@ -30,7 +31,7 @@ def read_items(path):
                 values[match.group(1)] = float(match.group(2))
             elif text.startswith("polygon:"):
                 polygon = text.split(":", 1)[1].strip()
-        yield category, values, polygon
+        yield category, cell, values, polygon
 
 
 def main():
@@ -44,23 +45,26 @@ def main():
 
     worst = []
     other = 0
-    for category, values, polygon in read_items(args.report):
+    for category, cell, values, polygon in read_items(args.report):
         match = re.match(r"Ant\.b_(\w+)$", category)
         if not match:
             other += 1
-            print(f"FAIL  {category} at {polygon}")
+            print(f"FAIL  {category} in {cell} at {polygon}")
             continue
         layer = match.group(1)
         name = SUM_NAMES.get(layer)
         if name is None or name not in values:
             sys.exit(f"antenna ratios: item of {category} without its ratio {name}")
-        worst.append((values[name], layer, polygon))
+        worst.append((values[name], layer, cell, polygon))
 
     worst.sort(reverse=True)
     failing = [entry for entry in worst if entry[0] >= args.limit]
-    for ratio, layer, polygon in worst[:args.worst]:
+    for ratio, layer, cell, polygon in worst[:args.worst]:
         mark = "FAIL" if ratio >= args.limit else "ok  "
-        print(f"{mark}  {ratio:8.2f}  {layer:<10}  gate at {polygon}")
+        print(f"{mark}  {ratio:8.2f}  {layer:<10}  {cell}, gate at {polygon}")
+    for cell in sorted({entry[2] for entry in worst}):
+        ratio, layer, _, polygon = max(entry for entry in worst if entry[2] == cell)
+        print(f"worst in {cell}: {ratio:.2f} on {layer}, gate at {polygon}")
     top = worst[0][0] if worst else None
     print(f"items listed from a ratio of {args.listed_from:g}: {len(worst)}; "
           f"worst {'none' if top is None else f'{top:.2f}'}; at or over {args.limit:g}: {len(failing)}; "
