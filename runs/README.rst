@@ -150,6 +150,51 @@ commit named, and its figures are not reproduced by a committed state.
      - 0
      - 0 (router)
      - as ci-6e1fe67
+   * - trial-3 (before ``bc54498``)
+     - ``fdc_top``
+     - placement, whole sequencer moved under the north pins
+     - -8.45 before repair, -0.27 after
+     - -6.15 after repair
+     - not read
+     - 557,687 tracks
+     - not routed
+     - 12,122 buffers added by repair
+   * - trial-4 (before ``bc54498``)
+     - ``fdc_top``
+     - global route, sequencer left to placement
+     - 0.000 (2 ends repaired)
+     - 0
+     - not read
+     - 1 track
+     - not routed
+     - not read
+   * - trial-5 (before ``406746e``)
+     - ``fdc_top``
+     - whole run before the port buffers, SIGNOFF FAIL on electrical (3 ports) and record
+     - +0.137
+     - 0
+     - +0.094
+     - 0
+     - 0 (router), DRC and LVS clean
+     - not read
+   * - signoff-406746e
+     - ``fdc_slice``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +0.357
+     - 0
+     - +0.059
+     - 0
+     - 0 (router), DRC (main and extra rules) and LVS clean
+     - 450,750 um2 of cells, 61.7%
+   * - signoff-406746e
+     - ``fdc_top``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, own checks 10 of 10
+     - +0.146
+     - 0
+     - +0.092
+     - 0
+     - 0 (router), DRC (main rules) and LVS clean
+     - 398,092 um2 of cells, 80.2% with partitions
 
 Records
 -------
@@ -163,3 +208,8 @@ Records
 - ``top_backend.rst``: the top's channel congestion, routing and ECO.
 - ``top_signoff_6e1fe67.rst``: the first whole sign-off run of the top, and
   the checks across the levels.
+- ``top_closure.rst``: the partition pin diodes, the top's content stamps,
+  the sequencer and the trigger registers.
+- ``signoff_406746e.rst``: ``make signoff`` from a clean checkout, SIGNOFF
+  PASS at both levels, with the worst paths, antenna ratios, summed drop,
+  flat hold paths and the clean and incremental builds compared.
