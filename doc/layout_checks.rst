@@ -56,12 +56,20 @@ router_drc         the router's DRC report lists a violation, or is missing
                    (routed DEF only)
 setup_slack        worst setup slack at the slow corner is negative
 hold_slack         worst hold slack at the fast corner is negative
+extraction         a routed DEF gives no SPEF, or its capacitance unit
+                   cannot be scaled (routed DEF only)
 =================  ==========================================================
 
 Clocks are propagated for every DEF after ``placed.def``. Parasitics are the
-placement estimate up to global routing, and extraction once the DEF is
-detail-routed. A missing input, a router crash or a missing or unparsed
-finding is a failure too.
+placement estimate up to global routing. A detail-routed DEF is extracted as
+sign-off extracts it: the kit's pattern rules and cut resistances, once at
+nominal, with the capacitance scaled by 1.12 for the slow corner (maximum
+RC) and 0.88 for the fast one (minimum RC). Each corner is timed in a
+session of its own, with the parasitics read before and after the SDC, and
+with the flow platform's cell Liberty, which sign-off times with. On the
+final layouts of run signoff-406746e the gate reads within 18 ps of
+sign-off. A missing input, a router crash or a missing or unparsed finding
+is a failure too.
 
 Negative slack is accepted while it is an open item. A row in
 ``signoff/pending`` whose key is ``LEVEL:slack`` or

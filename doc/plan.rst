@@ -392,10 +392,11 @@ along it. The channels cannot be widened within the die-area goal: the array
 step must stay a whole number of 84 um strap pitches, so the next channel
 after 30 um is 114 um, which adds 0.24 to 0.28 mm2 where 0.011 mm2 are left.
 
-In the final top, 63 nets run 85.9 mm on TopMetal1 over the partitions. The
-configuration, reset and scan nets of ``u_slice2`` and ``u_slice3`` cross the
-lower partitions once each from south to north, and the pixel buses of
-``u_slice1`` and ``u_slice3`` use the gaps beside the column channel. No top
+In the final top (run signoff-406746e), 63 nets run 86.6 mm on TopMetal1
+over the partitions. The configuration, reset and scan nets of ``u_slice2``
+and ``u_slice3`` cross the lower partitions once each from south to north,
+and the pixel buses of ``u_slice1`` and ``u_slice3`` use the gaps beside the
+column channel. No top
 wire on another layer reaches more than 1.22 um into a partition, which is
 pin access. ``scripts/over_partition_routes.py`` lists every such net with
 its track, from the routed top.
