@@ -14,7 +14,8 @@ each with its failing case, and the plan was fixed for them too.
 Tests are ``+test=NAME`` runs of ``tb/fdc_slice_tb.sv`` (partition) and
 ``tb/fdc_top_tb.sv`` (top), run by the bench check of the ``signoff``
 command. Power findings are covered by its grid, macros and ir checks.
-"passes" means that the named runs passed in the CI run named in the README,
+"passes" means that the named runs passed in the bench check of run
+signoff-406746e, ``make signoff`` on a clean checkout of commit ``406746e``,
 with the RTL of that commit. The runs are in ``runs/``.
 
 .. list-table::
@@ -49,8 +50,8 @@ with the RTL of that commit. The runs are in ``runs/``.
        or MX keep the Metal5 straps.
      - grid and macros checks of ``fdc_slice`` and ``fdc_top``, ir check of
        ``fdc_slice``
-     - grid, macros and ir pass at the partition (signoff-e057fb8) and at
-       the top (signoff-6e1fe67)
+     - grid, macros and ir pass at the partition and at the top
+       (signoff-406746e)
    * - 3
      - Triggers BF, DF, TR, BF, DF fire and the camera misses the second BF.
        Bursts matched to tags in order put the DF line in the BF slot and the
@@ -86,8 +87,8 @@ with the RTL of that commit. The runs are in ``runs/``.
        and exposes TopMetal1 as its supply pins.
      - grid and ir checks of ``fdc_top``, summed drop of a partition and the
        top
-     - grid and ir pass at the top (signoff-6e1fe67); a partition and the
-       top add up to 0.047% of drop
+     - grid and ir pass at the top (signoff-406746e); a partition and the
+       top add up to 0.049% of drop
    * - 6
      - A full weight set takes at least eight AHB writes of 130 to 160 ns
        each. With shadows loading at every line start, about 8 to 22% of the
