@@ -41,5 +41,6 @@ step top-equiv make equiv-top
 step final-audit make audit AUDIT_SLICE=build/fdc_slice/final/fdc_slice.v AUDIT_TOP=build/fdc_top/final/fdc_top.v
 step scan-sim make scan-sim scan-sim-case
 step xcheck make xcheck xcheck-case
+step report-cases make antenna-strict-case over-partition-case
 
 finish ci
