@@ -73,6 +73,7 @@ audit-case: lib
 # LAYOUT
 -include flow/fdc_slice/flow.mk
 -include flow/fdc_top/flow.mk
+-include flow/handoff/handoff.mk
 
 include tools/equiv.mk
 

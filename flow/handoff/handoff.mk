@@ -1,0 +1,238 @@
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CHECKS := $(HANDOFF)/checks
+HANDOFF_CASES := $(HANDOFF)/cases
+HANDOFF_THREADS ?= 3
+
+-include tools/tools.mk
+HANDOFF_PNR = $(PNR_EXE) -no_init -exit -threads $(HANDOFF_THREADS)
+HANDOFF_TIMER = openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+
+.PHONY: handoff handoff-slice handoff-top handoff-check handoff-cases \
+  handoff-lef-slice handoff-lef-top handoff-arcs-slice handoff-arcs-top \
+  handoff-slack-slice handoff-slack-top handoff-netlist-slice handoff-netlist-top \
+  handoff-lef-case handoff-arcs-case handoff-slack-case handoff-netlist-case
+
+handoff: handoff-slice handoff-top
+
+# INPUTS
+HANDOFF_LIBS := build/lib
+HANDOFF_SLICE_VIEWS := build/fdc_slice/views
+HANDOFF_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+HANDOFF_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+HANDOFF_CORNERS := slow typ fast
+
+handoff_db = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/6_final.odb
+handoff_cells_slow := slow_1p08V_125C
+handoff_cells_typ := typ_1p20V_25C
+handoff_cells_fast := fast_1p32V_m40C
+handoff_srams_slow := slow_1p08V_125C
+handoff_srams_typ := typ_1p20V_25C
+handoff_srams_fast := fast_1p32V_m55C
+handoff_macros_fdc_slice := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+handoff_macros_fdc_top := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# The top's views read the partition's own views of the same corner, as the
+# top's layout and sign-off did.
+handoff_libraries = $(HANDOFF_LIBS)/sg13g2_stdcell_$(handoff_cells_$(2)).lib \
+  $(foreach macro,$(handoff_macros_$(1)),$(HANDOFF_SRAM)/lib/$(macro)_$(handoff_srams_$(2)).lib) \
+  $(if $(filter fdc_top,$(1)),$(HANDOFF_SLICE_VIEWS)/fdc_slice_$(2).lib)
+handoff_lefs = $(HANDOFF_TECH_LEF) $(HANDOFF_LIBS)/sg13g2_stdcell.lef \
+  $(foreach macro,$(handoff_macros_$(1)),$(HANDOFF_SRAM)/lef/$(macro).lef) \
+  $(if $(filter fdc_top,$(1)),build/fdc_top/slice/fdc_slice.lef)
+
+# COMMAND RECORD
+# Each step is written to the level's command list as make expands the
+# recipe, which happens before its first line runs. The list is therefore
+# emptied by $(file) and never by a recipe line, and its folder is made by
+# $(shell), also under make -n.
+define handoff_step
+$(file >>$(HANDOFF_WORK)/$(1).commands,$(2)	$(strip $(3)))
+$(3)
+
+endef
+
+$(HANDOFF_WORK) $(HANDOFF_CHECKS) $(HANDOFF_CASES):
+	mkdir -p $@
+
+# STEPS
+# $(1) level, $(2) corner
+handoff_netlist_command = DB_IN=$(call handoff_db,$(1)) VERILOG_OUT=$(HANDOFF)/$(1)/$(1).v \
+  PG_VERILOG_OUT=$(HANDOFF)/$(1)/$(1).pg.v $(HANDOFF_PNR) flow/handoff/handoff_netlist.tcl \
+  > $(HANDOFF_WORK)/$(1)/netlist.log
+handoff_constraints = $(foreach mode,func shift ports,constraints/$(1)_$(mode).sdc) constraints/fdc_environment.sdc
+handoff_constraints_command = cp $(handoff_constraints) $(HANDOFF)/$(1)/constraints/
+handoff_corner_outputs = $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).spef
+handoff_corner_command = LEVEL=$(1) CORNER=$(2) OUT_DIR=$(HANDOFF)/$(1) DB_IN=$(call handoff_db,$(1)) \
+  LIBERTY_FILES="$(strip $(call handoff_libraries,$(1),$(2)))" EXTRACT_TCL=flow/common/extract_corner.tcl \
+  SDC_IN=$(HANDOFF_WORK)/$(1)/sdc/$(1)_func.sdc $(HANDOFF_PNR) flow/handoff/handoff_corner.tcl \
+  > $(HANDOFF_WORK)/$(1)/$(2).log
+handoff_audit_command = $(AUDIT) --top $(1) $(handoff_audit_$(1)) $(HANDOFF)/$(1)/$(1).v \
+  > $(HANDOFF)/$(1)/$(1)_cells.rpt
+
+# ONE LEVEL
+# $(1) level, $(2) target suffix. A run starts from an empty folder and
+# fails if the final database changed under it.
+define handoff_level
+handoff-$(2): | lib $(HANDOFF_WORK)
+	$$(shell mkdir -p $(HANDOFF_WORK))$$(file >$(HANDOFF_WORK)/$(1).commands,)
+	test -f $(call handoff_db,$(1)) -a -f build/$(1)/final/$(1).gds -a -f build/$(1)/final/$(1).v
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	mkdir -p $(HANDOFF)/$(1)/constraints $(HANDOFF_WORK)/$(1)/sdc
+	sha256sum $(call handoff_db,$(1)) > $(HANDOFF_WORK)/$(1)/database.sum
+	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1).gds,cp build/$(1)/final/$(1).gds $(HANDOFF)/$(1)/$(1).gds)
+	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v,$$(call handoff_netlist_command,$(1)))
+	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1).lef,$$(handoff_abstract_$(1)))
+	$$(call handoff_step,$(1),$$(addprefix $(HANDOFF)/$(1)/constraints/,$$(notdir $$(call handoff_constraints,$(1)))),$$(call handoff_constraints_command,$(1)))
+	for file in $(1)_func.sdc $(1)_ports.sdc fdc_environment.sdc; do \
+	  grep -v set_driving_cell constraints/$$$$file > $(HANDOFF_WORK)/$(1)/sdc/$$$$file || exit 1; \
+	done
+	$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_step,$(1),$$(call handoff_corner_outputs,$(1),$(corner)),$$(call handoff_corner_command,$(1),$(corner))))
+	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1)_cells.rpt,$$(call handoff_audit_command,$(1)))
+	$(handoff_partition_$(1))
+	sha256sum --check --quiet $(HANDOFF_WORK)/$(1)/database.sum
+	python3 scripts/handoff_manifest.py --level $(1) --dir $(HANDOFF)/$(1) \
+	  --commands $(HANDOFF_WORK)/$(1).commands --report build/signoff/$(1)/report.json \
+	  --layout build/$(1)/final/$(1).def build/$(1)/final/$(1).gds \
+	  --source $(call handoff_db,$(1)) $(handoff_sources_$(1))
+endef
+
+# PARTITION
+# The abstract is taken as the views step writes it.
+handoff_abstract_fdc_slice = cp $(HANDOFF_SLICE_VIEWS)/fdc_slice.lef $(HANDOFF)/fdc_slice/fdc_slice.lef
+handoff_audit_fdc_slice =
+handoff_partition_fdc_slice =
+handoff_sources_fdc_slice = $(HANDOFF_SLICE_VIEWS)/fdc_slice.lef
+
+# TOP
+# The PLL keep-out is the 500 um square at the die's north-east corner
+# (flow/fdc_top/post_floorplan.tcl). TopVia2 and TopMetal2 belong to the chip.
+HANDOFF_KEEPOUT_SIZE := 500
+HANDOFF_KEEPOUT_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
+handoff_abstract_fdc_top = DB_IN=$(call handoff_db,fdc_top) LEF_OUT=$(HANDOFF_WORK)/fdc_top/abstract.lef \
+  $(HANDOFF_PNR) flow/handoff/handoff_abstract.tcl > $(HANDOFF_WORK)/fdc_top/abstract.log && \
+  python3 scripts/handoff_abstract.py --input $(HANDOFF_WORK)/fdc_top/abstract.lef \
+  --output $(HANDOFF)/fdc_top/fdc_top.lef --keepout-size $(HANDOFF_KEEPOUT_SIZE) \
+  --keepout-layers $(HANDOFF_KEEPOUT_LAYERS) --supply-layer TopMetal1 --free-layers TopVia2 TopMetal2
+handoff_audit_fdc_top = --allow fdc_slice --clock-pin fdc_slice/clk
+HANDOFF_PARTITION_VIEWS := build/fdc_top/slice/fdc_slice.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/fdc_slice_$(corner).lib)
+handoff_partition_command = mkdir -p $(HANDOFF)/fdc_top/partition && cp $(HANDOFF_PARTITION_VIEWS) $(HANDOFF)/fdc_top/partition/
+handoff_partition_fdc_top = $$(call handoff_step,fdc_top,$(addprefix $(HANDOFF)/fdc_top/partition/,$(notdir $(HANDOFF_PARTITION_VIEWS))),$$(handoff_partition_command))
+handoff_sources_fdc_top = $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_SLICE_VIEWS)/fdc_slice.gds
+
+$(eval $(call handoff_level,fdc_slice,slice))
+$(eval $(call handoff_level,fdc_top,top))
+
+# CHECKS
+# Each reads the level's hand-off folder and writes its log under checks/.
+# Run them all with make -k handoff-check.
+handoff-check: handoff-lef-slice handoff-lef-top handoff-arcs-slice handoff-arcs-top \
+  handoff-slack-slice handoff-slack-top handoff-netlist-slice handoff-netlist-top
+
+# The slack check finds its sign-off run by the DEF, because the GDS holds
+# its write time and its sha256 changes on every rewrite. Our timing session
+# reads about 10 ps less slack than report.json on the run's own netlist and
+# SPEF, hence the wider bound against report.json.
+HANDOFF_ARC_TOLERANCE := 0.010
+HANDOFF_SPEF_TOLERANCE := 0.005
+HANDOFF_REPORT_TOLERANCE := 0.020
+
+define newline
+
+
+endef
+
+# $(1) level, $(2) corner
+handoff_arcs_command = python3 scripts/handoff_check_arcs.py --level $(1) --corner $(2) \
+  --liberty $(HANDOFF)/$(1)/$(1)_$(2).lib --netlist $(HANDOFF)/$(1)/$(1).v --spef $(HANDOFF)/$(1)/$(1)_$(2).spef \
+  --lef $(call handoff_lefs,$(1)) --model-lef $(HANDOFF_TECH_LEF) $(HANDOFF)/$(1)/$(1).lef \
+  --libraries $(call handoff_libraries,$(1),$(2)) --sdc $(HANDOFF_WORK)/$(1)/sdc/$(1)_func.sdc \
+  --timer "$(HANDOFF_TIMER)" --tolerance-ns $(HANDOFF_ARC_TOLERANCE) --work $(HANDOFF_CHECKS)/arcs
+
+handoff_lef_check = klayout -b -r scripts/handoff_check_lef.py -rd lef=$(1) -rd gds=$(2) -rd map=$(HANDOFF_LAYER_MAP)
+
+define handoff_checks
+handoff-lef-$(2): | $(HANDOFF_CHECKS)
+	$(call handoff_lef_check,$(HANDOFF)/$(1)/$(1).lef,$(HANDOFF)/$(1)/$(1).gds) \
+	  2>&1 | tee $(HANDOFF_CHECKS)/$(1)_lef.log; exit $$$${PIPESTATUS[0]}
+
+handoff-arcs-$(2): | $(HANDOFF_CHECKS)
+	rm -f $(HANDOFF_CHECKS)/$(1)_arcs.log $(HANDOFF_CHECKS)/$(1)_arcs.failed
+	$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_arcs_command,$(1),$(corner)) >> $(HANDOFF_CHECKS)/$(1)_arcs.log 2>&1 || touch $(HANDOFF_CHECKS)/$(1)_arcs.failed$$(newline))
+	cat $(HANDOFF_CHECKS)/$(1)_arcs.log
+	test ! -f $(HANDOFF_CHECKS)/$(1)_arcs.failed
+
+handoff-slack-$(2): | $(HANDOFF_CHECKS)
+	python3 scripts/handoff_check_slack.py --level $(1) --report build/signoff/$(1)/report.json \
+	  --layout build/$(1)/final/$(1).def \
+	  --netlist $(HANDOFF)/$(1)/$(1).v --sdc constraints/$(1)_func.sdc --lef $(call handoff_lefs,$(1)) \
+	  --slow-spef $(HANDOFF)/$(1)/$(1)_slow.spef --slow-libraries $(call handoff_libraries,$(1),slow) \
+	  --fast-spef $(HANDOFF)/$(1)/$(1)_fast.spef --fast-libraries $(call handoff_libraries,$(1),fast) \
+	  --signoff-netlist build/signoff/$(1)/layout/final.v \
+	  --signoff-slow-spef build/signoff/$(1)/parasitics/slow_1p08V_125C.spef \
+	  --signoff-fast-spef build/signoff/$(1)/parasitics/fast_1p32V_m40C.spef \
+	  --timer "$(HANDOFF_TIMER)" --tolerance-ns $(HANDOFF_SPEF_TOLERANCE) \
+	  --report-tolerance-ns $(HANDOFF_REPORT_TOLERANCE) --work $(HANDOFF_CHECKS)/slack \
+	  2>&1 | tee $(HANDOFF_CHECKS)/$(1)_slack.log; exit $$$${PIPESTATUS[0]}
+
+handoff-netlist-$(2): | $(HANDOFF_CHECKS)
+	python3 scripts/handoff_check_netlist.py --handoff $(HANDOFF)/$(1)/$(1).v --signed-off build/$(1)/final/$(1).v \
+	  2>&1 | tee $(HANDOFF_CHECKS)/$(1)_netlist.log; exit $$$${PIPESTATUS[0]}
+endef
+
+$(eval $(call handoff_checks,fdc_slice,slice))
+$(eval $(call handoff_checks,fdc_top,top))
+
+# CHECKS ON BROKEN COPIES
+# Each check must end with exit 1 on a copy of the partition's hand-off
+# views that carries one fault. Exit 2, an input that could not be read,
+# does not count.
+handoff-cases: handoff-lef-case handoff-arcs-case handoff-slack-case handoff-netlist-case
+
+# The first signal pin of the abstract moved 5 um east
+handoff-lef-case: | $(HANDOFF_CASES)
+	awk '/^  PIN / && !done { pin = 1 } pin && $$1 == "RECT" && !done { $$2 += 5; $$4 += 5; done = 1 } { print }' \
+	  $(HANDOFF)/fdc_slice/fdc_slice.lef > $(HANDOFF_CASES)/moved_pin.lef
+	$(call handoff_lef_check,$(HANDOFF_CASES)/moved_pin.lef,$(HANDOFF)/fdc_slice/fdc_slice.gds) \
+	  > $(HANDOFF_CASES)/lef.log 2>&1; test $$? -eq 1
+	grep '^FAIL' $(HANDOFF_CASES)/lef.log
+
+# Outputs launched by the falling clock edge in the slow model
+handoff-arcs-case: | $(HANDOFF_CASES)
+	sed 's/timing_type : rising_edge;/timing_type : falling_edge;/' \
+	  $(HANDOFF)/fdc_slice/fdc_slice_slow.lib > $(HANDOFF_CASES)/falling_edge.lib
+	python3 scripts/handoff_check_arcs.py --level fdc_slice --corner slow \
+	  --liberty $(HANDOFF_CASES)/falling_edge.lib --netlist $(HANDOFF)/fdc_slice/fdc_slice.v \
+	  --spef $(HANDOFF)/fdc_slice/fdc_slice_slow.spef --lef $(call handoff_lefs,fdc_slice) \
+	  --model-lef $(HANDOFF_TECH_LEF) $(HANDOFF)/fdc_slice/fdc_slice.lef \
+	  --libraries $(call handoff_libraries,fdc_slice,slow) --sdc $(HANDOFF_WORK)/fdc_slice/sdc/fdc_slice_func.sdc \
+	  --timer "$(HANDOFF_TIMER)" --tolerance-ns $(HANDOFF_ARC_TOLERANCE) --work $(HANDOFF_CASES)/arcs \
+	  > $(HANDOFF_CASES)/arcs.log 2>&1; test $$? -eq 1
+	grep -m 5 '^FAIL' $(HANDOFF_CASES)/arcs.log
+
+# Slow-corner capacitance doubled in the SPEF
+handoff-slack-case: | $(HANDOFF_CASES)
+	sed 's/^\*C_UNIT 1.12 PF$$/*C_UNIT 2.24 PF/' $(HANDOFF)/fdc_slice/fdc_slice_slow.spef \
+	  > $(HANDOFF_CASES)/double_cap.spef
+	python3 scripts/handoff_check_slack.py --level fdc_slice --report build/signoff/fdc_slice/report.json \
+	  --layout build/fdc_slice/final/fdc_slice.def \
+	  --netlist $(HANDOFF)/fdc_slice/fdc_slice.v --sdc constraints/fdc_slice_func.sdc \
+	  --lef $(call handoff_lefs,fdc_slice) \
+	  --slow-spef $(HANDOFF_CASES)/double_cap.spef --slow-libraries $(call handoff_libraries,fdc_slice,slow) \
+	  --fast-spef $(HANDOFF)/fdc_slice/fdc_slice_fast.spef --fast-libraries $(call handoff_libraries,fdc_slice,fast) \
+	  --signoff-netlist build/signoff/fdc_slice/layout/final.v \
+	  --signoff-slow-spef build/signoff/fdc_slice/parasitics/slow_1p08V_125C.spef \
+	  --signoff-fast-spef build/signoff/fdc_slice/parasitics/fast_1p32V_m40C.spef \
+	  --timer "$(HANDOFF_TIMER)" --tolerance-ns $(HANDOFF_SPEF_TOLERANCE) \
+	  --report-tolerance-ns $(HANDOFF_REPORT_TOLERANCE) --work $(HANDOFF_CASES)/slack \
+	  > $(HANDOFF_CASES)/slack.log 2>&1; test $$? -eq 1
+	grep 'FAIL' $(HANDOFF_CASES)/slack.log
+
+# The first sg13g2_buf_1 instance turned into a sg13g2_buf_2
+handoff-netlist-case: | $(HANDOFF_CASES)
+	sed '0,/^ sg13g2_buf_1 /s// sg13g2_buf_2 /' $(HANDOFF)/fdc_slice/fdc_slice.v > $(HANDOFF_CASES)/resized.v
+	python3 scripts/handoff_check_netlist.py --handoff $(HANDOFF_CASES)/resized.v \
+	  --signed-off build/fdc_slice/final/fdc_slice.v > $(HANDOFF_CASES)/netlist.log 2>&1; test $$? -eq 1
+	grep '^FAIL' $(HANDOFF_CASES)/netlist.log
