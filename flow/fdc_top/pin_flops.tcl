@@ -77,9 +77,10 @@ proc fdc_chain_forward {net} {
   error "pin flops: no register within 40 cells"
 }
 
-proc fdc_remove_chain {chain} {
+# The port must carry the register's value, so the repeaters between them
+# hold an even number of inverters.
+proc fdc_check_parity {chain} {
   set inverters 0
-  set nets {}
   foreach inst $chain {
     if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
       incr inverters
@@ -88,6 +89,40 @@ proc fdc_remove_chain {chain} {
   if {$inverters % 2} {
     error "pin flops: an odd number of inverters on [[lindex $chain 0] getName]"
   }
+}
+
+proc fdc_load_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc fdc_output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "pin flops: [$inst getName] has no output"
+}
+
+# A chain whose repeaters each drive the next one alone
+proc fdc_exclusive {chain} {
+  foreach inst $chain {
+    if {[fdc_load_count [[fdc_output_pin $inst] getNet]] != 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc fdc_remove_chain {chain} {
+  fdc_check_parity $chain
+  set nets {}
   foreach inst $chain {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
@@ -101,6 +136,33 @@ proc fdc_remove_chain {chain} {
       odb::dbNet_destroy $net
     }
   }
+}
+
+# Where repeaters also feed other logic, only those left with no load are
+# taken out, in the order given, and the rest stay for the other loads.
+proc fdc_sweep_chain {chain} {
+  fdc_check_parity $chain
+  set removed 0
+  foreach inst $chain {
+    set output_net [[fdc_output_pin $inst] getNet]
+    if {$output_net ne "NULL" && [fdc_load_count $output_net] > 0} {
+      break
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed
+  }
+  return $removed
 }
 
 proc fdc_port_buffer {name} {
@@ -126,8 +188,11 @@ foreach bterm [$block getBTerms] {
     # The register drives the buffer, the buffer alone drives the port
     lassign [fdc_chain_back $port_net] register chain
     set output_net [[$register findITerm Q] getNet]
-    if {$chain ne ""} {
+    if {$chain ne "" && [fdc_exclusive $chain]} {
       fdc_remove_chain $chain
+    } elseif {$chain ne ""} {
+      [fdc_output_pin [lindex $chain 0]] disconnect
+      set chain [lrange $chain 0 [expr {[fdc_sweep_chain $chain] - 1}]]
     } else {
       [$register findITerm Q] disconnect
       set output_net [odb::dbNet_create $block port_[regsub -all {[^A-Za-z0-9_]} $name _]_register]
@@ -143,9 +208,13 @@ foreach bterm [$block getBTerms] {
     # The port drives the buffer, the buffer the first synchronizer stage
     lassign [fdc_chain_forward $port_net] data_pin chain
     set first_stage [$data_pin getInst]
+    set exclusive [expr {$chain eq "" || [fdc_exclusive $chain]}]
     $data_pin disconnect
-    if {$chain ne ""} {
+    if {$chain ne "" && $exclusive} {
       fdc_remove_chain $chain
+    } elseif {$chain ne ""} {
+      set removed [fdc_sweep_chain [lreverse $chain]]
+      set chain [lrange [lreverse $chain] 0 [expr {$removed - 1}]]
     }
     set buffer [fdc_port_buffer $name]
     set inner [odb::dbNet_create $block port_[regsub -all {[^A-Za-z0-9_]} $name _]_buffered]
