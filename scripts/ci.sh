@@ -18,17 +18,20 @@ step lib make lib
 step slice-function signoff_only fdc_slice lock,design,bench,mutants,coverage slice-function -j 4
 step top-function signoff_only fdc_top lock,design,bench,mutants,coverage top-function -j 4
 
-# SYNTHESIS AND CELL AUDIT
-step synth make synth
-step audit make audit
-step audit-case make audit-case
-
-# PARTITION LAYOUT
+# PARTITION SYNTHESIS AND LAYOUT
+step slice-synth make synth-slice
 step slice-layout make slice-finish slice-views
 step slice-check make slice-check
 step slice-early signoff run signoff/fdc_slice.toml --early build/fdc_slice/placed.def --out build/ci/signoff/slice-early
 step slice-gate make gate-slice
 step slice-equiv make equiv-slice
+
+# TOP SYNTHESIS AND CELL AUDIT
+# The top is synthesized against the partition's views, as in make signoff,
+# so that CI builds the signed-off layout.
+step top-synth make synth-top
+step audit make audit
+step audit-case make audit-case
 
 # TOP LAYOUT
 step top-layout make top-finish
