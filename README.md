@@ -89,6 +89,10 @@ run goes beside the top's layout. It took 55 minutes on 15 cores
 `runs/signoff.csv`. Each layout stage is keyed by the content of its inputs,
 so an incremental build gives the layout of a clean one.
 
+`make handoff` writes each level's hand-off views into `build/handoff` from
+the final layouts, and `make -k handoff-check` checks them against the
+layouts (`make handoff-cases` shows each check failing on a broken copy).
+
 Checks that run by hand: `make antenna-strict-fdc_top` (a stricter copy of
 the kit's antenna deck, half an hour), `make top-trigger-report` (trigger
 output slack and wire) and `make doc-tables` (the pin table and the routing
@@ -152,4 +156,9 @@ What is open
   partition's slack moved by about 20 ps between them.
 - 603 of 11,525 compare points of the partition's rtl check rest on random
   cycles rather than proof.
-- The hand-off views and release 1.0 are not done.
+- `make handoff` writes both levels' hand-off views. The partition's pass
+  their four checks; the top's fail three (integration note, section
+  Hand-off views): its GDS reaches up to 0.63 um past the die edge, its
+  Liberty models are optimistic on the encoder and reset inputs, and the
+  slack from its hand-off SPEF is 18 ps below sign-off's own extraction.
+- Release 1.0 is not made.
