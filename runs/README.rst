@@ -195,6 +195,15 @@ commit named, and its figures are not reproduced by a committed state.
      - 0
      - 0 (router), DRC (main rules) and LVS clean
      - 398,092 um2 of cells, 80.2% with partitions
+   * - ci-348b506
+     - both levels
+     - ``make ci`` from a clean checkout, 21 passed, 0 failed; the same final DEFs as signoff-406746e
+     - as signoff-406746e
+     - 0
+     - as signoff-406746e
+     - 0
+     - 0 (router)
+     - as signoff-406746e
 
 Records
 -------

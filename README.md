@@ -17,8 +17,11 @@ signoff-406746e.
 
 Both levels are signed off. `make signoff` on a clean checkout of commit
 `406746e` gave SIGNOFF PASS for `fdc_slice` and for `fdc_top` and passed all
-of the project's own checks (run signoff-406746e). Later commits change
-documents, records and scripts that `make signoff` does not run.
+of the project's own checks (run signoff-406746e). Later commits add the
+hand-off target, records and documents, fix the pin-register step for a
+netlist with branching repeaters and reorder CI; `make ci` at `348b506`
+(run ci-348b506, 21 passed, 0 failed) built the same final DEFs as
+signoff-406746e.
 
 Targets and results
 -------------------
