@@ -63,9 +63,14 @@ handoff_netlist_command = DB_IN=$(call handoff_db,$(1)) VERILOG_OUT=$(HANDOFF)/$
   > $(HANDOFF_WORK)/$(1)/netlist.log
 handoff_constraints = $(foreach mode,func shift ports,constraints/$(1)_$(mode).sdc) constraints/fdc_environment.sdc
 handoff_constraints_command = cp $(handoff_constraints) $(HANDOFF)/$(1)/constraints/
-handoff_corner_outputs = $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).spef
+handoff_spef_outputs = $(HANDOFF)/$(1)/$(1)_$(2).spef
+handoff_spef_command = CORNER=$(2) DEF_IN=build/$(1)/final/$(1).def LEF_FILES="$(strip $(call handoff_lefs,$(1)))" \
+  SPEF_OUT=$(HANDOFF)/$(1)/$(1)_$(2).spef \
+  EXTRACT_TCL=flow/common/extract_corner.tcl $(HANDOFF_TIMER) flow/handoff/handoff_spef.tcl \
+  > $(HANDOFF_WORK)/$(1)/$(2)_spef.log
+handoff_corner_outputs = $(HANDOFF)/$(1)/$(1)_$(2).lib
 handoff_corner_command = LEVEL=$(1) CORNER=$(2) OUT_DIR=$(HANDOFF)/$(1) DB_IN=$(call handoff_db,$(1)) \
-  LIBERTY_FILES="$(strip $(call handoff_libraries,$(1),$(2)))" EXTRACT_TCL=flow/common/extract_corner.tcl \
+  LIBERTY_FILES="$(strip $(call handoff_libraries,$(1),$(2)))" SPEF_IN=$(HANDOFF)/$(1)/$(1)_$(2).spef \
   SDC_IN=$(HANDOFF_WORK)/$(1)/sdc/$(1)_func.sdc $(HANDOFF_PNR) flow/handoff/handoff_corner.tcl \
   > $(HANDOFF_WORK)/$(1)/$(2).log
 handoff_audit_command = $(AUDIT) --top $(1) $(handoff_audit_$(1)) $(HANDOFF)/$(1)/$(1).v \
@@ -88,6 +93,7 @@ handoff-$(2): | lib $(HANDOFF_WORK)
 	for file in $(1)_func.sdc $(1)_ports.sdc fdc_environment.sdc; do \
 	  grep -v set_driving_cell constraints/$$$$file > $(HANDOFF_WORK)/$(1)/sdc/$$$$file || exit 1; \
 	done
+	$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_step,$(1),$$(call handoff_spef_outputs,$(1),$(corner)),$$(call handoff_spef_command,$(1),$(corner))))
 	$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_step,$(1),$$(call handoff_corner_outputs,$(1),$(corner)),$$(call handoff_corner_command,$(1),$(corner))))
 	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1)_cells.rpt,$$(call handoff_audit_command,$(1)))
 	$(handoff_partition_$(1))
@@ -132,9 +138,10 @@ handoff-check: handoff-lef-slice handoff-lef-top handoff-arcs-slice handoff-arcs
   handoff-slack-slice handoff-slack-top handoff-netlist-slice handoff-netlist-top
 
 # The slack check finds its sign-off run by the DEF, because the GDS holds
-# its write time and its sha256 changes on every rewrite. Our timing session
-# reads about 10 ps less slack than report.json on the run's own netlist and
-# SPEF, hence the wider bound against report.json.
+# its write time and its sha256 changes on every rewrite. It times with the
+# flow platform's cell Liberty, as sign-off does; the restricted copies come
+# from a newer kit release and read about 20 ps less slack.
+handoff_signoff_libraries = $(patsubst $(HANDOFF_LIBS)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(call handoff_libraries,$(1),$(2)))
 HANDOFF_ARC_TOLERANCE := 0.010
 HANDOFF_SPEF_TOLERANCE := 0.005
 HANDOFF_REPORT_TOLERANCE := 0.020
@@ -168,8 +175,8 @@ handoff-slack-$(2): | $(HANDOFF_CHECKS)
 	python3 scripts/handoff_check_slack.py --level $(1) --report build/signoff/$(1)/report.json \
 	  --layout build/$(1)/final/$(1).def \
 	  --netlist $(HANDOFF)/$(1)/$(1).v --sdc constraints/$(1)_func.sdc --lef $(call handoff_lefs,$(1)) \
-	  --slow-spef $(HANDOFF)/$(1)/$(1)_slow.spef --slow-libraries $(call handoff_libraries,$(1),slow) \
-	  --fast-spef $(HANDOFF)/$(1)/$(1)_fast.spef --fast-libraries $(call handoff_libraries,$(1),fast) \
+	  --slow-spef $(HANDOFF)/$(1)/$(1)_slow.spef --slow-libraries $(call handoff_signoff_libraries,$(1),slow) \
+	  --fast-spef $(HANDOFF)/$(1)/$(1)_fast.spef --fast-libraries $(call handoff_signoff_libraries,$(1),fast) \
 	  --signoff-netlist build/signoff/$(1)/layout/final.v \
 	  --signoff-slow-spef build/signoff/$(1)/parasitics/slow_1p08V_125C.spef \
 	  --signoff-fast-spef build/signoff/$(1)/parasitics/fast_1p32V_m40C.spef \

@@ -13,8 +13,7 @@ foreach library $::env(LIBERTY_FILES) {
 read_db $::env(DB_IN)
 
 # PARASITICS
-source $::env(EXTRACT_TCL)
-fdc_extract_corner $corner $out_dir/${level}_$corner.spef
+read_spef $::env(SPEF_IN)
 
 # CONSTRAINTS
 # The port budgets count from the mean clock arrival, which the SDC helper
