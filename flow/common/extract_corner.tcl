@@ -4,12 +4,13 @@
 # capacitance is scaled to maximum RC at the slow corner and minimum RC at
 # the fast one.
 #
-#   fdc_extract_corner CORNER SPEF_OUT
+#   fdc_extract_corner CORNER SPEF_OUT ?READ_BACK?
 #
 # CORNER is slow, typ or fast. The SPEF is written with the corner's scale
-# in its capacitance unit and read back, so the timer sees the scaled values.
+# in its capacitance unit and, unless READ_BACK is 0, read back, so that the
+# timer sees the scaled values.
 
-proc fdc_extract_corner {corner spef_out} {
+proc fdc_extract_corner {corner spef_out {read_back 1}} {
   set scales {slow 1.12 typ 1.0 fast 0.88}
   if {![dict exists $scales $corner]} {
     error "extract: unknown corner $corner, expected slow, typ or fast"
@@ -48,5 +49,7 @@ proc fdc_extract_corner {corner spef_out} {
   puts -nonewline $output $text
   close $output
   file delete $nominal
-  read_spef $spef_out
+  if {$read_back} {
+    read_spef $spef_out
+  }
 }

@@ -7,4 +7,4 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_IN)
 source $::env(EXTRACT_TCL)
-fdc_extract_corner $::env(CORNER) $::env(SPEF_OUT)
+fdc_extract_corner $::env(CORNER) $::env(SPEF_OUT) 0
