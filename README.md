@@ -160,8 +160,8 @@ What is open
 - 603 of 11,525 compare points of the partition's rtl check rest on random
   cycles rather than proof.
 - `make handoff` writes both levels' hand-off views. The partition's pass
-  their four checks; the top's fail three (integration note, section
-  Hand-off views): its GDS reaches up to 0.63 um past the die edge, its
-  Liberty models are optimistic on the encoder and reset inputs, and the
-  slack from its hand-off SPEF is 18 ps below sign-off's own extraction.
+  their four checks. The top's pass the netlist and slack checks and fail
+  two (integration note, section Hand-off views): its GDS reaches up to
+  0.63 um past the die edge, and its Liberty models are optimistic on the
+  encoder and reset inputs.
 - Release 1.0 is not made.
