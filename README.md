@@ -19,9 +19,10 @@ Both levels are signed off. `make signoff` on a clean checkout of commit
 `406746e` gave SIGNOFF PASS for `fdc_slice` and for `fdc_top` and passed all
 of the project's own checks (run signoff-406746e). Later commits add the
 hand-off target, records and documents, fix the pin-register step for a
-netlist with branching repeaters and reorder CI; `make ci` at `348b506`
-(run ci-348b506, 21 passed, 0 failed) built the same final DEFs as
-signoff-406746e.
+netlist with branching repeaters, reorder CI and let the corner extraction
+skip reading its SPEF back. `make ci` at `348b506` (run ci-348b506, 21
+passed, 0 failed) built the same final DEFs as signoff-406746e, and an
+incremental build at `c00328c` gave the same DEFs and partition views.
 
 Targets and results
 -------------------
