@@ -204,6 +204,15 @@ commit named, and its figures are not reproduced by a committed state.
      - 0
      - 0 (router)
      - as signoff-406746e
+   * - ci-7b0128d
+     - both levels
+     - ``make ci`` from a clean checkout, 21 passed, 0 failed; the same final DEFs as signoff-406746e
+     - as signoff-406746e
+     - 0
+     - as signoff-406746e
+     - 0
+     - 0 (router)
+     - as signoff-406746e
 
 Records
 -------

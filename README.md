@@ -22,7 +22,8 @@ hand-off target, records and documents, fix the pin-register step for a
 netlist with branching repeaters, reorder CI and let the corner extraction
 skip reading its SPEF back. `make ci` at `348b506` (run ci-348b506, 21
 passed, 0 failed) built the same final DEFs as signoff-406746e, and an
-incremental build at `c00328c` gave the same DEFs and partition views.
+incremental build at `c00328c` gave the same DEFs and partition views, as
+did `make ci` at `7b0128d` (run ci-7b0128d, 21 passed, 0 failed).
 
 Targets and results
 -------------------
