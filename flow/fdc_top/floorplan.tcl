@@ -111,6 +111,15 @@ set fdc_diode_y [expr {floor(($fdc_upper_edge - $fdc_row_halo - $fdc_row_height)
 set ::fdc_diode_row [list [expr {$::fdc_array_x - 10.0}] $fdc_diode_y \
   [expr {$::fdc_array_x + $::fdc_step + $::fdc_side + 10.0}] [expr {$fdc_diode_y + $fdc_row_height}]]
 
-# The core is the die: there is no ring, and the straps are the block's pins.
+# CORE
+# There is no ring, and the straps are the block's pins. The core is inset
+# from the die by five sites at the sides and one row at the bottom and top,
+# as in the partition, so that the rails, contacts and implants of the edge
+# rows and the vias from the lowest rail up to the straps stay inside the
+# die. The inset keeps the rows on multiples of the row height from the die
+# origin, and the sites on the 0.48 um grid of the partition origins.
+set ::fdc_core_inset_x 2.4
+set ::fdc_core_inset_y 3.78
 set ::env(DIE_AREA) [list 0 0 $::fdc_die_width $::fdc_die_height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+set ::env(CORE_AREA) [list $::fdc_core_inset_x $::fdc_core_inset_y \
+  [expr {$::fdc_die_width - $::fdc_core_inset_x}] [expr {$::fdc_die_height - $::fdc_core_inset_y}]]

@@ -12,34 +12,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # TopMetal1 continues the partition straps on their pitch and offsets, so
-# that each partition strap lies under a top strap of its own net. Offsets
-# give the strap centres from the die origin, where the core starts.
+# that each partition strap lies under a top strap of its own net. pdngen
+# counts an offset from the core's edge to the strap's centre line.
 set pitch $::fdc_strap_pitch
-set vdd_offset [expr {fmod($::fdc_array_x + $::fdc_vdd_offset, $pitch)}]
-set vss_offset [expr {fmod($::fdc_array_x + $::fdc_vss_offset, $pitch)}]
+set vdd_offset [expr {fmod($::fdc_array_x + $::fdc_vdd_offset - $::fdc_core_inset_x, $pitch)}]
+set vss_offset [expr {fmod($::fdc_array_x + $::fdc_vss_offset - $::fdc_core_inset_x, $pitch)}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $::fdc_strap_width -pitch $pitch -offset $vdd_offset -nets VDD
 add_pdn_stripe -grid top -layer TopMetal1 -width $::fdc_strap_width -pitch $pitch -offset $vss_offset -nets VSS
 
-# Metal5 runs between the rails, a quarter of a row pair off the VSS rails
-# (which lie on multiples of 7.56 um), so that it never covers a rail and
-# the stacked vias from the rails to TopMetal1 pass it.
-# The pair is shifted by whole row pairs until neither strap crosses the
-# channel between the partition rows, whose horizontal tracks all carry
-# signals.
-set row_pair 7.56
+# Metal5 runs midway between two rails (which lie on multiples of 3.78 um
+# from the core's lower edge), so that it never covers a rail and the
+# stacked vias from the rails to TopMetal1 pass it. Its offsets count from
+# the core's lower edge too.
+# The pair is shifted by whole rows until neither strap crosses the channel
+# between the partition rows, whose horizontal tracks all carry signals.
+set row_height 3.78
+set row_pair [expr {2 * $row_height}]
 set metal5_width 2.0
 set metal5_pitch [expr {10 * $row_pair}]
 set channel_low [expr {$::fdc_array_y + $::fdc_side - $metal5_width}]
 set channel_high [expr {$::fdc_array_y + $::fdc_step_y + $metal5_width}]
-for {set shift 0} {$shift < 10} {incr shift} {
-  set vdd_strap [expr {$row_pair / 4.0 + $shift * $row_pair}]
+for {set shift 0} {$shift < 20} {incr shift} {
+  set vdd_strap [expr {$row_height / 2.0 + $shift * $row_height}]
   set vss_strap [expr {$vdd_strap + 5 * $row_pair}]
   set clear 1
   foreach strap [list $vdd_strap $vss_strap] {
-    set next [expr {$strap + ceil(($channel_low - $strap) / $metal5_pitch) * $metal5_pitch}]
+    set first [expr {$::fdc_core_inset_y + $strap}]
+    set next [expr {$first + ceil(($channel_low - $first) / $metal5_pitch) * $metal5_pitch}]
     if {$next < $channel_high} {
       set clear 0
     }
@@ -53,7 +55,7 @@ if {!$clear} {
 }
 add_pdn_stripe -grid top -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $vdd_strap -nets VDD
 add_pdn_stripe -grid top -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $vss_strap -nets VSS
-puts [format "pdn: Metal5 straps of VDD at %.2f um and VSS at %.2f um, every %.2f um" $vdd_strap $vss_strap $metal5_pitch]
+puts [format "pdn: Metal5 straps of VDD at %.2f um and VSS at %.2f um from the core edge, every %.2f um" $vdd_strap $vss_strap $metal5_pitch]
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {Metal5 TopMetal1}
