@@ -61,7 +61,7 @@ def main():
         stripped = line.strip()
         index += 1
         if stripped.startswith("# generated-by"):
-            output.append(line)
+            # The router's own stamp: the first line above names the source
             continue
         if stripped.startswith("PIN "):
             pin = stripped.split()[1]

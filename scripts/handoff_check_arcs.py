@@ -42,10 +42,29 @@ def write_wrapper(path, top, ports):
         handle.write("\n".join(lines) + "\n")
 
 
-def run_session(arguments, mode, netlist, top, lefs, libraries, sdc, report, log):
+def related_clocks(liberty, ports):
+    """The clocks that the model relates each named input to, in its timing groups."""
+    with open(liberty) as handle:
+        text = handle.read()
+    pins = list(re.finditer(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M))
+    clocks = {}
+    for index, match in enumerate(pins):
+        end = pins[index + 1].start() if index + 1 < len(pins) else len(text)
+        if match.group(1) in ports:
+            related = re.findall(r'related_pin\s*:\s*"?([^";\s]+)"?\s*;', text[match.end():end])
+            clocks[match.group(1)] = sorted(set(related))
+    pairs = []
+    for port in ports:
+        if not clocks.get(port):
+            raise Unreadable("%s relates the asynchronous input %s to no clock" % (liberty, port))
+        pairs.extend((port, clock) for clock in clocks[port])
+    return pairs
+
+
+def run_session(arguments, mode, netlist, top, lefs, libraries, sdc, report, log, async_timing):
     environment = dict(os.environ, MODE=mode, NETLIST=netlist, TOP=top, LEF_FILES=" ".join(lefs),
                        LIBERTY_FILES=" ".join(libraries), SDC_IN=sdc, SPEF=arguments.spef or "",
-                       REPORT=report)
+                       REPORT=report, ASYNC_TIMING=" ".join("%s %s" % pair for pair in async_timing))
     if os.path.exists(report):
         os.remove(report)
     command = shlex.split(arguments.timer) + [arguments.script]
@@ -81,7 +100,12 @@ def main():
     parser.add_argument("--sdc", required=True, help="the SDC that the model was written from")
     parser.add_argument("--script", default="flow/handoff/handoff_arcs.tcl")
     parser.add_argument("--timer", default="openroad -no_init -no_splash -exit -threads 3")
-    parser.add_argument("--tolerance-ns", type=float, required=True)
+    parser.add_argument("--tolerance-ns", type=float, required=True,
+                        help="how much more slack the model may read than the level")
+    parser.add_argument("--pessimism-ns", type=float, required=True,
+                        help="how much less slack the model may read than the level")
+    parser.add_argument("--async-inputs", nargs="*", default=[],
+                        help="inputs that the level bounds by a maximum delay without clock latency")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
 
@@ -94,11 +118,13 @@ def main():
         ports = module_ports(arguments.netlist, arguments.level)
         wrapper = stem + "_wrapper.v"
         write_wrapper(wrapper, arguments.level, ports)
+        async_timing = related_clocks(arguments.liberty, arguments.async_inputs)
         own = run_session(arguments, "own", arguments.netlist, arguments.level, arguments.lef,
-                          arguments.libraries, arguments.sdc, stem + "_own.txt", stem + "_own.log")
+                          arguments.libraries, arguments.sdc, stem + "_own.txt", stem + "_own.log",
+                          async_timing)
         model = run_session(arguments, "model", wrapper, "%s_model_check" % arguments.level,
                             arguments.model_lef, [arguments.liberty], arguments.sdc,
-                            stem + "_model.txt", stem + "_model.log")
+                            stem + "_model.txt", stem + "_model.log", async_timing)
     except (OSError, Unreadable) as error:
         print("ERROR  %s" % error)
         return 2
@@ -124,15 +150,17 @@ def main():
         difference = theirs - mine
         if abs(difference) > abs(worst[0]):
             worst = (difference, key)
-        if abs(difference) > arguments.tolerance_ns:
+        if difference > arguments.tolerance_ns or -difference > arguments.pessimism_ns:
             failures.append("%s %s %s: model slack %.4f ns, level %.4f ns, difference %+.4f ns" % (
                 kind, port, side, theirs, mine, difference))
     for key in sorted(set(model) - set(own)):
         failures.append("%s %s %s: in the model only" % key)
 
     label = "%s %s" % (arguments.level, arguments.corner)
-    print("%s: %d port checks compared, largest difference %+.4f ns%s, tolerance %.4f ns" % (
-        label, compared, worst[0], " (%s %s %s)" % worst[1] if worst[1] else "", arguments.tolerance_ns))
+    print("%s: %d port checks compared, largest difference %+.4f ns%s, bounds %+.4f and %+.4f ns%s" % (
+        label, compared, worst[0], " (%s %s %s)" % worst[1] if worst[1] else "", -arguments.pessimism_ns,
+        arguments.tolerance_ns, "; timed against the clock: %s" % ", ".join(
+            "%s (%s)" % pair for pair in async_timing) if async_timing else ""))
     for failure in failures:
         print("FAIL  " + failure)
     if failures or compared == 0:

@@ -31,7 +31,9 @@ SLICE_CTS_INPUTS = $(SLICE_FLOW)/post_cts.tcl
 SLICE_GRT_INPUTS =
 SLICE_ROUTE_INPUTS =
 SLICE_FINISH_INPUTS = $(SLICE_COMMON)/gds_pins.py $(SLICE_COMMON)/write_netlist.tcl
-SLICE_VIEWS_INPUTS = $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/flow.mk $(SLICE_COMMON)/extract_corner.tcl
+SLICE_VIEWS_INPUTS = $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/flow.mk $(SLICE_COMMON)/extract_corner.tcl \
+  $(SLICE_COMMON)/extract_def.tcl $(SLICE_ROOT)/scripts/view_header.py
+SLICE_EXTRACT = openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
 
 .PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-finish slice-views slice-check \
   slice-report slice-clean FORCE
@@ -127,12 +129,20 @@ $(SLICE_STAMPS)/finish.done: $(SLICE_STAMPS)/finish.sum $(SLICE_STAMPS)/route.do
 
 # VIEWS FOR THE TOP
 # One session for each corner, so that no view takes another corner's delays.
+# The parasitics come from the final DEF in a session of their own, as
+# sign-off extracts them.
 $(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/views.sum $(SLICE_STAMPS)/finish.done
 	mkdir -p $(SLICE_BUILD)/views
 	for corner in slow typ fast; do \
+	  CORNER=$$corner DEF_IN=$(SLICE_FINAL)/fdc_slice.def LEF_FILES="$(SLICE_LEFS)" \
+	    SPEF_OUT=$(SLICE_BUILD)/views/fdc_slice_$$corner.spef \
+	    $(SLICE_EXTRACT) $(SLICE_COMMON)/extract_def.tcl > $(SLICE_BUILD)/views/extract_$$corner.log || exit 1; \
 	  CORNER=$$corner DB_IN=$(SLICE_RESULTS)/6_final.odb SDC_IN=$(SLICE_FINAL)/fdc_slice.sdc \
+	    SPEF_IN=$(SLICE_BUILD)/views/fdc_slice_$$corner.spef \
 	    VIEW_DIR=$(SLICE_BUILD)/views LIB_DIR=$(SLICE_ROOT)/build/lib \
 	    $(SLICE_PNR) $(SLICE_FLOW)/views.tcl || exit 1; \
+	  python3 $(SLICE_ROOT)/scripts/view_header.py --made-by "make slice-views" \
+	    --liberty $(SLICE_BUILD)/views/fdc_slice_$$corner.lib || exit 1; \
 	done
 	cp $(SLICE_FINAL)/fdc_slice.gds $(SLICE_FINAL)/fdc_slice.v $(SLICE_BUILD)/views/
 	# TopMetal1 holds nothing but the supply straps, which are pins, so the
@@ -142,6 +152,7 @@ $(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/views.sum $(SLICE_STAMPS)/finish.don
 	  obs && /^ *END *$$/ { obs = 0; skip = 0 } !skip' $(SLICE_BUILD)/views/fdc_slice.lef \
 	  > $(SLICE_BUILD)/views/fdc_slice.lef.new
 	mv $(SLICE_BUILD)/views/fdc_slice.lef.new $(SLICE_BUILD)/views/fdc_slice.lef
+	python3 $(SLICE_ROOT)/scripts/view_header.py --made-by "make slice-views" --lef $(SLICE_BUILD)/views/fdc_slice.lef
 	touch $@
 
 # Slack at the slow and fast corners, clock skew and area of each stage so far

@@ -1,8 +1,8 @@
 # Timing view of one corner and the abstract, from the routed partition. The
 # SDC is read without its set_driving_cell lines, because the model would
 # otherwise count the port driver into every arc. Each corner has its own
-# session and its own parasitics, maximum RC at the slow corner and minimum
-# RC at the fast one.
+# session and its own parasitics (SPEF_IN, from flow/common/extract_def.tcl),
+# maximum RC at the slow corner and minimum RC at the fast one.
 
 set corner $::env(CORNER)
 set corner_files [dict create \
@@ -29,8 +29,7 @@ close $sdc_out
 read_sdc $::env(VIEW_DIR)/fdc_slice_views.sdc
 set_propagated_clock [all_clocks]
 
-source [file join [file dirname [info script]] .. common extract_corner.tcl]
-fdc_extract_corner $corner $::env(VIEW_DIR)/fdc_slice_$corner.spef
+read_spef $::env(SPEF_IN)
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name fdc_slice_$corner $::env(VIEW_DIR)/fdc_slice_$corner.lib

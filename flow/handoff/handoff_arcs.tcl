@@ -28,6 +28,31 @@ if {$::env(MODE) eq "own"} {
   read_spef $::env(SPEF)
 }
 
+# ASYNCHRONOUS INPUTS
+# The level bounds the wire from an asynchronous input to its first register
+# by a maximum delay that leaves the clock latency out, and a model cannot
+# carry such a bound: its setup arc is the requirement against the clock at
+# the pin. For these inputs both sessions drop the maximum delay and time
+# the input against each clock that the model relates it to, so that the
+# arc is compared with the level's own timing against that clock.
+# The maximum delay is set on all of them in one command, and is removed so.
+set async_ports {}
+foreach {name clock} $::env(ASYNC_TIMING) {
+  set port [get_ports $name]
+  if {$port eq ""} {
+    error "arcs: no port $name for an asynchronous input"
+  }
+  if {$name ni $async_ports} {
+    lappend async_ports $name
+  }
+}
+if {$async_ports ne ""} {
+  unset_path_exceptions -setup -from [get_ports $async_ports]
+  foreach {name clock} $::env(ASYNC_TIMING) {
+    set_input_delay 0.0 -clock [get_clocks $clock] -add_delay [get_ports $name]
+  }
+}
+
 # PORTS
 proc port_slack {side direction port} {
   set worst ""
