@@ -167,8 +167,17 @@ TOP_SIGNOFF ?= build/signoff/fdc_top
 include flow/own_checks.mk
 
 # SIGN-OFF
-# Rebuilds both levels to GDS and runs the sign-off command and the
-# project's own checks; it takes about an hour and a half.
+# Rebuilds both levels to GDS, runs the sign-off command and the project's
+# own checks, and writes and checks the hand-off views.
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
+
+# RELEASE
+# The sign-off command's release bars at both levels, on the layouts and
+# reports of a finished make signoff. Each level has its own output folder,
+# so that the runs of make signoff stay as they were.
+RELEASE_JOBS ?= 5
+.PHONY: release
+release:
+	scripts/release.sh $(RELEASE_JOBS)

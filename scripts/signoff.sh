@@ -21,7 +21,10 @@ step slice-build make lib synth-slice slice-finish slice-views
 step_background slice-signoff signoff run signoff/fdc_slice.toml --out build/signoff/fdc_slice -j "$jobs" "${record[@]}"
 
 # TOP
+# The top's hand-off views come before its run, which holds the committed
+# copies equal to them.
 step top-build make synth-top top-finish
+step top-views make handoff-views-top
 step_wait slice-signoff
 step top-signoff signoff run signoff/fdc_top.toml --out build/signoff/fdc_top -j "$jobs" "${record[@]}"
 
@@ -32,5 +35,11 @@ step scan-sim make scan-sim
 step xcheck make xcheck
 step flat-timing make flat-timing
 step ir-sum make ir-sum
+
+# HAND-OFF
+# Both levels' folders with their manifests, which name the runs above, and
+# the checks of the views against the layouts
+step handoff make handoff
+step handoff-check make -k handoff-check
 
 finish signoff

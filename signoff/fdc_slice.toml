@@ -83,3 +83,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+# COMMITTED VIEWS
+# The partition's abstract and timing models, as the views step writes them
+# and as the top is built and signed off with, are committed under views/.
+[[rebuilt]]
+committed = "views/fdc_slice/fdc_slice.lef"
+built = "build/fdc_slice/views/fdc_slice.lef"
+
+[[rebuilt]]
+committed = "views/fdc_slice/fdc_slice_*.lib"
+built = "build/fdc_slice/views/fdc_slice_*.lib"

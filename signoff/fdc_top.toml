@@ -159,3 +159,14 @@ reason = "scan flops are swapped and stitched after the floorplan"
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the AHB slave takes each beat alone and reads only htrans[1], so burst type, protection and the BUSY bit are not decoded"
+
+# COMMITTED VIEWS
+# The top's abstract and timing models, as make handoff-views-top writes
+# them ahead of this run, are committed under views/.
+[[rebuilt]]
+committed = "views/fdc_top/fdc_top.lef"
+built = "build/handoff/fdc_top/fdc_top.lef"
+
+[[rebuilt]]
+committed = "views/fdc_top/fdc_top_*.lib"
+built = "build/handoff/fdc_top/fdc_top_*.lib"
