@@ -38,6 +38,88 @@ flat-timing-case: | $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 	grep '^FAIL  input/slow_1p08V_125C.spef ' $(FLAT_BUILD)/case/spef.log
 	tail -n 1 $(FLAT_BUILD)/case/spef.log
 
+# COUPLING OVER THE PARTITIONS
+# Neither level extracts the coupling between the top's TopMetal1 wires and
+# the partition wires under them. The estimate per net is added to ground on
+# both sides, in a copy of the partition SPEF for each instance and in a copy
+# of the top SPEF, and the flat timing is run without and with them.
+COUPLING_BUILD := $(BUILD)/coupling
+COUPLING_FACTOR ?= 2
+COUPLING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+COUPLING_SLICE_LEF ?= $(BUILD)/fdc_top/slice/fdc_slice.lef
+COUPLING_SPEF = python3 scripts/coupling_spef.py --factor $(COUPLING_FACTOR)
+COUPLING_SLICE_SPEF = $(COUPLING_SPEF) --design fdc_slice
+COUPLING_TOP_SPEF = $(COUPLING_SPEF) --design fdc_top --instances top
+COUPLING_FLAT = $(FLAT_RUN) --lib-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lib \
+	--top-dir $(TOP_SIGNOFF) --slice-dir $(SLICE_SIGNOFF)
+COUPLING_CASE_NET ?= clknet_0_clk
+COUPLING_CASE_TOP_NET ?= net5123
+COUPLING_CASE_FF ?= 2000
+COUPLING_CASE_TOP_FF ?= 4000
+.PHONY: coupling-bound coupling-bound-case
+
+coupling-bound:
+	rm -rf $(COUPLING_BUILD)/estimates.csv $(COUPLING_BUILD)/spef $(COUPLING_BUILD)/uncoupled $(COUPLING_BUILD)/coupled
+	mkdir -p $(COUPLING_BUILD)/spef
+	python3 scripts/over_partition_routes.py --def $(TOP_SIGNOFF)/layout/final.def --slice-lef $(COUPLING_SLICE_LEF) \
+		--slice-def $(SLICE_SIGNOFF)/layout/final.def --out $(COUPLING_BUILD)/over_partition_routes.rst \
+		--estimates $(COUPLING_BUILD)/estimates.csv
+	$(foreach corner,$(COUPLING_CORNERS),$(COUPLING_SLICE_SPEF) --spef $(SLICE_SIGNOFF)/parasitics/$(corner).spef \
+		--estimates $(COUPLING_BUILD)/estimates.csv --out '$(COUPLING_BUILD)/spef/{instance}_$(corner).spef' && \
+		$(COUPLING_TOP_SPEF) --spef $(TOP_SIGNOFF)/parasitics/$(corner).spef \
+		--estimates $(COUPLING_BUILD)/estimates.csv --out '$(COUPLING_BUILD)/spef/{instance}_$(corner).spef' &&) true
+	$(COUPLING_FLAT) --out $(COUPLING_BUILD)/uncoupled > $(COUPLING_BUILD)/uncoupled.log 2>&1 \
+		|| { tail -n 40 $(COUPLING_BUILD)/uncoupled.log; exit 1; }
+	tail -n 1 $(COUPLING_BUILD)/uncoupled.log
+	$(COUPLING_FLAT) --instance-spef '$(COUPLING_BUILD)/spef/{instance}_{corner}.spef' \
+		--top-spef '$(COUPLING_BUILD)/spef/top_{corner}.spef' \
+		--out $(COUPLING_BUILD)/coupled --against $(COUPLING_BUILD)/uncoupled \
+		2>&1 | tee $(COUPLING_BUILD)/coupled.log; exit $${PIPESTATUS[0]}
+
+# All must fail: an estimate for a net that the partition does not have, a
+# SPEF line that cannot be read, COUPLING_CASE_FF on the clock root of
+# u_slice1, an estimate for a net that the top does not have, the partition
+# SPEF given as the top's, and COUPLING_CASE_TOP_FF on a top net over the
+# partitions.
+coupling-bound-case:
+	rm -rf $(COUPLING_BUILD)/case && mkdir -p $(COUPLING_BUILD)/case/spef
+	printf 'instance,net,fF\nu_slice1,%s,1\nu_slice1,no_such_net,1\n' $(COUPLING_CASE_NET) \
+		> $(COUPLING_BUILD)/case/unknown.csv
+	! $(COUPLING_SLICE_SPEF) --spef $(SLICE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		--estimates $(COUPLING_BUILD)/case/unknown.csv --out '$(COUPLING_BUILD)/case/spef/{instance}_unknown.spef' \
+		> $(COUPLING_BUILD)/case/unknown.log 2>&1
+	grep 'not in .*: no_such_net' $(COUPLING_BUILD)/case/unknown.log
+	sed '0,/^\*RES$$/s//*RESISTANCE/' $(SLICE_SIGNOFF)/parasitics/slow_1p08V_125C.spef > $(COUPLING_BUILD)/case/bad_line.spef
+	! $(COUPLING_SLICE_SPEF) --spef $(COUPLING_BUILD)/case/bad_line.spef --estimates $(COUPLING_BUILD)/case/unknown.csv \
+		--out '$(COUPLING_BUILD)/case/spef/{instance}_bad_line.spef' > $(COUPLING_BUILD)/case/bad_line.log 2>&1
+	grep 'unreadable line' $(COUPLING_BUILD)/case/bad_line.log
+	rm $(COUPLING_BUILD)/case/bad_line.spef
+	printf 'instance,net,fF\nu_slice1,%s,%s\n' $(COUPLING_CASE_NET) $(COUPLING_CASE_FF) > $(COUPLING_BUILD)/case/root.csv
+	$(foreach corner,$(COUPLING_CORNERS),$(COUPLING_SLICE_SPEF) --spef $(SLICE_SIGNOFF)/parasitics/$(corner).spef \
+		--estimates $(COUPLING_BUILD)/case/root.csv --out '$(COUPLING_BUILD)/case/spef/{instance}_$(corner).spef' &&) true
+	! $(COUPLING_FLAT) --instance-spef '$(COUPLING_BUILD)/case/spef/{instance}_{corner}.spef' \
+		--only func_slow_1p08V_125C func_fast_1p32V_m40C --out $(COUPLING_BUILD)/case/root \
+		> $(COUPLING_BUILD)/case/root.log 2>&1
+	grep '^FAIL  func_.*/group/' $(COUPLING_BUILD)/case/root.log
+	tail -n 1 $(COUPLING_BUILD)/case/root.log
+	printf 'instance,net,fF\ntop,%s,1\ntop,no_such_top_net,1\n' $(COUPLING_CASE_TOP_NET) \
+		> $(COUPLING_BUILD)/case/top_unknown.csv
+	! $(COUPLING_TOP_SPEF) --spef $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		--estimates $(COUPLING_BUILD)/case/top_unknown.csv --out '$(COUPLING_BUILD)/case/spef/{instance}_unknown.spef' \
+		> $(COUPLING_BUILD)/case/top_unknown.log 2>&1
+	grep 'not in .*: no_such_top_net' $(COUPLING_BUILD)/case/top_unknown.log
+	! $(COUPLING_TOP_SPEF) --spef $(SLICE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		--estimates $(COUPLING_BUILD)/case/top_unknown.csv --out '$(COUPLING_BUILD)/case/spef/{instance}_design.spef' \
+		> $(COUPLING_BUILD)/case/top_design.log 2>&1
+	grep 'of design fdc_slice, not fdc_top' $(COUPLING_BUILD)/case/top_design.log
+	printf 'instance,net,fF\ntop,%s,%s\n' $(COUPLING_CASE_TOP_NET) $(COUPLING_CASE_TOP_FF) > $(COUPLING_BUILD)/case/top_net.csv
+	$(COUPLING_TOP_SPEF) --spef $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		--estimates $(COUPLING_BUILD)/case/top_net.csv --out '$(COUPLING_BUILD)/case/spef/{instance}_slow_1p08V_125C.spef'
+	! $(COUPLING_FLAT) --top-spef '$(COUPLING_BUILD)/case/spef/top_{corner}.spef' \
+		--only func_slow_1p08V_125C --out $(COUPLING_BUILD)/case/top_net > $(COUPLING_BUILD)/case/top_net.log 2>&1
+	grep '^FAIL  func_slow_1p08V_125C/setup/group/' $(COUPLING_BUILD)/case/top_net.log
+	tail -n 1 $(COUPLING_BUILD)/case/top_net.log
+
 # SUMMED IR DROP
 IR_SUM_BUILD := $(BUILD)/ir_sum
 

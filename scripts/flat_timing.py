@@ -92,7 +92,8 @@ def run_session(arguments, mode, corner, sides, netlists, spefs):
     environment = dict(os.environ,
                        FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_SIDES=sides,
                        FLAT_TOP_NETLIST=str(netlists[0]), FLAT_SLICE_NETLIST=str(netlists[1]),
-                       FLAT_TOP_SPEF=str(spefs[0][corner]), FLAT_SLICE_SPEF=str(spefs[1][corner]),
+                       FLAT_TOP_SPEF=str(spefs[0][corner]),
+                       FLAT_SLICE_SPEFS=" ".join(str(spefs[1][(instance, corner)]) for instance in arguments.instances),
                        FLAT_INSTANCES=" ".join(arguments.instances),
                        FLAT_LIBS=" ".join(str(library) for library in libraries),
                        FLAT_SDC=str(arguments.constraints / f"fdc_top_{mode}.sdc"),
@@ -123,6 +124,8 @@ def read_result(path):
                 pairs.append(row[1:])
             elif row[0] == "level":
                 levels[(row[1], row[2])] = (float(row[3]), row[4])
+            elif row[0] == "place":
+                levels[(row[1], f"to {row[2]}")] = (float(row[3]), row[4])
             elif row[0] == "path":
                 paths.append(row[2:])
     return items, groups, pairs, levels, paths
@@ -155,6 +158,25 @@ def own_run_slack(path, inside=False):
     return worst
 
 
+def endpoint_slack(path):
+    """{(check, endpoint): worst slack in ns} from a session's ends.tsv."""
+    worst = {}
+    with open(path) as stream:
+        for check, endpoint, slack in csv.reader(stream, delimiter="\t"):
+            worst[(check, endpoint)] = min(float(slack), worst.get((check, endpoint), float("inf")))
+    return worst
+
+
+def worst_slack(groups, levels, name, into):
+    """Adds a session's worst slack by (session, check, levels crossed) to into."""
+    for (check, levels_crossed), entry in levels.items():
+        into[(name, check, levels_crossed)] = entry
+    for check, group, slack, endpoint in groups:
+        into.setdefault((name, check, "all"), (float(slack), endpoint))
+        if float(slack) < into[(name, check, "all")][0]:
+            into[(name, check, "all")] = (float(slack), endpoint)
+
+
 def main():
     parser = argparse.ArgumentParser(description="flat timing of fdc_top with its fdc_slice copies")
     parser.add_argument("--top-dir", type=Path, required=True, help="the top's sign-off output folder")
@@ -171,7 +193,17 @@ def main():
     parser.add_argument("--period", nargs=2, action="append", default=[], metavar=("CLOCK", "NS"),
                         help="a tighter period for a clock, for a run on a bad input")
     parser.add_argument("--only", nargs="+", help="sessions to run, as MODE_CORNER")
+    parser.add_argument("--instance-spef", metavar="PATTERN",
+                        help="a partition SPEF per instance, read in place of the sign-off one; "
+                             "the path names {instance} and {corner}")
+    parser.add_argument("--top-spef", metavar="PATTERN",
+                        help="a SPEF of the top, read in place of the sign-off one; the path names {corner}")
+    parser.add_argument("--against", type=Path, metavar="DIR", help="an earlier run's --out, to compare slack with")
     arguments = parser.parse_args()
+    if arguments.instance_spef and not {"{instance}", "{corner}"} <= set(re.findall(r"{\w+}", arguments.instance_spef)):
+        parser.error("--instance-spef must name {instance} and {corner}")
+    if arguments.top_spef and "{corner}" not in arguments.top_spef:
+        parser.error("--top-spef must name {corner}")
     arguments.period = [word for pair in arguments.period for word in pair]
     arguments.out.mkdir(parents=True, exist_ok=True)
     tally = Tally()
@@ -181,10 +213,16 @@ def main():
     top_netlist = arguments.top_dir / "layout" / "final.v"
     slice_netlist = arguments.slice_dir / "layout" / "final.v"
     top_spefs = {corner: arguments.top_dir / "parasitics" / f"{corner}.spef" for corner in corners}
-    slice_spefs = {corner: arguments.slice_dir / "parasitics" / f"{corner}.spef" for corner in corners}
+    if arguments.top_spef:
+        top_spefs = {corner: Path(arguments.top_spef.format(corner=corner)) for corner in corners}
+    slice_spefs = {(instance, corner): arguments.slice_dir / "parasitics" / f"{corner}.spef"
+                   for instance in arguments.instances for corner in corners}
+    if arguments.instance_spef:
+        slice_spefs = {(instance, corner): Path(arguments.instance_spef.format(instance=instance, corner=corner))
+                       for instance, corner in slice_spefs}
 
     # INPUTS
-    missing = [path for path in [top_netlist, slice_netlist, *top_spefs.values(), *slice_spefs.values()]
+    missing = [path for path in dict.fromkeys([top_netlist, slice_netlist, *top_spefs.values(), *slice_spefs.values()])
                if not path.is_file() or path.stat().st_size == 0]
     for path in missing:
         tally.judge(f"input/{path.name}", False, f"missing or empty: {path}")
@@ -202,6 +240,9 @@ def main():
         return 1
     if renames:
         print(f"note: inner nets renamed in the top netlist copy: {', '.join(renames)}")
+    for corner in corners:
+        print(f"note: parasitics at {corner} from {top_spefs[corner]} and "
+              f"{' '.join(sorted({str(slice_spefs[(instance, corner)]) for instance in arguments.instances}))}")
 
     # SESSIONS
     netlists = (top_copy, slice_netlist)
@@ -231,12 +272,7 @@ def main():
         for rank, slack, role, launch, capture, clocks, start, start_level, end, end_level in paths:
             print(f"      {rank:>2} {float(slack):7.3f} {role:<8} {launch:>6} {float(capture):6.3f}  "
                   f"{start} ({start_level}) > {end} ({end_level}), {clocks}")
-        for (check, levels_crossed), entry in levels.items():
-            flat[(name, check, levels_crossed)] = entry
-        for check, group, slack, endpoint in groups:
-            flat.setdefault((name, check, "all"), (float(slack), endpoint))
-            if float(slack) < flat[(name, check, "all")][0]:
-                flat[(name, check, "all")] = (float(slack), endpoint)
+        worst_slack(groups, levels, name, flat)
 
     # COMPARISON WITH THE OWN RUNS
     # The top's own run times the partitions by their Liberty view, so its paths into and out of a
@@ -265,6 +301,56 @@ def main():
                 own_text = "-" if theirs is None else f"{theirs[0]:.3f}"
                 difference = "" if ours is None or theirs is None else f"{ours[0] - theirs[0]:.3f}"
                 print(f"{name:<24} {check:<6} {crossed:<20} {flat_text:>8} {own_text:>8} {difference:>10}")
+
+    # COMPARISON WITH AN EARLIER RUN
+    if arguments.against:
+        earlier = {}
+        for mode, corner, _ in sessions:
+            name = f"{mode}_{corner}"
+            result = arguments.against / f"{name}.tsv"
+            if tally.judge(f"{name}/against", result.is_file(), f"earlier run {result}"):
+                _, groups, _, levels, _ = read_result(result)
+                worst_slack(groups, levels, name, earlier)
+        print(f"\nworst slack in ns, {arguments.out} against {arguments.against}")
+        print(f"{'session':<24} {'check':<6} {'from>to':<20} {arguments.against.name[:10]:>10} "
+              f"{arguments.out.name[:10]:>10} {'difference':>10}")
+        unmatched = []
+        for mode, corner, sides in sessions:
+            name = f"{mode}_{corner}"
+            for side in sides.split():
+                check = CHECKS[side]
+                for crossed in ("all", "top>top", "top>partition", "partition>top", "partition>partition",
+                                "to top", *[f"to {instance}" for instance in arguments.instances]):
+                    ours, theirs = flat.get((name, check, crossed)), earlier.get((name, check, crossed))
+                    if crossed == "all" and (ours is None or theirs is None):
+                        unmatched.append(f"{name}/{check}")
+                    flat_text = "-" if ours is None else f"{ours[0]:.3f}"
+                    earlier_text = "-" if theirs is None else f"{theirs[0]:.3f}"
+                    difference = "" if ours is None or theirs is None else f"{ours[0] - theirs[0]:.3f}"
+                    print(f"{name:<24} {check:<6} {crossed:<20} {earlier_text:>10} {flat_text:>10} {difference:>10}")
+        tally.judge("against/slack", not unmatched, f"no worst slack in one of the runs: {' '.join(unmatched)}"
+                    if unmatched else "worst slack of each session and check in both runs")
+
+        # LOSS BY ENDPOINT
+        print("\nlargest loss of slack at one endpoint")
+        for mode, corner, sides in sessions:
+            name = f"{mode}_{corner}"
+            files = [folder / f"{name}.ends.tsv" for folder in (arguments.against, arguments.out)]
+            missing = [str(path) for path in files if not path.is_file()]
+            if missing:
+                tally.judge(f"{name}/endpoints", False, f"missing: {' '.join(missing)}")
+                continue
+            before, after = (endpoint_slack(path) for path in files)
+            tally.judge(f"{name}/endpoints", before.keys() == after.keys(),
+                        f"{len(after)} endpoint checks, {len(before.keys() ^ after.keys())} in one run only")
+            for side in sides.split():
+                check = CHECKS[side]
+                losses = sorted((before[key] - after[key], key[1]) for key in before.keys() & after.keys()
+                                if key[0] == check)
+                if losses:
+                    loss, endpoint = losses[-1]
+                    print(f"{name:<24} {check:<6} {loss:.3f} ns at {endpoint} "
+                          f"({before[(check, endpoint)]:.3f} to {after[(check, endpoint)]:.3f} ns)")
 
     print(f"{tally.passed} passed, {tally.failed} failed")
     return 1 if tally.failed or not tally.passed else 0

@@ -4,7 +4,7 @@ set sides $::env(FLAT_SIDES)
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set slice_netlist $::env(FLAT_SLICE_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
-set slice_spef $::env(FLAT_SLICE_SPEF)
+set slice_spefs $::env(FLAT_SLICE_SPEFS)
 set instances $::env(FLAT_INSTANCES)
 set libraries $::env(FLAT_LIBS)
 set sdc_file $::env(FLAT_SDC)
@@ -32,8 +32,9 @@ proc finish {} {
 }
 
 # INPUTS
+set inputs [list {*}$libraries $top_netlist $slice_netlist $top_spef {*}[lsort -unique $slice_spefs] $sdc_file]
 set missing 0
-foreach file [list {*}$libraries $top_netlist $slice_netlist $top_spef $slice_spef $sdc_file] {
+foreach file $inputs {
   set ok [expr {[file isfile $file] && [file size $file] > 0}]
   if {!$ok} {
     incr missing
@@ -41,7 +42,7 @@ foreach file [list {*}$libraries $top_netlist $slice_netlist $top_spef $slice_sp
   }
 }
 if {$missing} { finish }
-judge inputs 1 "[expr {[llength $libraries] + 5}] files present"
+judge inputs 1 "[llength $inputs] files present"
 
 # LIBRARIES AND NETLISTS
 foreach library $libraries { read_liberty $library }
@@ -83,8 +84,8 @@ proc load_spef {name file args} {
   }
 }
 load_spef fdc_top $top_spef
-foreach instance $instances {
-  load_spef $instance $slice_spef -path $instance
+foreach instance $instances spef $slice_spefs {
+  load_spef $instance $spef -path $instance
 }
 
 # CONSTRAINTS
@@ -170,12 +171,14 @@ proc level {pin} {
   expr {[regexp {^u_slice[0-9]+/} [get_full_name $pin]] ? "partition" : "top"}
 }
 
+set endpoints [open [file rootname $result_file].ends.tsv w]
 foreach side $sides {
   set check [dict get {max setup min hold} $side]
   set groups [sta::path_group_names]
   set worst {}
   set pairs {}
   set levels {}
+  set places {}
   foreach group $groups {
     set ends [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1000000 \
       -endpoint_path_count 1 -sort_by_slack]
@@ -186,7 +189,9 @@ foreach side $sides {
       set capture [clock_name [get_property $end endpoint_clock]]
       set endpoint [get_full_name [get_property $end endpoint]]
       set level [level [get_property $end startpoint]]>[level [get_property $end endpoint]]
-      foreach {table key} [list worst $group pairs "$launch>$capture" levels $level] {
+      set place [expr {[regexp {^(u_slice[0-9]+)/} $endpoint -> instance] ? $instance : "top"}]
+      puts $endpoints [join [list $check $endpoint [format %.4f [sta::time_sta_ui $slack]]] \t]
+      foreach {table key} [list worst $group pairs "$launch>$capture" levels $level places $place] {
         if {![dict exists [set $table] $key] || $slack < [lindex [dict get [set $table] $key] 0]} {
           dict set $table $key [list $slack $endpoint]
         }
@@ -214,9 +219,14 @@ foreach side $sides {
     lassign $entry slack endpoint
     puts $results [join [list level $check $level [format %.4f [sta::time_sta_ui $slack]] $endpoint] \t]
   }
+  dict for {place entry} $places {
+    lassign $entry slack endpoint
+    puts $results [join [list place $check $place [format %.4f [sta::time_sta_ui $slack]] $endpoint] \t]
+  }
   report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > [file rootname $result_file].$check.rpt
 }
+close $endpoints
 
 # WORST HOLD PATHS
 proc launch_clock_pin {end} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import csv
 import hashlib
 import os
 import re
@@ -129,6 +130,25 @@ def read_header(path):
     if units is None:
         raise InputError(f"{path}: no UNITS DISTANCE MICRONS line")
     return units, tracks
+
+
+def rule_widths(path, layer):
+    """{rule: width on layer} of the DEF's non-default rules, in database units."""
+    widths = {}
+    rule = None
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["NONDEFAULTRULES"]:
+                inside = True
+            elif words[:2] == ["END", "NONDEFAULTRULES"] or words[:1] in (["COMPONENTS"], ["NETS"]):
+                break
+            elif inside and words[:1] == ["-"] and len(words) >= 2:
+                rule = words[1]
+            elif inside and words[:3] == ["+", "LAYER", layer] and "WIDTH" in words[:-1]:
+                widths[rule] = int(words[words.index("WIDTH") + 1])
+    return widths
 
 
 def read_components(path):
@@ -319,6 +339,8 @@ def main():
     parser.add_argument("--macro", default="fdc_slice")
     parser.add_argument("--layer", default="TopMetal1")
     parser.add_argument("--out", default="-")
+    parser.add_argument("--estimates",
+                        help="a CSV of the added capacitance per net, of each partition instance and of the top")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -327,7 +349,9 @@ def main():
     rules_file = args.rules or f"{pdk_root}/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 
     try:
-        report = build_report(args, tech_lef, rules_file)
+        report, added, top_added = build_report(args, tech_lef, rules_file)
+        if args.estimates:
+            write_estimates(args.estimates, {**added, **top_added})
     except (InputError, OSError, ValueError, IndexError) as error:
         print(f"over_partition_routes: {error}", file=sys.stderr)
         return 1
@@ -336,7 +360,18 @@ def main():
     else:
         Path(args.out).write_text(report)
         print(f"over_partition_routes: wrote {args.out}", file=sys.stderr)
+    if args.estimates:
+        print(f"over_partition_routes: wrote {len(added)} partition and {len(top_added)} top estimates "
+              f"to {args.estimates}", file=sys.stderr)
     return 0
+
+
+def write_estimates(path, added):
+    with open(path, "w", newline="") as stream:
+        table = csv.writer(stream)
+        table.writerow(["instance", "net", "fF"])
+        for (partition, net), value in sorted(added.items(), key=lambda item: (item[0][0], -item[1], item[0][1])):
+            table.writerow([partition, net, f"{value:.4f}"])
 
 
 def build_report(args, tech_lef, rules_file):
@@ -413,7 +448,7 @@ def build_report(args, tech_lef, rules_file):
     by_rule = int((gap - 2 * spacing - width) / pitch + 1e-9) + 1
 
     # Buffers pass a signal on, so a net between two of them is named by the
-    # partition pins and ports that it leads to.
+    # partition pins and ports that it reaches.
     outputs = defaultdict(list)
     for net, pins in connections.items():
         for instance, pin in pins:
@@ -538,6 +573,26 @@ def build_report(args, tech_lef, rules_file):
                     parallel[(partition, net)] += run
                     added[(partition, net)] += run * metal4_plane
 
+    # COUPLING TO TOP NETS
+    # Seen from the top, the partition under a wire is at most a Metal5 plane. The whole outline
+    # counts here, pin access band included, so that the estimate stays an upper bound.
+    wide_rules = sorted(rule for rule, value in rule_widths(args.def_file, args.layer).items()
+                        if value > round(width * units))
+    if wide_rules:
+        raise InputError(f"{args.def_file}: rules {' '.join(wide_rules)} draw {args.layer} wider than {width:g} um, "
+                         f"which its plane value per um does not cover")
+    outlines = [(x, y, x + round(side_x * units), y + round(side_y * units)) for _, x, y, _ in partitions]
+    top_length = defaultdict(float)
+    for net, segments in nets.items():
+        for segment in segments:
+            if segment[0] != args.layer:
+                continue
+            for outline in outlines:
+                part = clip(segment, outline)
+                if part:
+                    top_length[net] += (part[2] - part[0] + part[3] - part[1]) / units
+    top_added = {("top", net): length * top_plane for net, length in top_length.items()}
+
     own = {}
     for net, segments in slice_nets.items():
         own[net] = sum(abs(x2 - x1) + abs(y2 - y1) for _, x1, y1, x2, y2 in segments) / slice_units
@@ -616,7 +671,7 @@ def build_report(args, tech_lef, rules_file):
     lines.append("")
     lines += list_table(["Item", "Value"], coupling, [45, 55])
     lines.append("")
-    return "\n".join(lines)
+    return "\n".join(lines), added, top_added
 
 
 if __name__ == "__main__":
