@@ -353,7 +353,11 @@ North margin (wires to the north pins)                       20
 Total                                                        2,828
 ===========================================================  =========
 
-The totals are rounded up to the 3.36 um grid.
+The totals are rounded up to the 3.36 um grid. The core is inset from the
+die by 2.4 um (five sites) at the sides and 3.78 um (one row) at the bottom
+and top, as in the partition, so that no shape of the edge rows or of the
+strap vias on the outer rails reaches past the outline. With the core equal
+to the die, these reached up to 0.63 um beyond it.
 
 The chip's camera-receiver PLL needs a 500 x 500 um keep-out in the
 north-east corner, free of cells and routing on all layers that the block
@@ -392,14 +396,13 @@ along it. The channels cannot be widened within the die-area goal: the array
 step must stay a whole number of 84 um strap pitches, so the next channel
 after 30 um is 114 um, which adds 0.24 to 0.28 mm2 where 0.011 mm2 are left.
 
-In the final top (run signoff-406746e), 63 nets run 86.6 mm on TopMetal1
+In the final top (run signoff-4962670), 57 nets run 77.0 mm on TopMetal1
 over the partitions. The configuration, reset and scan nets of ``u_slice2``
 and ``u_slice3`` cross the lower partitions once each from south to north,
 and the pixel buses of ``u_slice1`` and ``u_slice3`` use the gaps beside the
-column channel. No top
-wire on another layer reaches more than 1.22 um into a partition, which is
-pin access. ``scripts/over_partition_routes.py`` lists every such net with
-its track, from the routed top.
+column channel. No top wire on another layer reaches more than 1.22 um into
+a partition, which is pin access. ``scripts/over_partition_routes.py``
+lists every such net with its track, from the routed top.
 
 Two straps 4 um wide on the 84 um pitch leave 38 um, which holds 14 or 15
 TopMetal1 tracks at a pitch of 2.28 um. The busiest gap uses 5 of its 15.
@@ -409,10 +412,17 @@ neither level's extraction, because the top's sign-off reads each partition
 through its Liberty view. By the kit's extraction rules a TopMetal1 wire
 couples at most 0.082 fF/um to what lies under it, and one crossing of a
 partition Metal5 wire adds about 0.16 fF. The median partition net under a
-top wire gains 0.8 fF. The most, an upper bound of 25 fF, goes to the clock
-root of ``u_slice1``, which has about 100 fF of its own wire. The partition's
-timing has not been checked with this coupling, and crosstalk between the
-levels is not analysed.
+top wire gains 1.0 fF, and the most, 20.5 fF, goes to a scan net of
+``u_slice1`` with 955 um of its own wire. The top's longest net over the
+partitions gains up to 217 fF.
+
+``make coupling-bound`` adds these estimates, twice over for an aggressor
+that switches the other way, to ground on both sides: in a copy of the
+top's SPEF and of the partition's SPEF for each instance. Flat timing with
+them keeps every worst slack of the release layout. The largest loss at one
+endpoint is 0.72 ns of setup at a sequencer register that keeps 4.5 ns, and
+0.10 ns of hold (slow) at a partition register that keeps 1.78 ns.
+Crosstalk noise and glitches between the levels are not analysed.
 
 Sign-off
 --------

@@ -8,7 +8,9 @@ uncertainty. Before the clock tree, clocks are ideal, so hold at placement
 says little. Overflow is global routing's, against the reduced capacity that
 the flow sets. A run named ``ci-COMMIT`` is ``make ci`` from a clean checkout
 of that commit, ``signoff-COMMIT`` a whole run of the sign-off command on the
-layout built from that commit, and ``top-COMMIT`` the command's layout and
+layout built from that commit, ``release-COMMIT`` the command's release run
+after it, ``coupling-COMMIT`` ``make coupling-bound`` at that commit on the
+sign-off outputs named, and ``top-COMMIT`` the command's layout and
 timing checks on the top. A run named ``trial-N`` was made on a working tree before the
 commit named, and its figures are not reproduced by a committed state.
 
@@ -213,6 +215,51 @@ commit named, and its figures are not reproduced by a committed state.
      - 0
      - 0 (router)
      - as signoff-406746e
+   * - signoff-4962670
+     - ``fdc_slice``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS; the layout of signoff-406746e, new views
+     - +0.357
+     - 0
+     - +0.059
+     - 0
+     - 0 (router), DRC (main and extra rules) and LVS clean
+     - 450,750 um2 of cells, 61.7%
+   * - signoff-4962670
+     - ``fdc_top``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, own and hand-off checks 13 of 13
+     - +0.163
+     - 0
+     - +0.091
+     - 0
+     - 0 (router), DRC (main rules) and LVS clean
+     - 401,866 um2 of cells, 80.6% with partitions
+   * - release-4962670
+     - both levels
+     - ``make release`` after signoff-4962670, SIGNOFF PASS at both levels
+     - as signoff-4962670
+     - 0
+     - as signoff-4962670
+     - 0
+     - DRC (main rules) and LVS clean
+     - as signoff-4962670
+   * - ci-4962670
+     - both levels
+     - ``make ci`` from a clean checkout, 21 passed, 0 failed; the same final DEFs as signoff-4962670; layout gate +0.360 and +0.154 setup, +0.062 and +0.090 hold
+     - as signoff-4962670
+     - 0
+     - as signoff-4962670
+     - 0
+     - 0 (router)
+     - as signoff-4962670
+   * - coupling-38d1711
+     - both levels
+     - ``make coupling-bound`` on the sign-off outputs of signoff-4962670, 84 passed, 0 failed
+     - +0.163 (unchanged)
+     - 0
+     - +0.059 flat (unchanged)
+     - not routed again
+     - not checked
+     - as signoff-4962670
 
 Records
 -------
@@ -231,3 +278,6 @@ Records
 - ``signoff_406746e.rst``: ``make signoff`` from a clean checkout, SIGNOFF
   PASS at both levels, with the worst paths, antenna ratios, summed drop,
   flat hold paths and the clean and incremental builds compared.
+- ``release_1.0.rst``: release 1.0, ``make signoff`` and ``make release``
+  from a clean checkout of ``4962670``, with the worst paths, flat timing,
+  drop, hand-off checks, antenna ratios and the coupling bound.
