@@ -251,6 +251,15 @@ commit named, and its figures are not reproduced by a committed state.
      - 0
      - 0 (router)
      - as signoff-4962670
+   * - ci-471137d
+     - both levels
+     - ``make ci`` from a clean checkout with an empty HOME, 21 passed, 0 failed; the same final DEFs as signoff-4962670
+     - as signoff-4962670
+     - 0
+     - as signoff-4962670
+     - 0
+     - 0 (router)
+     - as signoff-4962670
    * - coupling-38d1711
      - both levels
      - ``make coupling-bound`` on the sign-off outputs of signoff-4962670, 84 passed, 0 failed

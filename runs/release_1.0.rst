@@ -144,6 +144,8 @@ run's own logs lay untracked in the checkout. With the logs moved out,
 ``make handoff`` ran again in the same build: the manifests name
 ``4962670`` and every file has the checksum of the first run but the three
 SPEF files of each level, whose ``*DATE`` line alone differs.
+``make handoff-cases`` then passed on the same build: each check failed on
+its broken copy.
 
 Antenna
 -------
