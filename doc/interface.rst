@@ -40,7 +40,8 @@ What a reset of one domain alone does:
 
 - ``rst_core_n``: clears the partitions (but not the gain tables), the slicer,
   sequencer, run merger, record FIFO pointers, the register bank (weights,
-  thresholds and the acquisition enable included) and the core side of the
+  thresholds, ``MIN_RUN`` and the acquisition enable included) and the core
+  side of the
   camera FIFO and of the AHB handshake. The camera side of the FIFO is cleared
   too, because it sees the synchronized core reset. While the core is in reset
   every AHB transfer, including one already in its wait state, ends with an
@@ -463,6 +464,16 @@ has at least one wait state, while it crosses into ``clk_core`` and back.
      - DROP_COUNT
      - R
      - run records dropped since the start of acquisition (saturating)
+   * - 0x001C
+     - MIN_RUN
+     - RW
+     - 12:0 minimum run length, reset 0; 31:13 read 0. See Records,
+       section Minimum run length
+   * - 0x0020
+     - FILTER_COUNT
+     - R
+     - runs removed by the minimum run length since the start of
+       acquisition (saturating at 0xFFFFFFFF)
    * - 0x1000 + 4i
      - partition register 0x400 + i
      - RW
@@ -473,8 +484,9 @@ has at least one wait state, while it crosses into ``clk_core`` and back.
      - RW
      - s = 0 to 3, c = 0 to 1023
 
-Starting acquisition clears the line count, the drop count and the bracket
-history, so the first label line is DF(1) of the new acquisition.
+Writes to the read-only registers are accepted and ignored. Starting
+acquisition clears the line count, the drop count, the filter count and the
+bracket history, so the first label line is DF(1) of the new acquisition.
 
 Handshake with the core
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,4 +560,33 @@ LINE_COUNT counts label line ends, written or missed.
   counted in the missed field of the next LINE record.
 
 So every run of a label line is either in a RUN record before the line's LINE
-record, or counted as dropped.
+record, counted as dropped, or removed by the minimum run length and counted
+in ``FILTER_COUNT``.
+
+Minimum run length
+~~~~~~~~~~~~~~~~~~
+
+A run whose length is below ``MIN_RUN`` is removed: it takes no entry of its
+slice's run queue and no entry of the record FIFO, so it is never refused and
+is not counted as dropped, neither in the LINE record nor in ``DROP_COUNT``.
+Each removed run adds one to ``FILTER_COUNT``, which saturates at
+0xFFFFFFFF. ``MIN_RUN`` = 0 and 1 keep every run, as a block without the
+register does, so software that never writes it sees no change.
+
+- A run is judged by its length as its RUN record would carry it: a run that
+  crosses one or more slice edges is judged by its merged length, never by
+  the part in one slice.
+- ``MIN_RUN`` is 13 bits wide, because the longest run is a whole label line
+  of 4,096 columns. ``MIN_RUN`` = 4096 keeps only such a run, and any value
+  above 4096 removes every run.
+- Each label line is judged by one value: the ``MIN_RUN`` in force when the
+  line's first labels reach the run merger, 12 core cycles after the line's
+  first pair enters the partitions. A write to ``MIN_RUN`` therefore takes
+  effect from the next label line on. A run that is open when the write
+  lands, and every other run of that label line, is judged by the old value.
+  A write whose transfer ends while no label line is being labelled applies
+  to the next label line.
+- ``FILTER_COUNT`` counts a removed run in the cycles after its line's labels,
+  so it is complete once the line's LINE record is written or missed.
+  Starting acquisition and ``rst_core_n`` clear it.
+
