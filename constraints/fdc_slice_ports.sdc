@@ -6,7 +6,7 @@ set core [at_mean_arrival clk]
 # pixel pins, far label pins to the merger column, register bank to the north
 # row's configuration pins. Buffered every 0.5 mm it takes about 0.45 ns/mm at
 # the slow corner (estimate from the platform's wire RC), so with clock to
-# output and two port buffers the top needs about 2 ns. We give the top 4.5 ns
+# output and two port buffers the top needs about 2 ns. The top gets 4.5 ns
 # each way, which leaves 7.843 - 4.5 - 0.236 = 3.1 ns inside for the pin buffer
 # and the register at the pins.
 set budget 4.5

@@ -11,8 +11,8 @@ later. Both work at ``fdc_slice`` and at ``fdc_top``, and both write under
 Equivalence
 -----------
 
-We write the netlist from the newest stage database of the level with the
-router and compare it with the RTL in functional mode. Scan is inserted in
+The netlist is written from the newest stage database of the level with the
+router and compared with the RTL in functional mode. Scan is inserted in
 layout and is absent from the RTL, so ``scan_en`` and ``scan_mode`` are held
 at 0 and the ``scan_out`` ports are taken off both sides. At the top the
 partition is a black box on both sides and is proved at its own level.

@@ -17,7 +17,7 @@ The exact rules for ports, tags, fractions, labels, registers and records are
 in the interface note ("Isernia-FDC interface"). This plan covers how the
 block is built to meet them.
 
-We close the block on IHP SG13G2 with the restricted cell list at 127.5 MHz.
+The block is closed on IHP SG13G2 with the restricted cell list at 127.5 MHz.
 It has about 122,000 cells and 18 SRAMs as placed (estimate).
 
 Hierarchy
@@ -99,7 +99,7 @@ only after a clock edge, inside timed paths. An asynchronous clear there could
 land in the SRAM's setup and hold window and corrupt a gain that must survive
 the reset. In ``shift`` the synchronizers are bypassed by ``scan_mode``.
 
-The minimum low time is 100 ns for each reset. We derived it from the
+The minimum low time is 100 ns for each reset. It was derived from the
 slowest clock and the deepest pipeline that a reset has to clear:
 
 - 100 ns is five ``clk_ahb`` cycles. Each synchronizer and handshake that a
@@ -164,7 +164,7 @@ Partition  ``pix_*``, ``lbl_*``,  ``clk``       4.5 ns      3.1 ns
 Each port is registered beside its pins. The margins above are for one flop
 and the wire to it. The partition budget is not a requirement. The longest top wire to
 a partition pin is about 2.7 mm, which needs about 2 ns when buffered
-(estimate), and we give the top 4.5 ns of the period each way.
+(estimate), and the top is given 4.5 ns of the period each way.
 
 Cell list
 ---------
@@ -206,7 +206,7 @@ Line budget
 ~~~~~~~~~~~
 
 A partition takes one pair of columns a cycle with ``LANES`` = 2. A slice
-line of 1,024 columns is 512 pairs, and we budget 544 cycles for it, which
+line of 1,024 columns is 512 pairs, and 544 cycles are budgeted for it, which
 allows 32 bubbles. The partition does not stall.
 
 At the camera's full rate a line is 512 beats and 4 idle cycles at 10 ns,
@@ -374,8 +374,8 @@ configuration, reset tree and fraction consumers. Only its trigger registers
 and the two stages of each encoder synchronizer sit at the north end of the
 west strip, under the encoder and trigger pins, so that each trigger output
 leaves a register at its pin and the five millimetres to the rest of the
-sequencer fall inside the core clock cycle. We first planned the whole
-sequencer under the pins. Moved there after global placement, it left 945
+sequencer fall inside the core clock cycle. The whole sequencer was first
+planned under the pins. Moved there after global placement, it left 945
 paths failing by up to 8.45 ns, and the repair that followed added 12,000
 buffers and overflowed global routing by 557,000 tracks. The record "Top
 closure" in the runs folder has the figures before and after.

@@ -2,7 +2,7 @@ Release 1.0 from a clean checkout of 4962670
 ============================================
 
 ``make signoff`` and then ``make release`` ran on a fresh clone of commit
-``4962670`` with an empty ``build/``. We call the two runs signoff-4962670
+``4962670`` with an empty ``build/``. The two runs are called signoff-4962670
 and release-4962670. The commit insets the top's core from its die, builds
 the partition's views on the sign-off extraction, commits both levels' views
 and adds the hand-off views and checks to ``make signoff``. The README's

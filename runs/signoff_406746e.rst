@@ -3,7 +3,7 @@ Whole sign-off from a clean checkout of 406746e
 
 ``make signoff`` ran on a fresh clone of commit ``406746e`` with an empty
 ``build/`` and ``SIGNOFF_RECORD=1``. It built both levels, ran the sign-off
-command on each and then the project's own checks. We call it
+command on each and then the project's own checks. The run is called
 signoff-406746e. ``runs/signoff.csv`` and the pictures in ``doc/pictures``
 come from it.
 

@@ -8,9 +8,10 @@ spent skew on data paths, building chains of single-fanout buffers at the
 root and above the leaves. The clock gates were not the cause, and the
 buffer distance setting had no effect (the builder raised it to 151 um).
 
-We bounded the skew at 0.15 ns in the tool's layout include, kept the
-cluster size of 8 for the Liberty fanout limit, and gave ``scan_en`` its
-port budget in the flow, where it was untimed and buffered for fanout alone.
+The skew was bounded at 0.15 ns in the tool's layout include, the cluster
+size of 8 was kept for the Liberty fanout limit, and ``scan_en`` was given
+its port budget in the flow, where it was untimed and buffered for fanout
+alone.
 Metal5 straps were restored between the TopMetal1 straps, midway between
 rails. Routing, antenna repair, fill without decap and the GDS were added as
 stages.

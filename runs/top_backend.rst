@@ -10,9 +10,10 @@ added horizontal wire on the pixel buses. Sign-off also found 118 shorts and
 8 spacing errors on TopMetal1, because the top routed on a copy of the
 partition abstract without its TopMetal1 obstruction.
 
-We kept the channel free of cells, gave the partition diodes a row of their
-own, moved the top's Metal5 straps off the channel and spaced the pins. The
-buses now cross the lower partitions on TopMetal1, between their straps
+The channel was kept free of cells, the partition diodes were given a row of
+their own, the top's Metal5 straps were moved off the channel and the pins
+were spaced. The buses now cross the lower partitions on TopMetal1,
+between their straps
 (135 mm of TopMetal1 signal wire). The partition abstract no longer
 obstructs TopMetal1, where it holds only its supply straps. The record-FIFO
 read flops sit at the mean of their two SRAM pins, and a scripted ECO on the

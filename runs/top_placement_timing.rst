@@ -14,7 +14,7 @@ The camera receiver, FIFO and slicer sit in the 150 um west strip, and the
 placer spread their cells along the whole strip, so each net ran up and down
 it. The cause was wire length, not logic depth.
 
-We turned timing-driven global placement on for the top, which pulls the
+Timing-driven global placement was turned on for the top, which pulls the
 cells of critical nets together along the strip. Nothing else changed.
 
 .. list-table::
