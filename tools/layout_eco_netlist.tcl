@@ -4,3 +4,10 @@
 proc fdc_eco_netlist {netlist} {
   return [update_netlist -top fdc_top $netlist]
 }
+
+# Repair of the changed routes against an exact extraction, aiming at a
+# setup margin
+proc fdc_eco_close {setup_margin hold_margin} {
+  repair_routed_timing -extract_args "-exact -ext_model_file $::env(RCX_RULES)" \
+    -setup_margin $setup_margin -hold_margin $hold_margin
+}
