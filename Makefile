@@ -73,6 +73,8 @@ audit-case: lib
 # LAYOUT
 -include flow/fdc_slice/flow.mk
 -include flow/fdc_top/flow.mk
+include flow/eco/eco.mk
+-include flow/fdc_top_eco/flow.mk
 -include flow/handoff/handoff.mk
 
 include tools/equiv.mk

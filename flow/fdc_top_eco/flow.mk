@@ -1,0 +1,107 @@
+# RELEASE 1.1 ECO OF THE TOP
+# Starts from the release 1.0 top, rebuilt from the frozen sources and held
+# to the released DEF's checksum, and applies the netlist change of the 1.1
+# RTL to it.
+ECO_ROOT    := $(TOP_ROOT)
+ECO_FLOW    := $(ECO_ROOT)/flow/fdc_top_eco
+ECO_TOP     := $(ECO_ROOT)/build/fdc_top_eco
+ECO_WORK    := $(ECO_TOP)/work
+ECO_STAMPS  := $(ECO_TOP)/stamps
+ECO_RESULTS := $(ECO_TOP)/orfs/results/ihp-sg13g2/fdc_top/base
+ECO_THREADS ?= $(TOP_THREADS)
+ECO_BASE_DEF := $(TOP_BUILD)/final/fdc_top.def
+ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(ECO_TOP)/orfs SCAN_CHAIN_FILE=$(ECO_TOP)/scan/chains.txt NUM_CORES=$(ECO_THREADS)
+ECO_PNR = $(PNR_EXE) -no_init -exit -threads $(ECO_THREADS)
+ECO_LIBS = $(TOP_CELL_LIBS)_slow_1p08V_125C.lib $(TOP_SRAM_LIB)_slow_1p08V_125C.lib $(TOP_SLICE_SLOW)
+
+.PHONY: eco-base eco-target eco-change eco-repair eco-timing eco-finish eco-check-base eco-clean
+
+eco-base: $(ECO_STAMPS)/base.done
+eco-target: $(ECO_STAMPS)/target.done
+eco-change: $(ECO_STAMPS)/change.done
+eco-repair: $(ECO_STAMPS)/repair.done
+eco-timing: $(ECO_STAMPS)/timing.done
+eco-finish: $(ECO_STAMPS)/finish.done
+
+# BASE
+# The released DEF must match its recorded checksum before anything is read.
+eco-check-base:
+	cd $(ECO_ROOT) && sha256sum --check --strict $(ECO_FLOW)/base.sha256
+
+ECO_BASE_INPUTS = $(ECO_FLOW)/base.sha256 $(ECO_FLOW)/read_base.tcl $(ECO_BASE_DEF) \
+  $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_1_grt.sdc $(TOP_BUILD)/scan/chains.txt
+ECO_TARGET_INPUTS = $(ECO_FLOW)/target_netlist.tcl $(ECO_ROOT)/flow/common/scan_swap.tcl $(ECO_SYNTH)/fdc_top.v
+ECO_CHANGE_INPUTS = $(ECO_FLOW)/netlist_change.tcl $(ECO_ROOT)/tools/layout_top_eco.tcl $(ECO_ROOT)/tools/layout_eco_netlist.tcl
+ECO_REPAIR_INPUTS = $(ECO_FLOW)/repair.tcl $(ECO_ROOT)/tools/layout_eco_netlist.tcl
+ECO_TIMING_INPUTS = $(TOP_FLOW)/eco.tcl $(ECO_FLOW)/unlock.tcl
+ECO_FINISH_INPUTS = $(TOP_FINISH_INPUTS)
+
+$(ECO_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TOP_SETTINGS) $(ECO_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@echo "threads $(ECO_THREADS)" >> $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_STAMPS)/base.done: $(ECO_STAMPS)/base.sum $(TOP_STAMPS)/finish.done
+	cd $(ECO_ROOT) && sha256sum --check --strict $(ECO_FLOW)/base.sha256
+	rm -rf $(ECO_TOP)/orfs
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
+	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$3 ~ /^sg13g2_sdfrbpq/ { print $$2, $$3 }' $(ECO_BASE_DEF) > $(ECO_WORK)/base_flops.txt
+	cp $(TOP_BUILD)/scan/chains.txt $(ECO_WORK)/base_chains.txt
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_base.sdc
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	LEF_FILES="$(TOP_LEFS)" DEF_IN=$(ECO_BASE_DEF) DB_OUT=$(ECO_RESULTS)/5_0_base.odb \
+	  $(ECO_PNR) $(ECO_FLOW)/read_base.tcl > $(ECO_WORK)/base.log
+	touch $@
+
+# TARGET NETLIST
+$(ECO_STAMPS)/target.done: $(ECO_STAMPS)/target.sum $(ECO_STAMPS)/base.done $(ECO_SYNTH)/fdc_top.v
+	LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(ECO_LIBS)" SYNTH_NETLIST=$(ECO_SYNTH)/fdc_top.v \
+	  SCAN_SWAP_TCL=$(ECO_ROOT)/flow/common/scan_swap.tcl BASE_FLOPS=$(ECO_WORK)/base_flops.txt \
+	  BASE_CHAINS=$(ECO_WORK)/base_chains.txt VERILOG_OUT=$(ECO_WORK)/target.v \
+	  $(ECO_PNR) $(ECO_FLOW)/target_netlist.tcl > $(ECO_WORK)/target.log
+	touch $@
+
+# NETLIST CHANGE, PLACEMENT AND ROUTING
+$(ECO_STAMPS)/change.done: $(ECO_STAMPS)/change.sum $(ECO_STAMPS)/target.done
+	rm -f $(ECO_RESULTS)/5_1_eco_change.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW)/netlist_change.tcl RUN_LOG_NAME_STEM=5_1_eco_change \
+	  ECO_NETLIST_HOOK=$(ECO_ROOT)/tools/layout_eco_netlist.tcl ECO_NETLIST=$(ECO_WORK)/target.v ECO_REPORT=$(ECO_TOP)/reports/change.txt \
+	  ECO_LOCKED=$(ECO_WORK)/locked.txt \
+	  BASE_CHAINS=$(ECO_WORK)/base_chains.txt
+	test -f $(ECO_RESULTS)/5_1_eco_change.odb
+	touch $@
+
+# TIMING REPAIR
+$(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.sum $(ECO_STAMPS)/change.done
+	rm -f $(ECO_RESULTS)/5_2_route_pre_eco.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW)/repair.tcl RUN_LOG_NAME_STEM=5_1_eco_repair \
+	  ECO_NETLIST_HOOK=$(ECO_ROOT)/tools/layout_eco_netlist.tcl ECO_LOCKED=$(ECO_WORK)/locked.txt
+	test -f $(ECO_RESULTS)/5_2_route_pre_eco.odb
+	touch $@
+
+# TIMING ECO
+# The release's own timing ECO runs unchanged on the result.
+$(ECO_STAMPS)/timing.done: $(ECO_STAMPS)/timing.sum $(ECO_STAMPS)/repair.done
+	rm -f $(ECO_RESULTS)/5_2_route.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	test -f $(ECO_RESULTS)/5_2_route.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW)/unlock.tcl RUN_LOG_NAME_STEM=5_2_unlock ECO_LOCKED=$(ECO_WORK)/locked.txt
+	$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	DB_IN=$(ECO_RESULTS)/5_route.odb DEF_OUT=$(ECO_TOP)/routed.def $(ECO_PNR) $(TOP_COMMON)/write_def.tcl
+	touch $@
+
+# FINAL DATABASE AND GDS
+$(ECO_STAMPS)/finish.done: $(ECO_STAMPS)/finish.sum $(ECO_STAMPS)/timing.done
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ECO_TOP)/final $(ECO_TOP)/pictures
+	DB_IN=$(ECO_RESULTS)/6_final.odb DEF_OUT=$(ECO_TOP)/final/fdc_top.def $(ECO_PNR) $(TOP_COMMON)/write_def.tcl
+	DB_IN=$(ECO_RESULTS)/6_final.odb VERILOG_OUT=$(ECO_TOP)/final/fdc_top.v $(ECO_PNR) $(TOP_COMMON)/write_netlist.tcl
+	klayout -b -r $(TOP_COMMON)/gds_pins.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_TOP)/final/fdc_top.gds
+	DEF_IN=$(ECO_TOP)/final/fdc_top.def IMAGE_OUT=$(ECO_TOP)/pictures/final.png \
+	  $(TOP_PICTURE) $(TOP_COMMON)/picture.tcl
+	touch $@
+
+eco-clean:
+	rm -rf $(ECO_TOP)/orfs $(ECO_STAMPS)
