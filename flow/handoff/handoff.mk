@@ -11,19 +11,31 @@ HANDOFF_TIMER = openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 .PHONY: handoff handoff-slice handoff-top handoff-views-slice handoff-views-top handoff-check handoff-cases \
   handoff-lef-slice handoff-lef-top handoff-arcs-slice handoff-arcs-top \
   handoff-slack-slice handoff-slack-top handoff-netlist-slice handoff-netlist-top \
-  handoff-lef-case handoff-arcs-case handoff-arcs-async-case handoff-slack-case handoff-netlist-case
+  handoff-lef-case handoff-arcs-case handoff-arcs-async-case handoff-slack-case handoff-netlist-case \
+  handoff-sdc-slice handoff-sdc-top handoff-sdc-case \
+  handoff-abstract-top handoff-abstract-case
 
 handoff: handoff-slice handoff-top
 
 # INPUTS
-HANDOFF_LIBS := build/lib
-HANDOFF_SLICE_VIEWS := build/fdc_slice/views
+# Each level's layout folder holds its final database, DEF, GDS and netlist,
+# and the top's also the partition abstract it was laid out with.
+# Release 1.1 hands over the top of its ECO, laid out on the partition
+# abstract of the release 1.0 top, and signed off by its own configuration.
+HANDOFF_LAYOUT_fdc_slice ?= build/fdc_slice
+HANDOFF_LAYOUT_fdc_top ?= build/fdc_top_eco
+HANDOFF_SIGNOFF_fdc_slice ?= build/signoff/fdc_slice
+HANDOFF_SIGNOFF_fdc_top ?= build/signoff/fdc_top_eco
+HANDOFF_LIBS ?= build/lib
+HANDOFF_SLICE_VIEWS ?= build/fdc_slice/views
 HANDOFF_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 HANDOFF_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 HANDOFF_CORNERS := slow typ fast
 
-handoff_db = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/6_final.odb
+handoff_db = $(HANDOFF_LAYOUT_$(1))/orfs/results/ihp-sg13g2/$(1)/base/6_final.odb
+handoff_final = $(HANDOFF_LAYOUT_$(1))/final/$(1)
+HANDOFF_SLICE_LEF ?= build/fdc_top/slice/fdc_slice.lef
 handoff_cells_slow := slow_1p08V_125C
 handoff_cells_typ := typ_1p20V_25C
 handoff_cells_fast := fast_1p32V_m40C
@@ -38,9 +50,13 @@ handoff_macros_fdc_top := RM_IHPSG13_2P_512x32_c2_bm_bist
 handoff_libraries = $(HANDOFF_LIBS)/sg13g2_stdcell_$(handoff_cells_$(2)).lib \
   $(foreach macro,$(handoff_macros_$(1)),$(HANDOFF_SRAM)/lib/$(macro)_$(handoff_srams_$(2)).lib) \
   $(if $(filter fdc_top,$(1)),$(HANDOFF_SLICE_VIEWS)/fdc_slice_$(2).lib)
+# Sign-off times with the flow platform's cell Liberty. The restricted copies
+# come from a newer kit release and read about 20 ps less slack. Its SRAM
+# Liberty equals the kit's files that are named here.
+handoff_signoff_libraries = $(patsubst $(HANDOFF_LIBS)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(call handoff_libraries,$(1),$(2)))
 handoff_lefs = $(HANDOFF_TECH_LEF) $(HANDOFF_LIBS)/sg13g2_stdcell.lef \
   $(foreach macro,$(handoff_macros_$(1)),$(HANDOFF_SRAM)/lef/$(macro).lef) \
-  $(if $(filter fdc_top,$(1)),build/fdc_top/slice/fdc_slice.lef)
+  $(if $(filter fdc_top,$(1)),$(HANDOFF_SLICE_LEF))
 
 # COMMAND RECORD
 # Each step is written to the level's command list as make expands the
@@ -61,10 +77,17 @@ $(HANDOFF_WORK) $(HANDOFF_CHECKS) $(HANDOFF_CASES):
 handoff_netlist_command = DB_IN=$(call handoff_db,$(1)) VERILOG_OUT=$(HANDOFF)/$(1)/$(1).v \
   PG_VERILOG_OUT=$(HANDOFF)/$(1)/$(1).pg.v $(HANDOFF_PNR) flow/handoff/handoff_netlist.tcl \
   > $(HANDOFF_WORK)/$(1)/netlist.log
-handoff_constraints = $(foreach mode,func shift ports,constraints/$(1)_$(mode).sdc) constraints/fdc_environment.sdc
-handoff_constraints_command = cp $(handoff_constraints) $(HANDOFF)/$(1)/constraints/
+# $(1) level, $(2) mode, $(3) corner. The constraints are written in the
+# open timer from the DEF, as sign-off reads them. In the router's session
+# the SDC helper chose other reference registers than sign-off did.
+handoff_sdc_output = $(HANDOFF)/$(1)/constraints/$(1)_$(2)_$(3).sdc
+handoff_sdc_command = LEF_FILES="$(strip $(call handoff_lefs,$(1)))" \
+  LIBERTY_FILES="$(strip $(call handoff_signoff_libraries,$(1),$(3)))" DEF_IN=$(call handoff_final,$(1)).def \
+  SPEF_IN=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC_IN=constraints/$(1)_$(2).sdc SDC_OUT=$(call handoff_sdc_output,$(1),$(2),$(3)) \
+  $(HANDOFF_TIMER) flow/handoff/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(2)_$(3)_sdc.log && \
+  python3 scripts/sdc_plain.py $(call handoff_sdc_output,$(1),$(2),$(3)) >> $(HANDOFF_WORK)/$(1)/$(2)_$(3)_sdc.log
 handoff_spef_outputs = $(HANDOFF)/$(1)/$(1)_$(2).spef
-handoff_spef_command = CORNER=$(2) DEF_IN=build/$(1)/final/$(1).def LEF_FILES="$(strip $(call handoff_lefs,$(1)))" \
+handoff_spef_command = CORNER=$(2) DEF_IN=$(call handoff_final,$(1)).def LEF_FILES="$(strip $(call handoff_lefs,$(1)))" \
   SPEF_OUT=$(HANDOFF)/$(1)/$(1)_$(2).spef $(HANDOFF_TIMER) flow/common/extract_def.tcl \
   > $(HANDOFF_WORK)/$(1)/$(2)_spef.log
 handoff_corner_outputs = $(HANDOFF)/$(1)/$(1)_$(2).lib
@@ -81,24 +104,24 @@ define handoff_level
 handoff-$(2): handoff-views-$(2)
 	sha256sum --check --quiet $(HANDOFF_WORK)/$(1)/database.sum
 	python3 scripts/handoff_manifest.py --level $(1) --dir $(HANDOFF)/$(1) \
-	  --commands $(HANDOFF_WORK)/$(1).commands --report build/signoff/$(1)/report.json \
-	  --layout build/$(1)/final/$(1).def build/$(1)/final/$(1).gds \
+	  --commands $(HANDOFF_WORK)/$(1).commands --report $(HANDOFF_SIGNOFF_$(1))/report.json \
+	  --layout $(call handoff_final,$(1)).def $(call handoff_final,$(1)).gds \
 	  --source $(call handoff_db,$(1)) $(handoff_sources_$(1))
 
 handoff-views-$(2): | lib $(HANDOFF_WORK)
 	$$(shell mkdir -p $(HANDOFF_WORK))$$(file >$(HANDOFF_WORK)/$(1).commands,)
-	test -f $(call handoff_db,$(1)) -a -f build/$(1)/final/$(1).gds -a -f build/$(1)/final/$(1).v
+	test -f $(call handoff_db,$(1)) -a -f $(call handoff_final,$(1)).gds -a -f $(call handoff_final,$(1)).v
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF)/$(1)/constraints $(HANDOFF_WORK)/$(1)/sdc
 	sha256sum $(call handoff_db,$(1)) > $(HANDOFF_WORK)/$(1)/database.sum
-	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1).gds,cp build/$(1)/final/$(1).gds $(HANDOFF)/$(1)/$(1).gds)
+	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1).gds,cp $(call handoff_final,$(1)).gds $(HANDOFF)/$(1)/$(1).gds)
 	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v,$$(call handoff_netlist_command,$(1)))
 	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1).lef,$$(handoff_abstract_$(1)))
-	$$(call handoff_step,$(1),$$(addprefix $(HANDOFF)/$(1)/constraints/,$$(notdir $$(call handoff_constraints,$(1)))),$$(call handoff_constraints_command,$(1)))
 	for file in $(1)_func.sdc $(1)_ports.sdc fdc_environment.sdc; do \
 	  grep -v set_driving_cell constraints/$$$$file > $(HANDOFF_WORK)/$(1)/sdc/$$$$file || exit 1; \
 	done
 	$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_step,$(1),$$(call handoff_spef_outputs,$(1),$(corner)),$$(call handoff_spef_command,$(1),$(corner))))
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_step,$(1),$$(call handoff_sdc_output,$(1),$(mode),$(corner)),$$(call handoff_sdc_command,$(1),$(mode),$(corner)))))
 	$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_step,$(1),$$(call handoff_corner_outputs,$(1),$(corner)),$$(call handoff_corner_command_$(1),$(corner))))
 	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1)_cells.rpt,$$(call handoff_audit_command,$(1)))
 	$(handoff_partition_$(1))
@@ -134,7 +157,7 @@ handoff_corner_command_fdc_top = LEVEL=fdc_top CORNER=$(1) OUT_DIR=$(HANDOFF)/fd
   > $(HANDOFF_WORK)/fdc_top/$(1).log && \
   python3 scripts/view_header.py --made-by "make handoff-views-top" --liberty $(HANDOFF)/fdc_top/fdc_top_$(1).lib
 handoff_audit_fdc_top = --allow fdc_slice --clock-pin fdc_slice/clk
-HANDOFF_PARTITION_VIEWS := build/fdc_top/slice/fdc_slice.lef \
+HANDOFF_PARTITION_VIEWS = $(HANDOFF_SLICE_LEF) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/fdc_slice_$(corner).lib)
 handoff_partition_command = mkdir -p $(HANDOFF)/fdc_top/partition && cp $(HANDOFF_PARTITION_VIEWS) $(HANDOFF)/fdc_top/partition/
 handoff_partition_fdc_top = $$(call handoff_step,fdc_top,$(addprefix $(HANDOFF)/fdc_top/partition/,$(notdir $(HANDOFF_PARTITION_VIEWS))),$$(handoff_partition_command))
@@ -147,13 +170,9 @@ $(eval $(call handoff_level,fdc_top,top))
 # Each reads the level's hand-off folder and writes its log under checks/.
 # Run them all with make -k handoff-check.
 handoff-check: handoff-lef-slice handoff-lef-top handoff-arcs-slice handoff-arcs-top \
-  handoff-slack-slice handoff-slack-top handoff-netlist-slice handoff-netlist-top
+  handoff-slack-slice handoff-slack-top handoff-netlist-slice handoff-netlist-top handoff-sdc-slice handoff-sdc-top \
+  handoff-abstract-top
 
-# The slack check finds its sign-off run by the DEF, because the GDS holds
-# its write time and its sha256 changes on every rewrite. It times with the
-# flow platform's cell Liberty, as sign-off does; the restricted copies come
-# from a newer kit release and read about 20 ps less slack.
-handoff_signoff_libraries = $(patsubst $(HANDOFF_LIBS)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(call handoff_libraries,$(1),$(2)))
 # A model may read up to 10 ps more slack than the level at a port, and up to
 # 25 ps less: the pessimistic side costs the chip margin but hides no miss,
 # and the model's 9 x 9 tables interpolate. The first check, at 10 ps both
@@ -166,8 +185,25 @@ HANDOFF_ARC_PESSIMISM := 0.025
 # fails the check.
 HANDOFF_ASYNC_fdc_slice :=
 HANDOFF_ASYNC_fdc_top := enc_a enc_b rst_core_n rst_cam_n rst_ahb_n
+# The slack check finds its sign-off run by the DEF, because the GDS holds
+# its write time and its sha256 changes on every rewrite.
 HANDOFF_SPEF_TOLERANCE := 0.005
 HANDOFF_REPORT_TOLERANCE := 0.020
+
+# The SDC check times the hand-off constraints in a stand-alone OpenSTA
+# session, started with PATH alone, on the hand-off netlist and SPEF and the
+# Liberty that sign-off read. On release 1.0 all 24 figures came within 3 fs
+# of report.json, which rounds to 1 fs. A 1 ps bound leaves room for another
+# build of the timer and fails the partition timed at the fast corner with
+# the slow corner's reference pins, which reads 3.7 ps less setup slack.
+HANDOFF_STA := sta -no_init -no_splash -exit
+HANDOFF_SDC_TOLERANCE := 0.001
+# $(1) level, $(2) constraints folder, $(3) work folder
+handoff_sdc_check = python3 scripts/handoff_check_sdc.py --level $(1) --report $(HANDOFF_SIGNOFF_$(1))/report.json \
+  --netlist $(HANDOFF)/$(1)/$(1).v --constraints $(2) \
+  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(handoff_cells_$(corner)) \
+  $(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_signoff_libraries,$(1),$(corner))) \
+  --sta "$(HANDOFF_STA)" --tolerance-ns $(HANDOFF_SDC_TOLERANCE) --work $(3)
 
 define newline
 
@@ -196,31 +232,45 @@ handoff-arcs-$(2): | $(HANDOFF_CHECKS)
 	test ! -f $(HANDOFF_CHECKS)/$(1)_arcs.failed
 
 handoff-slack-$(2): | $(HANDOFF_CHECKS)
-	python3 scripts/handoff_check_slack.py --level $(1) --report build/signoff/$(1)/report.json \
-	  --layout build/$(1)/final/$(1).def \
+	python3 scripts/handoff_check_slack.py --level $(1) --report $(HANDOFF_SIGNOFF_$(1))/report.json \
+	  --layout $(call handoff_final,$(1)).def \
 	  --netlist $(HANDOFF)/$(1)/$(1).v --sdc constraints/$(1)_func.sdc --lef $(call handoff_lefs,$(1)) \
 	  --slow-spef $(HANDOFF)/$(1)/$(1)_slow.spef --slow-libraries $(call handoff_signoff_libraries,$(1),slow) \
 	  --fast-spef $(HANDOFF)/$(1)/$(1)_fast.spef --fast-libraries $(call handoff_signoff_libraries,$(1),fast) \
-	  --signoff-netlist build/signoff/$(1)/layout/final.v \
-	  --signoff-slow-spef build/signoff/$(1)/parasitics/slow_1p08V_125C.spef \
-	  --signoff-fast-spef build/signoff/$(1)/parasitics/fast_1p32V_m40C.spef \
+	  --signoff-netlist $(HANDOFF_SIGNOFF_$(1))/layout/final.v \
+	  --signoff-slow-spef $(HANDOFF_SIGNOFF_$(1))/parasitics/slow_1p08V_125C.spef \
+	  --signoff-fast-spef $(HANDOFF_SIGNOFF_$(1))/parasitics/fast_1p32V_m40C.spef \
 	  --timer "$(HANDOFF_TIMER)" --tolerance-ns $(HANDOFF_SPEF_TOLERANCE) \
 	  --report-tolerance-ns $(HANDOFF_REPORT_TOLERANCE) --work $(HANDOFF_CHECKS)/slack \
 	  2>&1 | tee $(HANDOFF_CHECKS)/$(1)_slack.log; exit $$$${PIPESTATUS[0]}
 
 handoff-netlist-$(2): | $(HANDOFF_CHECKS)
-	python3 scripts/handoff_check_netlist.py --handoff $(HANDOFF)/$(1)/$(1).v --signed-off build/$(1)/final/$(1).v \
+	python3 scripts/handoff_check_netlist.py --handoff $(HANDOFF)/$(1)/$(1).v --signed-off $(call handoff_final,$(1)).v \
 	  2>&1 | tee $(HANDOFF_CHECKS)/$(1)_netlist.log; exit $$$${PIPESTATUS[0]}
+
+handoff-sdc-$(2): | $(HANDOFF_CHECKS)
+	$(call handoff_sdc_check,$(1),$(HANDOFF)/$(1)/constraints,$(HANDOFF_CHECKS)/sdc) \
+	  2>&1 | tee $(HANDOFF_CHECKS)/$(1)_sdc.log; exit $$$${PIPESTATUS[0]}
 endef
 
 $(eval $(call handoff_checks,fdc_slice,slice))
 $(eval $(call handoff_checks,fdc_top,top))
 
+# The top's abstract must keep the committed release's outline, pins and
+# obstructions. Only antenna values may differ.
+HANDOFF_ABSTRACT_REFERENCE := views/fdc_top/fdc_top.lef
+handoff_abstract_compare = python3 scripts/compare_abstract.py --reference $(HANDOFF_ABSTRACT_REFERENCE) --new $(1)
+
+handoff-abstract-top: | $(HANDOFF_CHECKS)
+	$(call handoff_abstract_compare,$(HANDOFF)/fdc_top/fdc_top.lef) \
+	  2>&1 | tee $(HANDOFF_CHECKS)/fdc_top_abstract.log; exit $${PIPESTATUS[0]}
+
 # CHECKS ON BROKEN COPIES
 # Each check must end with exit 1 on a copy of the partition's hand-off
 # views that carries one fault. Exit 2, an input that could not be read,
 # does not count.
-handoff-cases: handoff-lef-case handoff-arcs-case handoff-arcs-async-case handoff-slack-case handoff-netlist-case
+handoff-cases: handoff-lef-case handoff-arcs-case handoff-arcs-async-case handoff-slack-case handoff-netlist-case \
+  handoff-sdc-case handoff-abstract-case
 
 # The first signal pin of the abstract moved 5 um east
 handoff-lef-case: | $(HANDOFF_CASES)
@@ -275,3 +325,44 @@ handoff-netlist-case: | $(HANDOFF_CASES)
 	python3 scripts/handoff_check_netlist.py --handoff $(HANDOFF_CASES)/resized.v \
 	  --signed-off build/fdc_slice/final/fdc_slice.v > $(HANDOFF_CASES)/netlist.log 2>&1; test $$? -eq 1
 	grep '^FAIL' $(HANDOFF_CASES)/netlist.log
+
+# The constraints as release 1.0 handed them over: plain copies of the
+# project's SDC, which source the SDC helper
+handoff-sdc-case: | $(HANDOFF_CASES)
+	rm -rf $(HANDOFF_CASES)/sdc_copies
+	mkdir -p $(HANDOFF_CASES)/sdc_copies
+	cp $(foreach mode,func shift ports,constraints/fdc_slice_$(mode).sdc) constraints/fdc_environment.sdc \
+	  $(HANDOFF_CASES)/sdc_copies/
+	$(call handoff_sdc_check,fdc_slice,$(HANDOFF_CASES)/sdc_copies,$(HANDOFF_CASES)/sdc) \
+	  > $(HANDOFF_CASES)/sdc.log 2>&1; test $$? -eq 1
+	grep 'fdc_slice_ports.sdc:1: command source is not plain SDC' $(HANDOFF_CASES)/sdc.log
+	grep -A 12 '^mode ' $(HANDOFF_CASES)/sdc.log
+
+# Copies of the committed top abstract: the first signal pin moved east by
+# the 5 nm manufacturing grid, the same pin renamed and the PLL keep-out on
+# TopVia1 made one grid step narrower must fail. A changed gate area alone
+# must pass.
+handoff-abstract-case: | $(HANDOFF_CASES)
+	awk '/^  PIN / { pin++ } pin == 1 && $$1 == "RECT" && !done { $$2 = sprintf("%.3f", $$2 + 0.005); $$4 = sprintf("%.3f", $$4 + 0.005); done = 1 } { print }' \
+	  $(HANDOFF_ABSTRACT_REFERENCE) > $(HANDOFF_CASES)/abstract_moved_pin.lef
+	$(call handoff_abstract_compare,$(HANDOFF_CASES)/abstract_moved_pin.lef) \
+	  > $(HANDOFF_CASES)/abstract_moved_pin.log 2>&1; test $$? -eq 1
+	grep '^FAIL  pin ahb_haddr\[0\]: shape on Metal2 moved' $(HANDOFF_CASES)/abstract_moved_pin.log
+
+	sed 's/^\(  PIN\|  END\) ahb_haddr\[0\]$$/\1 ahb_haddr_0/' $(HANDOFF_ABSTRACT_REFERENCE) \
+	  > $(HANDOFF_CASES)/abstract_renamed_pin.lef
+	$(call handoff_abstract_compare,$(HANDOFF_CASES)/abstract_renamed_pin.lef) \
+	  > $(HANDOFF_CASES)/abstract_renamed_pin.log 2>&1; test $$? -eq 1
+	grep '^FAIL  pin ahb_haddr\[0\] removed' $(HANDOFF_CASES)/abstract_renamed_pin.log
+	grep '^FAIL  pin ahb_haddr_0 added' $(HANDOFF_CASES)/abstract_renamed_pin.log
+
+	sed '/^    LAYER TopVia1 ;$$/,/^  END$$/s/RECT  2849.92 /RECT  2849.925 /' $(HANDOFF_ABSTRACT_REFERENCE) \
+	  > $(HANDOFF_CASES)/abstract_obstruction.lef
+	$(call handoff_abstract_compare,$(HANDOFF_CASES)/abstract_obstruction.lef) \
+	  > $(HANDOFF_CASES)/abstract_obstruction.log 2>&1; test $$? -eq 1
+	grep '^FAIL  obstruction on TopVia1 changed' $(HANDOFF_CASES)/abstract_obstruction.log
+
+	sed '0,/ANTENNAGATEAREA 0.180700 /s//ANTENNAGATEAREA 0.361400 /' $(HANDOFF_ABSTRACT_REFERENCE) \
+	  > $(HANDOFF_CASES)/abstract_antenna.lef
+	$(call handoff_abstract_compare,$(HANDOFF_CASES)/abstract_antenna.lef) > $(HANDOFF_CASES)/abstract_antenna.log 2>&1
+	grep '^antenna value changes: 1 on 1 pins' $(HANDOFF_CASES)/abstract_antenna.log
