@@ -166,4 +166,25 @@ reason = "the AHB slave takes each beat alone and reads only htrans[1], so burst
 [frozen]
 start = "build/fdc_top/final/fdc_top.def"
 keep = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 is a functional ECO on the release 1.0 top"
+reason = "release 1.1 is a functional ECO on the release 1.0 top: the cells that the netlist change replaces are removed, and fill is placed again around the new cells"
+# Removed by the netlist change: written by make eco-frozen-except from the footprint report
+except = [
+  "_15467_", "_15470_", "_17967_", "_17968_", "_17977_", "_17978_",
+  "_17980_", "_17981_", "_17982_", "_17983_", "_17994_", "_17995_",
+  "_17997_", "_17998_", "_18012_", "_18017_", "_18019_", "_18020_",
+  "_18021_", "_18025_", "_18027_", "_18028_", "_18037_", "_18038_",
+  "_18039_", "_18040_", "_18041_", "_18050_", "_18051_", "_18052_",
+  "_18053_", "_18060_", "_18061_", "_18062_", "_18063_", "_18071_",
+  "_18072_", "_18073_", "_18074_", "_18079_", "_18084_", "_18090_",
+  "_18091_", "_18092_", "_18093_", "_18097_", "_18104_", "_18105_",
+  "_18106_", "_18107_", "_18113_", "_18114_", "_18115_", "_18116_",
+  "_18119_", "_18131_", "_18132_", "_18134_", "_18136_", "_18137_",
+  "_18138_", "_18145_", "_18146_", "_18147_", "_18153_", "_18155_",
+  "_18190_", "_18213_", "_18214_", "_18219_", "_18222_", "_18228_",
+  "_18240_", "_18252_", "_18253_", "_18256_", "_18257_", "_18260_",
+  "_19690_", "_19694_", "_20867_", "_20868_", "_20957_", "_20961_",
+  "_21051_", "_21347_", "_21348_", "_21361_", "_21478_", "_21679_",
+  "_21680_", "_21681_", "_24913_", "_24914_", "_24916_", "rebuffer3894",
+  "rebuffer5483", "rebuffer7682", "rebuffer7683",
+]
+# End of the removed cells

@@ -105,3 +105,36 @@ $(ECO_STAMPS)/finish.done: $(ECO_STAMPS)/finish.sum $(ECO_STAMPS)/timing.done
 
 eco-clean:
 	rm -rf $(ECO_TOP)/orfs $(ECO_STAMPS)
+
+# FOOTPRINT
+# Cells added, removed, moved and resized, nets routed again and wire
+# length, against the released DEF. The check fails if a released cell
+# other than fill moved.
+ECO_REPORTS := $(ECO_TOP)/reports
+.PHONY: eco-footprint eco-footprint-case eco-frozen-except eco-check-base-case
+
+eco-footprint: $(ECO_STAMPS)/finish.done
+	python3 $(ECO_ROOT)/scripts/eco_footprint.py --released $(ECO_BASE_DEF) --eco $(ECO_TOP)/final/fdc_top.def \
+	  --report $(ECO_REPORTS)/footprint.txt --removed-list $(ECO_REPORTS)/removed.txt --check
+
+eco-frozen-except: eco-footprint
+	python3 $(ECO_ROOT)/scripts/eco_frozen_except.py --removed $(ECO_REPORTS)/removed.txt \
+	  --config $(ECO_ROOT)/signoff/fdc_top_eco.toml
+
+# The check must fail on a copy of the ECO's DEF in which one released cell
+# sits one site to the east.
+eco-footprint-case: $(ECO_STAMPS)/finish.done
+	mkdir -p $(ECO_WORK)/cases
+	awk 'BEGIN { done = 0 } !done && /^ *- _[0-9]+_ sg13g2_nand2_1 .*PLACED \( [0-9]+ [0-9]+ \)/ { \
+	    match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	    sub(/\( [0-9]+ /, "( " (x + 480) " "); done = 1 } { print }' \
+	  $(ECO_TOP)/final/fdc_top.def > $(ECO_WORK)/cases/moved.def
+	! python3 $(ECO_ROOT)/scripts/eco_footprint.py --released $(ECO_BASE_DEF) --eco $(ECO_WORK)/cases/moved.def \
+	  --report $(ECO_WORK)/cases/moved.txt --check
+
+# The base check must refuse a copy of the released DEF with one changed byte.
+eco-check-base-case: $(TOP_STAMPS)/finish.done
+	mkdir -p $(ECO_WORK)/cases/build/fdc_top/final
+	sed '0,/PLACED ( \([0-9]*\)0 /s//PLACED ( \11 /' $(ECO_BASE_DEF) > $(ECO_WORK)/cases/build/fdc_top/final/fdc_top.def
+	! cmp -s $(ECO_BASE_DEF) $(ECO_WORK)/cases/build/fdc_top/final/fdc_top.def || (echo "the copy is unchanged"; exit 1)
+	! (cd $(ECO_WORK)/cases && sha256sum --check --strict $(ECO_FLOW)/base.sha256)

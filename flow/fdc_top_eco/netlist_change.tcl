@@ -388,6 +388,7 @@ foreach name [dict keys $released] {
 check_placement
 
 # DETAILED ROUTING
+global_connect
 detailed_route -verbose 0
 
 set unrouted 0

@@ -14,4 +14,7 @@ foreach name [split [string trim [read $names]] \n] {
 }
 close $names
 puts "unlock: $count released cells placed again"
+
+# The router's own check of the final routes, which the layout gate reads
+drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
