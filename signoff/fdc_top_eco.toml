@@ -188,3 +188,15 @@ except = [
   "rebuffer5483", "rebuffer7682", "rebuffer7683",
 ]
 # End of the removed cells
+
+# COMMITTED VIEWS
+# The 1.1 top's abstract and timing models, as make handoff-views-top writes
+# them ahead of this run, are committed under views/fdc_top_eco. The release
+# 1.0 views stay in views/fdc_top, the reference of the abstract check.
+[[rebuilt]]
+committed = "views/fdc_top_eco/fdc_top.lef"
+built = "build/handoff/fdc_top/fdc_top.lef"
+
+[[rebuilt]]
+committed = "views/fdc_top_eco/fdc_top_*.lib"
+built = "build/handoff/fdc_top/fdc_top_*.lib"
