@@ -138,3 +138,28 @@ eco-check-base-case: $(TOP_STAMPS)/finish.done
 	sed '0,/PLACED ( \([0-9]*\)0 /s//PLACED ( \11 /' $(ECO_BASE_DEF) > $(ECO_WORK)/cases/build/fdc_top/final/fdc_top.def
 	! cmp -s $(ECO_BASE_DEF) $(ECO_WORK)/cases/build/fdc_top/final/fdc_top.def || (echo "the copy is unchanged"; exit 1)
 	! (cd $(ECO_WORK)/cases && sha256sum --check --strict $(ECO_FLOW)/base.sha256)
+
+# PATHS THROUGH THE NEW LOGIC
+# Worst setup and hold paths through the new cells, and the run merger's
+# close path, at each mode and corner, timed in OpenSTA on the hand-off
+# netlist, SPEF and plain SDC with the Liberty that sign-off reads. The
+# release 1.0 top is timed the same way from a hand-off folder of its own
+# (build/handoff_base), for the close path before the change.
+ECO_STA = sta -no_init -no_splash -exit
+ECO_BASE_HANDOFF := $(ECO_ROOT)/build/handoff_base
+.PHONY: eco-paths eco-base-handoff
+
+eco-base-handoff:
+	$(MAKE) --no-print-directory handoff-views-top HANDOFF=$(ECO_BASE_HANDOFF) HANDOFF_LAYOUT_fdc_top=build/fdc_top
+
+eco_paths_run = mkdir -p $(ECO_REPORTS)/paths && \
+  LIBERTY_FILES="$(call handoff_signoff_libraries,fdc_top,$(3))" NETLIST=$(1)/fdc_top/fdc_top.v \
+  SPEF=$(1)/fdc_top/fdc_top_$(3).spef SDC=$(1)/fdc_top/constraints/fdc_top_$(2)_$(3).sdc \
+  NEW_CELLS=$(ECO_REPORTS)/added.txt $(ECO_STA) $(ECO_FLOW)/paths.tcl > $(ECO_REPORTS)/paths/$(4)_$(2)_$(3).txt
+
+eco-paths: eco-footprint
+	grep '^added: ' $(ECO_REPORTS)/footprint.txt | awk '{ print $$2 }' > $(ECO_REPORTS)/added.txt
+	$(foreach mode,func shift,$(foreach corner,slow typ fast,\
+	  $(call eco_paths_run,$(ECO_ROOT)/$(HANDOFF),$(mode),$(corner),eco) && \
+	  $(call eco_paths_run,$(ECO_BASE_HANDOFF),$(mode),$(corner),base) &&)) true
+	grep -H 'worst slack' $(ECO_REPORTS)/paths/*.txt | sed 's|.*/paths/||' | tee $(ECO_REPORTS)/paths.txt

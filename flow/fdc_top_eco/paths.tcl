@@ -30,7 +30,7 @@ foreach name [split [string trim [read $names]] \n] {
 }
 close $names
 puts "new cells: [llength $pins] output pins"
-foreach delay {max min} {
+foreach delay [expr {[llength $pins] ? {max min} : {}}] {
   set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
   puts "new logic $delay: worst slack [slack_of $paths]"
   report_checks -through $pins -path_delay $delay -format end -group_path_count 5
