@@ -71,3 +71,17 @@ xcheck-top-eco: $(ECO_SYNTH)/fdc_top.v $(SLICE_SYNTH)/fdc_slice.v
 xcheck-case:
 	$(XCHECK_SLICE) --work $(XCHECK_BUILD)/case --rtl $(SLICE_RTL) \
 	  --drop-reset fdc_slice_classify.sv lbl_valid --expect-fail lbl_valid
+
+# FILTER_COUNT SATURATION
+# The 1.1 testbench's preload run, in which the counter is deposited near its
+# top between label lines; a copy of the RTL whose counter wraps must fail.
+FILTER_PRELOAD = python3 $(ECO_SRC)/tests/filter/run_preload.py --design designs/fdc_top_eco.json \
+  --simulator "$(SIM_BATCH) --top fdc_top_preload_tb -f" --timeout $(SIM_TIMEOUT)
+.PHONY: filter-preload filter-preload-case
+
+filter-preload: eco-tree
+	$(FILTER_PRELOAD) --work $(BUILD)/filter_preload/run
+
+filter-preload-case: eco-tree
+	$(FILTER_PRELOAD) --work $(BUILD)/filter_preload/case --saturation-case
+
