@@ -163,3 +163,13 @@ eco-paths: eco-footprint
 	  $(call eco_paths_run,$(ECO_ROOT)/$(HANDOFF),$(mode),$(corner),eco) && \
 	  $(call eco_paths_run,$(ECO_BASE_HANDOFF),$(mode),$(corner),base) &&)) true
 	grep -H 'worst slack' $(ECO_REPORTS)/paths/*.txt | sed 's|.*/paths/||' | tee $(ECO_REPORTS)/paths.txt
+
+# TRIGGER OUTPUTS
+# Slack, wire length and the sequencer's place on the ECO's final top, as
+# make top-trigger-report gives them for the release 1.0 top
+.PHONY: eco-trigger-report
+eco-trigger-report: $(ECO_STAMPS)/finish.done
+	mkdir -p $(ECO_REPORTS)
+	SLOW_LIBS="$(ECO_LIBS)" SDC_IN=$(TOP_SDC) DB_IN=$(ECO_RESULTS)/6_final.odb \
+	  SPEF_OUT=$(ECO_REPORTS)/trigger_slow.spef $(ECO_PNR) $(TOP_FLOW)/trigger_report.tcl \
+	  | tee $(ECO_REPORTS)/trigger.txt
