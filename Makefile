@@ -163,7 +163,8 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(LIB_DIR)/
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=800 openroad -no_init -exit
 SLICE_PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/fdc_slice/placed.def $(BUILD)/fdc_slice/grt.def $(BUILD)/fdc_slice/final/fdc_slice.def))
-TOP_PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/fdc_top/placed.def $(BUILD)/fdc_top/routed.def))
+TOP_PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/fdc_top/placed.def $(BUILD)/fdc_top/routed.def \
+	$(BUILD)/fdc_top_eco/final/fdc_top.def))
 
 .PHONY: pictures
 pictures:
