@@ -152,6 +152,64 @@ with the RTL of that commit. The runs are in ``runs/``.
      - top ``resets`` (core reset swept over an AHB wait state)
      - passes
 
+Release 1.1
+-----------
+
+The minimum run length filter (interface note, section Minimum run length)
+was worked through the run merger in the same way before its RTL was
+written. Tests are runs of the 1.1 testbench, which ``eco/fdc_top_1_1.patch``
+makes from ``tb/fdc_top_tb.sv``; "passes" means the named runs passed in
+the bench check of run signoff-658ad66.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 12
+     - A run of 6 labels across a slice edge, 3 on each side, with
+       ``MIN_RUN`` = 5. Judged by the encoders, each part is short and the
+       run is removed, though its record would carry 6.
+     - high
+     - Runs at slice edges are judged at the record stage, by the merged
+       length in the record; only runs inside a slice are judged at the
+       encoder.
+     - top ``filter`` (runs across each slice edge)
+     - passes
+   * - 13
+     - ``MIN_RUN`` written while a line is labelled. If the encoders read it
+       directly, runs closed before the write and after it, and the edge
+       runs merged at the line end, are judged by different values within
+       one line.
+     - medium
+     - The run merger takes ``MIN_RUN`` into ``min_line`` at each label
+       line's first labels, and judges the whole line by it.
+     - top ``filter`` and ``filter_stall`` (writes in the middle of a label
+       line)
+     - passes
+   * - 14
+     - A removed edge run reaches the record FIFO while fewer than three
+       entries are free. If the FIFO judged it, it would be refused and
+       counted as dropped.
+     - medium
+     - The record stage drops a short run before the FIFO's write, so the
+       FIFO never sees it.
+     - top ``filter_stall``
+     - passes
+   * - 15
+     - A write to ``FILTER_COUNT`` (0x0020) with the register bank's
+       three-bit index lands on index 0, ``CTRL``, and starts acquisition.
+     - high
+     - The bank decodes four bits, so 0x0020 is read-only and writes to it
+       are ignored.
+     - top ``ahb``
+     - passes
+
 Cases that held without a change include the partition area and pinwheel, the
 die with the PLL keep-out clear of the north-east partition, the line buffer
 contents at each DF line, one BF read a cycle on port B, the 19-bit scores,

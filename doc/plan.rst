@@ -472,3 +472,35 @@ Level           Width (um)    Height (um)    Area (mm2)
 
 The partition sits at 61.7% utilization (sign-off), against the target of
 62%.
+
+Release 1.1: minimum run length
+-------------------------------
+
+Release 1.1 adds ``MIN_RUN`` and ``FILTER_COUNT`` (interface note, section
+Minimum run length) as a functional ECO of ``fdc_top`` on the release 1.0
+layout. The frozen RTL, testbench, model and vectors stay as release 1.0
+left them, so make rebuilds the 1.0 database; the 1.1 changes are the patch
+``eco/fdc_top_1_1.patch``, which make applies to a copy under
+``build/eco/src``. The partition does not change.
+
+- ``MIN_RUN`` is 13 bits, because a run can be a whole line of 4,096
+  columns. ``min_line`` in the run merger takes it at the first labels of
+  each label line, so every run of a line, across slice edges too, is
+  judged by one value.
+- A run that closes inside a slice is judged as it leaves the encoder, by
+  the registered length beside its valid bit, and takes no queue entry
+  when short. The encoders still update their open runs from the eight
+  labels of a cycle as before, so the label latency and the line budget
+  stay as they were.
+- A run at a slice edge is judged at the record stage by the merged length
+  in its record, so the record FIFO never sees it. The same test there
+  passes every queued run, which was judged by the same ``min_line``.
+- Removed runs are counted per cycle (up to eight from the encoders and one
+  from the record stage) into ``filter_step``, and ``FILTER_COUNT`` adds it
+  and saturates, as ``DROP_COUNT`` does.
+- The register bank decodes four address bits instead of three, so
+  ``0x0020`` no longer aliases ``CTRL``, and the AHB decode maps ``0x001C``
+  and ``0x0020``.
+
+The ECO stages are in ``flow/fdc_top_eco`` and the record of its closure is
+``runs/eco_1.1.rst``.

@@ -1,7 +1,7 @@
 Isernia-FDC release 1.0
 =======================
 
-Release 1.0 is commit ``4962670`` (tag ``v1.0``). Isernia-FDC is the fusion
+Release 1.0 is commit ``4962670``. Isernia-FDC is the fusion
 and defect-classification block of a line-scan web inspection processor, on
 IHP SG13G2 with a restricted cell list at 127.5 MHz: four hardened
 partitions ``fdc_slice`` under ``fdc_top``. A clean checkout of the release

@@ -269,6 +269,114 @@ commit named, and its figures are not reproduced by a committed state.
      - not routed again
      - not checked
      - as signoff-4962670
+   * - trial-6 (before ``6821689``)
+     - ``fdc_top``
+     - ECO, new cells where the netlist update puts them, release 1.0's timing ECO alone
+     - -3.92 (router)
+     - -473.3 (router)
+     - +0.090 (router)
+     - not read
+     - 0 (router)
+     - not read
+   * - trial-7 (before ``6821689``)
+     - ``fdc_top``
+     - ECO, first places at the mean of the standard-cell neighbours, leaf copies, repair on global routes
+     - -0.023
+     - -0.023
+     - +0.096
+     - not read
+     - 0 (router)
+     - not read
+   * - trial-8 (before ``6821689``)
+     - ``fdc_top``
+     - ECO, released cells locked through the repairs
+     - -0.088
+     - -0.088
+     - +0.096
+     - not read
+     - 0 (router)
+     - not read
+   * - trial-9 (before ``6821689``)
+     - ``fdc_top``
+     - ECO, first places at the median of all neighbours, repair of the whole design
+     - -0.514
+     - -2.109
+     - +0.096
+     - not read
+     - 0 (router)
+     - not read
+   * - trial-10 (before ``6821689``)
+     - ``fdc_top``
+     - ECO, median of drivers and loads, repair fenced to the changed nets
+     - -0.194
+     - -0.790
+     - +0.096
+     - not read
+     - 0 (router)
+     - not read
+   * - trial-11 (before ``6821689``)
+     - ``fdc_top``
+     - ECO, first place on the medoid of the neighbours
+     - -0.090
+     - -0.207
+     - +0.096
+     - not read
+     - 0 (router)
+     - not read
+   * - trial-12 (before ``afd50de``)
+     - ``fdc_top``
+     - ECO, routed repair on an exact extraction with 0.25 ns margin
+     - -0.006
+     - -0.006
+     - +0.105
+     - not read
+     - 0 (router)
+     - not read
+   * - trial-13 (before ``960077a``)
+     - ``fdc_top``
+     - ECO, margin 0.5 ns; supply rules set again on the base
+     - +0.169
+     - 0
+     - +0.105
+     - not read
+     - 0 (router)
+     - not read
+   * - signoff-658ad66
+     - ``fdc_slice``
+     - ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout: SIGNOFF PASS, 29 passed, layout of release 1.0 (DEF ``ec612239f529``)
+     - +0.357
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1,726,596 um2, 61.7%
+   * - signoff-658ad66
+     - 1.1 top (``fdc_top_eco``)
+     - the same run: the release 1.0 top rebuilt and held to its checksum, the ECO, SIGNOFF PASS, 31 passed, 16 of 16 steps, DEF ``d57cd4936427``
+     - +0.169 (flat +0.169)
+     - 0
+     - +0.105 (flat +0.059)
+     - not read
+     - 0
+     - 9,488,581 um2
+   * - release-658ad66
+     - both levels
+     - ``make release`` after signoff-658ad66: SIGNOFF PASS at both levels with ``--release`` (30 and 32 passed), 27 minutes
+     - as signoff-658ad66
+     - 0
+     - as signoff-658ad66
+     - as signoff-658ad66
+     - 0
+     - as signoff-658ad66
+   * - coupling-658ad66
+     - both levels
+     - ``make coupling-bound`` on the outputs of signoff-658ad66, 84 passed, 0 failed
+     - +0.169 (unchanged)
+     - 0
+     - +0.059 flat (unchanged)
+     - not routed again
+     - not checked
+     - as signoff-658ad66
 
 Records
 -------
@@ -290,3 +398,9 @@ Records
 - ``release_1.0.rst``: release 1.0, ``make signoff`` and ``make release``
   from a clean checkout of ``4962670``, with the worst paths, flat timing,
   drop, hand-off checks, antenna ratios and the coupling bound.
+- ``release_1.1.rst``: release 1.1, ``make signoff`` and ``make release``
+  from a clean checkout of ``658ad66``, with flat timing, drop, hand-off
+  checks and the hand checks on the same outputs.
+- ``eco_1.1.rst``: the release 1.1 ECO of the top, its closure (trials 6 to
+  13, each judged by the sign-off command's slack check unless the row says
+  router), footprint and the paths through the new logic.
