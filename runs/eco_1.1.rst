@@ -24,74 +24,65 @@ functional ECO on the release 1.0 layout. The stages are
 Closure
 -------
 
-Each try below is the whole chain of stages on the same base, judged by
-``signoff run --only slack,electrical`` (and ``frozen`` where named).
+Each trial below is the whole chain of stages on the same base, in the
+working tree, judged by ``signoff run --only slack,electrical`` (and
+``frozen`` where named), the first one by the router's own figures. The
+rows are trials 6 to 13 of ``runs/README.rst``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Try
+   * - Trial
      - Change
      - Setup WNS (ns)
      - Hold WNS (ns)
      - Finding
-   * - 1
-     - new cells where the netlist update puts them, the release's timing
-       ECO alone
+   * - trial-6
+     - new cells where the netlist update puts them, the release's timing ECO alone
      - -3.92 (router's own figure)
-     - +0.09
-     - The update puts a new cell at the mean of its pins, which for logic
-       that joins the four partitions lies over a partition; 240 of 833
-       new cells legalized over 100 um from their neighbours, and new flops
-       joined full leaves (9 sinks)
-   * - 2
-     - start at the mean of the standard cells a cell shares a net with,
-       leaf copies, repair on global routes
+     - +0.09 (router)
+     - The update puts a new cell at the mean of its pins, which for logic that joins the four partitions lies over a partition; 240 of 833 new cells legalized over 100 um from their neighbours, and new flops joined full leaves (9 sinks)
+   * - trial-7
+     - start at the mean of the standard cells a cell shares a net with, leaf copies, repair on global routes
      - -0.023
      - +0.096
      - frozen placement: the timing ECO moved 406 released cells
-   * - 3
+   * - trial-8
      - released cells locked through all repairs
      - -0.088
      - +0.096
-     - two slew misses (2.54 ns); a D-input mux of ``min_line`` sat beside
-       ``min_run`` in the south strip, 1,000 um from its flop
-   * - 4
-     - median of the drivers and loads of a cell, repair fenced to the
-       changed nets
+     - two slew misses (2.54 ns); a D-input mux of ``min_line`` sat beside ``min_run`` in the south strip, 1,000 um from its flop
+   * - trial-9
+     - median of all neighbours, repair of the whole design with 20% slew and capacitance margins
+     - -0.514
+     - +0.096
+     - 17 endpoints; the repair buffered released nets far from the change (repeaters at the west edge), and the ``min_line`` muxes stayed by ``min_run``, because the high-fanout enable was left out of the median
+   * - trial-10
+     - median of the cells driving a cell's inputs and of those its output drives, repair fenced to the changed nets
      - -0.194
      - +0.096
-     - medians of x and y taken apart put cells over a partition; 75 cells
-       legalized over 12 rows away
-   * - 5
+     - medians of x and y taken apart put cells over a partition; 75 cells legalized over 12 rows away; one capacitance miss (315 fF)
+   * - trial-11
      - start on the neighbour nearest to all the others (medoid)
      - -0.090
      - +0.096
-     - three ``u_regs.rdata`` endpoints; the router read +0.150 where
-       sign-off read -0.090
-   * - 6
+     - three ``u_regs.rdata`` endpoints; the router read +0.150 where sign-off read -0.090
+   * - trial-12
      - routed repair on an exact extraction, 0.25 ns margin
      - -0.006
      - +0.105
-     - one endpoint; the router's figure stays about 0.25 ns above sign-off
-       on these long new nets
-   * - 7
-     - margin 0.5 ns
+     - one endpoint; the router's figure stays about 0.25 ns above sign-off on these long new nets
+   * - trial-13
+     - margin 0.5 ns, then the grid script's supply rules set again on the base
      - +0.169
      - +0.105
-     - passes; grid and drop failed, because the released DEF carries no
-       supply rules and fill stayed off VDD and VSS
-   * - 8
-     - supply rules set again on the base
-     - +0.169
-     - +0.105
-     - slack, electrical, frozen, grid, power, drop and antenna pass
+     - with the margin alone, slack passed and grid and drop failed (fill and the new cells off VDD and VSS, since a DEF carries no supply rules); with the rules, slack, electrical, frozen, grid, power, drop and antenna pass
 
 Footprint
 ---------
 
-``make eco-footprint`` on the final layout against the released DEF (fill
-counted apart):
+``make eco-footprint`` in run signoff-658ad66, the final layout against the
+released DEF (fill counted apart):
 
 .. code-block:: text
 
@@ -130,7 +121,9 @@ shift simulation passes on every chain.
 Paths through the new logic
 ---------------------------
 
-``make eco-paths``: OpenSTA on the hand-off netlist, SPEF and plain SDC, with
+``make eco-paths`` in the working tree at ``466afa9``, on the same final DEF
+as signoff-658ad66 (``d57cd4936427``): OpenSTA on the hand-off netlist, SPEF
+and plain SDC, with
 sign-off's Liberty, worst slack in ns of paths through the new cells' outputs
 and of the run merger's close path (closed runs into the run queues), the
 latter also on the release 1.0 top:
