@@ -56,6 +56,7 @@ step eco-equiv make equiv-top-eco equiv-top-eco-case
 step final-audit make audit AUDIT_SLICE=build/fdc_slice/final/fdc_slice.v AUDIT_TOP=build/fdc_top_eco/final/fdc_top.v
 step scan-sim make scan-sim scan-sim-top-eco scan-sim-case
 step xcheck make xcheck xcheck-top-eco xcheck-case
+step filter-preload make filter-preload filter-preload-case
 step report-cases make antenna-strict-case over-partition-case
 
 finish ci

@@ -38,6 +38,7 @@ step eco-footprint make eco-footprint
 step eco-equiv make equiv-top-eco equiv-top-eco-case
 step scan-sim make scan-sim-slice scan-sim-top-eco
 step xcheck make xcheck-slice xcheck-top-eco
+step filter-preload make filter-preload
 step flat-timing make flat-timing
 step ir-sum make ir-sum
 
