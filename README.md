@@ -118,8 +118,9 @@ the floorplan checks, `signoff run --early` on both placed layouts, the
 layout gate, the equivalence of each level's last netlist to its RTL, then
 the release 1.1 ECO (`make eco-finish`) with its base checksum, footprint,
 layout gate and equivalence checks and their failing cases, the cell audit
-of the routed netlists, the scan shift simulation and the four-state reset
-check. It ends with a line `N passed, M failed`.
+of the routed netlists, the scan shift simulation, the four-state reset
+check and the `FILTER_COUNT` saturation run. It ends with a line
+`N passed, M failed`.
 
 `make signoff` rebuilds everything to GDS from a clean checkout: the
 partition, the release 1.0 top from the frozen sources (held to its
@@ -128,8 +129,9 @@ command on the partition and on the 1.1 top, and then the project's own
 checks: the cell audit, the floorplan checks, the ECO footprint (no
 released cell moved), the equivalence of the ECO's netlist to the 1.1 RTL
 and the failure of the released netlist against it, the scan shift
-simulation, the four-state check, flat timing across the levels and the
-summed IR drop. It ends with `make handoff`, which writes each level's
+simulation, the four-state check, the `FILTER_COUNT` saturation run (from
+`524bf89` on; signoff-658ad66 ran without it), flat timing across the levels
+and the summed IR drop. It ends with `make handoff`, which writes each level's
 hand-off views into `build/handoff` from the final layouts, and
 `make -k handoff-check`, which checks them against the layouts and the
 top's abstract against release 1.0's (`make handoff-cases` shows each
