@@ -82,3 +82,11 @@ Unconstrained endpoints and constraints that match nothing are left to
 
 ``make gate-slice-case`` places the second SRAM of the partition onto the
 first in a copy of ``placed.def``, and passes only if the gate fails.
+
+``make gate-top-eco`` runs the same gate on the final DEF of the release 1.1
+ECO, with the router's report of the ECO's last routing pass. On run
+signoff-658ad66's layout it reads +0.161 ns of setup slack against sign-off's
++0.169 ns (``make ci`` at ``658ad66``), and +0.102 ns of hold against
++0.105 ns. The ECO's netlist is proven equal to the 1.1 RTL by
+``make equiv-top-eco``, and ``make equiv-top-eco-case`` requires the
+released 1.0 netlist to fail against the same RTL (exit 1, not equivalent).
