@@ -586,7 +586,9 @@ register does, so software that never writes it sees no change.
   lands, and every other run of that label line, is judged by the old value.
   A write whose transfer ends while no label line is being labelled applies
   to the next label line.
-- ``FILTER_COUNT`` counts a removed run in the cycles after its line's labels,
-  so it is complete once the line's LINE record is written or missed.
+- ``FILTER_COUNT`` counts a removed run a few cycles after its removal:
+  during the line for a run inside a slice, and at the line end for a run
+  at a slice edge. So it is complete once the line's LINE record is written
+  or missed, and it never falls during a line.
   Starting acquisition and ``rst_core_n`` clear it.
 
