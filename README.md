@@ -250,7 +250,21 @@ What is open
 - The run merger's close path keeps +0.311 ns of setup slack at the slow
   corner, against +2.631 ns at release 1.0 (`make eco-paths`).
 - `FILTER_COUNT` saturation is tested by a preload of the counter in a
-  bench of its own (`make filter-preload`), not in the sign-off bench.
+  bench of its own (`make filter-preload`), not in the sign-off bench,
+  whose rules refuse references into the design; so mutants on the count's
+  upper bits and its saturation survive the sign-off bench.
+- A mutant campaign beyond the sign-off command's sample, on every changed
+  line (533 mutants, 473 caught), left 18 survivors in the queue-side
+  filter: a comparator made too lenient is hidden, because the record stage
+  judges the run again, and shows only when the queues overflow, which the
+  tests reach at `MIN_RUN` 2 and 3 alone. Six more are untestable or in
+  release 1.0 logic.
+- The sign-off mutant check passes at its default seed (90% and 90%), and
+  at seed 5, but other draws fail on survivors in release 1.0 logic (seed
+  7: 80%, seed 3: 63%): no test reaches label line 32, so bits 5 and up of
+  the records' line number are never exercised, and no check reads
+  `ahb_hrdata` after a write. These are weaknesses of the release 1.0
+  testbench, not mended here.
 - The hand-off manifests of signoff-658ad66 name the commit `-dirty`,
   because that run renewed `runs/signoff.csv` (committed after it).
 - 603 of 11,525 compare points of the partition's rtl check rest on random
