@@ -368,6 +368,15 @@ commit named, and its figures are not reproduced by a committed state.
      - as signoff-658ad66
      - 0
      - as signoff-658ad66
+   * - ci-fe58e94
+     - all levels
+     - ``make ci`` from a clean checkout with an empty HOME, 28 passed, 0 failed, 25 minutes; the same final DEFs as signoff-658ad66 (ECO ``d57cd4936427``)
+     - +0.161 (gate, 1.1 top)
+     - 0
+     - +0.102 (gate, 1.1 top)
+     - 0
+     - 0 (router)
+     - as signoff-658ad66
    * - coupling-658ad66
      - both levels
      - ``make coupling-bound`` on the outputs of signoff-658ad66, 84 passed, 0 failed

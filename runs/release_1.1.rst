@@ -151,3 +151,14 @@ What was not run
 - Density rules and fill, at both levels, as in release 1.0.
 - The release 1.0 top's own sign-off configuration was not run; its layout
   is the ECO's base and matched its released checksum.
+
+CI
+--
+
+``make ci`` on a clean clone of ``fe58e94`` with an empty HOME (run
+ci-fe58e94) gave 28 passed, 0 failed in 25 minutes, with the same final
+DEFs (partition ``ec612239f529``, release 1.0 top ``25f8dc4708a6``, 1.1 top
+``d57cd4936427``). The layout gate read +0.161 ns setup and +0.102 ns hold
+on the 1.1 top. An earlier CI run at ``658ad66`` failed only its ECO gate
+step, on the router DRC report that ``8f456ed`` mended.
+
