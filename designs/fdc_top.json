@@ -82,6 +82,9 @@
       "+test=dma_stall",
       "+test=web",
       "+test=banks",
+      "+test=filter",
+      "+test=filter_stall",
+      "+test=filter_resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },

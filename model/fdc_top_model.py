@@ -14,6 +14,9 @@ TR = 2
 RUN_TYPE = 0b01
 LINE_TYPE = 0b10
 
+MIN_RUN_LIMIT = (1 << 13) - 1
+COUNT_LIMIT = 0xFFFF_FFFF
+
 
 def wrap(value, bits):
     value &= (1 << bits) - 1
@@ -121,6 +124,24 @@ def slice_runs(labels):
     return merged
 
 
+# MINIMUM RUN LENGTH
+
+def filter_runs(runs, min_run):
+    """Runs that MIN_RUN keeps, and the number it removes.
+
+    Each run is judged by its merged length, as its RUN record would carry it.
+    """
+    if not 0 <= min_run <= MIN_RUN_LIMIT:
+        raise ValueError("MIN_RUN %d does not fit its 13 bits" % min_run)
+    kept = [run for run in runs if run[2] >= min_run]
+    return kept, len(runs) - len(kept)
+
+
+def add_filtered(count, removed):
+    """FILTER_COUNT after removed more runs, saturating."""
+    return min(COUNT_LIMIT, count + removed)
+
+
 # RECORDS
 
 def run_record(cls, start, length, line):
@@ -225,6 +246,24 @@ def self_test():
     states[3] = "short"
     states[10] = "short"
     _check("short lines", label_lines(states), [(10, 2, True)], failures)
+
+    # minimum run length: 0 and 1 keep every run, merged length decides
+    labels = [0] * COLUMNS
+    labels[100:107] = [3] * 7
+    labels[200:208] = [3] * 8
+    labels[1020:1028] = [2] * 8
+    labels[2045:2052] = [1] * 7
+    runs = slice_runs(labels)
+    _check("min 0", filter_runs(runs, 0), (runs, 0), failures)
+    _check("min 1", filter_runs(runs, 1), (runs, 0), failures)
+    _check("min 8", filter_runs(runs, 8), ([(3, 200, 8), (2, 1020, 8)], 2), failures)
+    _check("min 9", filter_runs(runs, 9), ([], 4), failures)
+    _check("whole line kept", filter_runs([(3, 0, 4096)], 4096), ([(3, 0, 4096)], 0), failures)
+    _check("whole line removed", filter_runs([(3, 0, 4096)], 4097), ([], 1), failures)
+    _check("largest value", filter_runs(slice_runs([1] * COLUMNS), MIN_RUN_LIMIT), ([], 1), failures)
+    _check("count", add_filtered(0xFFFF_FF00, 9), 0xFFFF_FF09, failures)
+    _check("count reaches the top", add_filtered(0xFFFF_FFF7, 8), 0xFFFF_FFFF, failures)
+    _check("count saturates", add_filtered(0xFFFF_FFF7, 9), 0xFFFF_FFFF, failures)
 
     # checker: sub-multiset and count
     expected = {0: [run_record(1, 0, 2, 0), run_record(2, 5, 1, 0), run_record(2, 5, 1, 0)]}

@@ -53,7 +53,7 @@ module fdc_ahb_slave (
 
   always_comb begin
     case (ahb_haddr[15:12])
-      4'h0:    mapped = (ahb_haddr[11:5] == 7'd0) & (ahb_haddr[4:2] != 3'd7);
+      4'h0:    mapped = (ahb_haddr[11:6] == 6'd0) & (local_index <= 4'd8);
       4'h1:    mapped = (ahb_haddr[11:6] == 6'd0) & (local_index != 4'd6) & (local_index != 4'd7) &
                         (local_index != 4'd11) & (local_index <= 4'd12);
       4'h4,

@@ -34,7 +34,9 @@ module fdc_regs (
   output logic [15:0] cam_window,
   input  logic [23:0] position_count,
   input  logic [15:0] line_count,
-  input  logic [31:0] drop_count
+  input  logic [31:0] drop_count,
+  output logic [12:0] min_run,
+  input  logic [31:0] filter_count
 );
 
   // REQUEST SYNCHRONIZER
@@ -102,11 +104,11 @@ module fdc_regs (
   logic   region_local;
   logic   region_partition;
   logic   write_local;
-  logic [2:0] local_index;
+  logic [3:0] local_index;
 
   assign region_local     = (req_addr[13:10] == 4'h0);
   assign region_partition = (req_addr[13:10] == 4'h1);
-  assign local_index      = req_addr[2:0];
+  assign local_index      = req_addr[3:0];
   assign write_local      = (state == EXECUTE) & region_local & req_write;
 
   // CONTROL AND STATUS
@@ -124,6 +126,7 @@ module fdc_regs (
       status      <= 3'd0;
       trig_period <= 16'd1000;
       cam_window  <= 16'd500;
+      min_run     <= 13'd0;
     end else begin
       acq_start <= 1'b0;
       if (stop) begin
@@ -142,7 +145,7 @@ module fdc_regs (
       end
       if (write_local) begin
         case (local_index)
-          3'd0: begin
+          4'd0: begin
             if (req_wdata[0] && !acq) begin
               acq       <= 1'b1;
               acq_start <= 1'b1;
@@ -150,9 +153,10 @@ module fdc_regs (
               acq <= 1'b0;
             end
           end
-          3'd1:    status      <= status & ~req_wdata[2:0];
-          3'd2:    trig_period <= req_wdata[15:0];
-          3'd3:    cam_window  <= req_wdata[15:0];
+          4'd1:    status      <= status & ~req_wdata[2:0];
+          4'd2:    trig_period <= req_wdata[15:0];
+          4'd3:    cam_window  <= req_wdata[15:0];
+          4'd7:    min_run     <= req_wdata[12:0];
           default: ;
         endcase
       end
@@ -163,13 +167,15 @@ module fdc_regs (
 
   always_comb begin
     case (local_index)
-      3'd0:    local_rdata = {31'd0, acq};
-      3'd1:    local_rdata = {29'd0, status};
-      3'd2:    local_rdata = {16'd0, trig_period};
-      3'd3:    local_rdata = {16'd0, cam_window};
-      3'd4:    local_rdata = {{8{position_count[23]}}, position_count};
-      3'd5:    local_rdata = {16'd0, line_count};
-      3'd6:    local_rdata = drop_count;
+      4'd0:    local_rdata = {31'd0, acq};
+      4'd1:    local_rdata = {29'd0, status};
+      4'd2:    local_rdata = {16'd0, trig_period};
+      4'd3:    local_rdata = {16'd0, cam_window};
+      4'd4:    local_rdata = {{8{position_count[23]}}, position_count};
+      4'd5:    local_rdata = {16'd0, line_count};
+      4'd6:    local_rdata = drop_count;
+      4'd7:    local_rdata = {19'd0, min_run};
+      4'd8:    local_rdata = filter_count;
       default: local_rdata = 32'd0;
     endcase
   end

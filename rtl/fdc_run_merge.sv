@@ -17,14 +17,18 @@ module fdc_run_merge #(
   input  logic [15:0] label_number,
 
   // record FIFO
-  output logic        record_valid,
+  output logic        record_push,
   output logic [63:0] record_data,
   input  logic        run_refused,
   input  logic        line_written,
   input  logic        line_missed,
 
   output logic [31:0] drop_count,
-  output logic [15:0] line_count
+  output logic [15:0] line_count,
+
+  // minimum run length
+  input  logic [12:0] min_run,
+  output logic [31:0] filter_count
 );
 
   // INPUT REGISTERS
@@ -73,6 +77,19 @@ module fdc_run_merge #(
     end
   end
 
+  // MINIMUM RUN LENGTH
+  // Each label line is judged by the value in force when its first labels
+  // arrive, so a write during a line applies from the next line on.
+  logic [12:0] min_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      min_line <= 13'd0;
+    end else if (label_valid_q[0] && label_sol_q[0]) begin
+      min_line <= min_run;
+    end
+  end
+
   // RUN ENCODERS AND QUEUES
   logic        close_valid [4][2];
   logic [22:0] close_run [4][2];
@@ -83,6 +100,8 @@ module fdc_run_merge #(
   logic [10:0] open_length [4];
   logic        open_is_first [4];
   logic [1:0]  refused [4];
+  logic        push_valid [4][2];
+  logic [7:0]  close_filtered;
   logic [3:0]  head_valid;
   logic [22:0] head_run [4];
   logic [3:0]  pop;
@@ -104,10 +123,20 @@ module fdc_run_merge #(
       .open_is_first (open_is_first[s])
     );
 
+    // A run shorter than the line's minimum takes no queue entry. Runs that
+    // close inside a slice are never longer than 1,022 columns.
+    for (genvar k = 0; k < 2; k++) begin : g_filter
+      logic keep;
+
+      assign keep                  = {2'd0, close_run[s][k][10:0]} >= min_line;
+      assign push_valid[s][k]      = close_valid[s][k] & keep;
+      assign close_filtered[2*s+k] = close_valid[s][k] & ~keep;
+    end
+
     fdc_run_queue u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
-      .push_valid (close_valid[s]),
+      .push_valid (push_valid[s]),
       .push_run   (close_run[s]),
       .refused    (refused[s]),
       .head_valid (head_valid[s]),
@@ -132,10 +161,10 @@ module fdc_run_merge #(
   logic        line_invalid;
   logic        queues_busy;
 
-  assign queues_busy = (|head_valid) | close_valid[0][0] | close_valid[0][1] |
-                       close_valid[1][0] | close_valid[1][1] |
-                       close_valid[2][0] | close_valid[2][1] |
-                       close_valid[3][0] | close_valid[3][1];
+  assign queues_busy = (|head_valid) | push_valid[0][0] | push_valid[0][1] |
+                       push_valid[1][0] | push_valid[1][1] |
+                       push_valid[2][0] | push_valid[2][1] |
+                       push_valid[3][0] | push_valid[3][1];
 
   // MERGE CANDIDATE
   logic [1:0]  slice;
@@ -283,6 +312,7 @@ module fdc_run_merge #(
 
   // RECORD STAGE
   logic [22:0] granted_run;
+  logic        record_valid;          // a record in the stage, before the length filter
 
   assign granted_run = head_run[grant];
 
@@ -304,6 +334,16 @@ module fdc_run_merge #(
       record_valid <= 1'b0;
     end
   end
+
+  // A RUN record is judged by the length that it carries, so a run across
+  // slice edges is judged by its merged length. Runs from the queues were
+  // judged on entry by the same value and always pass here.
+  logic record_short;
+  logic record_filtered;
+
+  assign record_short    = (record_data[63:62] == 2'b01) & (record_data[40:28] < min_line);
+  assign record_push     = record_valid & ~record_short;
+  assign record_filtered = record_valid & record_short;
 
   // DROP COUNTING
   logic [1:0]  refused_q [4];
@@ -328,6 +368,30 @@ module fdc_run_merge #(
       run_refused_q <= run_refused;
       drop_step     <= {2'd0, refused_q[0]} + {2'd0, refused_q[1]} + {2'd0, refused_q[2]} +
                        {2'd0, refused_q[3]} + {3'd0, run_refused_q};
+    end
+  end
+
+  // FILTER COUNTING
+  logic [3:0]  filter_step;
+  logic [32:0] filter_total_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_step <= 4'd0;
+    end else begin
+      filter_step <= 4'($countones({record_filtered, close_filtered}));
+    end
+  end
+
+  assign filter_total_sum = {1'b0, filter_count} + {29'd0, filter_step};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_count <= 32'd0;
+    end else if (acq_start) begin
+      filter_count <= 32'd0;
+    end else begin
+      filter_count <= filter_total_sum[32] ? 32'hFFFF_FFFF : filter_total_sum[31:0];
     end
   end
 

@@ -172,6 +172,8 @@ module fdc_top (
   logic [23:0] position_count;
   logic [15:0] line_count;
   logic [31:0] drop_count;
+  logic [12:0] min_run;
+  logic [31:0] filter_count;
 
   fdc_ahb_slave u_ahb_slave (
     .clk           (clk_ahb),
@@ -222,7 +224,9 @@ module fdc_top (
     .cam_window      (cam_window),
     .position_count  (position_count),
     .line_count      (line_count),
-    .drop_count      (drop_count)
+    .drop_count      (drop_count),
+    .min_run         (min_run),
+    .filter_count    (filter_count)
   );
 
   // SEQUENCER
@@ -414,13 +418,15 @@ module fdc_top (
     .label_last    (label_last),
     .label_invalid (label_invalid),
     .label_number  (label_number),
-    .record_valid  (record_valid),
+    .record_push   (record_valid),
     .record_data   (record_data),
     .run_refused   (run_refused),
     .line_written  (line_written),
     .line_missed   (line_missed),
     .drop_count    (drop_count),
-    .line_count    (line_count)
+    .line_count    (line_count),
+    .min_run       (min_run),
+    .filter_count  (filter_count)
   );
 
   fdc_record_fifo u_record_fifo (

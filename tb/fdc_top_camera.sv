@@ -5,7 +5,7 @@ module fdc_top_camera (
 );
 
   localparam int PAIRS = 512;
-  localparam int IMAGES = 30;
+  localparam int IMAGES = 45;
   localparam int MIN_IDLE = 4;
 
   typedef struct {
@@ -24,7 +24,13 @@ module fdc_top_camera (
   burst_t      current;
   int          beat;
 
-  initial $readmemh("tests/cases/top_common/images.hex", images);
+  // A missing or short file leaves the last word all ones, which no image holds
+  function automatic bit load(string path);
+    foreach (images[i])
+      images[i] = '1;
+    $readmemh(path, images);
+    return images[IMAGES * PAIRS - 1] !== '1;
+  endfunction
 
   function automatic void schedule(int image, int beats, int delay);
     burst_t burst;

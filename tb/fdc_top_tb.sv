@@ -130,6 +130,8 @@ module fdc_top_tb;
   localparam logic [15:0] POSITION = 16'h0010;
   localparam logic [15:0] LINE_COUNT = 16'h0014;
   localparam logic [15:0] DROP_COUNT = 16'h0018;
+  localparam logic [15:0] MIN_RUN = 16'h001C;
+  localparam logic [15:0] FILTER_COUNT = 16'h0020;
   localparam logic [15:0] PARTITION = 16'h1000;
   localparam logic [15:0] COMMIT = 16'h1030;
   localparam logic [15:0] GAINS = 16'h4000;
@@ -139,6 +141,7 @@ module fdc_top_tb;
   localparam int SHORT = 2;
   localparam int EXTRA = 3;
   localparam int LONG = 4;
+  localparam int CAM_RESET = 5;
 
   localparam int STOP_BY_BENCH = 1;
   localparam int BURST_WHILE_OFF = 2;
@@ -149,6 +152,7 @@ module fdc_top_tb;
   int    errors = 0;
   string first_error = "";
   string test = "workload";
+  string cases = "tests/cases";
   string folder;
 
   function automatic void fail(string message);
@@ -168,6 +172,7 @@ module fdc_top_tb;
     end else begin
       $display("BENCH FAIL %0d errors, first: %s", total,
                first_error != "" ? first_error : sink.first_error);
+      $error("%0d checks failed", total);
     end
     $finish;
   endtask
@@ -387,17 +392,33 @@ module fdc_top_tb;
     return GAINS + 16'(column / 1024 * 'h1000) + 16'(column % 1024 * 4);
   endfunction
 
+  // Each file is read from the folder that the log names. A missing file
+  // leaves all ones in the words that are checked, which fails the run.
   task automatic load_vectors();
-    folder = {"tests/cases/top_", test};
+    string common;
+    void'($value$plusargs("cases=%s", cases));
+    folder = {cases, "/top_", test};
+    common = {cases, "/top_common"};
+    foreach (gains[i])
+      gains[i] = '1;
     foreach (sparse[i])
       sparse[i] = '1;
+    foreach (weights[i])
+      weights[i] = '1;
     foreach (scenario[i])
       scenario[i] = '1;
-    $readmemh("tests/cases/top_common/gains.hex", gains);
-    $readmemh("tests/cases/top_common/sparse.hex", sparse);
+    $display("vectors: %s/gains.hex, sparse.hex, images.hex", common);
+    $display("vectors: %s/scenario.hex, weights.hex, lines.hex, runs.hex", folder);
+    $readmemh({common, "/gains.hex"}, gains);
+    $readmemh({common, "/sparse.hex"}, sparse);
     $readmemh({folder, "/weights.hex"}, weights);
     $readmemh({folder, "/scenario.hex"}, scenario);
     sink.load(folder);
+    if (gains[4095] === '1 || sparse[0] === '1 || weights[0] === '1 || !camera.load({common, "/images.hex"}))
+    begin
+      fail({"vectors missing in ", common, " or ", folder});
+      finish();
+    end
     if (scenario[0][63:60] != 4'hF) begin
       fail({"no scenario in ", folder});
       finish();
@@ -581,6 +602,110 @@ module fdc_top_tb;
     start_done_cycle = core_cycle;
   endtask
 
+  // MINIMUM RUN LENGTH
+  // An acquisition's filter entry follows its triggers: MIN_RUN before the
+  // start and whether the bench writes it, one write in the burst of a given
+  // trigger, and the runs that the model removes.
+  typedef struct {
+    bit          present;
+    logic [12:0] at_start;
+    bit          written;
+    logic [12:0] during;
+    bit          write_in_burst;
+    int          write_trigger;
+    longint      removed;
+  } filter_t;
+
+  localparam int WRITE_BEAT = 256;     // mid-line, well inside the runs open there
+  localparam int CAM_RESET_BEAT = 100;
+
+  longint      filter_base = 0;        // FILTER_COUNT after a preload
+  bit          write_after_fabric_reset = 0;
+  int          watchers = 0;
+
+  function automatic filter_t filter_of(int index);
+    logic [63:0] entry;
+    filter_t     filter;
+    entry = scenario[acquisition_entry[index] + 1 + int'(scenario[acquisition_entry[index]][47:32])];
+    filter.present = entry[63:60] == 4'h3;
+    filter.at_start = entry[59:47];
+    filter.written = entry[46];
+    filter.during = entry[45:33];
+    filter.write_in_burst = entry[32];
+    filter.write_trigger = int'(entry[31:24]);
+    filter.removed = longint'(entry[23:0]);
+    return filter;
+  endfunction
+
+  function automatic logic [31:0] saturated(longint count);
+    return count > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : 32'(count);
+  endfunction
+
+  // Waits for beat number beat of the burst that trigger k starts
+  task automatic wait_for_beat(int k, int beat);
+    int bursts;
+    while (trigger_index <= k)
+      core_cycles(1);
+    bursts = camera.bursts;
+    while (camera.bursts == bursts)
+      @(posedge clk_cam);
+    while (camera.busy && camera.beat < beat)
+      @(posedge clk_cam);
+  endtask
+
+  task automatic write_min_run_in_burst(filter_t filter);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    wait_for_beat(filter.write_trigger, WRITE_BEAT);
+    if (write_after_fabric_reset) begin
+      pulse_reset(4, 100.0);
+      wait (!ahb_locked);
+      ahb_transfer(1, MIN_RUN, 32'(filter.during), 3'd2, rdata, error, aborted, 1);
+      if (error || aborted)
+        fail($sformatf("MIN_RUN write in the first cycle after a fabric reset: %s",
+                       aborted ? "aborted" : "ERROR"));
+    end else begin
+      ahb_write(MIN_RUN, 32'(filter.during));
+    end
+    expect_read(MIN_RUN, 32'(filter.during), "MIN_RUN written during a label line");
+    watchers--;
+  endtask
+
+  task automatic camera_reset_in_burst(int k, filter_t filter);
+    wait_for_beat(k, CAM_RESET_BEAT);
+    #1.7;
+    pulse_reset(2, 100.0);
+    @(posedge clk_ahb);
+    expect_read(MIN_RUN, 32'(filter.at_start), "MIN_RUN after a camera reset");
+    expect_read(FILTER_COUNT, saturated(filter_base + filter.removed), "FILTER_COUNT after a camera reset");
+    watchers--;
+  endtask
+
+  // FILTER_COUNT PRELOAD
+  // The preload bench in tests/filter answers a request by a hierarchical
+  // deposit into the counter, so that saturation is reached without 2^32
+  // runs. Only its filter_preload test asks, and run alone that test fails.
+  int          preload_requests = 0;
+  int          preloads_done = 0;
+  logic [31:0] preload_value;
+  longint      preloads [$];           // one value an acquisition, -1 for none
+
+  task automatic preload_filter_count(int index);
+    if (index >= preloads.size() || preloads[index] < 0)
+      return;
+    preload_value = 32'(preloads[index]);
+    preload_requests++;
+    for (int i = 0; i < 100 && preloads_done != preload_requests; i++)
+      core_cycles(1);
+    if (preloads_done != preload_requests) begin
+      fail("FILTER_COUNT preload not answered: this run needs the preload bench");
+      finish();
+    end
+    filter_base = preloads[index];
+    expect_read(FILTER_COUNT, preload_value, "FILTER_COUNT after its preload");
+  endtask
+
   task automatic run_acquisition(int index);
     logic [63:0] header;
     int count;
@@ -589,11 +714,19 @@ module fdc_top_tb;
     int lines;
     logic [31:0] data;
     longint deadline;
+    filter_t filter;
     header = scenario[acquisition_entry[index]];
     count = int'(header[47:32]);
     expected_status = int'(header[31:24]);
     flags = int'(header[23:16]);
     lines = int'(header[15:0]);
+    filter = filter_of(index);
+
+    if (filter.present) begin
+      if (filter.written)
+        ahb_write(MIN_RUN, 32'(filter.at_start));
+      expect_read(MIN_RUN, 32'(filter.at_start), "MIN_RUN before the start");
+    end
 
     if (flags & BURST_WHILE_OFF) begin
       camera.schedule(0, 512, 0);
@@ -610,6 +743,23 @@ module fdc_top_tb;
       camera.schedule(3, 512, 0);
     if (start_done_cycle - start_accept_cycle > 60)
       fail($sformatf("CTRL write took %0d core cycles", start_done_cycle - start_accept_cycle));
+    if (filter.present) begin
+      expect_read(FILTER_COUNT, 32'd0, "FILTER_COUNT after the start");
+      preload_filter_count(index);
+      if (filter.write_in_burst) begin
+        watchers++;
+        fork
+          write_min_run_in_burst(filter);
+        join_none
+      end
+      for (int k = 0; k < count; k++)
+        if (int'(scenario[acquisition_entry[index] + 1 + k][39:32]) == CAM_RESET) begin
+          watchers++;
+          fork
+            camera_reset_in_burst(k, filter);
+          join_none
+        end
+    end
 
     deadline = core_cycle + longint'(count + 2) * period;
     while (trigger_index < count && core_cycle < deadline)
@@ -642,6 +792,14 @@ module fdc_top_tb;
       expect_read(STATUS, 32'(expected_status), "STATUS after the acquisition");
       expect_read(LINE_COUNT, 32'(lines), "LINE_COUNT");
       expect_read(DROP_COUNT, 32'(sink.acquisition_dropped), "DROP_COUNT");
+      wait (watchers == 0);
+      if (filter.present) begin
+        expect_read(FILTER_COUNT, saturated(filter_base + filter.removed), "FILTER_COUNT");
+        expect_read(MIN_RUN, 32'(filter.write_in_burst ? filter.during : filter.at_start),
+                    "MIN_RUN after the acquisition");
+      end else begin
+        expect_read(FILTER_COUNT, 32'd0, "FILTER_COUNT with MIN_RUN at 0");
+      end
       sink.end_acquisition(lines);
     end else begin
       core_cycles(10);
@@ -652,6 +810,7 @@ module fdc_top_tb;
       expect_read(STATUS, 32'd0, "STATUS after clearing");
     end
     scenario_acquisition = -1;
+    filter_base = 0;
     web_mode = 8'h40;
   endtask
 
@@ -694,6 +853,8 @@ module fdc_top_tb;
     expect_read(CTRL, 32'd0, "CTRL after reset");
     expect_read(LINE_COUNT, 32'd0, "LINE_COUNT after reset");
     expect_read(DROP_COUNT, 32'd0, "DROP_COUNT after reset");
+    expect_read(MIN_RUN, 32'd0, "MIN_RUN after reset");
+    expect_read(FILTER_COUNT, 32'd0, "FILTER_COUNT after reset");
     for (int i = 0; i < 6; i++)
       expect_read(PARTITION + 16'(i * 4), 32'd0, "weight after reset");
     expect_read(COMMIT, 32'd0, "COMMIT after reset");
@@ -829,18 +990,44 @@ module fdc_top_tb;
     logic [15:0] addresses [$];
     logic [31:0] values [$];
     logic [31:0] registers [9];
+    logic [15:0] read_only [4];
     bit          error;
     bit          aborted;
+    read_only = '{POSITION, LINE_COUNT, DROP_COUNT, FILTER_COUNT};
     check_reset_values();
     expect_read(STATUS, 32'd0, "STATUS after reset");
     check_position();
     web_mode = 8'h40;
 
-    // read-back
+    // read-back, each bit at 0 and at 1
+    ahb_write(TRIG_PERIOD, 32'h2152_EDCB);
+    expect_read(TRIG_PERIOD, 32'h0000_EDCB, "TRIG_PERIOD");
+    ahb_write(CAM_WINDOW, 32'h0000_FEDC);
+    expect_read(CAM_WINDOW, 32'h0000_FEDC, "CAM_WINDOW");
     ahb_write(TRIG_PERIOD, 32'hDEAD_1234);
     expect_read(TRIG_PERIOD, 32'h0000_1234, "TRIG_PERIOD");
     ahb_write(CAM_WINDOW, 32'hFFFF_0123);
     expect_read(CAM_WINDOW, 32'h0000_0123, "CAM_WINDOW");
+    ahb_write(MIN_RUN, 32'hFFFF_FFFF);
+    expect_read(MIN_RUN, 32'h0000_1FFF, "MIN_RUN");
+    ahb_write(MIN_RUN, 32'h5555_4AAA);
+    expect_read(MIN_RUN, 32'h0000_0AAA, "MIN_RUN");
+    ahb_write(MIN_RUN, 32'hAAAA_B555);
+    expect_read(MIN_RUN, 32'h0000_1555, "MIN_RUN");
+    expect_read(TRIG_PERIOD, 32'h0000_1234, "TRIG_PERIOD after MIN_RUN writes");
+    expect_read(CAM_WINDOW, 32'h0000_0123, "CAM_WINDOW after MIN_RUN writes");
+
+    // read-only registers take writes and ignore them
+    foreach (read_only[i])
+      ahb_write(read_only[i], 32'hFFFF_FFFF);
+    expect_read(FILTER_COUNT, 32'd0, "FILTER_COUNT after a write");
+    expect_read(DROP_COUNT, 32'd0, "DROP_COUNT after a write");
+    expect_read(LINE_COUNT, 32'd0, "LINE_COUNT after a write");
+    expect_read(CTRL, 32'd0, "CTRL after writes to read-only registers");
+    expect_read(STATUS, 32'd0, "STATUS after writes to read-only registers");
+    expect_read(MIN_RUN, 32'h0000_1555, "MIN_RUN after writes to read-only registers");
+    ahb_write(MIN_RUN, 32'd0);
+    expect_read(MIN_RUN, 32'd0, "MIN_RUN cleared");
     ahb_write(PARTITION + 16'h0000, 32'h8001_7FFE);
     expect_read(PARTITION + 16'h0000, 32'h8001_7FFE, "WEIGHT_LO[1]");
     ahb_write(PARTITION + 16'h0004, 32'hFFFF_FFFF);
@@ -867,9 +1054,11 @@ module fdc_top_tb;
     expect_error(1, 16'h4002, 3'd2);
     expect_read(TRIG_PERIOD, 32'h0000_1234, "TRIG_PERIOD after refused writes");
     begin
-      logic [15:0] unmapped [12];
-      unmapped = '{16'h001C, 16'h0020, 16'h0FFC, 16'h1018, 16'h101C, 16'h102C, 16'h1034,
-                   16'h1100, 16'h2000, 16'h3FFC, 16'h8000, 16'hFFFC};
+      logic [15:0] unmapped [23];
+      unmapped = '{16'h0024, 16'h0028, 16'h002C, 16'h0030, 16'h0034, 16'h0038, 16'h003C,
+                   16'h0040, 16'h0080, 16'h0100, 16'h0200, 16'h0400, 16'h0800, 16'h0FFC,
+                   16'h1018, 16'h101C, 16'h102C, 16'h1034, 16'h1100, 16'h2000, 16'h3FFC,
+                   16'h8000, 16'hFFFC};
       foreach (unmapped[i]) begin
         expect_error(1, unmapped[i], 3'd2);
         expect_error(0, unmapped[i], 3'd2);
@@ -1096,6 +1285,199 @@ module fdc_top_tb;
     run_acquisition(1);
   endtask
 
+  // MINIMUM RUN LENGTH TESTS
+  function automatic int scenario_lines();
+    int total;
+    total = 0;
+    for (int a = 0; a < acquisition_count; a++)
+      total += int'(scenario[acquisition_entry[a]][15:0]);
+    return total;
+  endfunction
+
+  // For a process beside run_acquisition, which sets the trigger index to 0 at the start
+  task automatic wait_for_start(int index);
+    wait (scenario_acquisition == index);
+    wait (trigger_index == 0);
+  endtask
+
+  // Starting acquisition clears FILTER_COUNT, a write of 1 while it runs must not
+  task automatic rewrite_ctrl(int index, int after_trigger);
+    logic [31:0] data;
+    wait_for_start(index);
+    while (trigger_index <= after_trigger)
+      core_cycles(10);
+    ahb_read(FILTER_COUNT, data);
+    if (data == 0)
+      fail("FILTER_COUNT still 0 after the first label line");
+    ahb_write(CTRL, 32'd1);
+    expect_read(CTRL, 32'd1, "CTRL after a write of 1 during acquisition");
+    ahb_read(FILTER_COUNT, data);
+    if (data == 0)
+      fail("FILTER_COUNT cleared by a write of 1 during acquisition");
+  endtask
+
+  task automatic test_filter();
+    load_gains(0);
+    write_weights(0, 1);
+    configure(period, window);
+    stall = 2'd1;
+    for (int a = 0; a < acquisition_count; a++) begin
+      if (a == 2) begin
+        fork
+          run_acquisition(a);
+          rewrite_ctrl(a, 5);
+        join
+      end else begin
+        run_acquisition(a);
+      end
+    end
+    if (sink.lines_lost != 0)
+      fail($sformatf("%0d label lines lost", sink.lines_lost));
+    if (sink.lines_checked != scenario_lines())
+      fail($sformatf("%0d of %0d label lines checked", sink.lines_checked, scenario_lines()));
+  endtask
+
+  task automatic test_filter_stall();
+    int missed;
+    load_gains(0);
+    write_weights(0, 1);
+    configure(period, window);
+
+    // queues overflow with a ready sink
+    stall = 2'd0;
+    run_acquisition(0);
+    if (sink.acquisition_dropped == 0)
+      fail("no runs refused by the run queues");
+
+    // the record FIFO fills while the sink holds rec_tready low
+    missed = sink.lines_missed;
+    stall = 2'd2;
+    fork
+      run_acquisition(1);
+      begin
+        wait_for_start(1);
+        while (trigger_index < 14)
+          core_cycles(10);
+        core_cycles(50);
+        stall = 2'd0;
+      end
+    join
+    if (sink.acquisition_dropped == 0)
+      fail("no runs refused with the record FIFO full");
+    if (sink.lines_missed == missed)
+      fail("the record FIFO never refused a LINE record");
+
+    // every run removed, none refused
+    for (int a = 2; a < acquisition_count; a++)
+      run_acquisition(a);
+    if (sink.lines_checked != scenario_lines())
+      fail($sformatf("%0d of %0d label lines checked", sink.lines_checked, scenario_lines()));
+  endtask
+
+  // A core reset in the last burst of a short acquisition. The label lines
+  // are complete by then, so FILTER_COUNT is checked in full before the reset.
+  task automatic core_reset_in_acquisition(int index, bit filter_count_first);
+    logic [63:0] header;
+    logic [31:0] data;
+    filter_t     filter;
+    int          count;
+    int          lines;
+    header = scenario[acquisition_entry[index]];
+    count = int'(header[47:32]);
+    lines = int'(header[15:0]);
+    filter = filter_of(index);
+    ahb_write(MIN_RUN, 32'(filter.at_start));
+    sink.begin_acquisition(index);
+    scenario_acquisition = index;
+    trigger_limit = count;
+    start_acquisition();
+    expect_read(FILTER_COUNT, 32'd0, "FILTER_COUNT after the start");
+    wait_for_beat(count - 1, 200);
+    expect_read(FILTER_COUNT, saturated(filter.removed), "FILTER_COUNT before a core reset");
+    expect_read(LINE_COUNT, 32'(lines), "LINE_COUNT before a core reset");
+    expect_read(DROP_COUNT, 32'(sink.acquisition_dropped), "DROP_COUNT before a core reset");
+    sink.end_acquisition(lines);
+    #0.9;
+    pulse_reset(1, 100.0);
+    sink.ignore();
+    @(posedge clk_ahb);
+    if (filter_count_first) begin
+      read_after_reset(FILTER_COUNT, data);
+      if (data !== 32'd0)
+        fail($sformatf("FILTER_COUNT %0d after a core reset", data));
+      expect_read(MIN_RUN, 32'd0, "MIN_RUN after a core reset");
+    end else begin
+      read_after_reset(MIN_RUN, data);
+      if (data !== 32'd0)
+        fail($sformatf("MIN_RUN %0d after a core reset", data));
+      expect_read(FILTER_COUNT, 32'd0, "FILTER_COUNT after a core reset");
+    end
+    while (!camera.idle())
+      core_cycles(1);
+    core_cycles(100);
+    scenario_acquisition = -1;
+    write_weights(0, 1);
+    configure(period, window);
+  endtask
+
+  // A fabric reset in the second label line, then reads in the first cycle after it
+  task automatic fabric_reset_in_line(int index, int k, logic [12:0] min_run);
+    logic [31:0] earlier;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    wait_for_start(index);
+    wait_for_beat(k, 200);
+    ahb_read(FILTER_COUNT, earlier);
+    if (earlier == 0)
+      fail("FILTER_COUNT still 0 after the first label line");
+    pulse_reset(4, 100.0);
+    wait (!ahb_locked);
+    ahb_transfer(0, FILTER_COUNT, '0, 3'd2, data, error, aborted, 1);
+    if (error || aborted)
+      fail("FILTER_COUNT read in the first cycle after a fabric reset fails");
+    else if (data < earlier)
+      fail($sformatf("FILTER_COUNT %0d after a fabric reset, %0d before it", data, earlier));
+    expect_read(MIN_RUN, 32'(min_run), "MIN_RUN after a fabric reset");
+  endtask
+
+  task automatic test_filter_resets();
+    load_gains(0);
+    write_weights(0, 1);
+    configure(period, window);
+    stall = 2'd1;
+    core_reset_in_acquisition(0, 0);
+    run_acquisition(1);
+    run_acquisition(2);
+    write_after_fabric_reset = 1;
+    fork
+      run_acquisition(3);
+      fabric_reset_in_line(3, 7, filter_of(3).at_start);
+    join
+    write_after_fabric_reset = 0;
+    core_reset_in_acquisition(4, 1);
+    if (sink.lines_lost != 0)
+      fail($sformatf("%0d label lines lost", sink.lines_lost));
+    if (sink.lines_checked != scenario_lines())
+      fail($sformatf("%0d of %0d label lines checked", sink.lines_checked, scenario_lines()));
+  endtask
+
+  // Preloads: a plain sum, the top reached exactly, passed by one, already at
+  // the top, and none, where the start clears a saturated count.
+  task automatic test_filter_preload();
+    longint removed;
+    load_gains(0);
+    write_weights(0, 1);
+    configure(period, window);
+    stall = 2'd1;
+    removed = filter_of(1).removed;
+    preloads = '{64'hFFFF_FF00, 64'hFFFF_FFFF - removed, 64'hFFFF_FFFF - removed + 1, 64'hFFFF_FFFF, -1};
+    for (int a = 0; a < acquisition_count; a++)
+      run_acquisition(a);
+    if (preloads_done != 4)
+      fail($sformatf("%0d of 4 preloads made", preloads_done));
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1120,6 +1502,10 @@ module fdc_top_tb;
       "web": test_web();
       "banks": test_banks();
       "ahb": test_ahb();
+      "filter": test_filter();
+      "filter_stall": test_filter_stall();
+      "filter_resets": test_filter_resets();
+      "filter_preload": test_filter_preload();
       "resets": begin
         check_reset_values();
         test_resets();
