@@ -31,21 +31,3 @@ equiv-top: | lib
 equiv-slice-case: | lib
 	$(EQUIV_SLICE) --work $(EQUIV_BUILD)/equiv_slice_case --invert-output lbl_valid -- $(SLICE_RTL); \
 	  test $$? -eq 1
-
-# RELEASE 1.1
-# The ECO's final database against the 1.1 RTL, and the released 1.0
-# database against the same RTL, which must fail (exit 1): the check sees
-# the change.
-ECO_DB = $(BUILD)/fdc_top_eco/orfs/results/ihp-sg13g2/fdc_top/base/6_final.odb
-EQUIV_TOP_ECO = $(EQUIV_RUN) --top fdc_top --stages $(ECO_SYNTH)/stages --blackbox fdc_slice \
-  --clocks "clk_core clk_cam clk_ahb" --resets "rst_core_n rst_cam_n rst_ahb_n"
-
-.PHONY: equiv-top-eco equiv-top-eco-case
-
-equiv-top-eco: | lib
-	$(EQUIV_TOP_ECO) --db $(ECO_DB) --work $(EQUIV_BUILD)/equiv_top_eco -- $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
-
-equiv-top-eco-case: | lib
-	$(EQUIV_TOP_ECO) --db $(BUILD)/fdc_top/orfs/results/ihp-sg13g2/fdc_top/base/6_final.odb \
-	  --work $(EQUIV_BUILD)/equiv_top_eco_case -- $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)); \
-	  test $$? -eq 1

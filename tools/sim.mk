@@ -16,7 +16,7 @@ SCAN_RUN = python3 tests/scan/run_scan.py --timeout $(SIM_TIMEOUT) \
   --simulator "$(SIM_BATCH) --top scan_tb -f" --write-netlist "$(SIM_NETLIST_WRITER)"
 SCAN_SLICE = --level fdc_slice --db "$(call sim_newest_db,fdc_slice)" --chains $(BUILD)/fdc_slice/scan/chains.txt
 
-.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-top-eco scan-sim-case
+.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-case
 
 scan-sim: scan-sim-slice scan-sim-top
 
@@ -27,13 +27,6 @@ scan-sim-top:
 	$(SCAN_RUN) --level fdc_top --db "$(call sim_newest_db,fdc_top)" --chains $(BUILD)/fdc_top/scan/chains.txt \
 	  --partition-db "$(call sim_newest_db,fdc_slice)" --partition-chains $(BUILD)/fdc_slice/scan/chains.txt \
 	  --work $(SCAN_BUILD)/fdc_top
-
-# The release 1.1 top, with its ECO's chains
-scan-sim-top-eco:
-	$(SCAN_RUN) --level fdc_top --db $(BUILD)/fdc_top_eco/orfs/results/ihp-sg13g2/fdc_top/base/6_final.odb \
-	  --chains $(BUILD)/fdc_top_eco/scan/chains.txt \
-	  --partition-db "$(call sim_newest_db,fdc_slice)" --partition-chains $(BUILD)/fdc_slice/scan/chains.txt \
-	  --work $(SCAN_BUILD)/fdc_top_eco
 
 # The SCD pin in the middle of partition chain 2 is tied low in a copy of the
 # netlist, and chain 2 alone must fail.
@@ -47,7 +40,7 @@ XCHECK_BUILD := $(BUILD)/xcheck
 XCHECK_RUN = python3 tests/xcheck/run_xcheck.py --timeout $(SIM_TIMEOUT) --write-netlist "$(SIM_NETLIST_WRITER)"
 XCHECK_SLICE = $(XCHECK_RUN) --level fdc_slice --simulator "$(SIM_BATCH) --top xcheck_slice_tb -f"
 
-.PHONY: xcheck xcheck-slice xcheck-top xcheck-top-eco xcheck-case
+.PHONY: xcheck xcheck-slice xcheck-top xcheck-case
 
 xcheck: xcheck-slice xcheck-top
 
@@ -60,12 +53,6 @@ xcheck-top: $(TOP_SYNTH)/fdc_top.v $(SLICE_SYNTH)/fdc_slice.v
 	  --rtl $(TOP_RTL) --netlist $(TOP_SYNTH)/fdc_top.v $(SLICE_SYNTH)/fdc_slice.v \
 	  --layout-db "$(call sim_newest_db,fdc_top)" --partition-db "$(call sim_newest_db,fdc_slice)"
 
-xcheck-top-eco: $(ECO_SYNTH)/fdc_top.v $(SLICE_SYNTH)/fdc_slice.v
-	$(XCHECK_RUN) --level fdc_top --simulator "$(SIM_BATCH) --top xcheck_top_tb -f" --work $(XCHECK_BUILD)/fdc_top_eco \
-	  --rtl $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) --netlist $(ECO_SYNTH)/fdc_top.v $(SLICE_SYNTH)/fdc_slice.v \
-	  --layout-db $(BUILD)/fdc_top_eco/orfs/results/ihp-sg13g2/fdc_top/base/6_final.odb \
-	  --partition-db "$(call sim_newest_db,fdc_slice)"
-
 # A copy of the partition RTL whose lbl_valid keeps no reset value must fail
 # on lbl_valid alone.
 xcheck-case:
@@ -73,15 +60,15 @@ xcheck-case:
 	  --drop-reset fdc_slice_classify.sv lbl_valid --expect-fail lbl_valid
 
 # FILTER_COUNT SATURATION
-# The 1.1 testbench's preload run, in which the counter is deposited near its
-# top between label lines; a copy of the RTL whose counter wraps must fail.
-FILTER_PRELOAD = python3 $(ECO_SRC)/tests/filter/run_preload.py --design designs/fdc_top_eco.json \
+# A preload run, in which the counter is deposited near its top between label
+# lines; a copy of the RTL whose counter wraps must fail.
+FILTER_PRELOAD = python3 tests/filter/run_preload.py --design designs/fdc_top.json \
   --simulator "$(SIM_BATCH) --top fdc_top_preload_tb -f" --timeout $(SIM_TIMEOUT)
 .PHONY: filter-preload filter-preload-case
 
-filter-preload: eco-tree
+filter-preload:
 	$(FILTER_PRELOAD) --work $(BUILD)/filter_preload/run
 
-filter-preload-case: eco-tree
+filter-preload-case:
 	$(FILTER_PRELOAD) --work $(BUILD)/filter_preload/case --saturation-case
 
