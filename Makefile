@@ -73,8 +73,6 @@ audit-case: lib
 # LAYOUT
 -include flow/fdc_slice/flow.mk
 -include flow/fdc_top/flow.mk
-include flow/eco/eco.mk
--include flow/fdc_top_eco/flow.mk
 -include flow/handoff/handoff.mk
 
 include tools/equiv.mk
@@ -99,7 +97,7 @@ gate_stage_flags = $(if $(filter-out %/placed.def,$(1)),--tree-built) \
   $(if $(filter %/route.def %/routed.def %/final/fdc_slice.def %/final/fdc_top.def,$(1)),--routed)
 GATE = python3 scripts/flow_gate.py --router "$(PNR_EXE)" --threads $(GATE_THREADS) --pending signoff/pending
 
-.PHONY: gate gate-slice gate-top gate-top-eco gate-slice-case
+.PHONY: gate gate-slice gate-top gate-slice-case
 
 gate: gate-slice gate-top
 
@@ -127,17 +125,6 @@ gate-top: | lib
 	  --fast-lib $(patsubst $(LIB_DIR)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(GATE_FAST_LIBS)) \
 	    $(SLICE_VIEWS)/fdc_slice_fast.lib --log $(GATE_BUILD)/gate_top.log
 
-# The release 1.1 top, on the ECO's final DEF
-gate-top-eco: | lib
-	mkdir -p $(GATE_BUILD)
-	$(GATE) --level fdc_top --def $(BUILD)/fdc_top_eco/final/fdc_top.def --tree-built --routed \
-	  --drc-report $(BUILD)/fdc_top_eco/orfs/reports/ihp-sg13g2/fdc_top/base/5_route_drc.rpt \
-	  --sdc constraints/fdc_top_func.sdc --lef $(GATE_LEFS) $(BUILD)/fdc_top/slice/fdc_slice.lef \
-	  --slow-lib $(patsubst $(LIB_DIR)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(GATE_SLOW_LIBS)) \
-	    $(SLICE_VIEWS)/fdc_slice_slow.lib \
-	  --fast-lib $(patsubst $(LIB_DIR)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(GATE_FAST_LIBS)) \
-	    $(SLICE_VIEWS)/fdc_slice_fast.lib --log $(GATE_BUILD)/gate_top_eco.log
-
 # The gate must reject a copy of the partition DEF whose second SRAM is
 # placed onto the first.
 gate-slice-case: | lib
@@ -164,7 +151,7 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(LIB_DIR)/
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=800 openroad -no_init -exit
 SLICE_PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/fdc_slice/placed.def $(BUILD)/fdc_slice/grt.def $(BUILD)/fdc_slice/final/fdc_slice.def))
 TOP_PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/fdc_top/placed.def $(BUILD)/fdc_top/routed.def \
-	$(BUILD)/fdc_top_eco/final/fdc_top.def))
+	$(BUILD)/fdc_top/final/fdc_top.def))
 
 .PHONY: pictures
 pictures:
@@ -177,7 +164,7 @@ include tools/sim.mk
 
 # OWN CHECKS ACROSS LEVELS
 SLICE_SIGNOFF ?= build/signoff/fdc_slice
-TOP_SIGNOFF ?= build/signoff/fdc_top_eco
+TOP_SIGNOFF ?= build/signoff/fdc_top
 include flow/own_checks.mk
 
 # SIGN-OFF

@@ -144,13 +144,9 @@ ir-sum-case:
 # It takes half an hour on the top and is run by hand, not by make signoff.
 ANTENNA_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_LISTED ?= 100
-.PHONY: antenna-strict-fdc_slice antenna-strict-fdc_top antenna-strict-fdc_top_eco antenna-strict-case
+.PHONY: antenna-strict-fdc_slice antenna-strict-fdc_top antenna-strict-case
 
-# The release 1.1 top is the ECO's layout
-ANTENNA_GDS_fdc_top_eco := fdc_top_eco/final/fdc_top.gds
-ANTENNA_CELL_fdc_top_eco := fdc_top
-
-antenna-strict-fdc_slice antenna-strict-fdc_top antenna-strict-fdc_top_eco: antenna-strict-%:
+antenna-strict-fdc_slice antenna-strict-fdc_top: antenna-strict-%:
 	rm -rf $(BUILD)/antenna_strict/$* && mkdir -p $(BUILD)/antenna_strict/$*
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" \
@@ -158,7 +154,7 @@ antenna-strict-fdc_slice antenna-strict-fdc_top antenna-strict-fdc_top_eco: ante
 	  $(ANTENNA_DECK_DIR)/antenna.drc > $(BUILD)/antenna_strict/$*/strict.drc
 	grep -q 'listed ||' $(BUILD)/antenna_strict/$*/strict.drc
 	klayout -b -r $(BUILD)/antenna_strict/$*/strict.drc \
-	  -rd input=$(abspath $(BUILD)/$(or $(ANTENNA_GDS_$*),$*/final/$*.gds)) -rd topcell=$(or $(ANTENNA_CELL_$*),$*) \
+	  -rd input=$(abspath $(BUILD)/$*/final/$*.gds) -rd topcell=$* \
 	  -rd report=$(abspath $(BUILD)/antenna_strict/$*/antenna.lyrdb) -rd listed=$(ANTENNA_LISTED) \
 	  > $(BUILD)/antenna_strict/$*/deck.log 2>&1
 	python3 scripts/antenna_ratios.py $(BUILD)/antenna_strict/$*/antenna.lyrdb --listed-from $(ANTENNA_LISTED) \

@@ -10,10 +10,10 @@ mkdir -p build/release
 step_logs=build/release
 source scripts/steps.sh
 
-for level in fdc_slice fdc_top_eco; do
+for level in fdc_slice fdc_top; do
   step_background "$level-run" signoff run "signoff/$level.toml" --release --out "build/release/$level" -j "$jobs"
 done
-for level in fdc_slice fdc_top_eco; do
+for level in fdc_slice fdc_top; do
   step_wait "$level-run"
   step "$level-verdict" grep "^SIGNOFF PASS" "build/release/$level-run.log"
 done

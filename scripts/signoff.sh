@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Rebuilds every level to GDS, the release 1.1 ECO included, runs the
-# sign-off command on the partition and on the 1.1 top, and then the
-# project's own checks. Every step runs; the count comes last.
+# Rebuilds both levels to GDS, runs the sign-off command on each and then
+# the project's own checks. Every step runs; the count comes last.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -22,22 +21,19 @@ step slice-build make lib synth-slice slice-finish slice-views
 step_background slice-signoff signoff run signoff/fdc_slice.toml --out build/signoff/fdc_slice -j "$jobs" "${record[@]}"
 
 # TOP
-# The release 1.0 top is rebuilt from the frozen sources and held to its
-# released checksum, and the 1.1 ECO runs on it. The top's hand-off views
-# come before its run, which holds the committed copies equal to them.
-step top-base make synth-top top-finish eco-check-base
-step top-eco make eco-tree synth-top-eco eco-finish
+# The top's hand-off views come before its run, which holds the committed
+# copies equal to them.
+step top-build make synth-top top-finish
 step top-views make handoff-views-top
 step_wait slice-signoff
-step top-signoff signoff run signoff/fdc_top_eco.toml --out build/signoff/fdc_top_eco -j "$jobs" "${record[@]}"
+step top-signoff signoff run signoff/fdc_top.toml --out build/signoff/fdc_top -j "$jobs" "${record[@]}"
 
 # OWN CHECKS
-step audit make audit AUDIT_SLICE=build/fdc_slice/final/fdc_slice.v AUDIT_TOP=build/fdc_top_eco/final/fdc_top.v
+step audit make audit AUDIT_SLICE=build/fdc_slice/final/fdc_slice.v AUDIT_TOP=build/fdc_top/final/fdc_top.v
 step floorplan make slice-check top-check
-step eco-footprint make eco-footprint
-step eco-equiv make equiv-top-eco equiv-top-eco-case
-step scan-sim make scan-sim-slice scan-sim-top-eco
-step xcheck make xcheck-slice xcheck-top-eco
+step equiv make equiv-slice equiv-top
+step scan-sim make scan-sim-slice scan-sim-top
+step xcheck make xcheck-slice xcheck-top
 step filter-preload make filter-preload
 step flat-timing make flat-timing
 step ir-sum make ir-sum
@@ -47,5 +43,6 @@ step ir-sum make ir-sum
 # the checks of the views against the layouts
 step handoff make handoff
 step handoff-check make -k handoff-check
+step filter-paths make top-paths
 
 finish signoff

@@ -193,3 +193,21 @@ top-trigger-report: $(TOP_STAMPS)/finish.done
 	SLOW_LIBS="$(TOP_CELL_LIBS)_slow_1p08V_125C.lib $(TOP_SRAM_LIB)_slow_1p08V_125C.lib $(TOP_SLICE_SLOW)" \
 	  SDC_IN=$(TOP_SDC) DB_IN=$(TOP_RESULTS)/6_final.odb SPEF_OUT=$(TOP_BUILD)/reports/trigger_slow.spef \
 	  $(TOP_PNR) $(TOP_FLOW)/trigger_report.tcl | tee $(TOP_BUILD)/reports/trigger.txt
+
+# FILTER PATHS
+# Worst setup and hold of the close path, of MIN_RUN into min_line and of
+# min_line's fan-out, at each mode and corner, timed in OpenSTA on the
+# hand-off netlist, SPEF and plain SDC with the Liberty that sign-off reads
+TOP_PATHS_HANDOFF ?= $(TOP_ROOT)/build/handoff
+TOP_PATHS_OUT = $(TOP_BUILD)/reports/paths
+.PHONY: top-paths
+
+top-paths:
+	mkdir -p $(TOP_PATHS_OUT)
+	$(foreach mode,func shift,$(foreach corner,slow typ fast,\
+	  LIBERTY_FILES="$(call handoff_signoff_libraries,fdc_top,$(corner))" \
+	  NETLIST=$(TOP_PATHS_HANDOFF)/fdc_top/fdc_top.v SPEF=$(TOP_PATHS_HANDOFF)/fdc_top/fdc_top_$(corner).spef \
+	  SDC=$(TOP_PATHS_HANDOFF)/fdc_top/constraints/fdc_top_$(mode)_$(corner).sdc \
+	  sta -no_init -no_splash -exit $(TOP_FLOW)/paths.tcl > $(TOP_PATHS_OUT)/$(mode)_$(corner).txt &&)) true
+	grep -H 'worst slack' $(TOP_PATHS_OUT)/*.txt | sed 's|.*/paths/||' | tee $(TOP_PATHS_OUT)/summary.txt
+	test $$(grep -c 'worst slack' $(TOP_PATHS_OUT)/summary.txt) -eq 36

@@ -20,12 +20,10 @@ handoff: handoff-slice handoff-top
 # INPUTS
 # Each level's layout folder holds its final database, DEF, GDS and netlist,
 # and the top's also the partition abstract it was laid out with.
-# Release 1.1 hands over the top of its ECO, laid out on the partition
-# abstract of the release 1.0 top, and signed off by its own configuration.
 HANDOFF_LAYOUT_fdc_slice ?= build/fdc_slice
-HANDOFF_LAYOUT_fdc_top ?= build/fdc_top_eco
+HANDOFF_LAYOUT_fdc_top ?= build/fdc_top
 HANDOFF_SIGNOFF_fdc_slice ?= build/signoff/fdc_slice
-HANDOFF_SIGNOFF_fdc_top ?= build/signoff/fdc_top_eco
+HANDOFF_SIGNOFF_fdc_top ?= build/signoff/fdc_top
 HANDOFF_LIBS ?= build/lib
 HANDOFF_SLICE_VIEWS ?= build/fdc_slice/views
 HANDOFF_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -256,9 +254,9 @@ endef
 $(eval $(call handoff_checks,fdc_slice,slice))
 $(eval $(call handoff_checks,fdc_top,top))
 
-# The top's abstract must keep the committed release's outline, pins and
-# obstructions. Only antenna values may differ.
-HANDOFF_ABSTRACT_REFERENCE := views/fdc_top/fdc_top.lef
+# The top's abstract must keep release 1.0's outline, pins and obstructions,
+# so that chip integration keeps its floorplan. Only antenna values may differ.
+HANDOFF_ABSTRACT_REFERENCE := views/fdc_top_1.0/fdc_top.lef
 handoff_abstract_compare = python3 scripts/compare_abstract.py --reference $(HANDOFF_ABSTRACT_REFERENCE) --new $(1)
 
 handoff-abstract-top: | $(HANDOFF_CHECKS)

@@ -1,113 +1,0 @@
-{
-  "top": "fdc_top",
-  "files": [
-    "build/eco/src/rtl/fdc_top.sv",
-    "build/eco/src/rtl/fdc_ahb_slave.sv",
-    "build/eco/src/rtl/fdc_cam_fifo.sv",
-    "build/eco/src/rtl/fdc_cam_rx.sv",
-    "build/eco/src/rtl/fdc_divider.sv",
-    "build/eco/src/rtl/fdc_record_fifo.sv",
-    "build/eco/src/rtl/fdc_regs.sv",
-    "build/eco/src/rtl/fdc_rle.sv",
-    "build/eco/src/rtl/fdc_run_merge.sv",
-    "build/eco/src/rtl/fdc_run_queue.sv",
-    "build/eco/src/rtl/fdc_sequencer.sv",
-    "build/eco/src/rtl/fdc_slicer.sv",
-    "build/eco/src/rtl/fdc_slice.sv",
-    "build/eco/src/rtl/fdc_slice_buffers.sv",
-    "build/eco/src/rtl/fdc_slice_cfg.sv",
-    "build/eco/src/rtl/fdc_slice_classify.sv",
-    "build/eco/src/rtl/fdc_slice_flat.sv",
-    "build/eco/src/rtl/fdc_slice_gain.sv",
-    "build/eco/src/rtl/fdc_slice_interp.sv",
-    "build/eco/src/rtl/fdc_sram_2p.sv",
-    "build/eco/src/rtl/fdc_sram_1p.sv",
-    "build/eco/src/rtl/fdc_clock_gate.sv",
-    "build/eco/src/rtl/fdc_sync.sv",
-    "build/eco/src/rtl/fdc_reset_sync.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 7.843,
-      "target_ns": 7.843
-    },
-    {
-      "port": "clk_cam",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    },
-    {
-      "port": "clk_ahb",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_cam_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rst_ahb_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "fdc_top_tb",
-    "files": [
-      "build/eco/src/tb/fdc_top_camera.sv",
-      "build/eco/src/tb/fdc_top_encoder.sv",
-      "build/eco/src/tb/fdc_top_sink.sv",
-      "build/eco/src/tb/fdc_top_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco/src/tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=framing",
-      "+test=resets",
-      "+test=ahb",
-      "+test=dma_stall",
-      "+test=web",
-      "+test=banks",
-      "+test=filter",
-      "+test=filter_stall",
-      "+test=filter_resets",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco/src/model/fdc_top_model.py",
-  "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "fdc_slice"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/fdc_top/config.mk",
-    "sdc": [
-      "constraints/fdc_top_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_lines_lost",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
