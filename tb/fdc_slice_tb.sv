@@ -22,6 +22,7 @@ module fdc_slice_tb;
   localparam int CUT_AT_ACK = 2;
   localparam int CUT_EARLY = 3;
   localparam int AHEAD = 4;
+  localparam int AT_START = 5;
 
   // DUT PORTS
   logic        clk = 1'b0;
@@ -189,10 +190,11 @@ module fdc_slice_tb;
     return op_words[index][51:44];
   endfunction
 
+  // A transfer flagged AT_START lets its line start in the cycle of its acknowledge
   function automatic logic cfg_pending_through(int line);
     if (gain_next < COLUMNS)
       return 1'b1;
-    if (busy && busy_line <= line)
+    if (busy && busy_line <= line && !(busy_flags[AT_START] && cfg_ack === 1'b1))
       return 1'b1;
     return op_next < op_count && op_line(op_next) <= line;
   endfunction
@@ -206,6 +208,9 @@ module fdc_slice_tb;
       return stream_state == GAP && line_index == line && next_pair == 0 && now >= last_pair_cycle + CUT_SETTLE;
     if (flags[AFTER_RESET])
       return released_line == line - 1;
+    if (flags[AT_START])
+      return stream_state == GAP && line_index == line && next_pair == 0 && gap_left == 0 && rst_n &&
+             now >= hold_until;
     if (line == 0 || released_line == line - 1 || sent_line >= line)
       return 1'b1;
     return sent_line == line - 1 && pairs_sent > op_pair(index);
@@ -393,6 +398,9 @@ module fdc_slice_tb;
       ahead_acked = 1'b1;
       ahead_ready = sampled_ack_cycle + GAIN_HOLD;
     end
+    if (busy_flags[AT_START] && line_start != sampled_ack_cycle)
+      driver_fail($sformatf("line %0d did not start in the acknowledge cycle of the write to 0x%03h", busy_line,
+                            busy_addr));
   endtask
 
   // RESETS FROM THE CONFIGURATION OPS
