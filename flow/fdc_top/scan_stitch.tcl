@@ -146,11 +146,15 @@ dict for {domain chains} $domain_chains {
       error "scan_stitch: chain $chain has no flops"
     }
 
-    # End on a flop with a reset that is no synchronizer's first stage
+    # End on a flop with a reset that is no synchronizer's first stage. The
+    # AHB read data is left out too: a read of a memory word that was never
+    # written makes it unknown in simulation, and scan_out with it.
     set end [expr {[llength $members] - 1}]
     for {set index $end} {$index >= 0} {incr index -1} {
       set candidate [lindex $members $index]
-      if {![fdc_first_stage $candidate $domain_of] && [fdc_has_reset $candidate]} {
+      if {![fdc_first_stage $candidate $domain_of] && [fdc_has_reset $candidate]
+          && ![string match {u_ahb_slave.ahb_hrdata*} [$candidate getName]]
+          && ![string match {u_regs.rdata*} [$candidate getName]]} {
         break
       }
     }
