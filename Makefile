@@ -167,6 +167,9 @@ SLICE_SIGNOFF ?= build/signoff/fdc_slice
 TOP_SIGNOFF ?= build/signoff/fdc_top
 include flow/own_checks.mk
 
+# POWER BREAKDOWN
+include flow/power/power.mk
+
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command and the project's
 # own checks, and writes and checks the hand-off views.

@@ -37,6 +37,7 @@ step xcheck make xcheck-slice xcheck-top
 step filter-preload make filter-preload
 step flat-timing make flat-timing
 step ir-sum make ir-sum
+step power-breakdown make power-breakdown power-breakdown-case
 
 # HAND-OFF
 # Both levels' folders with their manifests, which name the runs above, and

@@ -1,0 +1,48 @@
+proc fdc_power_write {path} {
+  set scene [sta::cmd_scene]
+  set output [open $path w]
+  foreach inst [get_cells *] {
+    lassign [sta::instance_power $inst $scene] internal switching leakage
+    puts $output [join [list [get_full_name $inst] [get_property $inst ref_name] \
+      $internal $switching $leakage] "\t"]
+  }
+  close $output
+}
+
+# DESIGN
+foreach liberty $::env(POWER_LIBERTY) {
+  read_liberty $liberty
+}
+read_verilog $::env(POWER_NETLIST)
+link_design $::env(POWER_DESIGN)
+read_sdc $::env(POWER_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(POWER_SPEF)
+
+# ACTIVITY
+read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+set out $::env(POWER_OUT)
+report_activity_annotation > $out/annotation.rpt
+
+# POWER
+report_power -digits 6 > $out/groups.rpt
+fdc_power_write $out/instances.tsv
+
+# CLOCK PINS
+# Data pins keep their duty but stop toggling, so that a register's internal
+# power is what its clock pin draws. A chip select is also held off, which
+# leaves an SRAM's clock pin at its deselected energy.
+set quiet [open $::env(POWER_QUIET)]
+set count 0
+while {[gets $quiet line] >= 0} {
+  lassign [split $line "\t"] name duty
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "power: pin $name of the clock pin pass not found"
+  }
+  set_power_activity -pins $pin -density 0 -duty $duty
+  incr count
+}
+close $quiet
+puts "power: $count pins held for the clock pin pass"
+fdc_power_write $out/clock_pins.tsv

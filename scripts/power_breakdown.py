@@ -1,0 +1,885 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import hashlib
+import json
+import os
+import re
+import shlex
+import signal
+import subprocess
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(HERE))
+from power_netlist import Graph, NetlistError, read_liberty, read_verilog  # noqa: E402
+
+ROOT = HERE.parent
+TCL = ROOT / "flow" / "power" / "power.tcl"
+CATEGORIES = ["clock", "registers", "logic", "sram", "leakage"]
+CATEGORY_TITLES = ["Clock network", "Registers", "Logic", "SRAMs", "Leakage"]
+BUFFER = re.compile(r"sg13g2_(buf|inv|clkbuf|clkinv)_\d+$")
+ENABLE_FLOP = re.compile(r"\$_(DFF|SDFF|SDFFC|DFFSR|ALDFF)E_\w*$")
+TOP_UNITS = [
+    (re.compile(r"u_run_merge\.g_slice\[\d+\]\.u_rle\."), "run-length encoders"),
+    (re.compile(r"u_run_merge\.g_slice\[\d+\]\.u_queue\."), "run queues"),
+    (re.compile(r"u_run_merge\."), "run merger"),
+    (re.compile(r"u_(regs|ahb_slave)\."), "register bank"),
+    (re.compile(r"u_sequencer\."), "sequencer"),
+    (re.compile(r"u_cam_(rx|fifo)\."), "camera receiver and FIFO"),
+    (re.compile(r"u_slicer\."), "slicer"),
+    (re.compile(r"u_record_fifo\."), "record FIFO"),
+    (re.compile(r"u_(core|slice|cam|ahb)_reset\.|u_(core|cam|ahb)_level_\w+\."), "reset and level synchronizers"),
+    (re.compile(r"(u_slice[0-3])$"), None),
+]
+ANNOTATION = re.compile(r"^(\w+)\s+(\d+)$")
+GROUP_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)%$")
+GROUP_SKIP = re.compile(r"^(Group\s+Internal\s+Switching\s+Leakage\s+Total|Power\s+Power\s+Power\s+Power \(Watts\)"
+                        r"|-+|[\d.]+%\s+[\d.]+%\s+[\d.]+%)$")
+
+
+class Failed(Exception):
+    pass
+
+
+def need(path, what):
+    if not path or not Path(path).is_file():
+        raise Failed(f"missing {what}: {path or '(not given)'}")
+    return Path(path)
+
+
+def digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()[:12]
+
+
+def mw(watts):
+    return watts * 1000.0
+
+
+# TIMER SESSIONS
+def run_session(job):
+    out = job["out"]
+    out.mkdir(parents=True, exist_ok=True)
+    for stale in ("annotation.rpt", "groups.rpt", "instances.tsv", "clock_pins.tsv"):
+        (out / stale).unlink(missing_ok=True)
+    environment = dict(os.environ, POWER_LIBERTY=" ".join(str(path) for path in job["liberty"]),
+                       POWER_NETLIST=str(job["netlist"]), POWER_DESIGN=job["design"],
+                       POWER_SDC=str(job["sdc"]), POWER_SPEF=str(job["spef"]), POWER_SAIF=str(job["saif"]),
+                       POWER_SCOPE=job["design"], POWER_OUT=str(out), POWER_QUIET=str(job["quiet"]))
+    log = out / "power.log"
+    with open(log, "w") as handle:
+        process = subprocess.Popen(shlex.split(job["timer"]) + [str(TCL)], cwd=ROOT, env=environment,
+                                   stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            status = process.wait(timeout=job["timeout"])
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise Failed(f"{job['name']}: the timer ran past {job['timeout']} s (see {log})")
+    text = log.read_text(errors="replace")
+    if status != 0 or re.search(r"^Error|\[ERROR", text, re.M):
+        raise Failed(f"{job['name']}: the timer ended with status {status} (see {log})")
+    session = read_session(job["name"], out)
+    session["pins"], session["duration"] = job["pins"], job["duration"]
+    return session
+
+
+def reread_session(job):
+    session = read_session(job["name"], job["out"])
+    session["pins"], session["duration"] = job["pins"], job["duration"]
+    return session
+
+
+def read_session(name, out):
+    annotation = {}
+    path = out / "annotation.rpt"
+    if not path.is_file():
+        raise Failed(f"{name}: no {path}")
+    for line in path.read_text().splitlines():
+        if not line.strip():
+            continue
+        match = ANNOTATION.match(line.strip())
+        if not match:
+            raise Failed(f"{name}: unparsed line in {path}: '{line}'")
+        annotation[match.group(1)] = int(match.group(2))
+    if "unannotated" not in annotation:
+        raise Failed(f"{name}: {path} has no unannotated count")
+    annotated = sum(count for source, count in annotation.items() if source != "unannotated")
+    if annotated <= annotation["unannotated"]:
+        raise Failed(f"{name}: {annotation['unannotated']} pins have no activity against {annotated} annotated")
+
+    groups = {}
+    path = out / "groups.rpt"
+    if not path.is_file():
+        raise Failed(f"{name}: no {path}")
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if not line or GROUP_SKIP.match(line):
+            continue
+        match = GROUP_ROW.match(line)
+        if not match:
+            raise Failed(f"{name}: unparsed line in {path}: '{line}'")
+        groups[match.group(1)] = [float(value) for value in match.group(2, 3, 4, 5)]
+    if "Total" not in groups:
+        raise Failed(f"{name}: {path} has no Total row")
+
+    instances = read_instances(name, out / "instances.tsv")
+    clock_pins = read_instances(name, out / "clock_pins.tsv")
+    total = sum(sum(values[1:]) for values in instances.values())
+    if abs(total - groups["Total"][3]) > 1e-3 * groups["Total"][3] + 1e-9:
+        raise Failed(f"{name}: the instances add up to {mw(total):.4f} mW, the report to"
+                     f" {mw(groups['Total'][3]):.4f} mW")
+    return {"annotated": annotated, "unannotated": annotation["unannotated"], "groups": groups,
+            "instances": instances, "clock_pins": clock_pins}
+
+
+def read_instances(name, path):
+    if not path.is_file():
+        raise Failed(f"{name}: no {path}")
+    instances = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            instances[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), float(fields[4]))
+        except ValueError:
+            raise Failed(f"{name}: unparsed line in {path}: '{line}'")
+    if not instances:
+        raise Failed(f"{name}: {path} is empty")
+    return instances
+
+
+# STRUCTURE
+class Level:
+    def __init__(self, name, netlist, cells, clock_ports, units):
+        self.name = name
+        self.netlist = read_verilog(netlist, name)
+        self.graph = Graph(self.netlist, cells)
+        self.units = units
+        self.kind = {}
+        for instance, (cell, _) in self.netlist.instances.items():
+            view = cells[cell]
+            if cell == "fdc_slice":
+                self.kind[instance] = "partition"
+            elif cell.startswith("RM_IHPSG13"):
+                self.kind[instance] = "sram"
+            elif view.clock_gate:
+                self.kind[instance] = "gate"
+            elif view.sequential:
+                self.kind[instance] = "flop"
+            else:
+                self.kind[instance] = "logic"
+        self.trace_clocks(clock_ports)
+
+    def trace_clocks(self, clock_ports):
+        # Buffers, inverters and clock gates reached from a clock port make the
+        # tree. Each sink remembers its clock and the nearest gate above it.
+        self.tree = {}
+        self.sinks = {}
+        self.gate_of = {}
+        self.below = defaultdict(list)
+        self.clock_logic = set()
+        for port in clock_ports:
+            if port not in self.graph.driver:
+                raise Failed(f"{self.name}: no clock port {port}")
+            stack = [(port, None, None)]
+            while stack:
+                net, gate, parent = stack.pop()
+                for instance, pin in self.graph.loads[net]:
+                    if not instance:
+                        continue
+                    kind = self.kind[instance]
+                    view = self.graph.cell(instance)
+                    clock_pin = pin.split("[", 1)[0] in view.clock_pins or (kind == "partition" and pin == "clk")
+                    if kind in ("flop", "sram", "partition") and clock_pin:
+                        self.sinks[instance] = port
+                        self.gate_of[instance] = gate
+                        if parent:
+                            self.below[parent].append(instance)
+                        continue
+                    if kind == "gate" and clock_pin or kind == "logic" and BUFFER.match(view.name):
+                        if instance in self.tree:
+                            continue
+                        self.tree[instance] = port
+                        if parent:
+                            self.below[parent].append(instance)
+                        for _, output in self.graph.outputs[instance]:
+                            stack.append((output, instance if kind == "gate" else gate, instance))
+                        continue
+                    if self.graph.outputs[instance]:
+                        self.clock_logic.add(instance)
+
+    def sinks_below(self, instance):
+        found = []
+        stack = [instance]
+        while stack:
+            current = stack.pop()
+            for child in self.below[current]:
+                if child in self.sinks:
+                    found.append(child)
+                else:
+                    stack.append(child)
+        return found
+
+    def unit_by_name(self, instance):
+        for pattern, unit in self.units:
+            match = pattern.match(instance)
+            if match:
+                return unit or match.group(1)
+        return None
+
+    def cone(self, label, forward):
+        """Labels of the registers, SRAMs and partitions that each logic cell reaches."""
+        memo = {}
+        sys.setrecursionlimit(max(sys.getrecursionlimit(), 100000))
+
+        def visit(instance, path):
+            if instance in memo:
+                return memo[instance]
+            if instance in path:
+                return frozenset()
+            path.add(instance)
+            found = set()
+            if forward:
+                neighbours = [load for _, net in self.graph.outputs[instance] for load, _ in self.graph.loads[net]]
+            else:
+                neighbours = [self.graph.driver.get(net, ("", ""))[0] for _, net in self.graph.inputs[instance]]
+            for neighbour in neighbours:
+                if not neighbour:
+                    continue
+                if self.kind[neighbour] == "logic" and neighbour not in self.tree:
+                    found |= visit(neighbour, path)
+                else:
+                    value = label(neighbour)
+                    if value:
+                        found.add(value)
+            path.discard(instance)
+            memo[instance] = frozenset(found)
+            return memo[instance]
+
+        return lambda instance: visit(instance, set())
+
+
+# POWER SPLIT
+def shares(level, session):
+    """Each instance's power by category, in watts."""
+    clock_pins = session["clock_pins"]
+    for instance, (cell, internal, switching, leakage) in session["instances"].items():
+        if instance not in level.kind:
+            raise Failed(f"{level.name}: the timer reports {instance}, which the netlist does not have")
+        kind = level.kind[instance]
+        share = dict.fromkeys(CATEGORIES, 0.0)
+        share["leakage"] = leakage
+        dynamic = internal + switching
+        if kind == "gate" or instance in level.tree:
+            share["clock"] = dynamic
+        elif kind in ("flop", "sram"):
+            pin = clock_pins[instance][1]
+            share["clock"] = pin
+            share["registers" if kind == "flop" else "sram"] = dynamic - pin
+        else:
+            share["logic"] = dynamic
+        yield instance, share
+
+
+def totals(level, session):
+    result = dict.fromkeys(CATEGORIES, 0.0)
+    for _, share in shares(level, session):
+        for category in CATEGORIES:
+            result[category] += share[category]
+    return result
+
+
+def split_level(level, session, label):
+    """Returns {owner: {category: watts}} and the power placed by each rule.
+
+    label gives the owner of a register, SRAM, partition, clock gate or named
+    cell, or None. A clock tree cell is split over the owners of the sinks
+    below it, by count. Any other cell takes the owners that its fan-out
+    cone reaches, else those of its fan-in cone, evenly."""
+    table = defaultdict(lambda: dict.fromkeys(CATEGORIES, 0.0))
+    rules = Counter()
+    forward = level.cone(label, True)
+    backward = level.cone(label, False)
+    for instance, share in shares(level, session):
+        owners, rule = None, "unattributed"
+        direct = label(instance)
+        if direct:
+            owners, rule = {direct: 1.0}, "by name or clock"
+        elif instance in level.tree:
+            counts = Counter(label(sink) for sink in level.sinks_below(instance))
+            counts.pop(None, None)
+            if counts:
+                total = sum(counts.values())
+                owners = {owner: count / total for owner, count in counts.items()}
+                rule = "clock tree, by the sinks below"
+        elif level.kind[instance] == "logic":
+            reached, rule = forward(instance), "fan-out cone"
+            if not reached:
+                reached, rule = backward(instance), "fan-in cone"
+            if reached:
+                owners = {owner: 1.0 / len(reached) for owner in reached}
+                rule += ", one owner" if len(reached) == 1 else ", shared evenly"
+            else:
+                rule = "unattributed"
+        if not owners:
+            owners = {None: 1.0}
+        rules[rule] += sum(share.values())
+        for owner, fraction in owners.items():
+            for category in CATEGORIES:
+                table[owner][category] += share[category] * fraction
+    return table, rules
+
+
+def domain_label(level):
+    def label(instance):
+        if instance in level.sinks:
+            return level.sinks[instance]
+        return level.tree.get(instance)
+    return label
+
+
+def unit_label(level):
+    def label(instance):
+        return level.unit_by_name(instance)
+    return label
+
+
+# TABLES
+def rst_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return "\n".join(lines) + "\n"
+
+
+def figure(value, digits=3):
+    if abs(value) < 0.5 * 10 ** -digits:
+        value = 0.0
+    return f"{value:.{digits}f}"
+
+
+def category_row(name, values):
+    total = sum(values[category] for category in CATEGORIES)
+    return [name] + [figure(mw(values[category])) for category in CATEGORIES] + [figure(mw(total))]
+
+
+def add(*tables):
+    result = dict.fromkeys(CATEGORIES, 0.0)
+    for table, scale in tables:
+        for category in CATEGORIES:
+            result[category] += table[category] * scale
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Power of both levels, split by kind, clock domain and unit")
+    parser.add_argument("--liberty", nargs="+", required=True, help="typical Liberty of the cells and SRAMs")
+    parser.add_argument("--partition-liberty", required=True, help="typical timing view of fdc_slice")
+    parser.add_argument("--slice-netlist", required=True)
+    parser.add_argument("--slice-def", required=True)
+    parser.add_argument("--slice-sdc", required=True)
+    parser.add_argument("--slice-spef", required=True)
+    parser.add_argument("--slice-activity", required=True, help="pin SAIF of the partition's workload run")
+    parser.add_argument("--slice-idle-activity", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-sdc", required=True)
+    parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--top-activity", required=True, help="pin SAIF of the top's workload run")
+    parser.add_argument("--top-idle-activity", required=True)
+    parser.add_argument("--inside", nargs="*", default=[], help="partitions counted in place in the top's runs")
+    parser.add_argument("--slice-design", default="designs/fdc_slice.json")
+    parser.add_argument("--top-design", default="designs/fdc_top.json")
+    parser.add_argument("--slice-report", help="sign-off report.json of the partition, for comparison")
+    parser.add_argument("--top-report", help="sign-off report.json of the top, for comparison")
+    parser.add_argument("--timer", required=True, help="timer command that takes the Tcl script last")
+    parser.add_argument("--second-timer", help="another timer command, run on the workload of each level")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--run", default="", help="name of the run, for the tables' heading")
+    parser.add_argument("--tables-only", action="store_true",
+                        help="read the timer's reports of an earlier run in --work instead of running it")
+    args = parser.parse_args()
+    try:
+        report = breakdown(args)
+    except (Failed, NetlistError, OSError, KeyError, json.JSONDecodeError) as reason:
+        print(f"power_breakdown: FAILED: {reason}")
+        return 1
+    print(report)
+    return 0
+
+
+def breakdown(args):
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    for stale in ("power_tables.rst", "power.json"):
+        (work / stale).unlink(missing_ok=True)
+
+    # INPUTS
+    # Activity first, so that a missing run is named before anything else
+    activity = {(name, run): need(path, f"{title} {'idle ' if run == 'idle' else ''}activity file")
+                for name, title, run, path in (
+                    ("fdc_slice", "partition", "workload", args.slice_activity),
+                    ("fdc_slice", "partition", "idle", args.slice_idle_activity),
+                    ("fdc_top", "top", "workload", args.top_activity),
+                    ("fdc_top", "top", "idle", args.top_idle_activity))}
+    liberty = [need(path, "Liberty file") for path in args.liberty]
+    partition_liberty = need(args.partition_liberty, "partition timing view")
+    inputs = {}
+    for name, title, prefix in (("fdc_slice", "partition", "slice"), ("fdc_top", "top", "top")):
+        inputs[name] = {"netlist": need(getattr(args, f"{prefix}_netlist"), f"{title} netlist"),
+                        "def": need(getattr(args, f"{prefix}_def"), f"{title} layout (DEF)"),
+                        "sdc": need(getattr(args, f"{prefix}_sdc"), f"{title} constraints"),
+                        "spef": need(getattr(args, f"{prefix}_spef"), f"{title} parasitics"),
+                        "workload": activity[(name, "workload")], "idle": activity[(name, "idle")],
+                        "design": json.loads(need(getattr(args, f"{prefix}_design"), f"{title} design file")
+                                             .read_text())}
+    inside = {}
+    for run in ("workload", "idle"):
+        saif = inputs["fdc_top"][run]
+        for instance in args.inside:
+            inside[(run, instance)] = need(saif.with_name(f"{saif.stem}_{instance}{saif.suffix}"),
+                                           f"activity file of {instance} in the top's {run} run")
+
+    # STRUCTURE
+    cells = read_liberty(liberty + [partition_liberty])
+    levels = {}
+    for name, units in (("fdc_slice", []), ("fdc_top", TOP_UNITS)):
+        clocks = [clock["port"] for clock in inputs[name]["design"]["clocks"]]
+        levels[name] = Level(name, inputs[name]["netlist"], cells, clocks, units)
+        check_layout(levels[name], inputs[name]["def"])
+
+    # TIMER SESSIONS
+    # One for each run of each level and for each partition counted in place
+    jobs = []
+    for name in levels:
+        for run in ("workload", "idle"):
+            jobs.append(session_job(args, levels[name], inputs[name], run, inputs[name][run],
+                                    liberty + ([partition_liberty] if name == "fdc_top" else []),
+                                    work / name / run))
+    for (run, instance), saif in inside.items():
+        jobs.append(session_job(args, levels["fdc_slice"], inputs["fdc_slice"], run, saif, liberty,
+                                work / "fdc_top" / f"{run}_{instance}", f"{instance} in the top's {run} run"))
+    if args.second_timer:
+        for name in levels:
+            for run in ("workload", "idle"):
+                job = dict(next(job for job in jobs if job["name"] == f"{name} {run}"))
+                job.update(name=f"{name} {run}, second timer", timer=args.second_timer,
+                           out=work / name / f"{run}_second_timer")
+                jobs.append(job)
+    sessions = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = {pool.submit(reread_session if args.tables_only else run_session, job): job["name"]
+                   for job in jobs}
+        for future in concurrent.futures.as_completed(futures):
+            sessions[futures[future]] = future.result()
+    for name, session in sorted(sessions.items()):
+        share = session["annotated"] / (session["annotated"] + session["unannotated"])
+        print(f"power_breakdown: {name}: {session['annotated']} pins annotated ({100 * share:.2f}%),"
+              f" {mw(session['groups']['Total'][3]):.3f} mW")
+        if share < 0.95:
+            print(f"power_breakdown: note: {name} has activity on less than 95% of its pins")
+
+    tables, record = write_tables(args, levels, inputs, sessions)
+    (work / "power_tables.rst").write_text(tables)
+    (work / "power.json").write_text(json.dumps(record, indent=1, sort_keys=True) + "\n")
+    return tables + f"\npower_breakdown: tables in {work / 'power_tables.rst'}, figures in {work / 'power.json'}"
+
+
+def check_layout(level, def_path):
+    # The netlist must be the one of the DEF: every netlist instance but the
+    # fill and decap cells is a component of the DEF, of the same cell.
+    components = set()
+    inside = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside and line.lstrip().startswith("- "):
+                words = line.split()
+                components.add((words[1].replace("\\", ""), words[2]))
+    if not components:
+        raise Failed(f"{level.name}: no COMPONENTS in {def_path}")
+    netlist = {(name, cell) for name, (cell, connections) in level.netlist.instances.items()}
+    missing = [item for item in netlist - components if not item[1].startswith(("sg13g2_fill", "sg13g2_decap"))]
+    if missing:
+        raise Failed(f"{level.name}: {len(missing)} netlist instances are not in {def_path} (first {missing[0]}):"
+                     " the netlist and the layout are from different runs")
+
+
+def check_source(saif, netlist):
+    source = saif.with_name(saif.name + ".json")
+    if not source.is_file():
+        raise Failed(f"{saif} has no record of the netlist it was counted on ({source})")
+    record = json.loads(source.read_text())
+    if record.get("netlist_sha256") != hashlib.sha256(Path(netlist).read_bytes()).hexdigest():
+        raise Failed(f"{saif} was counted on {record.get('netlist')}, not on {netlist}")
+
+
+def session_job(args, level, inputs, run, saif, liberty, out, name=None):
+    out.mkdir(parents=True, exist_ok=True)
+    check_source(saif, inputs["netlist"])
+    duration, pins = read_pin_activity(saif, level.name)
+    quiet = out / "quiet.tsv"
+    with open(quiet, "w") as handle:
+        for instance, kind in level.kind.items():
+            if kind not in ("flop", "sram"):
+                continue
+            view = level.graph.cell(instance)
+            for pin in level.netlist.instances[instance][1]:
+                if pin.split("[", 1)[0] in view.clock_pins:
+                    continue
+                if (instance, pin) not in pins:
+                    raise Failed(f"{saif}: no activity for {instance}/{pin}")
+                duty = 0.0 if pin.endswith("_MEN") else pins[(instance, pin)][0]
+                handle.write(f"{instance}/{pin}\t{duty:.6f}\n")
+    return {"name": name or f"{level.name} {run}", "level": level.name, "netlist": inputs["netlist"],
+            "design": level.name, "sdc": inputs["sdc"], "spef": inputs["spef"], "saif": saif,
+            "liberty": liberty, "quiet": quiet, "out": out, "timer": args.timer, "timeout": args.timeout,
+            "pins": pins, "duration": duration}
+
+
+def read_pin_activity(saif, scope):
+    """Returns {(instance, pin): (duty, toggles)} of a pin-level SAIF."""
+    pins = {}
+    instance = None
+    duration = None
+    pattern = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\).*\(TC (\d+)\)")
+    with open(saif) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("(DURATION"):
+                duration = int(stripped.split()[1].rstrip(")"))
+            elif stripped.startswith("(INSTANCE"):
+                instance = stripped.split(None, 1)[1]
+            elif stripped.startswith("(") and instance and instance != scope:
+                match = pattern.match(stripped)
+                if match:
+                    pin = match.group(1).replace("\\[", "[").replace("\\]", "]")
+                    pins[(instance, pin)] = (int(match.group(3)) / duration, int(match.group(4)))
+    if not pins or not duration:
+        raise Failed(f"{saif}: no pin activity")
+    return duration, pins
+
+
+def clock_detail(level, session):
+    detail = dict.fromkeys(["tree", "gates", "flop_pins", "sram_pins"], 0.0)
+    for instance, (cell, internal, switching, leakage) in session["instances"].items():
+        kind = level.kind[instance]
+        if kind == "gate":
+            detail["gates"] += internal + switching
+        elif instance in level.tree:
+            detail["tree"] += internal + switching
+        elif kind == "flop":
+            detail["flop_pins"] += session["clock_pins"][instance][1]
+        elif kind == "sram":
+            detail["sram_pins"] += session["clock_pins"][instance][1]
+    return detail
+
+
+def gating_slice(level, session):
+    rows = []
+    clock_pins = session["clock_pins"]
+    instances = session["instances"]
+    pins = session["pins"]
+    behind = defaultdict(list)
+    for instance, kind in level.kind.items():
+        if kind == "flop":
+            behind[level.gate_of.get(instance)].append(instance)
+    for gate in sorted(instance for instance, kind in level.kind.items() if kind == "gate"):
+        edges = pins[(gate, "CLK")][1]
+        rows.append(gate_row(gate, behind[gate], clock_pins, pins[(gate, "GCLK")][1] / edges if edges else 0.0,
+                             mw(sum(sum(instances[cell][1:3]) for cell in tree_below(level, gate))),
+                             mw(sum(instances[gate][1:]))))
+    rows.append(gate_row(None, behind[None], clock_pins, 1.0, None, None))
+    return rows
+
+
+def gate_row(gate, flops, clock_pins, passed, tree, own):
+    enabled = [flop for flop in flops if ENABLE_FLOP.search(flop)]
+    return {"gate": gate, "flops": len(flops), "enable_flops": len(enabled), "passed": passed,
+            "clock_pins_mw": mw(sum(clock_pins[flop][1] for flop in flops)),
+            "enable_clock_pins_mw": mw(sum(clock_pins[flop][1] for flop in enabled)),
+            "tree_mw": tree, "gate_mw": own}
+
+
+def tree_below(level, instance):
+    found = []
+    stack = [instance]
+    while stack:
+        for child in level.below[stack.pop()]:
+            if child in level.tree:
+                found.append(child)
+                stack.append(child)
+    return found
+
+
+def gating_top(level, session):
+    clock_pins = session["clock_pins"]
+    flops = defaultdict(list)
+    for instance, kind in level.kind.items():
+        if kind == "flop":
+            flops[level.unit_by_name(instance) or "no unit in the name"].append(instance)
+    return {unit: gate_row(unit, members, clock_pins, 1.0, None, None) for unit, members in flops.items()}
+
+
+def state_holds(when, values):
+    """Whether a when condition of AND terms holds for pin values; None if it cannot be read."""
+    if re.search(r"[|()^+]", when):
+        return None
+    for term in when.split("&"):
+        term = term.strip()
+        inverted = term.startswith("!")
+        name = term.lstrip("!").strip()
+        if name not in values:
+            return None
+        if values[name] == inverted:
+            return False
+    return True
+
+
+def access_power(level, session, instance):
+    """Access power of an SRAM's ports whose selects share a net with their
+    write or read enable, counted per select cycle; None where no port does."""
+    view = level.graph.cell(instance)
+    connections = level.netlist.instances[instance][1]
+    pins = session["pins"]
+    seconds = session["duration"] * 1e-12
+    total, counted = 0.0, []
+    for port in ("A", "B"):
+        select = connections.get(f"{port}_MEN")
+        states = view.rise_energy.get(f"{port}_CLK")
+        if not select or not states or (instance, f"{port}_CLK") not in pins:
+            continue
+        values = {f"{port}_MEN": True}
+        for enable in ("WEN", "REN"):
+            net = connections.get(f"{port}_{enable}")
+            driver = level.graph.driver.get(net, ("", ""))[0]
+            cell = level.netlist.instances[driver][0] if driver else ""
+            if net == select:
+                values[f"{port}_{enable}"] = True
+            elif cell.startswith("sg13g2_tielo"):
+                values[f"{port}_{enable}"] = False
+            elif cell.startswith("sg13g2_tiehi"):
+                values[f"{port}_{enable}"] = True
+        energies = [energy for when, energy in states if when and state_holds(when, values)]
+        if len(values) != 3 or len(energies) != 1:
+            continue
+        share = pins[(instance, f"{port}_MEN")][0]
+        cycles = pins[(instance, f"{port}_CLK")][1] / 2
+        total += share * cycles / seconds * energies[0] * 1e-12
+        counted.append(port)
+    return (mw(total), counted) if counted else (None, [])
+
+
+def chip_selects(level, session, prefix=""):
+    rows = []
+    pins = session["pins"]
+    for instance, kind in sorted(level.kind.items()):
+        if kind != "sram":
+            continue
+        ports = {port: pins[(instance, f"{port}_MEN")][0] for port in ("A", "B")
+                 if (instance, f"{port}_MEN") in pins and (instance, f"{port}_CLK") in pins}
+        access, counted = access_power(level, session, instance)
+        rows.append({"sram": prefix + instance, "cell": level.netlist.instances[instance][0], "ports": ports,
+                     "power_mw": mw(sum(session["instances"][instance][1:])), "access_mw": access,
+                     "access_ports": counted})
+    return rows
+
+
+def total(values):
+    return sum(values[category] for category in CATEGORIES)
+
+
+def nonzero(table):
+    return {owner: values for owner, values in table.items() if abs(mw(total(values))) >= 0.0005}
+
+
+def write_tables(args, levels, inputs, sessions):
+    slice_level, top_level = levels["fdc_slice"], levels["fdc_top"]
+    own, top = sessions["fdc_slice workload"], sessions["fdc_top workload"]
+    partitions = sorted(instance for instance, kind in top_level.kind.items() if kind == "partition")
+    record = {"run": args.run, "inputs": {}, "levels": {"fdc_slice": {}, "fdc_top": {}}}
+    for name, files in inputs.items():
+        record["inputs"][name] = {key: f"{files[key]} (sha256 {digest(files[key])})"
+                                  for key in ("netlist", "def", "spef", "workload", "idle")}
+    signoff = {}
+    for name, path in (("fdc_slice", args.slice_report), ("fdc_top", args.top_report)):
+        if path and Path(path).is_file():
+            signoff[name] = json.loads(Path(path).read_text()).get("figures", {})
+
+    text = [f"Generated by ``scripts/power_breakdown.py`` for {args.run or 'an unnamed run'}. Power in mW at"
+            " typ_1p20V_25C in mode func, on parasitics extracted from each final DEF.", "", "Inputs:", ""]
+    for name, files in record["inputs"].items():
+        text += [f"- ``{name}`` {key}: ``{value}``" for key, value in files.items()]
+    text.append("")
+    header = ["Part"] + CATEGORY_TITLES + ["Total"]
+
+    # LEVELS BY KIND
+    slice_totals = totals(slice_level, own)
+    slice_idle = totals(slice_level, sessions["fdc_slice idle"])
+    top_own = totals(top_level, top)
+    top_idle = totals(top_level, sessions["fdc_top idle"])
+    in_place = {instance: totals(slice_level, sessions[f"{instance} in the top's workload run"])
+                for instance in args.inside}
+    in_place_idle = {instance: totals(slice_level, sessions[f"{instance} in the top's idle run"])
+                     for instance in args.inside}
+    own_bench_total = add((top_own, 1.0), (slice_totals, len(partitions)))
+    rows = [category_row("``fdc_slice``, own workload bench", slice_totals), category_row("``fdc_top`` cells", top_own)]
+    rows += [category_row(f"``{instance}`` in place", values) for instance, values in in_place.items()]
+    complete = len(in_place) == len(partitions) and partitions
+    if complete:
+        rows.append(category_row("``fdc_top``, partitions in place", add((top_own, 1.0),
+                                 *[(values, 1.0) for values in in_place.values()])))
+    rows.append(category_row(f"``fdc_top``, partitions as {len(partitions)} x own bench", own_bench_total))
+    text.append(rst_table("Power by kind, workload runs", header, rows))
+    record["levels"]["fdc_slice"].update(workload=slice_totals, idle=slice_idle)
+    record["levels"]["fdc_top"].update(workload_cells=top_own, idle_cells=top_idle, in_place=in_place,
+                                       in_place_idle=in_place_idle, total_own_bench=own_bench_total)
+
+    rows = []
+    for name, level, session in (("``fdc_slice``, own bench", slice_level, own), ("``fdc_top`` cells", top_level, top)):
+        detail = clock_detail(level, session)
+        rows.append([name] + [figure(mw(detail[key])) for key in ("tree", "gates", "flop_pins", "sram_pins")]
+                    + [figure(mw(sum(detail.values())))])
+        record["levels"][level.name]["clock_detail_mw"] = {key: mw(value) for key, value in detail.items()}
+    text.append(rst_table("Clock network in detail, workload runs", ["Part", "Tree buffers and inverters",
+                          "Clock gates", "Flop clock pins", "SRAM clock pins", "Clock network"], rows))
+
+    # CLOCK DOMAINS
+    rows = []
+    domains, _ = split_level(slice_level, own, domain_label(slice_level))
+    rows += [category_row(f"``fdc_slice`` {owner or 'no clock'}", values) for owner, values in
+             sorted(nonzero(domains).items(), key=lambda item: str(item[0]))]
+    domains, _ = split_level(top_level, top, domain_label(top_level))
+    partition_clocks = {top_level.sinks.get(instance) for instance in partitions}
+    for values in in_place.values():
+        for clock in partition_clocks:
+            domains[clock] = add((domains[clock], 1.0), (values, 1.0 / len(partition_clocks)))
+    rows += [category_row(f"``fdc_top`` {owner or 'no clock'}", values) for owner, values in
+             sorted(nonzero(domains).items(), key=lambda item: str(item[0]))]
+    text.append(rst_table("Power by clock domain, workload runs (top with its partitions in place)", header, rows))
+    record["levels"]["fdc_top"]["domains"] = {str(owner): values for owner, values in domains.items()}
+
+    # UNITS
+    units, rules = split_level(top_level, top, unit_label(top_level))
+    for instance, values in in_place.items():
+        units[instance] = add((units[instance], 1.0), (values, 1.0))
+    order = [unit for _, unit in TOP_UNITS if unit] + partitions
+    rows = [category_row(f"``{unit}``" if unit in partitions else unit, units[unit]) for unit in order if unit in units]
+    rows.append(category_row("unattributed", units.get(None, dict.fromkeys(CATEGORIES, 0.0))))
+    text.append(rst_table("Top by unit, workload run, partitions in place", header, rows))
+    rows = [[rule, figure(mw(power))] for rule, power in sorted(rules.items(), key=lambda item: -item[1])]
+    text.append(rst_table("How the power of the top's cells was placed on units", ["Rule", "Power"], rows))
+    for level in levels.values():
+        if level.clock_logic:
+            text.append(f"``{level.name}`` has {len(level.clock_logic)} cells on clock nets that are neither"
+                        f" buffers, inverters nor clock gates (first ``{sorted(level.clock_logic)[0]}``). Their"
+                        " power is placed as logic.\n")
+    record["levels"]["fdc_top"]["units"] = {str(unit): values for unit, values in units.items()}
+    record["levels"]["fdc_top"]["rules_mw"] = {rule: mw(power) for rule, power in rules.items()}
+
+    # GATING BOUNDS
+    flops = gating_top(top_level, top)
+    order = [unit for _, unit in TOP_UNITS if unit] + ["no unit in the name"]
+    rows = [[unit, str(flops[unit]["flops"]), str(flops[unit]["enable_flops"]), figure(flops[unit]["clock_pins_mw"]),
+             figure(flops[unit]["enable_clock_pins_mw"])] for unit in order if unit in flops]
+    rows.append(["all", str(sum(row["flops"] for row in flops.values())),
+                 str(sum(row["enable_flops"] for row in flops.values())),
+                 figure(sum(row["clock_pins_mw"] for row in flops.values())),
+                 figure(sum(row["enable_clock_pins_mw"] for row in flops.values()))])
+    text.append(rst_table("Top flops with an enable, workload run", ["Unit", "Flops", "With an enable",
+                          "Clock pins of all", "Clock pins of those with an enable"], rows))
+    record["levels"]["fdc_top"]["flops"] = flops
+
+    gates = gating_slice(slice_level, own)
+    rows = [[f"``{row['gate']}``" if row["gate"] else "ungated clock", str(row["flops"]), str(row["enable_flops"]),
+             figure(100 * row["passed"], 1), figure(row["clock_pins_mw"]), figure(row["enable_clock_pins_mw"]),
+             figure(row["tree_mw"]) if row["tree_mw"] is not None else "",
+             figure(row["gate_mw"]) if row["gate_mw"] is not None else ""] for row in gates]
+    text.append(rst_table("Partition flops behind each clock gate, own workload bench",
+                          ["Gate", "Flops", "With an enable", "Clock edges passed (%)", "Flop clock pins",
+                           "Clock pins of those with an enable", "Tree below the gate", "Gate cell"], rows))
+    record["levels"]["fdc_slice"]["gates"] = gates
+
+    # CHIP SELECTS
+    selects = [dict(row, run="partition, own bench") for row in chip_selects(slice_level, own)]
+    selects += [dict(row, run="top workload") for row in chip_selects(top_level, top)]
+    for instance in args.inside:
+        selects += [dict(row, run="top workload") for row in
+                    chip_selects(slice_level, sessions[f"{instance} in the top's workload run"], f"{instance}.")]
+    rows = [[f"``{row['sram']}``", row["run"], row["cell"].replace("RM_IHPSG13_", "").replace("_c2_bm_bist", ""),
+             figure(100 * row["ports"]["A"], 2) if "A" in row["ports"] else "",
+             figure(100 * row["ports"]["B"], 2) if "B" in row["ports"] else "", figure(row["power_mw"]),
+             figure(row["access_mw"]) + f" ({', '.join(row['access_ports'])})" if row["access_mw"] is not None
+             else "not counted"] for row in selects]
+    text.append(rst_table("SRAM chip selects, share of the run's clock cycles", ["SRAM", "Run", "Macro",
+                          "Port A select (%)", "Port B select (%)", "Timer's power",
+                          "Access power per select cycle (ports)"], rows))
+    record["srams"] = selects
+
+    # IDLE
+    rows = [category_row("``fdc_slice``, own idle bench", slice_idle), category_row("``fdc_top`` cells", top_idle)]
+    rows += [category_row(f"``{instance}`` in place", values) for instance, values in in_place_idle.items()]
+    if complete:
+        rows.append(category_row("``fdc_top``, partitions in place", add((top_idle, 1.0),
+                                 *[(values, 1.0) for values in in_place_idle.values()])))
+    rows.append(category_row(f"``fdc_top``, partitions as {len(partitions)} x own idle bench",
+                             add((top_idle, 1.0), (slice_idle, len(partitions)))))
+    text.append(rst_table("Idle: clocks running, configured, acquisition stopped", header, rows))
+
+    # SIGN-OFF AND THE SECOND TIMER
+    rows = []
+    for name, session, mine in (("fdc_slice", own, total(slice_totals)), ("fdc_top", top, total(own_bench_total))):
+        theirs = signoff.get(name, {}).get("power_mw")
+        groups = session["groups"]
+        rows.append([f"``{name}``", figure(mw(mine)), figure(theirs) if theirs is not None else "not read",
+                     figure(100 * (mw(mine) - theirs) / theirs, 2) if theirs else "",
+                     " / ".join(figure(mw(groups[group][3])) for group in ("Sequential", "Combinational", "Clock",
+                                                                           "Macro")),
+                     " / ".join(figure(signoff[name][key]) if key in signoff.get(name, {}) else "?" for key in
+                                ("sequential_power_mw", "combinational_power_mw", "clock_power_mw",
+                                 "macro_power_mw"))])
+        record["levels"][name]["signoff_power_mw"] = theirs
+        record["levels"][name]["timer_groups_mw"] = {group: mw(values[3]) for group, values in groups.items()}
+    text.append(rst_table("Against sign-off's figure (the top with its partitions as 4 x own bench)",
+                          ["Level", "This run", "Sign-off", "Difference (%)",
+                           "Timer's groups: sequential / combinational / clock / macro",
+                           "Sign-off's groups"], rows))
+
+    rows = []
+    for name, level in (("fdc_slice", slice_level), ("fdc_top", top_level)):
+        for run in ("workload", "idle"):
+            check = sessions.get(f"{name} {run}, second timer")
+            if not check:
+                continue
+            main_session = sessions[f"{name} {run}"]
+            mine, second = clock_detail(level, main_session), clock_detail(level, check)
+            rows.append([f"``{name}``" + (" cells" if name == "fdc_top" else "") + f", {run}",
+                         figure(mw(main_session["groups"]["Total"][3])), figure(mw(check["groups"]["Total"][3])),
+                         figure(mw(mine["flop_pins"])), figure(mw(second["flop_pins"]))])
+            record["levels"][name][f"second_timer_{run}_mw"] = mw(check["groups"]["Total"][3])
+    if rows:
+        text.append(rst_table("The router's timer on the same inputs and activity",
+                              ["Level and run", "Total", "Total, router's timer", "Flop clock pins",
+                               "Flop clock pins, router's timer"], rows))
+
+    rows = [[name, str(session["annotated"]), str(session["unannotated"])]
+            for name, session in sorted(sessions.items())]
+    text.append(rst_table("Pins with activity", ["Analysis", "Annotated", "Without activity"], rows))
+    record["annotation"] = {name: [session["annotated"], session["unannotated"]] for name, session in sessions.items()}
+    return "\n".join(text), record
+
+
+if __name__ == "__main__":
+    sys.exit(main())
