@@ -27,18 +27,3 @@ fdc_top,setup_slack_ns,0.146469
 fdc_top,synth_cells,17463
 fdc_top,timed_endpoints,19044
 fdc_top,wire_length_um,2.3502e+06
-fdc_top_eco,bench_cycles,35283
-fdc_top_eco,bench_lines_lost,0
-fdc_top_eco,cell_area_um2,416091
-fdc_top_eco,core_area_um2,9.44548e+06
-fdc_top_eco,die_area_um2,9.48858e+06
-fdc_top_eco,excepted_endpoints,4708
-fdc_top_eco,exceptions,6
-fdc_top_eco,hold_slack_ns,0.104986
-fdc_top_eco,max_delays_ns,7.8
-fdc_top_eco,period_ns,7.843
-fdc_top_eco,power_mw,131.399
-fdc_top_eco,setup_slack_ns,0.168638
-fdc_top_eco,synth_cells,18244
-fdc_top_eco,timed_endpoints,19416
-fdc_top_eco,wire_length_um,2.48282e+06
