@@ -85,6 +85,7 @@
       "+test=filter",
       "+test=filter_stall",
       "+test=filter_resets",
+      "+test=long",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },

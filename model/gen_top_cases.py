@@ -26,6 +26,7 @@ CAM_RESET_STATUS = 4
 CORE_PERIOD = 7.843
 CAMERA_PERIOD = 10.0
 FRACTION_WAIT = 32      # core cycles from a trigger to the first beat in the core
+LINE_PERIOD = 658       # core cycles of a full burst and its 4 idle camera cycles, rounded up
 
 
 # GAINS AND IMAGES
@@ -119,6 +120,12 @@ def make_images():
     # minimum run length probes 30-44
     for name in FILTER_IMAGES:
         images.append(filter_image(name))
+
+    # queue probes 45-76
+    for min_run in QUEUE_MIN_RUNS:
+        for crowded in range(4):
+            for parity in range(2):
+                images.append(queue_image(min_run, crowded, parity))
     return images
 
 
@@ -200,6 +207,33 @@ def filter_image(name):
 
 def filter_index(name):
     return 30 + FILTER_IMAGES.index(name)
+
+
+# QUEUE PROBES
+# A removed run never takes a queue entry. In one slice, inclusions of one
+# column on every other column close a run at each pair on one encoder port,
+# all below MIN_RUN. The other three slices hold runs of exactly MIN_RUN, one
+# column apart, which are kept. Up to MIN_RUN 16 they ask more of the record
+# stage than its one run a cycle, so a queue that also took the short runs
+# would overflow and refuse runs, while a correct one never sees them.
+QUEUE_MIN_RUNS = [4, 8, 16, 32]
+
+
+def queue_image(min_run, crowded, parity):
+    image = flat(700)
+    for s in range(4):
+        base = SLICE_COLUMNS * s
+        if s == crowded:
+            for c in range(2 + parity, SLICE_COLUMNS - 2, 2):
+                image[base + c] = 180
+        else:
+            for c in range(2, SLICE_COLUMNS - 2 - min_run, min_run + 1):
+                patch(image, base + c, min_run, 180)
+    return image
+
+
+def queue_index(min_run, crowded, parity):
+    return 45 + 8 * QUEUE_MIN_RUNS.index(min_run) + 2 * crowded + parity
 
 
 def sparse_columns():
@@ -399,8 +433,28 @@ def filter_entry(min_run, removed):
             | (int(min_run.at is not None) << 32) | ((min_run.at or 0) << 24) | removed)
 
 
+def queue_runs(index):
+    min_run = QUEUE_MIN_RUNS[(index - 45) // 8]
+    crowded = (index - 45) % 8 // 2
+    parity = (index - 45) % 2
+    runs = []
+    for s in range(4):
+        base = SLICE_COLUMNS * s
+        if s == crowded:
+            runs.extend((3, base + c, 1) for c in range(2 + parity, SLICE_COLUMNS - 2, 2))
+        else:
+            runs.extend((3, base + c, min_run)
+                        for c in range(2, SLICE_COLUMNS - 2 - min_run, min_run + 1))
+    return runs
+
+
 def check_designed(name, line, runs):
     """Each probe line must hold the runs that it was drawn for."""
+    if line["image"] >= 45:
+        if sorted(runs) != sorted(queue_runs(line["image"])):
+            raise SystemExit("%s: line %d is not the queue probe it was drawn for"
+                             % (name, line["number"]))
+        return
     wanted = PROBE_RUNS.get(FILTER_IMAGES[line["image"] - 30] if line["image"] >= 30 else "", [])
     missing = [run for run in wanted if run not in runs]
     if missing:
@@ -419,6 +473,7 @@ def write_test(name, acquisitions, weight_sets, period, window, latency, images,
     runs = []
     blocks = {}
     summary = []
+    counts = []
     for index, acquisition in enumerate(acquisitions):
         lines = expected_lines(acquisition, images, gains, weight_sets, period)
         scenario.append((1 << 60) | (index << 52) | (len(acquisition.triggers) << 32)
@@ -448,12 +503,15 @@ def write_test(name, acquisitions, weight_sets, period, window, latency, images,
                                | (variant << 37) | (len(key) << 24) | blocks[key])
             summary.append((index, line["number"], line["invalid"], line["fractions"],
                             [len(v) for v in line["variants"]], line["removed"]))
+            counts.append((index << 56) | (line["number"] << 40) | line["removed"])
         if len(weight_sets) > 1:
             for line in lines:
                 if line["variants"][0] == line["variants"][1]:
                     raise SystemExit("%s: line %d is the same under both weight sets"
                                      % (name, line["number"]))
     scenario.append(0xE << 60)
+    if any(acquisition.min_run for acquisition in acquisitions):
+        write_hex(os.path.join(folder, "counts.hex"), counts, 16)
     write_hex(os.path.join(folder, "scenario.hex"), scenario, 16)
     write_hex(os.path.join(folder, "lines.hex"), entries, 16)
     write_hex(os.path.join(folder, "runs.hex"), runs, 16)
@@ -581,6 +639,19 @@ def main():
         Acquisition(probe(14, edges), min_run=MinRun(8, during=30, at=10)),
         Acquisition(probe(9, edges), min_run=MinRun(8)),
     ], [FILTER], 1000, 300, 60, images, gains)
+
+    # A long acquisition at the camera's full line rate, every group a label
+    # line of alternating labels, so that line numbers reach 128 and the drop
+    # and filter counts pass bit 15. DF(2) is a burst of one beat. Then queue
+    # overflow at larger MIN_RUN, one label line for each crowded slice and port.
+    groups = 129
+    alternating = cycle_images(3 * groups + 2, [12], [13], [14])
+    alternating[7] = dict(alternating[7], action=SHORT, beats=1)
+    queues = [Acquisition(cycle_images(26, [12], [15], [queue_index(min_run, s, p)
+                                                       for s in range(4) for p in range(2)]),
+                          min_run=MinRun(min_run)) for min_run in QUEUE_MIN_RUNS]
+    write_test("long", [Acquisition(alternating, min_run=MinRun(0, during=2, at=73))] + queues,
+               [FILTER], LINE_PERIOD, 300, 30, images, gains)
 
     # one label line an acquisition, for the counter preloads
     write_test("filter_preload", [Acquisition(probe(5, ["edges_a"]), min_run=MinRun(8))] * 5,

@@ -33,6 +33,7 @@ module fdc_top_sink (
   longint      dropped_total = 0;
   longint      records = 0;
   longint      acquisition_dropped = 0;
+  event        line_taken;
 
   bit verbose = $test$plusargs("verbose");
 
@@ -217,6 +218,7 @@ module fdc_top_sink (
     dropped_total += dropped;
     acquisition_dropped += dropped;
     last_line = line;
+    -> line_taken;
   endfunction
 
   // READY PATTERN

@@ -344,6 +344,68 @@ module fdc_top_tb;
     ahb_locked = 0;
   endtask
 
+  task automatic ahb_wait_ready(string what);
+    int wait_states;
+    wait_states = 0;
+    do begin
+      ahb_edge();
+      wait_states++;
+      if (wait_states == 2000) begin
+        fail($sformatf("%s has no response after %0d wait states", what, wait_states));
+        finish();
+      end
+    end while (!sampled_hreadyout);
+  endtask
+
+  // A write whose data phase is the address phase of a read, so the read's
+  // data phase directly follows the write's. HWDATA changes as soon as the
+  // write's data phase ends.
+  task automatic ahb_write_read(input logic [15:0] write_address, input logic [31:0] wdata,
+                                input logic [2:0] size, input logic [15:0] read_address,
+                                output bit write_error, output logic [31:0] rdata,
+                                output bit read_error);
+    ahb_lock();
+    ahb_edge();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'd2;
+    ahb_haddr = write_address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = size;
+    ahb_hburst = 3'd0;
+    ahb_wait_ready($sformatf("write %04x", write_address));
+    ahb_accept_time = $realtime;
+    -> ahb_accepted;
+    ahb_hwdata = wdata;
+    ahb_haddr = read_address;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_wait_ready($sformatf("write %04x", write_address));
+    write_error = sampled_hresp;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'd0;
+    ahb_hwdata = ~wdata;
+    ahb_wait_ready($sformatf("read %04x after a write", read_address));
+    read_error = sampled_hresp;
+    rdata = sampled_hrdata;
+    ahb_locked = 0;
+  endtask
+
+  task automatic check_write_read(input logic [15:0] write_address, input logic [31:0] wdata,
+                                  input logic [15:0] read_address, input logic [31:0] expected,
+                                  input string name);
+    logic [31:0] rdata;
+    bit write_error;
+    bit read_error;
+    ahb_write_read(write_address, wdata, 3'd2, read_address, write_error, rdata, read_error);
+    if (write_error)
+      fail($sformatf("write %04x = %08x before a read: ERROR", write_address, wdata));
+    if (read_error)
+      fail($sformatf("read %04x in the data phase after a write: ERROR", read_address));
+    else if (rdata !== expected)
+      fail($sformatf("%s (%04x) reads %08x right after a write to %04x, expected %08x", name,
+                     read_address, rdata, write_address, expected));
+  endtask
+
   // AHB RESPONSE RULES
   logic previous_first_error = 1'b0;
   int   release_edges = 2;
@@ -387,6 +449,9 @@ module fdc_top_tb;
   int          commit_trigger = 0;
   int          acquisition_count = 0;
   int          acquisition_entry [16];
+  int          reads_after_writes = 0;  // 1 starts check_reads_after_writes, which sets 2
+  int          long_state = 0;      // the same for test_long
+  int          silent_shadows = 0;  // the same for write_silent_shadows
 
   function automatic logic [15:0] gain_address(int column);
     return GAINS + 16'(column / 1024 * 'h1000) + 16'(column % 1024 * 4);
@@ -910,6 +975,8 @@ module fdc_top_tb;
           core_cycles(100);
         end
         expect_read(COMMIT, 32'd0, "COMMIT pending after the next label line");
+        silent_shadows = 1;
+        wait (silent_shadows == 2);
       end
     join
     $display("FIGURE lines_lost %0d", sink.lines_lost + sink.lines_with_drops);
@@ -1135,6 +1202,11 @@ module fdc_top_tb;
     free_running = 0;
     free_beats = 512;
 
+    // These checks run in a process of their own. Verilator inlines every task
+    // that the main process calls, and its compile time grows fast with size.
+    reads_after_writes = 1;
+    wait (reads_after_writes == 2);
+
     // broadcast weights, seen in the labels of every slice
     load_gains(1);
     write_weights(0, 1);
@@ -1284,6 +1356,135 @@ module fdc_top_tb;
     configure(period, window);
     run_acquisition(1);
   endtask
+
+  // READS AFTER WRITES
+
+  task automatic check_reads_after_writes();
+    logic [31:0] data;
+    logic [31:0] registers [9];
+
+    // reads in the data phase right after a write, to the same register and to another
+    web_mode = 8'h00;
+    core_cycles(8);
+    ahb_read(POSITION, data);
+    configure(period, window);
+    begin
+      logic [15:0] writes [$];
+      logic [31:0] wdata [$];
+      logic [15:0] reads [$];
+      logic [31:0] expected [$];
+      writes = '{TRIG_PERIOD, CAM_WINDOW, MIN_RUN, MIN_RUN, TRIG_PERIOD, CAM_WINDOW, CTRL, STATUS,
+                 POSITION, LINE_COUNT, DROP_COUNT, FILTER_COUNT, FILTER_COUNT, CAM_WINDOW};
+      wdata = '{32'h5A5A_C3E1, 32'hA5A5_3C1E, 32'hFFFF_E5A3, 32'h0000_1A5C, 32'h0000_3C1F,
+                32'h0000_C3E0, 32'd0, 32'd7, '1, '1, '1, '1, '1, 32'd0};
+      reads = '{TRIG_PERIOD, CAM_WINDOW, MIN_RUN, TRIG_PERIOD, CAM_WINDOW, MIN_RUN, CTRL, STATUS,
+                POSITION, LINE_COUNT, DROP_COUNT, FILTER_COUNT, CAM_WINDOW, POSITION};
+      expected = '{32'h0000_C3E1, 32'h0000_3C1E, 32'h0000_05A3, 32'h0000_C3E1, 32'h0000_3C1E,
+                   32'h0000_1A5C, 32'd0, 32'd0, data, 32'd0, 32'd0, 32'd0, 32'h0000_C3E0, data};
+
+      // every partition register, then each written and the next one read
+      for (int i = 0; i < 9; i++) begin
+        registers[i] = 32'h9E37_79B9 * (i + 3);
+        writes.push_back(PARTITION + 16'((i < 6 ? i : i + 2) * 4));
+        wdata.push_back(registers[i]);
+        reads.push_back(writes[$]);
+        expected.push_back(register_value(i, registers[i]));
+      end
+      for (int i = 0; i < 9; i++) begin
+        int next;
+        next = (i + 1) % 9;
+        writes.push_back(PARTITION + 16'((i < 6 ? i : i + 2) * 4));
+        wdata.push_back(~registers[i]);
+        reads.push_back(PARTITION + 16'((next < 6 ? next : next + 2) * 4));
+        expected.push_back(register_value(next, next == 0 ? ~registers[0] : registers[next]));
+      end
+      writes.push_back(COMMIT);
+      wdata.push_back(32'd1);
+      reads.push_back(COMMIT);
+      expected.push_back(32'd1);
+
+      // a gain in each slice, then each written and the next slice's read
+      for (int s = 0; s < 4; s++) begin
+        writes.push_back(gain_address(s * 1024 + 300 + s));
+        wdata.push_back(32'hC000_0000 | 32'h0101_0101 << s);
+        reads.push_back(writes[$]);
+        expected.push_back(32'h0101_0101 << s);
+      end
+      for (int s = 0; s < 4; s++) begin
+        writes.push_back(gain_address(s * 1024 + 300 + s));
+        wdata.push_back(32'h1234_5678 ^ 32'(s));
+        reads.push_back(gain_address((s + 1) % 4 * 1024 + 300 + (s + 1) % 4));
+        expected.push_back(s == 3 ? 32'h1234_5678 : 32'h0101_0101 << (s + 1));
+      end
+      writes.push_back(TRIG_PERIOD);
+      wdata.push_back(32'h0000_0040);
+      reads.push_back(gain_address(1024 + 301));
+      expected.push_back(32'h1234_5679);
+      writes.push_back(gain_address(1024 + 301));
+      wdata.push_back(32'd0);
+      reads.push_back(TRIG_PERIOD);
+      expected.push_back(32'h0000_0040);
+
+      foreach (writes[i])
+        check_write_read(writes[i], wdata[i], reads[i], expected[i], "read after a write");
+    end
+
+    // refused transfers, each with a read in the second cycle of its ERROR response
+    begin
+      logic [15:0] refused [4];
+      logic [2:0]  sizes [4];
+      bit          write_error;
+      bit          read_error;
+      refused = '{TRIG_PERIOD, 16'h0024, 16'h100A, 16'h1018};
+      sizes = '{3'd1, 3'd2, 3'd2, 3'd2};
+      foreach (refused[i]) begin
+        ahb_write_read(refused[i], 32'hFFFF_FFFF, sizes[i], i % 2 ? TRIG_PERIOD : MIN_RUN,
+                       write_error, data, read_error);
+        if (!write_error)
+          fail($sformatf("write %04x size %0d gives OKAY, expected ERROR", refused[i], sizes[i]));
+        if (read_error || data !== (i % 2 ? 32'h0000_0040 : 32'h0000_1A5C))
+          fail($sformatf("read %04x after a refused write gives %08x%s",
+                         i % 2 ? TRIG_PERIOD : MIN_RUN, data, read_error ? ", ERROR" : ""));
+      end
+    end
+    check_write_read(MIN_RUN, 32'd0, MIN_RUN, 32'd0, "MIN_RUN cleared");
+
+    // CTRL, and STATUS cleared with a set bit, the set bit cleared last
+    configure(period, window);
+    check_write_read(CTRL, 32'd1, CTRL, 32'd1, "CTRL");
+    check_write_read(CTRL, 32'd0, CTRL, 32'd0, "CTRL");
+    free_running = 1;
+    start_acquisition();
+    core_cycles(100);
+    pulse_reset(2, 100.0);
+    core_cycles(10);
+    free_running = 0;
+    check_write_read(STATUS, 32'd3, STATUS, 32'd4, "STATUS");
+    check_write_read(STATUS, 32'd4, STATUS, 32'd0, "STATUS");
+    expect_read(CTRL, 32'd0, "CTRL after a camera reset");
+    web_mode = 8'h40;
+  endtask
+
+  initial begin
+    wait (reads_after_writes == 1);
+    check_reads_after_writes();
+    reads_after_writes = 2;
+  end
+
+  // Shadows written without a COMMIT never reach the labels. This set would
+  // leave every pixel background, and the label lines that follow must keep
+  // the committed one.
+  task automatic write_silent_shadows();
+    for (int i = 0; i < 9; i++)
+      ahb_write(PARTITION + 16'((i < 6 ? i : i + 2) * 4), i < 6 ? 32'd0 : 32'h0003_FFFF);
+    expect_read(COMMIT, 32'd0, "COMMIT after shadow writes alone");
+  endtask
+
+  initial begin
+    wait (silent_shadows == 1);
+    write_silent_shadows();
+    silent_shadows = 2;
+  end
 
   // MINIMUM RUN LENGTH TESTS
   function automatic int scenario_lines();
@@ -1478,6 +1679,61 @@ module fdc_top_tb;
       fail($sformatf("%0d of 4 preloads made", preloads_done));
   endtask
 
+  // LONG ACQUISITION
+  // Once a LINE record is out, the counters hold all of its line and none of
+  // the next label line, whose labels start about two trigger periods later.
+  bit          follow_counts = 0;
+  int          counts_checked = 0;
+  logic [63:0] counts [4096];
+
+  task automatic check_counts(int line);
+    longint removed;
+    removed = 0;
+    for (int i = 0; i < 4096 && counts[i] !== '1; i++)
+      if (int'(counts[i][63:56]) == scenario_acquisition && int'(counts[i][55:40]) <= line)
+        removed += longint'(counts[i][23:0]);
+    expect_read(LINE_COUNT, 32'(sink.model_lines(-1, line)), $sformatf("LINE_COUNT after line %0d", line));
+    expect_read(DROP_COUNT, 32'(sink.acquisition_dropped), $sformatf("DROP_COUNT after line %0d", line));
+    expect_read(FILTER_COUNT, saturated(removed), $sformatf("FILTER_COUNT after line %0d", line));
+    counts_checked++;
+  endtask
+
+  initial begin
+    wait (long_state == 1);
+    test_long();
+    long_state = 2;
+  end
+
+  initial forever begin
+    @(sink.line_taken);
+    if (follow_counts && scenario_acquisition >= 0)
+      check_counts(sink.last_line);
+  end
+
+  task automatic test_long();
+    foreach (counts[i])
+      counts[i] = '1;
+    $readmemh({folder, "/counts.hex"}, counts);
+    if (counts[0] === '1) begin
+      fail({"no counts.hex in ", folder});
+      finish();
+    end
+    load_gains(0);
+    write_weights(0, 1);
+    configure(period, window);
+    stall = 2'd0;
+    follow_counts = 1;
+    for (int a = 0; a < acquisition_count; a++)
+      run_acquisition(a);
+    follow_counts = 0;
+    if (sink.lines_lost != 0)
+      fail($sformatf("%0d label lines lost", sink.lines_lost));
+    if (sink.lines_checked != scenario_lines())
+      fail($sformatf("%0d of %0d label lines checked", sink.lines_checked, scenario_lines()));
+    if (counts_checked != scenario_lines())
+      fail($sformatf("counters read after %0d of %0d label lines", counts_checked, scenario_lines()));
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1506,6 +1762,10 @@ module fdc_top_tb;
       "filter_stall": test_filter_stall();
       "filter_resets": test_filter_resets();
       "filter_preload": test_filter_preload();
+      "long": begin
+        long_state = 1;
+        wait (long_state == 2);
+      end
       "resets": begin
         check_reset_values();
         test_resets();
@@ -1519,6 +1779,8 @@ module fdc_top_tb;
   // WATCHDOG
   initial begin
     #4ms;
+    if ($test$plusargs("test=long"))
+      #4ms;
     fail("watchdog");
     finish();
   end

@@ -1,0 +1,327 @@
+Top testbench against five mutant draws
+=======================================
+
+The sign-off command's mutant check draws 30 mutants over all modules of
+``fdc_top``, the partitions included, and 20 more in control logic. The bars
+are 85% of all (26 of 30) and 70% of control (14 of 20). Release 1.1 passed
+at the default draw and at seed 5, and failed at seeds 7 (80%) and 3 (63%),
+because no test reached label line 32, no check read ``ahb_hrdata`` right
+after a write, and the queue-side filter was judged only where the run
+queues overflow at ``MIN_RUN`` 2 and 3.
+
+We added one bench run and extended two, then ran the check at the default
+draw and at seeds 3, 5, 7 and 11. The RTL did not change. The runs used
+the working tree while the main line moved from ``47af153`` to
+``0f1ef38``, whose commits change no RTL, bench or vector file of the top.
+
+New tests
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - What it reaches
+   * - ``long`` (new)
+     - One acquisition of 389 triggers at ``TRIG_PERIOD`` 658, every group a
+       label line of alternating labels (4,096 runs of one column), DF(2) a
+       burst of one beat. ``MIN_RUN`` is 0 for label lines 0 to 23 and 2
+       from line 24 on. After each LINE record the bench reads
+       ``LINE_COUNT``, ``DROP_COUNT`` and ``FILTER_COUNT`` and compares them
+       with the model. Four more acquisitions of queue probes follow, at
+       ``MIN_RUN`` 4, 8, 16 and 32.
+     - Line numbers 0 to 128 in the records (bits 0 to 7), ``LINE_COUNT``
+       up to 128, ``DROP_COUNT`` past 65,536 after line 20 (about 3,400
+       refused runs a line), ``FILTER_COUNT`` up to 430,080 (bits 12 to 18
+       at line ends), a burst whose first beat is also its last.
+   * - ``ahb`` (extended)
+     - A read in the data phase that directly follows a write's data phase,
+       for every register (same register and another one, every partition
+       register, a gain in each slice), a read in the second cycle of an
+       ERROR response, and ``STATUS`` cleared in two writes after a camera
+       reset has set ``CAM_RESET``. ``HWDATA`` changes as soon as the
+       write's data phase ends.
+     - The slave's pipelined address phase, including the one taken in an
+       ERROR response's second cycle, and ``ahb_hrdata`` right after every
+       kind of write.
+   * - ``workload`` (extended)
+     - After the committed set has been loaded, a set that would leave every
+       pixel background is written to the shadows without a COMMIT. The
+       seven label lines that follow must keep the committed labels, and
+       COMMIT must read 0.
+     - A load of the shadows that the note does not allow (a pending flag
+       left set, a weight group clocked without its load).
+
+Why 658 cycles
+~~~~~~~~~~~~~~
+
+A label line needs BF(n), DF(n), TR(n) and BF(n+1) as complete lines
+(interface note, section Classify rule). A complete burst is 512 beats and
+at least 4 idle camera cycles, 5,160 ns or 657.9 core cycles, so a shorter
+period pushes every complete burst later until one leaves its window. Short
+lines are faster: a one-beat line is padded at one pair a cycle, and a
+period of about 550 cycles would carry it. But a group of short lines is no
+label line, so it adds nothing to ``LINE_COUNT``, ``DROP_COUNT`` or
+``FILTER_COUNT``, and at 658 cycles every group counts. The run keeps one
+one-beat line, DF(2), which makes line 1 an invalid label line and leaves
+line 2 out of the numbers.
+
+Queue probes
+~~~~~~~~~~~~
+
+A run removed by ``MIN_RUN`` never takes a queue entry. A queue-side
+comparison that is too lenient lets short runs into one queue, and the
+record stage removes them again, so it shows only when that queue
+overflows and refuses a run. One queue alone never overflows: a port closes
+at most one run per pair, 0.78 a cycle at the camera's pace, and the
+arbiter pops one run a cycle. It overflows when the other three queues take
+their share of the pops. In each probe line one slice has an inclusion on
+every other column (one run of one column per pair, all on one encoder
+port) and the other three slices hold runs of exactly ``MIN_RUN`` columns,
+one column apart, which are kept. Eight lines per ``MIN_RUN`` cover each
+slice and port. The correct RTL refuses no run in these lines.
+
+A copy of the run merger with a comparator made lenient in one slice and
+port (``build/tb_top/mut``, threshold bit 2, 3, 4 or 5 cleared) failed the
+``long`` run at ``MIN_RUN`` 4, 8 and 16, with ``FILTER_COUNT`` short of the
+model after the first probe line of that slice, and passed at 32. At 32 the
+kept runs of three slices take 0.14 pops a cycle, and 0.86 is left for the
+crowded queue, more than its 0.78. So a lenient comparison on threshold
+bits 5 to 12 cannot show at ``MIN_RUN`` 32 or above, and at 4,096 nothing
+inside a slice is kept at all. The ``MIN_RUN`` 32 acquisition stays in the
+run as a check of the correct result.
+
+The same copy also showed the new counter checks failing: a line number bit
+5, 6 or 7 cleared, a ``LINE_COUNT`` bit 5, 6 or 7 cleared, ``DROP_COUNT`` bit
+16 and ``FILTER_COUNT`` bits 17 and 18 cleared each failed the ``long`` run,
+and a test folder without ``counts.hex`` (``build/tb_top/nocounts``) failed
+it at once. The read-after-write checks failed on mutants of the sign-off
+draws, for example "read after a write (1000) reads 00000000 right after a
+write to 1000".
+
+Bench time and coverage
+-----------------------
+
+Run ``build/tb_top/bench2`` (``--only bench,coverage``) passed 17 of 17
+bench items. The runs took 28.9 s of simulation together, against 20.1 s
+before (``build/tb_top/bench_base``). The figures move by about 20% with the
+machine's load: the same ``long`` run took 5.6 s in ``build/tb_top/bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Wall time (s)
+   * - workload
+     - 1 ms
+     - 2.20
+   * - framing
+     - 1 ms
+     - 2.78
+   * - resets
+     - 716 us
+     - 1.26
+   * - ahb
+     - 197 us
+     - 0.31
+   * - dma_stall
+     - 1 ms
+     - 2.72
+   * - web
+     - 943 us
+     - 2.06
+   * - banks
+     - 897 us
+     - 1.46
+   * - filter
+     - 2 ms
+     - 3.28
+   * - filter_stall
+     - 2 ms
+     - 2.97
+   * - filter_resets
+     - 1 ms
+     - 2.34
+   * - long
+     - 3 ms
+     - 6.80
+   * - resets, random start
+     - 716 us
+     - 1.50
+
+Coverage is 99.648% of lines (1,417 of 1,422, unchanged) and 98.818% of
+branches (585 of 592, from 98.649%). The one-beat burst covers the slicer's
+move from IDLE to PAD.
+
+Mutant draws
+------------
+
+Each draw wrote its own folder under ``build/tb_top/``. The command was
+``signoff run signoff/fdc_top.toml --only mutants --out build/tb_top/<folder> --seed <N> -j 4``,
+with no ``--seed`` for the default draw. The first five ran with the
+``long`` and ``ahb`` changes, before the ``workload`` change. Seeds 5 and 3,
+whose survivors the ``workload`` change answers, ran again after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Folder
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Verdict
+   * - default
+     - ``mutants_seed_default``
+     - 27 of 30, 90%
+     - 18 of 20, 90%
+     - pass
+   * - seed 3
+     - ``mutants_seed3``
+     - 20 of 30, 66.7%
+     - 19 of 20, 95%
+     - fails the bar for all modules
+   * - seed 5
+     - ``mutants_seed5``
+     - 29 of 30, 96.7%
+     - 20 of 20, 100%
+     - pass
+   * - seed 7
+     - ``mutants_seed7``
+     - 24 of 30, 80%
+     - 19 of 20, 95%
+     - fails the bar for all modules
+   * - seed 11
+     - ``mutants_seed11``
+     - 26 of 30, 86.7%
+     - 18 of 20, 90%
+     - pass
+   * - seed 3, again
+     - ``mutants_seed3_b``
+     - 22 of 30, 73.3%
+     - 19 of 20, 95%
+     - fails the bar for all modules
+   * - seed 5, again
+     - ``mutants_seed5_b``
+     - 30 of 30, 100%
+     - 20 of 20, 100%
+     - pass
+
+Seeds 3 and 7 are still below the bar for all modules. Seed 3 needs four
+more catches and seed 7 two. Their survivors are listed below, most in
+release 1.0 logic and in the partitions. At seed 3 the ``long`` run alone
+caught ``rec_tdata[5]`` stuck at 0 (mutant 13), which no run reached
+before.
+
+Survivors
+---------
+
+Each survivor is either answered by a new test, out of reach of the
+interface note, with the reason, or reachable by a test that was not written
+in this session. The numbers are those of the draw's ``mutants.csv``.
+
+Answered by the ``workload`` change, in the second runs of seeds 5 and 3:
+
+- Seed 5 5: slice 2's pending flag never cleared by a load, so every later
+  label line loads the shadows again.
+- Seed 3 14: ``commit_acked`` set at every transfer start in slice 3.
+- Seed 3 19: the clock gate of slice 1's first weight group forced on, so
+  those weights follow the shadows without a COMMIT.
+
+Out of reach:
+
+- Default 14 and seed 11 18: a clock inverted at a clock gate's or a RAM's
+  clock pin in a partition. With zero-delay models the flops and the RAM
+  see the same values half a cycle earlier, because the top holds the
+  request fields and the pixel stream steady across that half cycle.
+- Default 24 and 106, seed 3 12: a line buffer's bank choice at a line's
+  first pair. The stored line reads the same as long as every line is 512
+  pairs, which the partition always receives.
+- Default 26: ``fraction_valid`` not cleared at a DF trigger. A stale flag
+  carries the previous DF's trigger index, three apart modulo 8, so the
+  index compare refuses it.
+- Default 93: the tag fields of a line reloaded in every cycle. The slicer
+  holds ``pix_tag`` for the whole line.
+- Seed 3 0: ``line_done`` stuck at 1 in ``label_invalid``. The flag is read
+  only in the cycle of ``label_last``, in which ``line_done`` is 1.
+- Seed 3 2: the camera reset synchronizer's first stage stuck at 1. The
+  camera domain leaves its reset one cycle earlier, which the note does not
+  time.
+- Seed 3 11: bit 16 of the count at a trigger stuck at 1. It cancels in
+  every position difference unless the encoder passes 65,536 steps between
+  two brackets, over a million core cycles at the fastest step in the
+  tests.
+- Seed 3 15: ``ahb_hrdata`` loaded in every cycle. It then changes during
+  writes and between transfers, where AHB-Lite leaves HRDATA undefined, and
+  a read's data phase still ends with the right word.
+- Seed 3 16: camera beats taken while the core is in reset. The camera side
+  sees the end of the core reset through a synchronizer, and the mutant
+  takes one beat one cycle earlier, which the note does not time.
+- Seed 3 22: the acknowledge synchronizer's second flop not reset. The
+  slave holds ``ahb_hreadyout`` low for two edges after its reset, by
+  which time the stale value has left the synchronizer.
+- Seed 3 96: the merger's line number reloaded in every cycle but the
+  first pair's. The slicer changes it only at the next label line's first
+  beat, two trigger periods after the LINE record.
+- Seed 7 4: the arbiter's turn. The order of RUN records in a line is free,
+  and which runs a full queue refuses is not specified.
+- Seed 7 27: bit 0 of the position's fine fraction stuck at 0. The tests'
+  encoder steps are multiples of 16 cycles apart, so the fine fraction is a
+  multiple of 4 (see the open list for a test).
+- Seed 7 93: the run encoder's open class updated in bubbles. In a bubble
+  the labels hold the last pair, whose class is the open one.
+- Seed 11 23: the merger's wait count loaded in IDLE without a line end.
+  It holds 2 in every IDLE cycle, as the line end would load it.
+- Seed 11 98: the bracket flag set at the start of an acquisition. The
+  line history is cleared at the same start, so no early DF passes the
+  bracket.
+
+Reachable, no test written in this session:
+
+- Seed 3 7 and seed 7 27: the position divider (bit 3 of a difference) and
+  the fine fraction's bit 0. A web speed whose step interval is not a
+  multiple of 16 would reach both, but its fractions depend on the
+  encoder's phase against the triggers, which the generator refuses.
+- Seed 7 5 and 30: a shadow weight bit of slice 1 inverted, and the shadow
+  weights of slice 2 not reset. Reads come from slice 0 only, so a test
+  must commit a set with some shadows left unwritten after a core reset,
+  and check the labels of each slice. Mutant 5 was not analysed further.
+- Seed 7 12: bit 9 of a weight product in slice 3. It needs a product of
+  512 or more there with a label at its threshold.
+- Seed 7 26: a tag slot of slice 0's line buffer not reset, not analysed.
+- Seed 11 9: the overflow event raised by a full camera FIFO with no beat
+  waiting. The bench has no overflow test (``STATUS.OVERFLOW`` is the one
+  uncovered line of the register bank), and the note leaves open whether a
+  burst of at most eight beats during a padded line overflows.
+- Seed 11 30: a first beat popped while a line streams, not analysed.
+- Seed 11 104: the bracket's TR(n) term stuck at 1. A short TR line must
+  leave a gap in the line numbers, and no scenario has one.
+
+Line-number bits out of reach
+-----------------------------
+
+Bits 8 to 15 of the records' line number and of ``LINE_COUNT`` are never
+set. Label line 256 needs 770 triggers at 658 cycles, 4.0 ms of simulated
+time, about 3.5 s more wall time than the ``long`` run takes now. That
+would still fit the 40 s budget, but it was not made in this session. Bit 9
+would need about 7 s more again, close to the budget, and each further bit
+doubles the run.
+
+``FILTER_COUNT`` bits 19 to 31 and its saturation, and ``DROP_COUNT`` bits
+17 to 31 and its saturation, are not reached by the sign-off bench. Each
+label line of one-column runs adds 4,096 at most, so bit 19 needs 128 such
+lines and saturation about a million. The preload bench (``make
+filter-preload``) covers the filter count's saturation.
+
+Not run
+-------
+
+- The draws at the default seed, 7 and 11 were not repeated after the
+  ``workload`` change, which only adds a check. The bench and coverage
+  figures above are from the testbench with it.
+- ``make filter-preload`` and ``make filter-preload-case`` ran on the new
+  testbench files into ``build/tb_top/preload``: the preload run passes, and
+  the copy whose counter wraps fails on ``FILTER_COUNT``, as before.
+- No draw beyond the five seeds, and no gate-level simulation of the new
+  runs.
