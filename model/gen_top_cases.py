@@ -126,6 +126,16 @@ def make_images():
         for crowded in range(4):
             for parity in range(2):
                 images.append(queue_image(min_run, crowded, parity))
+
+    # partial set 77-78: the sparse DF with steps in slices 1 and 3, the sparse
+    # BF with a step at the last columns of slice 2
+    image = list(images[21])
+    patch(image, 2040, 8, 800)
+    patch(image, 3072, 10, 800)
+    images.append(image)
+    image = list(images[20])
+    patch(image, 3070, 2, 1000)
+    images.append(image)
     return images
 
 
@@ -264,6 +274,13 @@ FILTER = weight_set([[0, 0, 0, 0, 0, 0], [0, 0, 2, 0, 0, 0], [-2, 0, 0, 0, 0, 0]
                     [0, 150, -160])
 SPARSE = weight_set([[0, 0, 0, 2, 0, 0], [0, 0, 2, 0, 0, 0], [0, 0, 0, 0, 2, 0]],
                     [80, 150, 80])
+# After a core reset the bench writes only the nonzero words of PARTIAL, so
+# the scratch and inclusion classes keep their reset weights and thresholds.
+# STALE is written to the shadows just before that reset. A DF step of 157 to
+# 198 gives a bubble product of 628 to 792 against a threshold of 400.
+PARTIAL = weight_set([[0, 0, 0, 0, 4, 0], [0, 0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0]],
+                     [400, 0, 0])
+STALE = weight_set([[4, 4, 4, 4, 4, 4], [4, 4, 4, 4, 4, 4], [4, 4, 4, 4, 4, 4]], [1, 1, 1])
 
 
 def register_words(weight):
@@ -357,11 +374,15 @@ class MinRun:
 
 
 class Acquisition:
-    def __init__(self, triggers, status=0, flags=STOP_BY_BENCH, min_run=None):
+    """One acquisition. weights picks the one weight set of all its lines.
+    Without it, every set gives a variant."""
+
+    def __init__(self, triggers, status=0, flags=STOP_BY_BENCH, min_run=None, weights=None):
         self.triggers = triggers
         self.status = status
         self.flags = flags
         self.min_run = min_run
+        self.weights = weights
 
 
 def trigger(image, action=NORMAL, beats=PAIRS, mode=FORWARD):
@@ -403,6 +424,8 @@ def expected_lines(acquisition, images, gains, weight_sets, period):
                                             illumination)
         return corrected[key]
 
+    if acquisition.weights is not None:
+        weight_sets = [weight_sets[acquisition.weights]]
     result = []
     for k, n, invalid in found:
         fb, fd = fractions[n]
@@ -504,11 +527,10 @@ def write_test(name, acquisitions, weight_sets, period, window, latency, images,
             summary.append((index, line["number"], line["invalid"], line["fractions"],
                             [len(v) for v in line["variants"]], line["removed"]))
             counts.append((index << 56) | (line["number"] << 40) | line["removed"])
-        if len(weight_sets) > 1:
-            for line in lines:
-                if line["variants"][0] == line["variants"][1]:
-                    raise SystemExit("%s: line %d is the same under both weight sets"
-                                     % (name, line["number"]))
+        for line in lines:
+            if len(line["variants"]) > 1 and line["variants"][0] == line["variants"][1]:
+                raise SystemExit("%s: line %d is the same under both weight sets"
+                                 % (name, line["number"]))
     scenario.append(0xE << 60)
     if any(acquisition.min_run for acquisition in acquisitions):
         write_hex(os.path.join(folder, "counts.hex"), counts, 16)
@@ -593,8 +615,11 @@ def main():
     # sparse lines for the register and reset runs
     sparse = cycle_images(8, [20, 23], [21], [22])
     write_test("ahb", [Acquisition(sparse)], [SPARSE], 1000, 300, 60, images, gains)
-    write_test("resets", [Acquisition(sparse), Acquisition(cycle_images(8, [20, 23], [21], [22]))],
-               [SPARSE], 1000, 300, 60, images, gains)
+    write_test("resets", [
+        Acquisition(sparse, weights=0),
+        Acquisition(cycle_images(8, [20, 23], [21], [22]), weights=0),
+        Acquisition(cycle_images(8, [20, 78], [21, 77], [22]), weights=1),
+    ], [SPARSE, PARTIAL, STALE], 1000, 300, 60, images, gains)
 
     # minimum run length, BF flat and DF flat or scratched
     def probe(count, names, scratched=False):
@@ -641,10 +666,11 @@ def main():
     ], [FILTER], 1000, 300, 60, images, gains)
 
     # A long acquisition at the camera's full line rate, every group a label
-    # line of alternating labels, so that line numbers reach 128 and the drop
-    # and filter counts pass bit 15. DF(2) is a burst of one beat. Then queue
-    # overflow at larger MIN_RUN, one label line for each crowded slice and port.
-    groups = 129
+    # line of alternating labels, so that line numbers reach 256, the drop
+    # count passes bit 15 and the filter count bit 18. DF(2) is a burst of one
+    # beat. Then queue overflow at larger MIN_RUN, one label line for each
+    # crowded slice and port.
+    groups = 257
     alternating = cycle_images(3 * groups + 2, [12], [13], [14])
     alternating[7] = dict(alternating[7], action=SHORT, beats=1)
     queues = [Acquisition(cycle_images(26, [12], [15], [queue_index(min_run, s, p)

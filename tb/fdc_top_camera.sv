@@ -5,7 +5,7 @@ module fdc_top_camera (
 );
 
   localparam int PAIRS = 512;
-  localparam int IMAGES = 77;
+  localparam int IMAGES = 79;
   localparam int MIN_IDLE = 4;
 
   typedef struct {

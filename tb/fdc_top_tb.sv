@@ -441,7 +441,7 @@ module fdc_top_tb;
   // GAINS, WEIGHTS, SCENARIO
   logic [31:0] gains [4096];
   logic [15:0] sparse [64];
-  logic [31:0] weights [18];
+  logic [31:0] weights [27];
   logic [63:0] scenario [1024];
   int          period = 1000;
   int          window = 300;
@@ -1355,6 +1355,25 @@ module fdc_top_tb;
     write_weights(0, 1);
     configure(period, window);
     run_acquisition(1);
+
+    // partial set after a core reset, over shadows written just before it
+    write_weights(2, 0);
+    pulse_reset(1, 100.0);
+    read_after_reset(CTRL, data);
+    write_partial_weights(1);
+    configure(period, window);
+    run_acquisition(2);
+  endtask
+
+  // Only the nonzero words are written, so the other shadows must keep their
+  // reset value of 0 in every slice. Reads come from slice 0 alone, and the
+  // labels of the next acquisition check the other three.
+  task automatic write_partial_weights(int set);
+    for (int i = 0; i < 9; i++)
+      if (weights[set * 9 + i] != 0)
+        ahb_write(PARTITION + 16'((i < 6 ? i : i + 2) * 4), weights[set * 9 + i]);
+    check_weights(set);
+    ahb_write(COMMIT, 32'd1);
   endtask
 
   // READS AFTER WRITES
