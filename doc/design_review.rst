@@ -157,9 +157,10 @@ Release 1.1
 
 The minimum run length filter (interface note, section Minimum run length)
 was worked through the run merger in the same way before its RTL was
-written. Tests are runs of the 1.1 testbench, which ``eco/fdc_top_1_1.patch``
-makes from ``tb/fdc_top_tb.sv``; "passes" means the named runs passed in
-the bench check of run signoff-658ad66.
+written. Tests are runs of ``tb/fdc_top_tb.sv``, which carries them as
+ordinary sources on the main line. "passes" means that the named runs
+passed in the bench check of run signoff-658ad66 (release 1.1), where the
+release's patch added the same runs to the testbench.
 
 .. list-table::
    :header-rows: 1

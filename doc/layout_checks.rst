@@ -83,10 +83,12 @@ Unconstrained endpoints and constraints that match nothing are left to
 ``make gate-slice-case`` places the second SRAM of the partition onto the
 first in a copy of ``placed.def``, and passes only if the gate fails.
 
-``make gate-top-eco`` runs the same gate on the final DEF of the release 1.1
-ECO, with the router's report of the ECO's last routing pass. On run
-signoff-658ad66's layout it reads +0.161 ns of setup slack against sign-off's
-+0.169 ns (``make ci`` at ``658ad66``), and +0.102 ns of hold against
-+0.105 ns. The ECO's netlist is proven equal to the 1.1 RTL by
-``make equiv-top-eco``, and ``make equiv-top-eco-case`` requires the
-released 1.0 netlist to fail against the same RTL (exit 1, not equivalent).
+Main line and release 1.1
+-------------------------
+
+On the main line both steps judge the top that the top flow lays out from
+the RTL, in ``make ci`` (``make gate-top``, ``make equiv-top``) and, for
+equivalence, in ``make signoff``. Release 1.1's top was a functional ECO of
+the release 1.0 layout, with a gate and an equivalence step of its own.
+Those stay at ``658ad66``, and the record "Release 1.1 from a clean checkout
+of 658ad66" in the runs folder gives their results.

@@ -419,10 +419,11 @@ partitions gains up to 217 fF.
 ``make coupling-bound`` adds these estimates, twice over for an aggressor
 that switches the other way, to ground on both sides: in a copy of the
 top's SPEF and of the partition's SPEF for each instance. Flat timing with
-them keeps every worst slack of the release layout. The largest loss at one
-endpoint is 0.72 ns of setup at a sequencer register that keeps 4.5 ns, and
-0.10 ns of hold (slow) at a partition register that keeps 1.78 ns.
-Crosstalk noise and glitches between the levels are not analysed.
+them keeps every worst slack of the release 1.0 layout (run
+coupling-38d1711). The largest loss at one endpoint is 0.72 ns of setup
+at a sequencer register that keeps 4.5 ns, and 0.10 ns of hold (slow) at a
+partition register that keeps 1.78 ns. Crosstalk noise and glitches between
+the levels are not analysed.
 
 Sign-off
 --------
@@ -477,11 +478,9 @@ Release 1.1: minimum run length
 -------------------------------
 
 Release 1.1 adds ``MIN_RUN`` and ``FILTER_COUNT`` (interface note, section
-Minimum run length) as a functional ECO of ``fdc_top`` on the release 1.0
-layout. The frozen RTL, testbench, model and vectors stay as release 1.0
-left them, so make rebuilds the 1.0 database; the 1.1 changes are the patch
-``eco/fdc_top_1_1.patch``, which make applies to a copy under
-``build/eco/src``. The partition does not change.
+Minimum run length) to the run merger, the register bank and the AHB decode
+of ``fdc_top``. This function is the reason for the RTL change after the
+freeze. The partition does not change.
 
 - ``MIN_RUN`` is 13 bits, because a run can be a whole line of 4,096
   columns. ``min_line`` in the run merger takes it at the first labels of
@@ -502,5 +501,14 @@ left them, so make rebuilds the 1.0 database; the 1.1 changes are the patch
   ``0x0020`` no longer aliases ``CTRL``, and the AHB decode maps ``0x001C``
   and ``0x0020``.
 
-The ECO stages are in ``flow/fdc_top_eco`` and the record of its closure is
-``runs/eco_1.1.rst``.
+The compare of a closed run's length with ``min_line`` sits in front of the
+run queues, on the run merger's close path. ``make top-paths`` reports the
+worst setup and hold of that path, of ``MIN_RUN`` into ``min_line`` and of
+``min_line``'s fan-out at each mode and corner.
+
+The main line carries the function as ordinary sources in ``rtl/``,
+``tb/``, ``model/`` and ``tests/``, and the top flow lays ``fdc_top`` out
+from that RTL with release 1.0's floorplan, so the outline, pins, supply
+pins and obstructions stay those of release 1.0. Release 1.1 itself
+(``658ad66``) was a functional ECO on the release 1.0 layout, described in
+the record "Release 1.1 ECO of the top" in the runs folder.

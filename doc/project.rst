@@ -1,0 +1,253 @@
+Isernia-FDC build and status
+============================
+
+The main line holds both levels as ordinary sources. ``rtl/``, ``tb/``,
+``model/`` and ``tests/`` carry the release 1.1 function, the minimum run
+length filter, with one module per file. The partition is built as in
+release 1.0, and we expect its final DEF to be release 1.0's
+(``ec612239f529``). The top is synthesized from its RTL and laid out by the
+top flow with release 1.0's floorplan, so its outline, pins, supply pins and
+obstructions are those of release 1.0. The abstract check holds them to
+release 1.0's abstract, which is kept in ``views/fdc_top_1.0``. The
+committed views of the main line's top are in ``views/fdc_top``.
+
+Releases are named by commit, because tags do not travel with the branch.
+Release 1.0 is ``4962670`` and release 1.1 is ``658ad66``. Each is built by
+``make signoff`` and ``make release`` on a checkout of its commit. Release
+1.1 was made as a functional ECO of the release 1.0 top. The ECO's patch,
+stages, configuration, views and own checks stay at ``658ad66``, and the
+record "Release 1.1 ECO of the top" in the runs folder describes them.
+
+Test command
+------------
+
+``make ci`` runs ``scripts/ci.sh``. Every step runs, also after a failure,
+with its log in ``build/ci``, and the script ends with a line
+``N passed, M failed``. The sign-off command writes each of its runs into a
+folder of its own under ``build/ci/signoff``.
+
+=================  ==================================================================
+Step               What runs
+=================  ==================================================================
+lib                the restricted cell libraries
+slice-function     ``signoff run --only lock,design,bench,mutants,coverage`` on the
+                   partition
+top-function       the same checks on the top
+slice-synth        synthesis of the partition
+slice-layout       partition layout to the final database, and its views
+slice-check        partition floorplan check
+slice-early        ``signoff run --early`` on the placed partition
+slice-gate         layout gate on the partition's newest DEF
+slice-equiv        equivalence of the partition's layout netlist to its RTL
+top-synth          synthesis of the top against the partition's views
+audit, audit-case  cell audit of both synthesized netlists, and its failing case
+top-layout         top layout to the final database (``make top-finish``)
+top-check          top floorplan check
+top-early          ``signoff run --early`` on the placed top
+top-gate           layout gate on the top's newest DEF
+top-equiv          equivalence of the top's layout netlist to its RTL
+final-audit        cell audit of both routed netlists
+scan-sim           scan shift simulation of both levels, and its failing case
+xcheck             four-state reset check of both levels, and its failing case
+filter-preload     ``FILTER_COUNT`` saturation run, and its failing case
+report-cases       failing cases of the strict antenna report and the routing table
+=================  ==================================================================
+
+The top is synthesized against the partition's views, as in
+``make signoff``, so CI builds the layout that sign-off judges. Each layout
+stage is keyed by the content of its inputs, so an incremental build gives
+the layout of a clean one.
+
+Sign-off
+--------
+
+``make signoff`` runs ``scripts/signoff.sh`` from a clean checkout. Its
+logs are in ``build/signoff_all``, the sign-off command's reports in
+``build/signoff/fdc_slice`` and ``build/signoff/fdc_top`` and the hand-off
+views in ``build/handoff/<level>``. ``SIGNOFF_JOBS`` (6 by default) sets the
+command's jobs, and ``SIGNOFF_RECORD=1`` makes both runs renew
+``runs/signoff.csv``.
+
+================  ===================================================================
+Step              What runs
+================  ===================================================================
+slice-build       libraries, partition synthesis, layout and views
+slice-signoff     the sign-off command on ``signoff/fdc_slice.toml``, beside the
+                  top's build
+top-build         top synthesis and layout (``synth-top``, ``top-finish``)
+top-views         the top's hand-off views, ahead of its run
+top-signoff       the sign-off command on ``signoff/fdc_top.toml``, once the
+                  partition's run has ended
+audit             cell audit of both routed netlists
+floorplan         floorplan checks of both levels
+equiv             equivalence of both levels
+scan-sim          scan shift simulation of both levels
+xcheck            four-state reset check of both levels
+filter-preload    ``FILTER_COUNT`` saturation run
+flat-timing       timing across the levels
+ir-sum            static drop of the partition and the top added
+power-breakdown   the power baseline from both final layouts, and its failing case
+handoff           both levels' hand-off folders with their manifests
+handoff-check     every hand-off check, run with ``make -k``
+filter-paths      ``make top-paths`` on the hand-off folder
+================  ===================================================================
+
+The top's run reads the partition's report of the same GDS, which must be a
+pass, so it waits for the partition's run. The top's views are written
+before the top's run, because the run holds the committed copies in
+``views/fdc_top`` equal to them. The manifests name the sign-off runs, so
+``make handoff`` needs a finished ``make signoff``.
+
+Release
+-------
+
+``make release`` runs ``scripts/release.sh`` after ``make signoff``. It
+runs the sign-off command's release bars on ``fdc_slice`` and ``fdc_top``
+side by side, with ``RELEASE_JOBS`` jobs each (5 by default), into
+``build/release/<level>``. A level passes only when its run ends with
+SIGNOFF PASS.
+
+Checks run by hand
+------------------
+
+These run on the build that ``make ci`` or ``make signoff`` leaves. Two
+of them are also steps of those runs, as the table says.
+
+============================================  ========================================================
+Target                                        What it gives
+============================================  ========================================================
+``antenna-strict-fdc_slice``,                 the kit's antenna deck made stricter, on the final GDS:
+``antenna-strict-fdc_top``                    a layer's metal counts only while no diffusion is joined
+                                              below it, and every ratio from 100 is listed. It takes
+                                              about half an hour on the top.
+``coupling-bound``                            flat timing without and with an upper estimate of the
+                                              coupling between the top's TopMetal1 wires and the
+                                              partition wires below them
+``top-trigger-report``                        slack and wire of the trigger outputs, and the
+                                              sequencer's place, on the final top
+``filter-preload``, ``filter-preload-case``   the ``FILTER_COUNT`` saturation run and its failing
+                                              case, also run by ``make ci`` (the run alone also by
+                                              ``make signoff``)
+``doc-tables``                                the pin table of the integration notes and the routing
+                                              over the partitions
+``top-paths``                                 worst setup and hold of the filter's close path, of
+                                              ``MIN_RUN`` into ``min_line`` and of ``min_line``'s
+                                              fan-out, at each mode and corner, in OpenSTA on the
+                                              hand-off netlist, SPEF and plain SDC, also the last
+                                              step of ``make signoff``
+``power-breakdown``,                          the power baseline, with its record in the runs folder, also
+``power-breakdown-case``                      a step of ``make signoff``; the case must stop on a missing
+                                              activity file
+``handoff-cases``                             each hand-off check on a broken copy
+``gate-slice-case``, ``equiv-slice-case``,    the failing cases of the layout gate, equivalence,
+``top-check-case``, ``flat-timing-case``,     the top floorplan check, flat timing, the summed drop
+``ir-sum-case``, ``coupling-bound-case``      and the coupling bound
+============================================  ========================================================
+
+``make top-paths`` reads ``TOP_PATHS_HANDOFF`` (``build/handoff`` by
+default). It stops when a group of the filter is missing from the netlist
+and fails unless all 36 figures are written, but it does not judge the
+slack. The
+main line's figures, beside both releases', are in the record "Main-line
+top from the 1.1 RTL" in the runs folder. All 36 are positive, and the
+close path keeps +1.748 ns of setup at func slow.
+
+What is closed
+--------------
+
+- The minimum run length filter of release 1.1, specified in the interface
+  note (section Minimum run length) and the plan (section Release 1.1:
+  minimum run length), in the reference model, the RTL and three top
+  testbench runs (``filter``, ``filter_stall``, ``filter_resets``), with
+  ``FILTER_COUNT`` saturation in a preload bench of its own. The main line
+  carries it as ordinary sources.
+- The top laid out from its RTL by the top flow, on release 1.0's outline,
+  pins, supply pins and obstructions, held by the abstract check.
+- The interface note, the plan and the review table, with the seven
+  findings of the plan review, four cases from a second reading and four
+  cases of the filter, each covered by a testbench run.
+- A bit-exact reference model of the whole function, which writes the
+  testbench vectors in ``tests/cases/``.
+- The RTL of both levels at full size, fixed at ``LANES`` = 2 (plan, section
+  Line budget).
+- The partition testbench (9 runs) and the top testbench (12 runs), written
+  from the interface note. The main line's runs reach label line 256, read
+  every register back in the data phase after a write to it, and overflow
+  the run queues at ``MIN_RUN`` 4, 8, 16 and 32. Coverage is 100% of lines
+  and branches in the partition and 99.6% and 98.8% at the top (release
+  1.1: 99.6% and 98.6%).
+- The restricted cell list and the cell audit at both levels, on the
+  synthesized and the routed netlists.
+- Constraints by level and mode, with a written reason for each exception.
+- Both releases to GDS with SIGNOFF PASS at both levels from one
+  ``make signoff`` on a clean checkout and in the release run (runs
+  signoff-4962670, release-4962670, signoff-658ad66 and release-658ad66).
+  The main line's run is signoff-eec7c3d (SIGNOFF PASS at both levels).
+- Hand-off views of both levels (GDS, netlists, abstract, Liberty at three
+  corners, SPEF, plain constraints, cell audit, manifest), checked against
+  the layouts: abstract against GDS, each model's port timing against the
+  level's own within 10 ps optimistic and 25 ps pessimistic, the SPEF and
+  the plain constraints against sign-off's slack, the netlist against the
+  signed-off one, and the top's abstract against release 1.0's.
+- The integration notes and the release notes.
+- Antenna at the partition pins. Each partition input but the clock has a
+  diode beside its pin inside the partition, the abstract carries its
+  diffusion area, and the top diodes the clock pins and the gates that
+  partitions drive.
+- Reproducible layouts. At release 1.1 the clean build of signoff-658ad66
+  and an incremental build of the working tree gave the same final DEFs.
+- The layout gate extracts as sign-off does. It read within 18 ps of
+  sign-off on the layouts of signoff-406746e and within 8 ps on the release
+  1.1 top.
+- The project's own checks, each seen to fail on a bad input: equivalence,
+  scan shift simulation, four-state reset check, flat timing, summed drop,
+  layout gate, floorplan checks, cell audit, the partition abstract's pin
+  diodes, the strict antenna report, the routing table, the hand-off checks
+  (the abstract comparison included), the coupling bound and the
+  ``FILTER_COUNT`` saturation run.
+
+What is open
+------------
+
+- ``signoff/pending`` is empty.
+- DRC ran the kit's main rules at the top, and at both levels in the
+  release runs. The partition's sign-off run also passed the extra rules,
+  which the sign-off command leaves out above 10,000 cells. Neither level
+  ran the density rules, and the block has no fill.
+- The strict antenna deck's worst ratios stand close to the limit of 200.
+  On release 1.1 they were 199.94 on a top net at the west edge and 199.15
+  inside the partition. On the main line's top (final DEF ``684e6e40c72a``)
+  the worst is 199.86, on a net in the east column.
+- The coupling between the top's TopMetal1 wires and the partition wires
+  below them is in neither level's extraction. ``make coupling-bound`` adds
+  an upper estimate of it to both levels. On release 1.1 no worst slack
+  moved, and the largest loss at one endpoint was 0.716 ns of setup (run
+  coupling-658ad66). On the main line (run coupling-eec7c3d) only the shift
+  setup worst moves, from +1.581 to +1.537 ns, and the largest loss at one
+  endpoint is 1.063 ns of setup at ``u_regs.rdata[0]``, which keeps 1.714
+  ns. Crosstalk noise is
+  not analysed, nor the coupling from chip metal on TopMetal2.
+- The restricted cell Liberty of synthesis and layout is cut from a newer
+  kit release than the one the sign-off command times with. The partition's
+  slack moved by about 20 ps between them, and every signed-off figure is
+  the sign-off command's.
+- The IR drop is static, with ideal supplies at the TopMetal1 pins.
+- 603 of 11,525 compare points of the partition's RTL check rest on random
+  cycles rather than proof.
+- The sign-off command's mutant check passes at its default seed and at
+  seeds 3, 5, 7 and 11 on the partition, and at the default seed and seeds
+  5, 7 and 11 on the top. The top stays below its bar for all modules at
+  seed 3 (22 of 30 caught, bar 26). Eight of its nine survivors are out of
+  reach of the interface note, and the ninth (bit 3 of the position
+  divider) needs an encoder step interval that is not a multiple of 16
+  cycles, which the vector generator does not make. The records "Top
+  testbench against five mutant draws" and "Partition testbench against
+  five mutant draws" in the runs folder list every survivor.
+- Record line numbers and ``LINE_COUNT`` reach 256 in the top bench (bit
+  8). Bits 9 to 15, ``FILTER_COUNT`` bits 20 and up and ``DROP_COUNT``
+  bits 17 and up are out of reach within the bench's 40 s, which the runs
+  use 33 to 36 s of. ``FILTER_COUNT`` saturation is tested by the preload
+  bench (``make filter-preload``), not by the sign-off bench.
+- The power breakdown's figures carry two known errors of the timer, named
+  in the record "Power baseline": flop clock pins are counted up to twice,
+  as in sign-off's figure, and two-port SRAM accesses are undercounted.
