@@ -14,6 +14,11 @@ sign-off outputs named, and ``top-COMMIT`` the command's layout and
 timing checks on the top. A run named ``trial-N`` was made on a working tree before the
 commit named, and its figures are not reproduced by a committed state.
 
+The rows of the 1.1 top (``fdc_top_eco``) and trials 6 to 13 belong to the
+release 1.1 ECO. Its stages stay at ``658ad66``, and the main line lays the
+top out from its RTL with the top flow, so its runs are named by the
+commits that follow.
+
 .. list-table::
    :header-rows: 1
 
@@ -386,6 +391,69 @@ commit named, and its figures are not reproduced by a committed state.
      - not routed again
      - not checked
      - as signoff-658ad66
+   * - trial-14 (``58501ab``)
+     - ``fdc_top``
+     - main line: the 1.1 netlist through the top flow; abstract check failed on 84 moved pins
+     - +0.151
+     - 0
+     - +0.090
+     - not read
+     - 0 (router)
+     - 9,488,581 um2
+   * - trial-15 (``35708d8``)
+     - ``fdc_top``
+     - every signal pin on its release 1.0 shape; four-state check failed on ``scan_out[5]``
+     - +0.094
+     - 0
+     - +0.090
+     - not read
+     - 0 (router)
+     - 9,488,581 um2
+   * - trial-16 (``738ef7e``)
+     - ``fdc_top``
+     - chain ends skip the AHB read data, DEF ``684e6e40c72a``
+     - +0.114
+     - 0
+     - +0.093
+     - not read
+     - 0 (router)
+     - 9,488,581 um2
+   * - ci-eec7c3d
+     - all levels
+     - ``make ci`` from a clean checkout with an empty HOME, 22 passed, 0 failed, about 35 minutes beside other runs; final DEFs as signoff-eec7c3d
+     - gate as trial-16
+     - 0
+     - gate as trial-16
+     - 0
+     - 0 (router)
+     - as signoff-eec7c3d
+   * - signoff-eec7c3d
+     - ``fdc_slice``
+     - ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout: SIGNOFF PASS, 29 passed, DEF ``ec612239f529`` (as both releases)
+     - +0.357
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1,726,596 um2, 61.7%
+   * - signoff-eec7c3d
+     - ``fdc_top``
+     - the same run: the top from its RTL, SIGNOFF PASS, 30 passed, DEF ``684e6e40c72a``
+     - +0.114 (flat +0.114)
+     - 0
+     - +0.093 (flat +0.059)
+     - not read
+     - 0
+     - 9,488,581 um2
+   * - coupling-eec7c3d
+     - both levels
+     - ``make coupling-bound`` on the outputs of signoff-eec7c3d, 84 passed, 0 failed
+     - +0.114 (unchanged; shift +1.581 to +1.537)
+     - 0
+     - +0.059 flat (unchanged)
+     - not routed again
+     - not checked
+     - as signoff-eec7c3d
 
 Records
 -------
@@ -396,7 +464,8 @@ Records
 - ``top_ahb_release.rst``: AHB transfers right after a fabric reset.
 - ``slice_backend.rst``: the partition's clock tree, grid, routing and
   sign-off.
-- ``top_backend.rst``: the top's channel congestion, routing and ECO.
+- ``top_backend.rst``: the top's channel congestion, routing and timing
+  ECO.
 - ``top_signoff_6e1fe67.rst``: the first whole sign-off run of the top, and
   the checks across the levels.
 - ``top_closure.rst``: the partition pin diodes, the top's content stamps,
@@ -412,4 +481,15 @@ Records
   checks and the hand checks on the same outputs.
 - ``eco_1.1.rst``: the release 1.1 ECO of the top, its closure (trials 6 to
   13, each judged by the sign-off command's slack check unless the row says
-  router), footprint and the paths through the new logic.
+  router), footprint and the paths through the new logic. The ECO is kept at
+  ``658ad66``.
+- ``top_main_line.rst``: the main line's top laid out from its RTL
+  (trials 14 to 16), the filter's placement and paths against both
+  releases.
+- ``signoff_eec7c3d.rst``: the main line's ``make signoff`` from a clean
+  checkout of ``eec7c3d``, with flat timing, drop, hand-off checks and the
+  hand checks on the same outputs.
+- ``power_baseline.rst``: the main line's power baseline by
+  ``make power-breakdown``.
+- ``top_mutant_seeds.rst`` and ``slice_mutant_seeds.rst``: the top and
+  partition testbenches against the sign-off command's mutant check.

@@ -12,18 +12,18 @@ fdc_slice,setup_slack_ns,0.357388
 fdc_slice,synth_cells,24393
 fdc_slice,timed_endpoints,15828
 fdc_slice,wire_length_um,1.33084e+06
-fdc_top,bench_cycles,35262
+fdc_top,bench_cycles,35283
 fdc_top,bench_lines_lost,0
-fdc_top,cell_area_um2,398092
-fdc_top,core_area_um2,9.48436e+06
+fdc_top,cell_area_um2,410847
+fdc_top,core_area_um2,9.44548e+06
 fdc_top,die_area_um2,9.48858e+06
-fdc_top,excepted_endpoints,4532
+fdc_top,excepted_endpoints,4708
 fdc_top,exceptions,6
-fdc_top,hold_slack_ns,0.091576
+fdc_top,hold_slack_ns,0.093318
 fdc_top,max_delays_ns,7.8
 fdc_top,period_ns,7.843
-fdc_top,power_mw,130.418
-fdc_top,setup_slack_ns,0.146469
-fdc_top,synth_cells,17463
-fdc_top,timed_endpoints,19044
-fdc_top,wire_length_um,2.3502e+06
+fdc_top,power_mw,131.164
+fdc_top,setup_slack_ns,0.113999
+fdc_top,synth_cells,18244
+fdc_top,timed_endpoints,19416
+fdc_top,wire_length_um,2.46575e+06

@@ -14,6 +14,10 @@ draw and at seeds 3, 5, 7 and 11. The RTL did not change. The runs used
 the working tree while the main line moved from ``47af153`` to
 ``0f1ef38``, whose commits change no RTL, bench or vector file of the top.
 
+A second round extended ``resets`` and ``long`` again, to answer three of
+seed 7's survivors and to reach label line 256, and ran seeds 7 and 3 once
+more. The RTL did not change, and the main line stood at ``d0a73ce``.
+
 New tests
 ---------
 
@@ -52,6 +56,24 @@ New tests
        COMMIT must read 0.
      - A load of the shadows that the note does not allow (a pending flag
        left set, a weight group clocked without its load).
+   * - ``resets`` (second round)
+     - A set whose words are all nonzero (every weight 4, every threshold
+       1) is written to the shadows without a COMMIT, and a third core
+       reset follows. The bench then writes only the
+       nonzero words of a second set (``WEIGHT_HI[1]`` with ``w[1][4]`` = 4
+       and ``THRESHOLD[1]`` = 400, two shadow writes), reads all nine back,
+       writes COMMIT and runs one acquisition of eight triggers. DF(1)
+       differs from DF(0) and DF(2) at columns 2040 to 2047 and 3072 to 3081
+       (raw 800 against 100), where the bubble product
+       ``w[1][4] * |D1 - D0|`` is 632 to 780. BF(1) differs from BF(0) and
+       BF(2) at columns 3070 and 3071.
+     - Shadow weights at their reset value in every slice, not only in
+       slice 0, which alone is read back. Bit 9 of the bubble product on
+       both column parities of slices 1 and 3, in both label lines.
+   * - ``long`` (second round)
+     - 257 groups instead of 129, 773 triggers in the first acquisition.
+     - Line numbers and ``LINE_COUNT`` up to 256 (bit 8),
+       ``FILTER_COUNT`` up to 954,368 (bit 19).
 
 Why 658 cycles
 ~~~~~~~~~~~~~~
@@ -100,12 +122,52 @@ it at once. The read-after-write checks failed on mutants of the sign-off
 draws, for example "read after a write (1000) reads 00000000 right after a
 write to 1000".
 
+Partial weight set
+~~~~~~~~~~~~~~~~~~
+
+The labels of the partial set are bubbles at the DF steps and background
+elsewhere. The scratch and inclusion classes keep weights and thresholds of
+0, so a weight that a reset leaves behind or that reads differently in one
+slice shows as a scratch or an inclusion wherever its feature is nonzero.
+The three seed 7 survivors were placed from the sign-off netlist:
+
+- Mutant 30 leaves slice 2's shadow ``w[2][3]`` (scratch, ``|B1 - B0|``)
+  out of the reset. The shadows hold 4 from the stale set, and the BF step
+  at columns 3070 and 3071 gives ``S_2`` of about 400 there.
+- Mutant 5 inverts bit 3 at the output of slice 1's shadow ``w[3][4]``
+  (inclusion, ``|D1 - D0|``). The synthesized shadow register holds its
+  value through that output, so every shadow write to another register
+  flips the stored bit, and the weight reads wrong only after an even
+  number of such writes. A full set written in register order makes three
+  writes after ``WEIGHT_HI[3]``, which hid it. The partial set makes two
+  after the reset, so the weight is 8, and ``S_3`` = 2 ``S_1`` turns the
+  bubbles at columns 2040 to 2047 into inclusions.
+- Mutant 12 clears bit 9 of the odd columns' product ``w[1][4] * |D1 - D0|``
+  in slice 3. The products of 632 to 780 then fall to 120 to 268, below
+  the threshold of 400, and the bubble run at columns 3072 to 3081 breaks
+  up.
+
+The model gives the same differences for the first two (the labels of the
+partial set with ``w[2][3]`` = 4 differ at columns 3070 and 3071, and with
+``w[3][4]`` = 8 at columns 2040 to 2047). A copy of the vectors in which the
+second set also writes ``w[2][3]`` = 4 in every slice
+(``build/tb_top/badcases``) failed the ``resets`` run in the first label
+line of that acquisition, with "RUN record 42bfe00020000000 is not in the
+model".
+
+A first version of the phase took the survivors' weights from the shadow
+array's element numbers and wrote a different set. It passed on the RTL
+and missed all three mutants when the ``resets`` run was repeated against them, so its two draws
+were stopped and their folders reused.
+
 Bench time and coverage
 -----------------------
 
 Run ``build/tb_top/bench2`` (``--only bench,coverage``) passed 17 of 17
 bench items. The runs took 28.9 s of simulation together, against 20.1 s
-before (``build/tb_top/bench_base``). The figures move by about 20% with the
+before (``build/tb_top/bench_base``). After the second round, run
+``build/tb_top/bench3`` passed 17 of 17 items in 36.4 s, while a mutant
+draw used six other cores. The figures move by about 20% with the
 machine's load: the same ``long`` run took 5.6 s in ``build/tb_top/bench``.
 
 .. list-table::
@@ -113,47 +175,62 @@ machine's load: the same ``long`` run took 5.6 s in ``build/tb_top/bench``.
 
    * - Run
      - Simulated
-     - Wall time (s)
+     - ``bench2`` (s)
+     - ``bench3`` (s)
    * - workload
      - 1 ms
      - 2.20
+     - 2.08
    * - framing
      - 1 ms
      - 2.78
+     - 3.08
    * - resets
-     - 716 us
+     - 716 us, then 805 us
      - 1.26
+     - 1.88
    * - ahb
      - 197 us
      - 0.31
+     - 0.41
    * - dma_stall
      - 1 ms
      - 2.72
+     - 1.95
    * - web
      - 943 us
      - 2.06
+     - 2.23
    * - banks
      - 897 us
      - 1.46
+     - 1.83
    * - filter
      - 2 ms
      - 3.28
+     - 3.45
    * - filter_stall
      - 2 ms
      - 2.97
+     - 3.50
    * - filter_resets
      - 1 ms
      - 2.34
+     - 2.79
    * - long
-     - 3 ms
+     - 3 ms, then 5 ms
      - 6.80
+     - 11.41
    * - resets, random start
-     - 716 us
+     - 716 us, then 805 us
      - 1.50
+     - 1.79
 
-Coverage is 99.648% of lines (1,417 of 1,422, unchanged) and 98.818% of
-branches (585 of 592, from 98.649%). The one-beat burst covers the slicer's
-move from IDLE to PAD.
+Coverage in ``bench3`` is 99.648% of lines (1,417 of 1,422) and 98.818% of
+branches (585 of 592), the same as in ``bench2``. The one-beat burst covers
+the slicer's move from IDLE to PAD. The 36.4 s leave 3.6 s of the 40 s
+budget under that load, so the bench has little room for another run of
+this length.
 
 Mutant draws
 ------------
@@ -207,12 +284,71 @@ whose survivors the ``workload`` change answers, ran again after it.
      - 30 of 30, 100%
      - 20 of 20, 100%
      - pass
+   * - seed 7, second round
+     - ``mutants_seed7_c``
+     - 27 of 30, 90%
+     - 19 of 20, 95%
+     - pass
+   * - seed 3, second round
+     - ``mutants_seed3_c``
+     - 22 of 30, 73.3%
+     - 19 of 20, 95%
+     - fails the bar for all modules
 
-Seeds 3 and 7 are still below the bar for all modules. Seed 3 needs four
-more catches and seed 7 two. Their survivors are listed below, most in
-release 1.0 logic and in the partitions. At seed 3 the ``long`` run alone
-caught ``rec_tdata[5]`` stuck at 0 (mutant 13), which no run reached
-before.
+After the first round seeds 3 and 7 were below the bar for all modules.
+Their survivors are listed below, most in release 1.0 logic and in the
+partitions. At seed 3 the ``long`` run alone caught ``rec_tdata[5]`` stuck
+at 0 (mutant 13), which no run reached before.
+
+The second-round draws ran with ``-j 6``, two at a time. Seed 7 now passes:
+the ``resets`` run catches mutants 5, 12 and 30, and 4, 26, 27 and 93
+survive. Seed 3 is still below the bar and needs four more catches. Its
+catches are those of ``mutants_seed3_b``, and only the run that caught
+mutants 27 and 101 changed. Of its eight survivors over all modules and the
+one in control logic (96), all but mutant 7 are in the out-of-reach list,
+and mutant 7 has no test.
+
+On the committed bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of commit ``eec7c3d`` holds both rounds. Its default draw ran in
+the sign-off run signoff-eec7c3d, and seeds 5 and 11 ran again on it with
+``-j 3`` (``mutants_seed5_final``, ``mutants_seed11_final``). Seeds 3 and 7
+are those of the second round, which ran on the same bench files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Run or folder
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Verdict
+   * - default
+     - signoff-eec7c3d
+     - 27 of 30, 90%
+     - 18 of 20, 90%
+     - pass
+   * - seed 3
+     - ``mutants_seed3_c``
+     - 22 of 30, 73.3%
+     - 19 of 20, 95%
+     - fails the bar for all modules
+   * - seed 5
+     - ``mutants_seed5_final``
+     - 30 of 30, 100%
+     - 20 of 20, 100%
+     - pass
+   * - seed 7
+     - ``mutants_seed7_c``
+     - 27 of 30, 90%
+     - 19 of 20, 95%
+     - pass
+   * - seed 11
+     - ``mutants_seed11_final``
+     - 26 of 30, 86.7%
+     - 18 of 20, 90%
+     - pass
 
 Survivors
 ---------
@@ -228,6 +364,14 @@ Answered by the ``workload`` change, in the second runs of seeds 5 and 3:
 - Seed 3 14: ``commit_acked`` set at every transfer start in slice 3.
 - Seed 3 19: the clock gate of slice 1's first weight group forced on, so
   those weights follow the shadows without a COMMIT.
+
+Answered by the second round's ``resets`` change, in ``mutants_seed7_c``
+(see Partial weight set):
+
+- Seed 7 5: bit 3 of slice 1's shadow ``w[3][4]`` inverted at its output.
+- Seed 7 12: bit 9 of the product ``w[1][4] * |D1 - D0|`` of slice 3's odd
+  columns stuck at 0.
+- Seed 7 30: slice 2's shadow ``w[2][3]`` not reset.
 
 Out of reach:
 
@@ -269,6 +413,10 @@ Out of reach:
 - Seed 7 27: bit 0 of the position's fine fraction stuck at 0. The tests'
   encoder steps are multiples of 16 cycles apart, so the fine fraction is a
   multiple of 4 (see the open list for a test).
+- Seed 7 26: the first read tag's slot in slice 0's line buffer not reset.
+  The slot is loaded in every cycle, and its valid flag, which is reset,
+  is low in the one cycle after the reset in which the stale slot moves on,
+  so no queue word is written with it.
 - Seed 7 93: the run encoder's open class updated in bubbles. In a bubble
   the labels hold the last pair, whose class is the open one.
 - Seed 11 23: the merger's wait count loaded in IDLE without a line end.
@@ -277,19 +425,12 @@ Out of reach:
   line history is cleared at the same start, so no early DF passes the
   bracket.
 
-Reachable, no test written in this session:
+Reachable, no test written in either round:
 
 - Seed 3 7 and seed 7 27: the position divider (bit 3 of a difference) and
   the fine fraction's bit 0. A web speed whose step interval is not a
   multiple of 16 would reach both, but its fractions depend on the
   encoder's phase against the triggers, which the generator refuses.
-- Seed 7 5 and 30: a shadow weight bit of slice 1 inverted, and the shadow
-  weights of slice 2 not reset. Reads come from slice 0 only, so a test
-  must commit a set with some shadows left unwritten after a core reset,
-  and check the labels of each slice. Mutant 5 was not analysed further.
-- Seed 7 12: bit 9 of a weight product in slice 3. It needs a product of
-  512 or more there with a label at its threshold.
-- Seed 7 26: a tag slot of slice 0's line buffer not reset, not analysed.
 - Seed 11 9: the overflow event raised by a full camera FIFO with no beat
   waiting. The bench has no overflow test (``STATUS.OVERFLOW`` is the one
   uncovered line of the register bank), and the note leaves open whether a
@@ -301,27 +442,38 @@ Reachable, no test written in this session:
 Line-number bits out of reach
 -----------------------------
 
-Bits 8 to 15 of the records' line number and of ``LINE_COUNT`` are never
-set. Label line 256 needs 770 triggers at 658 cycles, 4.0 ms of simulated
-time, about 3.5 s more wall time than the ``long`` run takes now. That
-would still fit the 40 s budget, but it was not made in this session. Bit 9
-would need about 7 s more again, close to the budget, and each further bit
-doubles the run.
+The second round's ``long`` run reaches label line 256, so bit 8 of the
+records' line number and of ``LINE_COUNT`` is set once. Bits 9 to 15 are
+never set. Bit 9 would need 768 more triggers, another 4.0 ms of simulated
+time and about 9 s of wall time at this round's load, which the 40 s
+budget does not hold. Each further bit doubles the run.
 
-``FILTER_COUNT`` bits 19 to 31 and its saturation, and ``DROP_COUNT`` bits
-17 to 31 and its saturation, are not reached by the sign-off bench. Each
-label line of one-column runs adds 4,096 at most, so bit 19 needs 128 such
-lines and saturation about a million. The preload bench (``make
-filter-preload``) covers the filter count's saturation.
+``FILTER_COUNT`` now reaches 954,368 (bit 19) at the end of the first
+acquisition of ``long``. Its bits 20 to 31 and its saturation, and
+``DROP_COUNT`` bits 17 to 31 and its saturation, are not reached by the
+sign-off bench. Runs are refused only in label lines 0 to 23, because
+from line 24 on ``MIN_RUN`` 2 removes every run of one column before it
+takes a queue entry, so the longer run adds nothing to ``DROP_COUNT``. Each
+label line of one-column runs adds 4,096 at most to ``FILTER_COUNT``, so
+saturation would need about a million such lines. The preload bench
+(``make filter-preload``) covers the filter count's saturation.
 
 Not run
 -------
 
 - The draws at the default seed, 7 and 11 were not repeated after the
-  ``workload`` change, which only adds a check. The bench and coverage
-  figures above are from the testbench with it.
+  ``workload`` change, which only adds a check.
+- The draws at the default seed, 5 and 11 were not repeated after the
+  second round, which appends a phase to ``resets`` and lengthens the first
+  acquisition of ``long``.
+- During the seed 7 and seed 3 draws of the second round, the generator
+  rewrote the vector files once with identical contents. No bench or
+  mutant log of either draw reports a missing or unreadable vector file.
 - ``make filter-preload`` and ``make filter-preload-case`` ran on the new
   testbench files into ``build/tb_top/preload``: the preload run passes, and
   the copy whose counter wraps fails on ``FILTER_COUNT``, as before.
+- ``make filter-preload`` ran again after the second round into
+  ``build/tb_top/preload`` and passed. ``make filter-preload-case`` was not
+  repeated.
 - No draw beyond the five seeds, and no gate-level simulation of the new
   runs.
