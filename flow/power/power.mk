@@ -18,7 +18,9 @@ POWER_SLICE_DESIGN ?= designs/fdc_slice.json
 POWER_TOP_DESIGN ?= designs/fdc_top.json
 POWER_BENCH_ROOT ?= .
 POWER_LEF_DIR ?= $(LIB_DIR)
-POWER_RUN ?= make power-breakdown at $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo -dirty)
+# A recorded sign-off run renews runs/signoff.csv before this step, which
+# changes no source
+POWER_RUN ?= make power-breakdown at $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':(exclude)runs/signoff.csv' || echo -dirty)
 
 # The layout's own SDC copies name the slow library in their driving cells,
 # so both levels are timed with the func constraints, as sign-off's mode is.
