@@ -25,8 +25,12 @@ CELL_MODELS = ROOT / "tests" / "power" / "clock_gate_cells.v"
 NO_PINS = re.compile(r"^\s*sg13g2_(fill|decap)_\w+\s+\S+\s*\(\s*\);\n", re.M)
 GROUP = 64
 
+SRAM_PORT_PINS = ("MEN", "WEN", "REN")
+
 # Each net's toggles and time high are counted from +power_from_ns on. A
-# change to or from an unknown value is not a toggle.
+# change to or from an unknown value is not a toggle. The select and enables
+# of each SRAM port are also counted together at every falling edge of its
+# clock, which gives the state that the next rising edge acts on.
 PROBE = """`timescale 1ns / 1ps
 
 module power_dump;
@@ -70,6 +74,11 @@ module power_dump;
 
 {wires}
 
+  localparam int PORTS = {port_count};
+  int unsigned states [PORTS][8];
+
+{ports}
+
   initial begin
 {starts}
     for (int net = 0; net < NETS; net++)
@@ -83,6 +92,9 @@ module power_dump;
     handle = $fopen(file, "w");
     $fwrite(handle, "duration %0.3f\\n", $realtime - from_ns);
 {ends}
+    for (int port = 0; port < PORTS; port++)
+      $fwrite(handle, "states %0d %0d %0d %0d %0d %0d %0d %0d %0d\\n", port, states[port][0], states[port][1],
+              states[port][2], states[port][3], states[port][4], states[port][5], states[port][6], states[port][7]);
     $fclose(handle);
   end
 
@@ -132,7 +144,26 @@ def reference(scope, net):
     return f"{path}\\{net} "
 
 
-def write_probe(path, bench_top, nets, output):
+def sram_ports(netlist, scope):
+    """(scope, instance, port, clock net, select and enable nets) of each SRAM port with a clock."""
+    found = []
+    for name, (cell, connections) in sorted(netlist.instances.items()):
+        if not cell.startswith("RM_IHPSG13"):
+            continue
+        for port in ("A", "B"):
+            nets = [connections.get(f"{port}_{pin}") for pin in ("CLK",) + SRAM_PORT_PINS]
+            if all(nets):
+                found.append((scope, name, port, nets[0], nets[1:]))
+    return found
+
+
+def write_probe(path, bench_top, nets, ports, output):
+    blocks_of_ports = []
+    for index, (scope, _, _, clock, controls) in enumerate(ports):
+        state = ", ".join(reference(scope, net) for net in controls)
+        blocks_of_ports.append(f"  always @(negedge {reference(scope, clock)})\n"
+                               f"    if ($realtime >= from_ns && !$isunknown({{{state}}}))\n"
+                               f"      states[{index}][{{{state}}}]++;")
     groups = [nets[start:start + GROUP] for start in range(0, len(nets), GROUP)]
     wires, starts, blocks, ends = [], [], [], []
     for index, members in enumerate(groups):
@@ -143,31 +174,42 @@ def write_probe(path, bench_top, nets, output):
                       f"    last_{index} = group_{index};\n  end")
         ends.append(f"    note_last({index * GROUP}, group_{index}, handle);")
     path.write_text(PROBE.format(bench=bench_top, count=len(nets), output=output, wires="\n".join(wires),
+                                 port_count=max(1, len(ports)), ports="\n".join(blocks_of_ports),
                                  starts="\n".join(starts), blocks="\n".join(blocks), ends="\n".join(ends)))
 
 
-def read_counts(path, nets):
+def read_counts(path, nets, ports):
     if not path.is_file():
         raise CannotRun(f"the simulation wrote no counts ({path})")
     counts = {}
+    states = {}
     duration = None
     for line in path.read_text().splitlines():
         words = line.split()
         if words[:1] == ["duration"]:
             duration = float(words[1])
             continue
+        if words[:1] == ["states"] and len(words) == 10:
+            states[int(words[1])] = [int(word) for word in words[2:]]
+            continue
         if len(words) != 3:
             raise CannotRun(f"{path}: unreadable line '{line}'")
         counts[int(words[0])] = (int(words[1]), float(words[2]))
     if duration is None or duration <= 0 or sorted(counts) != list(range(len(nets))):
         raise CannotRun(f"{path}: {len(counts)} of {len(nets)} nets counted, duration {duration}")
+    if sorted(states) != list(range(max(1, len(ports)))):
+        raise CannotRun(f"{path}: {len(states)} SRAM port state counts for {len(ports)} ports")
     picoseconds = round(duration * 1000)
     activity = {}
     for index, (scope, net) in enumerate(nets):
         toggles, high = counts[index]
         one = min(picoseconds, max(0, round(high * 1000)))
         activity.setdefault(scope, {})[net] = (picoseconds - one, one, 0, toggles)
-    return picoseconds, activity
+    # Index of a count: select, write enable and read enable as bits 2, 1 and 0
+    port_states = {}
+    for index, (scope, instance, port, _, _) in enumerate(ports):
+        port_states.setdefault(scope, {}).setdefault(instance, {})[port] = states[index]
+    return picoseconds, activity, port_states
 
 
 def main():
@@ -242,6 +284,7 @@ def run(args):
         copy_netlist(args.partition_netlist, netlists[1])
     level = read_verilog(netlists[0], args.level)
     nets = [("", net) for net in sorted(level.nets)]
+    ports = sram_ports(level, "")
     partition = None
     if args.inside:
         if len(netlists) < 2:
@@ -251,12 +294,13 @@ def run(args):
             if level.instances.get(instance, ("",))[0] != "fdc_slice":
                 raise CannotRun(f"{args.level} has no partition instance {instance}")
             nets += [(instance, net) for net in sorted(partition.nets)]
+            ports += sram_ports(partition, instance)
     print(f"power_activity: {args.level}: {len(level.instances)} instances, {len(nets)} nets counted")
 
     # PROBE AND FILE LIST
     counts = work / "counts.txt"
     probe = work / "power_dump.sv"
-    write_probe(probe, bench_top, nets, counts)
+    write_probe(probe, bench_top, nets, ports, counts)
     files = ["+define+FUNCTIONAL", str(cell_models(args.liberty, work)), str(CELL_MODELS)]
     files += [str(model) for model in SRAM_MODELS] + [str(path) for path in netlists]
     files += bench_files + [str(probe)] + list(args.plusargs)
@@ -275,7 +319,7 @@ def run(args):
         raise CannotRun(f"the bench run did not pass, status {status} (see {log})")
 
     # PIN ACTIVITY
-    duration, activity = read_counts(counts, nets)
+    duration, activity, port_states = read_counts(counts, nets, ports)
     views = [(level, "", args.level, args.netlist)]
     views += [(partition, instance, "fdc_slice", args.partition_netlist) for instance in args.inside]
     for (view, scope, name, source), path in zip(views, outputs_of(args)):
@@ -283,7 +327,8 @@ def run(args):
         if missing:
             raise CannotRun(f"{missing} pins of {scope or args.level} on nets that were not counted")
         record = {"netlist": str(source), "netlist_sha256": digest(source), "scope": scope or args.level,
-                  "bench": bench_top, "plusargs": list(args.plusargs), "duration_ps": duration}
+                  "bench": bench_top, "plusargs": list(args.plusargs), "duration_ps": duration,
+                  "sram_states": port_states.get(scope, {})}
         source_of(path).write_text(json.dumps(record, indent=1) + "\n")
         print(f"power_activity: {scope or args.level}: {written} pins over {duration / 1000:.3f} ns in {path}")
 
