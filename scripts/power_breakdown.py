@@ -63,12 +63,13 @@ def mw(watts):
 def run_session(job):
     out = job["out"]
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ("annotation.rpt", "groups.rpt", "instances.tsv", "clock_pins.tsv"):
+    for stale in ("annotation.rpt", "groups.rpt", "instances.tsv", "clock_pins.tsv", "pins.tsv"):
         (out / stale).unlink(missing_ok=True)
     environment = dict(os.environ, POWER_LIBERTY=" ".join(str(path) for path in job["liberty"]),
                        POWER_NETLIST=str(job["netlist"]), POWER_DESIGN=job["design"],
                        POWER_SDC=str(job["sdc"]), POWER_SPEF=str(job["spef"]), POWER_SAIF=str(job["saif"]),
-                       POWER_SCOPE=job["design"], POWER_OUT=str(out), POWER_QUIET=str(job["quiet"]))
+                       POWER_SCOPE=job["design"], POWER_OUT=str(out), POWER_QUIET=str(job["quiet"]),
+                       POWER_PINS=str(job["listed"]))
     log = out / "power.log"
     with open(log, "w") as handle:
         process = subprocess.Popen(shlex.split(job["timer"]) + [str(TCL)], cwd=ROOT, env=environment,
@@ -82,18 +83,16 @@ def run_session(job):
     text = log.read_text(errors="replace")
     if status != 0 or re.search(r"^Error|\[ERROR", text, re.M):
         raise Failed(f"{job['name']}: the timer ended with status {status} (see {log})")
-    session = read_session(job["name"], out)
-    session["pins"], session["duration"] = job["pins"], job["duration"]
-    return session
+    return reread_session(job)
 
 
 def reread_session(job):
-    session = read_session(job["name"], job["out"])
-    session["pins"], session["duration"] = job["pins"], job["duration"]
+    session = read_session(job["name"], job["out"], job["weighed"])
+    session.update(name=job["name"], pins=job["pins"], duration=job["duration"], states=job["states"])
     return session
 
 
-def read_session(name, out):
+def read_session(name, out, weighed):
     annotation = {}
     path = out / "annotation.rpt"
     if not path.is_file():
@@ -132,8 +131,22 @@ def read_session(name, out):
     if abs(total - groups["Total"][3]) > 1e-3 * groups["Total"][3] + 1e-9:
         raise Failed(f"{name}: the instances add up to {mw(total):.4f} mW, the report to"
                      f" {mw(groups['Total'][3]):.4f} mW")
+    timing = {}
+    if weighed:
+        path = out / "pins.tsv"
+        if not path.is_file():
+            raise Failed(f"{name}: no {path}")
+        for line in path.read_text().splitlines():
+            fields = line.split("\t")
+            try:
+                instance, pin = fields[0].rsplit("/", 1)
+                timing[(instance, pin)] = tuple(float(field) for field in fields[1:4])
+            except ValueError:
+                raise Failed(f"{name}: unparsed line in {path}: '{line}'")
+        if len(timing) != len(weighed):
+            raise Failed(f"{name}: {path} has {len(timing)} of {len(weighed)} listed pins")
     return {"annotated": annotated, "unannotated": annotation["unannotated"], "groups": groups,
-            "instances": instances, "clock_pins": clock_pins}
+            "instances": instances, "clock_pins": clock_pins, "timing": timing}
 
 
 def read_instances(name, path):
@@ -472,7 +485,10 @@ def breakdown(args):
             for run in ("workload", "idle"):
                 job = dict(next(job for job in jobs if job["name"] == f"{name} {run}"))
                 job.update(name=f"{name} {run}, second timer", timer=args.second_timer,
-                           out=work / name / f"{run}_second_timer")
+                           out=work / name / f"{run}_second_timer", weighed=[],
+                           listed=work / name / f"{run}_second_timer" / "listed.tsv")
+                job["listed"].parent.mkdir(parents=True, exist_ok=True)
+                job["listed"].write_text("")
                 jobs.append(job)
     sessions = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
@@ -524,12 +540,18 @@ def check_source(saif, netlist):
     record = json.loads(source.read_text())
     if record.get("netlist_sha256") != hashlib.sha256(Path(netlist).read_bytes()).hexdigest():
         raise Failed(f"{saif} was counted on {record.get('netlist')}, not on {netlist}")
+    if "sram_states" not in record:
+        raise Failed(f"{source} has no SRAM port states: the activity run is older than the breakdown")
+    return record["sram_states"]
 
 
 def session_job(args, level, inputs, run, saif, liberty, out, name=None):
     out.mkdir(parents=True, exist_ok=True)
-    check_source(saif, inputs["netlist"])
+    states = check_source(saif, inputs["netlist"])
     duration, pins = read_pin_activity(saif, level.name)
+    weighed = weighed_pins(level, pins)
+    listed = out / "listed.tsv"
+    listed.write_text("".join(f"{instance}/{pin}\n" for instance, pin in weighed))
     quiet = out / "quiet.tsv"
     with open(quiet, "w") as handle:
         for instance, kind in level.kind.items():
@@ -546,7 +568,7 @@ def session_job(args, level, inputs, run, saif, liberty, out, name=None):
     return {"name": name or f"{level.name} {run}", "level": level.name, "netlist": inputs["netlist"],
             "design": level.name, "sdc": inputs["sdc"], "spef": inputs["spef"], "saif": saif,
             "liberty": liberty, "quiet": quiet, "out": out, "timer": args.timer, "timeout": args.timeout,
-            "pins": pins, "duration": duration}
+            "pins": pins, "duration": duration, "states": states, "weighed": weighed, "listed": listed}
 
 
 def read_pin_activity(saif, scope):
@@ -633,56 +655,231 @@ def gating_top(level, session):
     return {unit: gate_row(unit, members, clock_pins, 1.0, None, None) for unit, members in flops.items()}
 
 
-def state_holds(when, values):
-    """Whether a when condition of AND terms holds for pin values; None if it cannot be read."""
-    if re.search(r"[|()^+]", when):
-        return None
-    for term in when.split("&"):
-        term = term.strip()
-        inverted = term.startswith("!")
-        name = term.lstrip("!").strip()
-        if name not in values:
-            return None
-        if values[name] == inverted:
-            return False
-    return True
+# STATE WEIGHTS
+# A pin's internal power groups carry a when condition, and at most one group
+# has none. The timer weighs each condition with the product of its pins'
+# duties and adds the group without a condition on every toggle. The Liberty
+# meant that group for the states that no condition covers, so the corrected
+# reading gives it what the conditions leave. An SRAM clock pin is weighed by
+# the states that the activity run counted at its edges.
+SRAM_CLOCK = re.compile(r"[AB]_CLK$")
+WHEN_TOKEN = re.compile(r"\s*([A-Za-z_]\w*|[!*&|+^()])")
 
 
-def access_power(level, session, instance):
-    """Access power of an SRAM's ports whose selects share a net with their
-    write or read enable, counted per select cycle; None where no port does."""
+def parse_when(text):
+    tokens = WHEN_TOKEN.findall(text)
+    if "".join(tokens) != re.sub(r"\s+", "", text):
+        raise Failed(f"unreadable when condition '{text}'")
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def either():
+        node = exclusive()
+        while peek() in ("|", "+"):
+            take()
+            node = ("or", node, exclusive())
+        return node
+
+    def exclusive():
+        node = both()
+        while peek() == "^":
+            take()
+            node = ("xor", node, both())
+        return node
+
+    def both():
+        node = single()
+        while peek() in ("&", "*"):
+            take()
+            node = ("and", node, single())
+        return node
+
+    def single():
+        token = take() if peek() else None
+        if token == "!":
+            return ("not", single())
+        if token == "(":
+            node = either()
+            if take() != ")":
+                raise Failed(f"unbalanced when condition '{text}'")
+            return node
+        if token and re.match(r"[A-Za-z_]", token):
+            return ("pin", token)
+        raise Failed(f"unreadable when condition '{text}'")
+
+    node = either()
+    if position != len(tokens):
+        raise Failed(f"unreadable when condition '{text}'")
+    return node
+
+
+def duty_of(node, duties):
+    """Probability of a condition with independent pins, as the timer reads it."""
+    kind = node[0]
+    if kind == "pin":
+        return duties(node[1])
+    if kind == "not":
+        return 1.0 - duty_of(node[1], duties)
+    first, second = duty_of(node[1], duties), duty_of(node[2], duties)
+    if kind == "and":
+        return first * second
+    if kind == "or":
+        return first + second - first * second
+    return first + second - 2 * first * second
+
+
+def holds(node, values):
+    kind = node[0]
+    if kind == "pin":
+        return values[node[1]]
+    if kind == "not":
+        return not holds(node[1], values)
+    first, second = holds(node[1], values), holds(node[2], values)
+    return {"and": first and second, "or": first or second, "xor": first != second}[kind]
+
+
+def table_value(table, slew):
+    values = table.get("values", [])
+    index = table.get("index_1")
+    if not index:
+        if len(values) != 1:
+            raise Failed("an input pin's power table has no index")
+        return values[0]
+    if len(index) != len(values) or len(index) < 2:
+        raise Failed("an input pin's power table is not one-dimensional")
+    # Linear between the two nearest points, and past either end
+    upper = next((position for position, point in enumerate(index) if point >= slew), len(index) - 1)
+    upper = min(max(upper, 1), len(index) - 1)
+    low, high = index[upper - 1], index[upper]
+    return values[upper - 1] + (slew - low) / (high - low) * (values[upper] - values[upper - 1])
+
+
+def weighed_pins(level, pins):
+    """Input pins whose groups the timer weighs wrongly: a group without a
+    condition beside conditional ones, or an SRAM clock pin."""
+    listed = []
+    for instance, (cell, connections) in level.netlist.instances.items():
+        view = level.graph.cell(instance)
+        for pin in connections:
+            groups = [group for group in view.pin_power.get(pin, []) if not group["related_pin"]]
+            if view.direction(pin) != "input" or not groups:
+                continue
+            clock = pin in view.clock_pins
+            default = any(group["when"] is None for group in groups)
+            conditional = any(group["when"] for group in groups)
+            sram_clock = level.kind[instance] == "sram" and SRAM_CLOCK.match(pin)
+            if (default and conditional or sram_clock) and (clock or pins.get((instance, pin), (0, 0))[1]):
+                listed.append((instance, pin))
+    return listed
+
+
+def pin_readings(level, session, instance, pin, deselect=False):
+    """The pin's internal power in watts as the timer reads it and as corrected,
+    and the corrected part that falls in deselected SRAM states. With deselect,
+    the timer's reading has the selects held off, as in its clock pin pass."""
     view = level.graph.cell(instance)
-    connections = level.netlist.instances[instance][1]
+    slew_rise, slew_fall, density = session["timing"][(instance, pin)]
     pins = session["pins"]
-    seconds = session["duration"] * 1e-12
-    total, counted = 0.0, []
-    for port in ("A", "B"):
-        select = connections.get(f"{port}_MEN")
-        states = view.rise_energy.get(f"{port}_CLK")
-        if not select or not states or (instance, f"{port}_CLK") not in pins:
-            continue
-        values = {f"{port}_MEN": True}
-        for enable in ("WEN", "REN"):
-            net = connections.get(f"{port}_{enable}")
-            driver = level.graph.driver.get(net, ("", ""))[0]
-            cell = level.netlist.instances[driver][0] if driver else ""
-            if net == select:
-                values[f"{port}_{enable}"] = True
-            elif cell.startswith("sg13g2_tielo"):
-                values[f"{port}_{enable}"] = False
-            elif cell.startswith("sg13g2_tiehi"):
-                values[f"{port}_{enable}"] = True
-        energies = [energy for when, energy in states if when and state_holds(when, values)]
-        if len(values) != 3 or len(energies) != 1:
-            continue
-        share = pins[(instance, f"{port}_MEN")][0]
-        cycles = pins[(instance, f"{port}_CLK")][1] / 2
-        total += share * cycles / seconds * energies[0] * 1e-12
-        counted.append(port)
-    return (mw(total), counted) if counted else (None, [])
+
+    def duties(name):
+        if (instance, name) not in pins:
+            raise Failed(f"{instance}/{name}: no activity for a when condition")
+        return 0.0 if deselect and name.endswith("_MEN") else pins[(instance, name)][0]
+
+    groups = [group for group in view.pin_power[pin] if not group["related_pin"]]
+    energies, weights = [], []
+    for group in groups:
+        energy = (table_value(group["rise"], slew_rise) + table_value(group["fall"], slew_fall)) / 2
+        energies.append(energy * 1e-12 * density)
+        weights.append(duty_of(parse_when(group["when"]), duties) if group["when"] else None)
+    timer = sum(energy * (1.0 if weight is None else weight) for energy, weight in zip(energies, weights))
+
+    deselected = 0.0
+    if level.kind[instance] == "sram" and SRAM_CLOCK.match(pin):
+        port = pin[0]
+        counts = session["states"].get(instance, {}).get(port)
+        if not counts or not sum(counts):
+            raise Failed(f"{instance}: no counted states of port {port}")
+        corrected = 0.0
+        for energy, group in zip(energies, groups):
+            condition = parse_when(group["when"]) if group["when"] else None
+            for state, count in enumerate(counts):
+                values = {f"{port}_{name}": bool(state >> (2 - bit) & 1) for bit, name in
+                          enumerate(("MEN", "WEN", "REN"))}
+                if condition is None or holds(condition, values):
+                    corrected += energy * count / sum(counts)
+                    if not values[f"{port}_MEN"]:
+                        deselected += energy * count / sum(counts)
+        return timer, corrected, deselected
+    covered = sum(weight for weight in weights if weight is not None)
+    rest = max(0.0, 1.0 - covered)
+    corrected = sum(energy * (rest if weight is None else weight) for energy, weight in zip(energies, weights))
+    return timer, corrected, deselected
 
 
-def chip_selects(level, session, prefix=""):
+def fed_by_sram(level, instance):
+    for net in level.netlist.instances[instance][1].values():
+        driver = level.graph.driver.get(net, ("", ""))[0]
+        if driver and level.kind[driver] == "sram":
+            return True
+    return False
+
+
+def corrected_session(level, session):
+    """The session with each weighed pin's internal power corrected, and each
+    flop's and SRAM's clock pin share with it."""
+    instances = dict(session["instances"])
+    clock_pins = dict(session["clock_pins"])
+    detail = defaultdict(lambda: [0.0, 0.0])
+    reread = {"flop": [0.0, 0.0], "sram": [0.0, 0.0]}
+    deselected = defaultdict(float)
+    for instance, pin in session["timing"]:
+        timer, corrected, idle = pin_readings(level, session, instance, pin)
+        kind = level.kind[instance]
+        view = level.graph.cell(instance)
+        clock = pin in view.clock_pins
+        if kind == "flop" and clock:
+            # The timer reads no activity on an SRAM's outputs, so a flop that
+            # captures read data has D at duty 0 there. Its own clock pin
+            # figure is kept as the timer's, and the others must match it.
+            if not fed_by_sram(level, instance):
+                reread["flop"][0] += timer
+                reread["flop"][1] += session["clock_pins"][instance][1]
+            timer = session["clock_pins"][instance][1]
+        group = ("clock pins of " if clock else "other pins of ") + {"flop": "flops", "sram": "SRAMs", "gate":
+                                                                      "clock gates"}.get(kind, "logic cells")
+        detail[group][0] += timer
+        detail[group][1] += corrected
+        cell, internal, switching, leakage = instances[instance]
+        instances[instance] = (cell, internal - timer + corrected, switching, leakage)
+        if kind == "flop" and clock:
+            cell, _, switching, leakage = clock_pins[instance]
+            clock_pins[instance] = (cell, corrected, switching, leakage)
+        elif kind == "sram" and SRAM_CLOCK.match(pin):
+            deselected[instance] += idle
+            reread["sram"][0] += pin_readings(level, session, instance, pin, deselect=True)[0]
+    reread["sram"][1] = sum(session["clock_pins"][instance][1] for instance in deselected)
+    for instance, idle in deselected.items():
+        cell, _, switching, leakage = clock_pins[instance]
+        clock_pins[instance] = (cell, idle, switching, leakage)
+
+    # The Liberty's reading of the clock pins must give the timer's own figure
+    # from its clock pin pass, or the correction rests on a misreading
+    for kind, (mine, theirs) in reread.items():
+        if abs(mine - theirs) > 1e-3 * theirs + 1e-9:
+            raise Failed(f"{session['name']}: {kind} clock pins read {mw(mine):.4f} mW from the Liberty, the"
+                         f" timer gives {mw(theirs):.4f} mW")
+    return dict(session, instances=instances, clock_pins=clock_pins, corrections=dict(detail))
+
+
+def chip_selects(level, session, fixed, prefix=""):
     rows = []
     pins = session["pins"]
     for instance, kind in sorted(level.kind.items()):
@@ -690,10 +887,9 @@ def chip_selects(level, session, prefix=""):
             continue
         ports = {port: pins[(instance, f"{port}_MEN")][0] for port in ("A", "B")
                  if (instance, f"{port}_MEN") in pins and (instance, f"{port}_CLK") in pins}
-        access, counted = access_power(level, session, instance)
         rows.append({"sram": prefix + instance, "cell": level.netlist.instances[instance][0], "ports": ports,
-                     "power_mw": mw(sum(session["instances"][instance][1:])), "access_mw": access,
-                     "access_ports": counted})
+                     "power_mw": mw(sum(session["instances"][instance][1:])),
+                     "corrected_mw": mw(sum(fixed["instances"][instance][1:]))})
     return rows
 
 
@@ -705,9 +901,39 @@ def nonzero(table):
     return {owner: values for owner, values in table.items() if abs(mw(total(values))) >= 0.0005}
 
 
+def kind_figures(levels, sessions, inside, run):
+    """Totals by kind of each level and partition in place for one run."""
+    slice_level, top_level = levels["fdc_slice"], levels["fdc_top"]
+    figures = {"own": totals(slice_level, sessions[f"fdc_slice {run}"]),
+               "top": totals(top_level, sessions[f"fdc_top {run}"]),
+               "in_place": {instance: totals(slice_level, sessions[f"{instance} in the top's {run} run"])
+                            for instance in inside}}
+    partitions = [instance for instance, kind in top_level.kind.items() if kind == "partition"]
+    figures["complete"] = bool(partitions) and len(figures["in_place"]) == len(partitions)
+    figures["partitions"] = len(partitions)
+    figures["placed_total"] = add((figures["top"], 1.0), *[(values, 1.0) for values in figures["in_place"].values()])
+    figures["own_bench_total"] = add((figures["top"], 1.0), (figures["own"], len(partitions)))
+    return figures
+
+
+def kind_rows(figures, bench):
+    rows = [category_row(f"``fdc_slice``, own {bench} bench", figures["own"]),
+            category_row("``fdc_top`` cells", figures["top"])]
+    rows += [category_row(f"``{instance}`` in place", values) for instance, values in figures["in_place"].items()]
+    if figures["complete"]:
+        rows.append(category_row("``fdc_top``, partitions in place", figures["placed_total"]))
+    rows.append(category_row(f"``fdc_top``, partitions as {figures['partitions']} x own {bench} bench",
+                             figures["own_bench_total"]))
+    return rows
+
+
 def write_tables(args, levels, inputs, sessions):
     slice_level, top_level = levels["fdc_slice"], levels["fdc_top"]
-    own, top = sessions["fdc_slice workload"], sessions["fdc_top workload"]
+    fixed = {name: session for name, session in sessions.items() if "second timer" not in name}
+    for name, session in fixed.items():
+        level = top_level if name.startswith("fdc_top") else slice_level
+        fixed[name] = corrected_session(level, session)
+    own, top = fixed["fdc_slice workload"], fixed["fdc_top workload"]
     partitions = sorted(instance for instance, kind in top_level.kind.items() if kind == "partition")
     record = {"run": args.run, "inputs": {}, "levels": {"fdc_slice": {}, "fdc_top": {}}}
     for name, files in inputs.items():
@@ -719,44 +945,63 @@ def write_tables(args, levels, inputs, sessions):
             signoff[name] = json.loads(Path(path).read_text()).get("figures", {})
 
     text = [f"Generated by ``scripts/power_breakdown.py`` for {args.run or 'an unnamed run'}. Power in mW at"
-            " typ_1p20V_25C in mode func, on parasitics extracted from each final DEF.", "", "Inputs:", ""]
+            " typ_1p20V_25C in mode func, on parasitics extracted from each final DEF. Tables marked corrected"
+            " weigh the flops' clock pins and the SRAM clock pins again from the Liberty (section Caveats of the"
+            " record), the others are the timer's.", "", "Inputs:", ""]
     for name, files in record["inputs"].items():
         text += [f"- ``{name}`` {key}: ``{value}``" for key, value in files.items()]
     text.append("")
     header = ["Part"] + CATEGORY_TITLES + ["Total"]
 
     # LEVELS BY KIND
-    slice_totals = totals(slice_level, own)
-    slice_idle = totals(slice_level, sessions["fdc_slice idle"])
-    top_own = totals(top_level, top)
-    top_idle = totals(top_level, sessions["fdc_top idle"])
-    in_place = {instance: totals(slice_level, sessions[f"{instance} in the top's workload run"])
-                for instance in args.inside}
-    in_place_idle = {instance: totals(slice_level, sessions[f"{instance} in the top's idle run"])
-                     for instance in args.inside}
-    own_bench_total = add((top_own, 1.0), (slice_totals, len(partitions)))
-    rows = [category_row("``fdc_slice``, own workload bench", slice_totals), category_row("``fdc_top`` cells", top_own)]
-    rows += [category_row(f"``{instance}`` in place", values) for instance, values in in_place.items()]
-    complete = len(in_place) == len(partitions) and partitions
-    if complete:
-        rows.append(category_row("``fdc_top``, partitions in place", add((top_own, 1.0),
-                                 *[(values, 1.0) for values in in_place.values()])))
-    rows.append(category_row(f"``fdc_top``, partitions as {len(partitions)} x own bench", own_bench_total))
-    text.append(rst_table("Power by kind, workload runs", header, rows))
-    record["levels"]["fdc_slice"].update(workload=slice_totals, idle=slice_idle)
-    record["levels"]["fdc_top"].update(workload_cells=top_own, idle_cells=top_idle, in_place=in_place,
-                                       in_place_idle=in_place_idle, total_own_bench=own_bench_total)
+    figures = {(reading, run): kind_figures(levels, chosen, args.inside, run)
+               for reading, chosen in (("timer", sessions), ("corrected", fixed)) for run in ("workload", "idle")}
+    text.append(rst_table("Power by kind, workload runs, as the timer reads it", header,
+                          kind_rows(figures[("timer", "workload")], "workload")))
+    text.append(rst_table("Power by kind, workload runs, corrected", header,
+                          kind_rows(figures[("corrected", "workload")], "workload")))
+    for (reading, run), values in figures.items():
+        prefix = "" if reading == "timer" else "corrected_"
+        suffix = "" if run == "workload" else "_idle"
+        record["levels"]["fdc_slice"][f"{prefix}{run}"] = values["own"]
+        record["levels"]["fdc_top"].update({f"{prefix}{run}_cells": values["top"],
+                                            f"{prefix}in_place{suffix}": values["in_place"],
+                                            f"{prefix}total_in_place{suffix}": values["placed_total"],
+                                            f"{prefix}total_own_bench{suffix}": values["own_bench_total"]})
+
+    # CORRECTIONS
+    rows = []
+    parts = [("``fdc_slice``, own bench", ["fdc_slice"]), ("``fdc_top`` cells", ["fdc_top"]),
+             ("partitions in place, together", [f"{instance} in the top's" for instance in args.inside])]
+    groups = sorted({group for session in fixed.values() for group in session["corrections"]})
+    for run in ("workload", "idle"):
+        for title, names in parts:
+            keys = [f"{name} {run}" if name in levels else f"{name} {run} run" for name in names]
+            for group in groups:
+                timer = sum(fixed[key]["corrections"].get(group, [0.0, 0.0])[0] for key in keys)
+                corrected = sum(fixed[key]["corrections"].get(group, [0.0, 0.0])[1] for key in keys)
+                if timer or corrected:
+                    rows.append([title, run, group, figure(mw(timer)), figure(mw(corrected)),
+                                 figure(mw(corrected - timer))])
+    text.append(rst_table("Pins weighed again: internal power as the timer reads it and corrected",
+                          ["Part", "Run", "Pins", "Timer", "Corrected", "Change"], rows))
 
     rows = []
-    for name, level, session in (("``fdc_slice``, own bench", slice_level, own), ("``fdc_top`` cells", top_level, top)):
-        detail = clock_detail(level, session)
-        rows.append([name] + [figure(mw(detail[key])) for key in ("tree", "gates", "flop_pins", "sram_pins")]
-                    + [figure(mw(sum(detail.values())))])
-        record["levels"][level.name]["clock_detail_mw"] = {key: mw(value) for key, value in detail.items()}
+    for name, level, timer_session, session in (("``fdc_slice``, own bench", slice_level,
+                                                 sessions["fdc_slice workload"], own),
+                                                ("``fdc_top`` cells", top_level, sessions["fdc_top workload"], top)):
+        for reading, chosen in (("timer", timer_session), ("corrected", session)):
+            detail = clock_detail(level, chosen)
+            rows.append([f"{name}, {reading}"] + [figure(mw(detail[key])) for key in
+                                                   ("tree", "gates", "flop_pins", "sram_pins")]
+                        + [figure(mw(sum(detail.values())))])
+            key = "clock_detail_mw" if reading == "timer" else "corrected_clock_detail_mw"
+            record["levels"][level.name][key] = {item: mw(value) for item, value in detail.items()}
     text.append(rst_table("Clock network in detail, workload runs", ["Part", "Tree buffers and inverters",
                           "Clock gates", "Flop clock pins", "SRAM clock pins", "Clock network"], rows))
 
     # CLOCK DOMAINS
+    in_place = figures[("corrected", "workload")]["in_place"]
     rows = []
     domains, _ = split_level(slice_level, own, domain_label(slice_level))
     rows += [category_row(f"``fdc_slice`` {owner or 'no clock'}", values) for owner, values in
@@ -768,7 +1013,8 @@ def write_tables(args, levels, inputs, sessions):
             domains[clock] = add((domains[clock], 1.0), (values, 1.0 / len(partition_clocks)))
     rows += [category_row(f"``fdc_top`` {owner or 'no clock'}", values) for owner, values in
              sorted(nonzero(domains).items(), key=lambda item: str(item[0]))]
-    text.append(rst_table("Power by clock domain, workload runs (top with its partitions in place)", header, rows))
+    text.append(rst_table("Power by clock domain, workload runs, corrected (top with its partitions in place)",
+                          header, rows))
     record["levels"]["fdc_top"]["domains"] = {str(owner): values for owner, values in domains.items()}
 
     # UNITS
@@ -778,9 +1024,10 @@ def write_tables(args, levels, inputs, sessions):
     order = [unit for _, unit in TOP_UNITS if unit] + partitions
     rows = [category_row(f"``{unit}``" if unit in partitions else unit, units[unit]) for unit in order if unit in units]
     rows.append(category_row("unattributed", units.get(None, dict.fromkeys(CATEGORIES, 0.0))))
-    text.append(rst_table("Top by unit, workload run, partitions in place", header, rows))
+    text.append(rst_table("Top by unit, workload run, partitions in place, corrected", header, rows))
     rows = [[rule, figure(mw(power))] for rule, power in sorted(rules.items(), key=lambda item: -item[1])]
-    text.append(rst_table("How the power of the top's cells was placed on units", ["Rule", "Power"], rows))
+    text.append(rst_table("How the power of the top's cells was placed on units, corrected", ["Rule", "Power"],
+                          rows))
     for level in levels.values():
         if level.clock_logic:
             text.append(f"``{level.name}`` has {len(level.clock_logic)} cells on clock nets that are neither"
@@ -798,8 +1045,9 @@ def write_tables(args, levels, inputs, sessions):
                  str(sum(row["enable_flops"] for row in flops.values())),
                  figure(sum(row["clock_pins_mw"] for row in flops.values())),
                  figure(sum(row["enable_clock_pins_mw"] for row in flops.values()))])
-    text.append(rst_table("Top flops with an enable, workload run", ["Unit", "Flops", "With an enable",
-                          "Clock pins of all", "Clock pins of those with an enable"], rows))
+    text.append(rst_table("Top flops with an enable, workload run, corrected clock pins",
+                          ["Unit", "Flops", "With an enable", "Clock pins of all",
+                           "Clock pins of those with an enable"], rows))
     record["levels"]["fdc_top"]["flops"] = flops
 
     gates = gating_slice(slice_level, own)
@@ -807,43 +1055,42 @@ def write_tables(args, levels, inputs, sessions):
              figure(100 * row["passed"], 1), figure(row["clock_pins_mw"]), figure(row["enable_clock_pins_mw"]),
              figure(row["tree_mw"]) if row["tree_mw"] is not None else "",
              figure(row["gate_mw"]) if row["gate_mw"] is not None else ""] for row in gates]
-    text.append(rst_table("Partition flops behind each clock gate, own workload bench",
+    text.append(rst_table("Partition flops behind each clock gate, own workload bench, corrected",
                           ["Gate", "Flops", "With an enable", "Clock edges passed (%)", "Flop clock pins",
                            "Clock pins of those with an enable", "Tree below the gate", "Gate cell"], rows))
     record["levels"]["fdc_slice"]["gates"] = gates
 
     # CHIP SELECTS
-    selects = [dict(row, run="partition, own bench") for row in chip_selects(slice_level, own)]
-    selects += [dict(row, run="top workload") for row in chip_selects(top_level, top)]
+    selects = [dict(row, run="partition, own bench") for row in
+               chip_selects(slice_level, sessions["fdc_slice workload"], own)]
+    selects += [dict(row, run="top workload") for row in chip_selects(top_level, sessions["fdc_top workload"], top)]
     for instance in args.inside:
+        name = f"{instance} in the top's workload run"
         selects += [dict(row, run="top workload") for row in
-                    chip_selects(slice_level, sessions[f"{instance} in the top's workload run"], f"{instance}.")]
+                    chip_selects(slice_level, sessions[name], fixed[name], f"{instance}.")]
     rows = [[f"``{row['sram']}``", row["run"], row["cell"].replace("RM_IHPSG13_", "").replace("_c2_bm_bist", ""),
              figure(100 * row["ports"]["A"], 2) if "A" in row["ports"] else "",
              figure(100 * row["ports"]["B"], 2) if "B" in row["ports"] else "", figure(row["power_mw"]),
-             figure(row["access_mw"]) + f" ({', '.join(row['access_ports'])})" if row["access_mw"] is not None
-             else "not counted"] for row in selects]
+             figure(row["corrected_mw"])] for row in selects]
     text.append(rst_table("SRAM chip selects, share of the run's clock cycles", ["SRAM", "Run", "Macro",
-                          "Port A select (%)", "Port B select (%)", "Timer's power",
-                          "Access power per select cycle (ports)"], rows))
+                          "Port A select (%)", "Port B select (%)", "Timer's power", "Corrected power"], rows))
     record["srams"] = selects
 
     # IDLE
-    rows = [category_row("``fdc_slice``, own idle bench", slice_idle), category_row("``fdc_top`` cells", top_idle)]
-    rows += [category_row(f"``{instance}`` in place", values) for instance, values in in_place_idle.items()]
-    if complete:
-        rows.append(category_row("``fdc_top``, partitions in place", add((top_idle, 1.0),
-                                 *[(values, 1.0) for values in in_place_idle.values()])))
-    rows.append(category_row(f"``fdc_top``, partitions as {len(partitions)} x own idle bench",
-                             add((top_idle, 1.0), (slice_idle, len(partitions)))))
-    text.append(rst_table("Idle: clocks running, configured, acquisition stopped", header, rows))
+    text.append(rst_table("Idle: clocks running, configured, acquisition stopped, as the timer reads it", header,
+                          kind_rows(figures[("timer", "idle")], "idle")))
+    text.append(rst_table("Idle: clocks running, configured, acquisition stopped, corrected", header,
+                          kind_rows(figures[("corrected", "idle")], "idle")))
 
     # SIGN-OFF AND THE SECOND TIMER
     rows = []
-    for name, session, mine in (("fdc_slice", own, total(slice_totals)), ("fdc_top", top, total(own_bench_total))):
+    for name, key in (("fdc_slice", "own"), ("fdc_top", "own_bench_total")):
+        mine = total(figures[("timer", "workload")][key])
+        corrected = total(figures[("corrected", "workload")][key])
         theirs = signoff.get(name, {}).get("power_mw")
-        groups = session["groups"]
-        rows.append([f"``{name}``", figure(mw(mine)), figure(theirs) if theirs is not None else "not read",
+        groups = sessions[f"{name} workload"]["groups"]
+        rows.append([f"``{name}``", figure(mw(mine)), figure(mw(corrected)),
+                     figure(theirs) if theirs is not None else "not read",
                      figure(100 * (mw(mine) - theirs) / theirs, 2) if theirs else "",
                      " / ".join(figure(mw(groups[group][3])) for group in ("Sequential", "Combinational", "Clock",
                                                                            "Macro")),
@@ -853,7 +1100,7 @@ def write_tables(args, levels, inputs, sessions):
         record["levels"][name]["signoff_power_mw"] = theirs
         record["levels"][name]["timer_groups_mw"] = {group: mw(values[3]) for group, values in groups.items()}
     text.append(rst_table("Against sign-off's figure (the top with its partitions as 4 x own bench)",
-                          ["Level", "This run", "Sign-off", "Difference (%)",
+                          ["Level", "This run", "This run, corrected", "Sign-off", "Difference of this run (%)",
                            "Timer's groups: sequential / combinational / clock / macro",
                            "Sign-off's groups"], rows))
 
@@ -865,14 +1112,16 @@ def write_tables(args, levels, inputs, sessions):
                 continue
             main_session = sessions[f"{name} {run}"]
             mine, second = clock_detail(level, main_session), clock_detail(level, check)
+            corrected = clock_detail(level, fixed[f"{name} {run}"])
             rows.append([f"``{name}``" + (" cells" if name == "fdc_top" else "") + f", {run}",
                          figure(mw(main_session["groups"]["Total"][3])), figure(mw(check["groups"]["Total"][3])),
-                         figure(mw(mine["flop_pins"])), figure(mw(second["flop_pins"]))])
+                         figure(mw(mine["flop_pins"])), figure(mw(second["flop_pins"])),
+                         figure(mw(corrected["flop_pins"]))])
             record["levels"][name][f"second_timer_{run}_mw"] = mw(check["groups"]["Total"][3])
     if rows:
         text.append(rst_table("The router's timer on the same inputs and activity",
                               ["Level and run", "Total", "Total, router's timer", "Flop clock pins",
-                               "Flop clock pins, router's timer"], rows))
+                               "Flop clock pins, router's timer", "Flop clock pins, corrected"], rows))
 
     rows = [[name, str(session["annotated"]), str(session["unannotated"])]
             for name, session in sorted(sessions.items())]

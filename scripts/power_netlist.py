@@ -32,7 +32,7 @@ class CellView:
         self.clock_pins = set()
         self.sequential = False
         self.clock_gate = False
-        self.rise_energy = {}
+        self.pin_power = {}
 
     def direction(self, pin):
         base = pin.split("[", 1)[0]
@@ -45,16 +45,16 @@ def read_liberty(paths):
         text = COMMENT.sub("", Path(path).read_text()).replace("\\\n", " ")
         stack = []
         cell = None
-        when = None
+        power = None
         for match in LIBERTY_TOKEN.finditer(text):
             group, argument, key, value, complex_key, complex_value, close = match.group(1, 2, 3, 4, 5, 6, 7)
             if complex_key:
-                # First rise energy of each state of a pin, in the library's unit
+                # Tables of a pin's own internal power, in the library's energy unit
                 names = [name for name, _ in stack[-3:]]
-                if complex_key == "values" and cell is not None and names == ["pin", "internal_power", "rise_power"]:
-                    numbers = NUMBER.findall(complex_value)
-                    if numbers:
-                        cell.rise_energy.setdefault(stack[-3][1], []).append((when, float(numbers[0])))
+                if power is not None and names[-2:] in (["internal_power", "rise_power"],
+                                                        ["internal_power", "fall_power"]):
+                    table = power.setdefault(stack[-1][0].split("_")[0], {})
+                    table[complex_key] = [float(number) for number in NUMBER.findall(complex_value)]
                 continue
             if close:
                 if not stack:
@@ -62,12 +62,15 @@ def read_liberty(paths):
                 closed = stack.pop()
                 if closed[0] == "cell":
                     cell = None
+                elif closed[0] == "internal_power":
+                    power = None
                 continue
             if group:
                 argument = argument.strip().strip('"')
                 stack.append((group, argument))
-                if group == "internal_power":
-                    when = None
+                if group == "internal_power" and cell is not None and len(stack) > 1 and stack[-2][0] == "pin":
+                    power = {"when": None, "related_pin": None}
+                    cell.pin_power.setdefault(stack[-2][1], []).append(power)
                 if group == "cell":
                     cell = cells.setdefault(argument, CellView(argument))
                 elif group in ("ff", "latch", "statetable") and cell is not None:
@@ -77,8 +80,8 @@ def read_liberty(paths):
                 continue
             value = value.strip().strip('"')
             owner, owner_name = stack[-1]
-            if owner == "internal_power" and key == "when":
-                when = value
+            if power is not None and owner == "internal_power" and key in ("when", "related_pin"):
+                power[key] = value
             if key == "clock_gating_integrated_cell":
                 cell.clock_gate = True
             if owner in ("pin", "bus") and key == "direction":

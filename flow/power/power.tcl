@@ -28,6 +28,22 @@ report_activity_annotation > $out/annotation.rpt
 report_power -digits 6 > $out/groups.rpt
 fdc_power_write $out/instances.tsv
 
+# PIN SLEWS
+# The slews and toggle rate that each listed input pin's internal power is
+# read at, so that its state-dependent groups can be weighed again
+set listed [open $::env(POWER_PINS)]
+set output [open $out/pins.tsv w]
+while {[gets $listed name] >= 0} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "power: listed pin $name not found"
+  }
+  puts $output [join [list $name [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] \
+    [lindex [get_property $pin activity] 0]] "\t"]
+}
+close $listed
+close $output
+
 # CLOCK PINS
 # Data pins keep their duty but stop toggling, so that a register's internal
 # power is what its clock pin draws. A chip select is also held off, which
