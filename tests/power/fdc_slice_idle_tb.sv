@@ -8,40 +8,7 @@ module fdc_slice_idle_tb;
   int     idle_cycles = 4000;
   int     errors = 0;
 
-  logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        cfg_req = 1'b0;
-  logic        cfg_we = 1'b0;
-  logic [11:0] cfg_addr = '0;
-  logic [31:0] cfg_wdata = '0;
-  wire         cfg_ack;
-  wire  [31:0] cfg_rdata;
-  wire         lbl_valid;
-  wire         lbl_sol;
-  wire  [3:0]  lbl_class;
-  wire  [3:0]  scan_out;
-
-  fdc_slice dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .pix_valid (1'b0),
-    .pix_sol   (1'b0),
-    .pix_data  (20'd0),
-    .pix_tag   (15'd0),
-    .lbl_valid (lbl_valid),
-    .lbl_sol   (lbl_sol),
-    .lbl_class (lbl_class),
-    .cfg_req   (cfg_req),
-    .cfg_we    (cfg_we),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_ack   (cfg_ack),
-    .cfg_rdata (cfg_rdata),
-    .scan_en   (1'b0),
-    .scan_mode (1'b0),
-    .scan_in   (4'd0),
-    .scan_out  (scan_out)
-  );
+  `include "../common/fdc_slice_bench.svh"
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -57,10 +24,7 @@ module fdc_slice_idle_tb;
                           output logic [31:0] read_data);
     int waited;
     @(negedge clk);
-    cfg_req = 1'b1;
-    cfg_we = write;
-    cfg_addr = address;
-    cfg_wdata = data;
+    cfg_request(write, address, data);
     waited = 0;
     do begin
       @(posedge clk);
@@ -73,7 +37,7 @@ module fdc_slice_idle_tb;
       errors++;
     end
     @(negedge clk);
-    cfg_req = 1'b0;
+    cfg_release();
   endtask
 
   task automatic write_word(input logic [11:0] address, input logic [31:0] data);

@@ -41,56 +41,7 @@ module fdc_top_idle_tb;
     forever #10.0 clk_ahb = ~clk_ahb;
   end
 
-  // DUT
-  logic        ahb_hsel = 1'b0;
-  logic [15:0] ahb_haddr = '0;
-  logic [1:0]  ahb_htrans = 2'd0;
-  logic        ahb_hwrite = 1'b0;
-  logic [31:0] ahb_hwdata = '0;
-  wire         ahb_hreadyout;
-  wire         ahb_hresp;
-  wire  [31:0] ahb_hrdata;
-  wire  [63:0] rec_tdata;
-  wire         rec_tvalid;
-  wire         rec_tlast;
-  wire         trig_line;
-  wire  [2:0]  trig_strobe;
-  wire  [5:0]  scan_out;
-
-  fdc_top dut (
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
-    .clk_cam       (clk_cam),
-    .rst_cam_n     (rst_cam_n),
-    .cam_data      (80'd0),
-    .cam_valid     (1'b0),
-    .rec_tdata     (rec_tdata),
-    .rec_tvalid    (rec_tvalid),
-    .rec_tlast     (rec_tlast),
-    .rec_tready    (1'b1),
-    .clk_ahb       (clk_ahb),
-    .rst_ahb_n     (rst_ahb_n),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (3'd2),
-    .ahb_hburst    (3'd0),
-    .ahb_hprot     (4'b0011),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata),
-    .enc_a         (1'b0),
-    .enc_b         (1'b0),
-    .trig_line     (trig_line),
-    .trig_strobe   (trig_strobe),
-    .scan_en       (1'b0),
-    .scan_mode     (1'b0),
-    .scan_in       (6'd0),
-    .scan_out      (scan_out)
-  );
+  `include "../common/fdc_top_bench.svh"
 
   // AHB MASTER
   // The master drives on the falling edge and reads the registered
@@ -100,14 +51,9 @@ module fdc_top_idle_tb;
     int waited;
     @(negedge clk_ahb);
     while (!ahb_hreadyout) @(negedge clk_ahb);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'd2;
-    ahb_haddr = address;
-    ahb_hwrite = write;
+    ahb_address(write, address, 3'd2);
     @(negedge clk_ahb);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'd0;
-    ahb_hwdata = write ? data : 32'd0;
+    ahb_data(write, data);
     waited = 0;
     while (!ahb_hreadyout && waited < 200) begin
       @(negedge clk_ahb);
