@@ -8,7 +8,10 @@ POWER_SIM = $(SIM_CMD) sim --threads $(POWER_THREADS) -nospecify --top power_dum
 # The router's timer is a second reading. It counts a flop's clock pin once
 # per edge, from the state-dependent groups of the Liberty, where OpenSTA
 # (POWER_TIMER) adds the pin's default group on top; sign-off's figure agrees
-# with OpenSTA, so the breakdown is OpenSTA's. On one sg13g2_sdfrbpq_1 with D
-# and Q held at 1 and a 50 ps clock, laypnr 0.25.0 gives 2.84 uW and OpenSTA
-# 5.65 uW at 127.5 MHz.
+# with OpenSTA, so the breakdown's timer columns are OpenSTA's. On one
+# sg13g2_sdfrbpq_1 with D and Q held at 1 and a 50 ps clock, laypnr 0.25.0
+# gives 2.84 uW and OpenSTA 5.65 uW at 127.5 MHz. On the final layouts of
+# signoff-eec7c3d laypnr's flop clock pins equal the breakdown's corrected
+# reading to 1 uW. The pin list of the corrected reading is left empty in
+# laypnr's sessions, which only give totals.
 POWER_SECOND_TIMER = $(PNR_EXE) -no_init -no_splash -exit -threads 1
