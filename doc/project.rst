@@ -248,6 +248,7 @@ What is open
   bits 17 and up are out of reach within the bench's 40 s, which the runs
   use 33 to 36 s of. ``FILTER_COUNT`` saturation is tested by the preload
   bench (``make filter-preload``), not by the sign-off bench.
-- The power breakdown's figures carry two known errors of the timer, named
-  in the record "Power baseline": flop clock pins are counted up to twice,
-  as in sign-off's figure, and two-port SRAM accesses are undercounted.
+- The timer counts flop clock pins up to twice and weighs SRAM accesses
+  wrongly, as sign-off's figure does. The power breakdown gives a corrected
+  reading beside the timer's, and the record "Power baseline" (section
+  Caveats) names a third error, the SRAM read data, that it leaves in.

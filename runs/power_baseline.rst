@@ -11,11 +11,24 @@ each SRAM's chip-select share, and the same split for an idle block.
 Main line
 ---------
 
-The main line's baseline is the step ``power-breakdown`` of run
-signoff-eec7c3d, on its final layouts (partition DEF ``ec612239f529``, top
-DEF ``684e6e40c72a``). Its tables are ``runs/power_tables_eec7c3d.rst``,
-written by ``scripts/power_breakdown.py`` in that run and committed as it
-wrote them. The main figures, in mW at typ_1p20V_25C:
+The main line's baseline is run ``power-6ca61d2``: ``make power-breakdown
+power-breakdown-case`` at commit ``6ca61d2`` on a clean tree, with the inputs
+pointed at the final layouts and reports of sign-off run signoff-eec7c3d
+(partition DEF ``ec612239f529``, top DEF ``684e6e40c72a``)::
+
+   F=/var/cache/isernia-fdc/final/build
+   make power-breakdown power-breakdown-case POWER_SLICE_FINAL=$F/fdc_slice/final \
+     POWER_TOP_FINAL=$F/fdc_top/final POWER_SLICE_VIEWS=$F/fdc_slice/views \
+     POWER_SLICE_REPORT=$F/signoff/fdc_slice/report.json POWER_TOP_REPORT=$F/signoff/fdc_top/report.json
+
+It wrote into ``build/power`` of its own checkout. Its tables are
+``runs/power_tables_6ca61d2.rst``, written by ``scripts/power_breakdown.py``
+in that run and committed as it wrote them. Every activity file of the run
+is byte for byte the one of sign-off's step ``power-breakdown`` in
+signoff-eec7c3d, and so are the timer's figures, so the timer's columns
+below equal that step's (``runs/power_tables_eec7c3d.rst``). The corrected
+columns weigh the pins that the timer misreads again (section Caveats). In
+mW at typ_1p20V_25C:
 
 .. list-table::
    :header-rows: 1
@@ -26,52 +39,74 @@ wrote them. The main figures, in mW at typ_1p20V_25C:
      - Logic
      - SRAMs
      - Leakage
-     - Total
-     - Idle total
+     - Total, corrected
+     - Total, timer
+     - Idle, corrected
+     - Idle, timer
    * - ``fdc_slice``, own bench
-     - 14.288
-     - 2.180
-     - 2.522
-     - 7.108
+     - 10.448
+     - 1.858
+     - 2.507
+     - 10.706
      - 0.007
+     - 25.527
      - 26.104
+     - 9.434
      - 14.755
    * - ``fdc_top`` cells
-     - 25.738
-     - 0.342
-     - 0.533
-     - 0.002
+     - 17.425
+     - 0.304
+     - 0.532
+     - 0.137
      - 0.006
+     - 18.405
      - 26.621
+     - 17.400
      - 27.020
    * - ``fdc_top``, partitions in place
-     - 82.553
-     - 2.201
-     - 2.828
-     - 7.425
+     - 56.610
+     - 1.921
+     - 2.813
+     - 11.945
      - 0.033
+     - 73.323
      - 95.041
+     - 55.137
      - 86.038
    * - ``fdc_top``, partitions as 4 x own bench
-     - 82.888
-     - 9.062
-     - 10.620
-     - 28.435
+     - 59.217
+     - 7.738
+     - 10.562
+     - 42.961
      - 0.033
+     - 120.511
      - 131.039
+     - 55.137
      - 86.039
 
-Against sign-off's figure in the same run the totals are 26.104 against
-26.155 mW (-0.19%) and 131.039 against 131.164 mW (-0.10%). The partition's
-figures equal those of ``power-rel11`` below, because its layout and bench
-did not change. The top's cells draw 0.24 mW less than on the release 1.1
-ECO layout. The make target stopped, as it must, on a missing partition
-activity file (``make power-breakdown-case``, in the same run).
+The power recovery job is judged on the corrected totals, 25.527 mW for
+the partition on its own bench and 120.511 mW for the block counted as
+sign-off counts it, on these inputs and runs. Sign-off's ``power_mw``
+(26.155 and 131.164 mW in signoff-eec7c3d) is reported beside them but
+carries the timer's errors (section Caveats), which would credit clock
+gating with up to twice what it saves on the flops and hide most of an SRAM
+access that is saved. Sign-off has no bar on power, so it passes either way.
+
+The corrected reading moves the split more than the totals. The flops'
+clock pins fall from 9.609 to 5.856 mW in the partition and from 17.852 to
+9.540 mW in the top's cells, while the SRAMs rise from 7.108 to 10.706 mW in
+the partition. Idle, the block draws 55.1 mW corrected, 75% of its 73.3 mW
+in place on the workload, where the timer read idle as 91% of busy. The
+top's own cells no longer read more idle than busy (17.400 against
+18.405 mW).
+
+The make target ``power-breakdown-case`` stopped, as it must, on a missing
+partition activity file in the same run.
 
 The sections that follow describe the method and discuss the figures of the
-development run ``power-rel11`` on the release 1.1 layouts. Clock domain,
-unit, gating and chip-select tables of the main line are in the generated
-file named above.
+development run ``power-rel11`` on the release 1.1 layouts, as the timer
+read them before the correction. Clock domain, unit, gating and chip-select
+tables of the main line are in the generated file named above.
 
 Run
 ---
@@ -972,60 +1007,173 @@ starts from random values.
 Caveats
 -------
 
-Both caveats apply to sign-off's figure as much as to ours.
+The timer (OpenSTA) misreads the kit's Liberty in three ways. The first two
+are corrected in the breakdown since run ``power-6ca61d2``, the third is
+not. Sign-off's figure shares all three.
 
-- **Flop clock pins.** Each flop's clock pin has state-dependent
-  ``internal_power`` groups in the cell Liberty and one more without a
-  ``when``, which we read as the energy of the states the others leave out.
-  OpenSTA adds that group on every edge as well. On one
-  ``sg13g2_sdfrbpq_1`` with D and Q held at 1 and a 50 ps clock slew it gives
-  5.65 uW at 127.5 MHz, twice the 2.8 uW of the matching state-dependent
-  group. The router's timer gives 2.84 uW there, and on the whole runs the
-  figures in the table below this list.
-  A flop whose D equals its Q is counted at twice its energy, and one whose
-  D and Q have half duty at 1.5 times, so idle reads higher than busy. The
-  flops' clock pins, the largest item of the baseline, are therefore
-  overstated by about 60% to 100% on our reading of the Liberty.
-- **SRAM selects.** The timer weighs each SRAM state with the product of its
-  pins' duties. In the two-port wrapper the write port's select and write
-  enable are one net, and so are the read port's select and read enable,
-  so a port selected in 12.8% of the cycles is counted as accessed in
-  1.6% of them. Counting the Liberty's access energy once per select cycle
-  gives the last column of the chip-select table: 3.67 mW for the
-  partition's three line buffers on its own bench where the timer gives
-  0.57 mW, 1.11 mW against 0.07 mW in place, and 0.136 mW against 0.004 mW
-  for the record FIFO. The gain table's select and write enable are separate
-  nets, so its figure is the timer's.
+- **Groups without a condition.** An input pin may have state-dependent
+  ``internal_power`` groups and one more without a ``when``, which the
+  Liberty means for the states that no condition covers. The timer adds
+  that group on every toggle on top of the conditional ones. The flops'
+  clock pins (``sg13g2_sdfrbpq_1`` and ``_2``) are hit hardest, and so are
+  their D and SCD pins, the select of ``sg13g2_mux2``, the inverted input
+  of ``sg13g2_nand2b``, ``nand3b`` and ``nor2b``, and the enable of the
+  clock gate ``sg13g2_slgcp_1``. The corrected reading gives the group
+  without a condition only the share that the conditions leave, with each
+  condition weighed as the timer weighs it (the product of its pins'
+  duties). A flop whose D equals its Q read at up to twice its energy, one
+  with D and Q at half duty at 1.5 times.
+- **SRAM states.** The timer weighs each state of an SRAM clock pin with the
+  product of its pins' duties. In the two-port wrapper a port's select and
+  enable are one net, so a port selected in 12.8% of the cycles was counted
+  as accessed in 1.6% of them, with 11% of cycles in a state that never
+  occurs. In the single-port wrapper the read enable is the inverse of the
+  write enable, and a write only comes with the select, so the gain table
+  was given 4.6% of its cycles in the write-and-read state (91.4 pJ) that
+  never occurs and too few reads. The activity run now counts each port's
+  (select, write enable, read enable) at the falling edge before every
+  rising edge, and the corrected reading weighs the clock pin's states with
+  those counts.
+- **SRAM read data.** The timer holds no activity on an SRAM's output pins,
+  whatever the SAIF or ``set_power_activity`` gives them (256 pins in the
+  partition, with 156 flop D pins behind them). The read data nets draw no
+  switching power, the D pins of the flops that capture them no internal
+  power, and those flops' clock pin conditions see D at duty 0. Only the
+  clock pins of those flops are corrected, from the measured D duty. The
+  rest is not, and its size was not measured (the router's timer gives the
+  gain table 0.011 mW of switching that OpenSTA leaves out).
 
-.. list-table:: The router's timer on the same inputs and activity
+Each run checks the corrected reading against the timer's own clock pin
+pass: the flop clock pins read from the Liberty, at the timer's slews and
+rates and with the timer's weights, must give its figure within 0.1%, and
+so must the SRAM clock pins with the selects held off. The flops that
+capture SRAM read data are left out of that check, for the reason above.
+In ``power-6ca61d2`` the remaining 3,238 flops of the partition agree to
+0.0002%.
+
+The product weights remain in the corrected reading. They cost little,
+because a flop's clock energy differs by less than 3% between its states.
+The Q toggles give the share of edges at which D differs from Q exactly,
+and any split of the remaining edges between the D=Q=1 and D=Q=0 groups
+moves the hand calculations below by at most 2.1%.
+
+.. list-table:: Pins weighed again, workload runs (``power-6ca61d2``)
    :header-rows: 1
 
-   * - Level and run
-     - Total
-     - Total, router's timer
-     - Flop clock pins
-     - Flop clock pins, router's timer
-   * - ``fdc_slice``, workload
-     - 26.104
-     - 22.003
+   * - Part
+     - Pins
+     - Timer
+     - Corrected
+   * - ``fdc_slice``, own bench
+     - flop clock pins
      - 9.609
      - 5.856
-   * - ``fdc_slice``, idle
-     - 14.755
-     - 9.434
-     - 10.554
-     - 5.234
-   * - ``fdc_top`` cells, workload
-     - 26.858
-     - 18.506
-     - 17.855
+   * - ``fdc_slice``, own bench
+     - other flop pins
+     - 1.316
+     - 0.994
+   * - ``fdc_slice``, own bench
+     - SRAM clock pins
+     - 7.020
+     - 10.532
+   * - ``fdc_top`` cells
+     - flop clock pins
+     - 17.852
      - 9.540
-   * - ``fdc_top`` cells, idle
-     - 27.286
-     - 17.663
-     - 19.099
-     - 9.481
 
+The generated tables give every part and both runs. The router's timer
+counts a flop's clock pin once per edge, and on the whole runs its flop
+clock pins equal the corrected figure to 1 uW (9.540 against 9.540 mW at
+the top, 5.234 against 5.234 mW on the partition's idle run), where its
+totals differ for other reasons (18.273 against 18.405 mW at the top).
+
+Hand calculations
+-----------------
+
+One instance of each clock pin kind in the final netlists, on the
+partition's own workload run of ``power-6ca61d2`` (125,301,056 ps, 15,974
+clock cycles). The timer takes a clock pin's rate from the clock,
+2 / 7.843 ns = 255.004 M toggles/s, and each toggle costs the mean of the
+rise and fall energy. A passive table is linear in the input slew between
+18.6 and 96.6 ps. Energies are in fJ, slews as the timer gives them at the
+pin. SCE is 0 and RESET_B 1 throughout, so every group with SCE or !RESET_B
+weighs 0.
+
+``u_flat.p1_gains[0]$_DFF_P_``, ``sg13g2_sdfrbpq_1``, CLK:
+
+- Slew 46.172 ps rising and 36.657 ps falling, so the points lie
+  (46.172 - 18.6) / 78 = 0.35349 and (36.657 - 18.6) / 78 = 0.23150 of the
+  way from 18.6 to 96.6 ps.
+- Group without a condition: rise 10.8289 - 0.35349 x 0.3715 = 10.6976,
+  fall 11.0285 - 0.23150 x 0.3192 = 10.9546, mean 10.8261 fJ.
+- ``D * RESET_B * !SCE * Q``: rise 11.0728 - 0.35349 x 0.3624 = 10.9447,
+  fall 10.9546, mean 10.9497 fJ.
+- ``!D * RESET_B * !SCE * !Q``: rise 10.6976, fall 10.6741 - 0.23150 x
+  0.3263 = 10.5986, mean 10.6481 fJ.
+- D and Q have duty 0.63541 and 5,588 toggles each. The timer weighs the
+  two groups 0.63541^2 = 0.40375 and 0.36459^2 = 0.13293.
+- Timer: 10.8261 + 0.40375 x 10.9497 + 0.13293 x 10.6481 = 16.6624 fJ a
+  toggle, x 255.004 M/s = 4.2490 uW. The timer's clock pin pass gives
+  4.2490 uW.
+- Corrected: 4.4209 + 1.4154 + (1 - 0.53668) x 10.8261 = 10.8523 fJ a
+  toggle, 2.7674 uW, as the breakdown gives.
+- Q toggles at 5,588 of 15,974 edges, so D equals Q at 65.0% of them.
+  Spread over the two groups in any proportion, that gives 2.731 to
+  2.781 uW.
+
+``u_linebuf.wr_en[0]$_SDFF_PP0_``, ``sg13g2_sdfrbpq_2``, CLK:
+
+- Slew 55.718 and 45.951 ps, fractions 0.47587 and 0.35065.
+- Without a condition: rise 10.8430 - 0.47587 x 0.3707 = 10.6666, fall
+  11.0206 - 0.35065 x 0.3109 = 10.9116, mean 10.7891 fJ.
+- ``D * RESET_B * !SCE * Q``: rise 11.0734 - 0.47587 x 0.3456 = 10.9089,
+  fall 10.9116, mean 10.9103 fJ.
+- ``!D * RESET_B * !SCE * !Q``: rise 10.8301 - 0.47587 x 0.3556 = 10.6609,
+  fall 10.6720 - 0.35065 x 0.3213 = 10.5593, mean 10.6101 fJ.
+- D and Q duty 0.12821 with 4,096 toggles, weights 0.016437 and 0.76002.
+- Timer: 10.7891 + 0.1793 + 8.0639 = 19.0323 fJ, 4.8533 uW. The timer
+  gives 4.8533 uW.
+- Corrected: 0.1793 + 8.0639 + 0.22354 x 10.7891 = 10.6551 fJ, 2.7171 uW.
+  From the capture share (25.6% of edges) the range is 2.717 to 2.774 uW.
+
+``u_linebuf.u_gate_pack.u_cell``, ``sg13g2_slgcp_1``:
+
+- CLK has one group and no condition. Slew 28.145 and 26.051 ps, fractions
+  0.12237 and 0.09553. Rise 7.60681 - 0.12237 x 0.27669 = 7.5730, fall
+  7.52114 - 0.09553 x 0.30202 = 7.4923, mean 7.5326 fJ, 1.9209 uW. The
+  timer gives 1.9209 uW, so the gate's clock pin is read right.
+- GATE has a ``!CLK`` group and an identical one without a condition. At
+  slews of 502.05 and 256.53 ps the mean is (19.6158 + 29.7237) / 2 =
+  24.6698 fJ, and GATE toggles at 89.896 M/s, so it draws 2.2177 uW. The
+  timer counts 1.5 times that, 3.3266 uW.
+
+``u_buf_bf.u_macro``, ``RM_IHPSG13_2P_512x32_c2_bm_bist``, A_CLK and B_CLK
+(scalar energies, rise only, one rising edge a cycle at 127.502 MHz):
+
+- Port A writes: select and write enable on one net at duty 0.12821, read
+  enable tied low. Timer: 0.12821^2 x 42.3165 pJ + 0.87179 x 0.12821 x
+  0.5389 pJ (deselected with the write enable high) = 0.7558 pJ a cycle,
+  96.37 uW.
+- Port B reads: select and read enable on one net at duty 0.19231. Timer:
+  0.19231^2 x 36.0099 + 0.80769 x 0.19231 x 0.3230 = 1.3819 pJ, 176.20 uW.
+- The timer gives the two clock pins 272.57 uW together, as computed.
+- Counted: 2,048 writes and 3,072 reads in 15,973 edges, and no other state
+  with energy. A: 2,048 / 15,973 x 42.3165 = 5.4257 pJ, 691.8 uW. B:
+  3,072 / 15,973 x 36.0099 = 6.9256 pJ, 883.0 uW. Together 1,574.8 uW.
+- The whole instance is 293.71 uW by the timer and 1,595.95 uW corrected.
+
+``u_gain.u_macro``, ``RM_IHPSG13_1P_512x64_c2_bm_bist``, A_CLK:
+
+- Select duty m = 0.76974, write enable w = 0.06411, read enable its inverse
+  at 0.93589.
+- Timer: m w (1 - 0.93589) x 80.0160 + m w 0.93589 x 91.4230 + m (1 - w)
+  0.93589 x 68.8967 + the three deselected states = 0.2531 + 4.2220 +
+  46.4520 + 0.1012 = 51.028 pJ a cycle, 6,506.2 uW. The timer gives
+  6,506.2 uW.
+- Counted: 1,024 writes, 11,272 reads and 3,677 deselected cycles with the
+  read enable high in 15,973. (1,024 x 80.0160 + 11,272 x 68.8967 +
+  3,677 x 0.3537) / 15,973 = 53.831 pJ a cycle, 6,863.5 uW.
+- The whole instance is 6,632.20 uW by the timer and 6,989.59 uW corrected.
 
 Checks on bad inputs
 --------------------
@@ -1063,9 +1211,11 @@ A time-out of the simulator or of the timer was not tried.
 Not run or not checked
 ----------------------
 
-- The main line's layouts were not run. The top in ``build/fdc_top/final``
-  was written before the main line took in the release 1.1 function, so the
-  rerun needs the main line's new top.
+- The timer's loss of SRAM read data activity (section Caveats) is not
+  corrected beyond the clock pins of the capturing flops.
+- The corrected reading was not applied to the router's timer, and the
+  development run ``power-rel11`` below was not run again: its tables are
+  the timer's reading.
 - Glitches are not counted, as in sign-off: the simulation has no delays.
 - The idle benches leave the gain tables unwritten and the encoder still. A
   moving web would add the position counters' activity.
