@@ -14,6 +14,8 @@ REVERSE = 0xC0
 REVERSE_FAST = 0x90     # one step every 16 core cycles, backwards
 
 NORMAL, DROP, SHORT, EXTRA, LONG, CAM_RESET = range(6)
+OVERFLOW, FILL = range(6, 8)
+PADDED = (SHORT, CAM_RESET, OVERFLOW, FILL)
 
 STOP_BY_BENCH = 1
 BURST_WHILE_OFF = 2
@@ -21,12 +23,14 @@ STALE_AFTER_START = 4
 RESTART_AT_ONCE = 8
 
 FRAMING = 1
+OVERFLOW_STATUS = 2
 CAM_RESET_STATUS = 4
 
 CORE_PERIOD = 7.843
 CAMERA_PERIOD = 10.0
 FRACTION_WAIT = 32      # core cycles from a trigger to the first beat in the core
 LINE_PERIOD = 658       # core cycles of a full burst and its 4 idle camera cycles, rounded up
+FIFO_DEPTH = 8          # camera FIFO entries
 
 
 # GAINS AND IMAGES
@@ -405,7 +409,7 @@ def expected_lines(acquisition, images, gains, weight_sets, period):
     for t in acquisition.triggers:
         if t["action"] == DROP:
             states.append("none")
-        elif t["action"] in (SHORT, CAM_RESET):
+        elif t["action"] in PADDED:
             states.append("short")
         else:
             states.append("full")
@@ -502,8 +506,10 @@ def write_test(name, acquisitions, weight_sets, period, window, latency, images,
         scenario.append((1 << 60) | (index << 52) | (len(acquisition.triggers) << 32)
                         | (acquisition.status << 24) | (acquisition.flags << 16) | len(lines))
         for k, t in enumerate(acquisition.triggers):
-            scenario.append((2 << 60) | (k << 40) | (t["action"] << 32) | (t["beats"] << 16)
-                            | (t["mode"] << 8) | t["image"])
+            if k >> 10 or t.get("trailing", 0) >> 10:
+                raise SystemExit("%s: trigger entry %d out of range" % (name, k))
+            scenario.append((2 << 60) | (t.get("trailing", 0) << 50) | (k << 40) | (t["action"] << 32)
+                            | (t["beats"] << 16) | (t["mode"] << 8) | t["image"])
         removed_total = 0
         for line in lines:
             line["removed"] = 0
@@ -543,6 +549,31 @@ def write_test(name, acquisitions, weight_sets, period, window, latency, images,
     write_hex(os.path.join(folder, "weights.hex"), words, 8)
     for row in summary:
         print("%-13s acq %d line %2d invalid %d fractions %s runs %s removed %d" % ((name,) + row))
+
+
+# CAMERA FIFO OVERFLOW
+# A burst that arrives while a short line is padded waits in the camera FIFO,
+# and beats that find its eight entries full are lost. The trailing burst of an
+# entry follows its short burst after the minimum gap.
+
+def padded_overflows(normal):
+    """Acquisitions for the framing run, after its own five."""
+
+    # DF(2) is one beat and 16 beats follow it. OVERFLOW stops acquisition
+    # after trigger 7, and label line 1 is still written, invalid. The burst
+    # that overflowed is popped with acquisition off and no tag open. TR(0) is
+    # short, so line 0 is no label line and its number is missing.
+    overflow = normal(8)
+    overflow[2] = dict(overflow[2], action=SHORT, beats=200)
+    overflow[7] = dict(overflow[7], action=OVERFLOW, beats=1, trailing=2 * FIFO_DEPTH)
+
+    # Exactly eight beats fill the FIFO behind DF(2) and lose none. The bench
+    # stops acquisition before the padding ends, so they find no tag, and a
+    # later burst whose beats are all lost sets nothing.
+    fill = normal(8)
+    fill[7] = dict(fill[7], action=FILL, beats=1, trailing=FIFO_DEPTH)
+
+    return [Acquisition(overflow, OVERFLOW_STATUS, 0), Acquisition(fill, 0, STOP_BY_BENCH)]
 
 
 def main():
@@ -588,7 +619,7 @@ def main():
         Acquisition(short, 0, STOP_BY_BENCH),
         Acquisition(long_line, FRAMING, RESTART_AT_ONCE),
         Acquisition(normal(8), 0, STOP_BY_BENCH),
-    ], [WORKLOAD_A], 1000, 300, 60, images, gains)
+    ] + padded_overflows(normal), [WORKLOAD_A], 1000, 300, 60, images, gains)
 
     # alternating labels, first with a ready sink, then with a stalled one
     write_test("dma_stall", [

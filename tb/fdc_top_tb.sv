@@ -142,6 +142,8 @@ module fdc_top_tb;
   localparam int EXTRA = 3;
   localparam int LONG = 4;
   localparam int CAM_RESET = 5;
+  localparam int OVERFLOW = 6;
+  localparam int FILL = 7;
 
   localparam int STOP_BY_BENCH = 1;
   localparam int BURST_WHILE_OFF = 2;
@@ -579,11 +581,40 @@ module fdc_top_tb;
     web_mode <= entry[15:8];
     case (int'(entry[39:32]))
       DROP: ;
+      OVERFLOW, FILL: schedule_padded(k, entry);
       EXTRA: begin
         camera.schedule(image, 512, latency);
         camera.schedule(image, 512, latency);
       end
       default: camera.schedule(image, beats, latency);
+    endcase
+  endfunction
+
+  // BURSTS DURING PADDING
+  // In camera cycles. The FIFO fills behind a short line well after its one
+  // beat has been popped, and the last burst of FILL comes once the bench has
+  // stopped acquisition, about 160 cycles after the trigger.
+  localparam int FILL_GAP = 20;
+  localparam int AFTER_STOP = 250;
+
+  function automatic void schedule_padded(int k, logic [63:0] entry);
+    int image;
+    int beats;
+    int trailing;
+    image = int'(entry[7:0]);
+    beats = int'(entry[31:16]);
+    trailing = int'(entry[59:50]);
+    case (int'(entry[39:32]))
+      OVERFLOW: begin
+        camera.schedule(image, beats, latency);
+        camera.schedule(image, trailing, latency);
+      end
+      FILL: begin
+        camera.schedule(image, beats, latency);
+        camera.schedule(image, trailing, latency + FILL_GAP);
+        camera.schedule(image, 2 * trailing, latency + AFTER_STOP);
+      end
+      default: ;
     endcase
   endfunction
 
