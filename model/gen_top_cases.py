@@ -14,13 +14,14 @@ REVERSE = 0xC0
 REVERSE_FAST = 0x90     # one step every 16 core cycles, backwards
 
 NORMAL, DROP, SHORT, EXTRA, LONG, CAM_RESET = range(6)
-OVERFLOW, FILL = range(6, 8)
-PADDED = (SHORT, CAM_RESET, OVERFLOW, FILL)
+OVERFLOW, FILL, HELD, EARLY = range(6, 10)
+PADDED = (SHORT, CAM_RESET, OVERFLOW, FILL, HELD, EARLY)
 
 STOP_BY_BENCH = 1
 BURST_WHILE_OFF = 2
 STALE_AFTER_START = 4
 RESTART_AT_ONCE = 8
+RESTART_IN_PAD = 16
 
 FRAMING = 1
 OVERFLOW_STATUS = 2
@@ -387,6 +388,7 @@ class Acquisition:
         self.flags = flags
         self.min_run = min_run
         self.weights = weights
+        self.timing = None
 
 
 def trigger(image, action=NORMAL, beats=PAIRS, mode=FORWARD):
@@ -443,6 +445,14 @@ def expected_lines(acquisition, images, gains, weight_sets, period):
         result.append({"number": n, "trigger": k, "invalid": invalid, "variants": variants,
                        "fractions": (fb, fd), "image": acquisition.triggers[3 * n + 2]["image"]})
     return result
+
+
+def timing_entry(period, window, early):
+    """TRIG_PERIOD, CAM_WINDOW and the lead of an early burst, for an acquisition
+    that the bench restarts while a short line is padded."""
+    if not FRACTION_WAIT < period < 1 << 16 or not window < period or early >> 16:
+        raise SystemExit("timing entry out of range")
+    return (4 << 60) | (period << 32) | (window << 16) | early
 
 
 def write_hex(path, words, digits):
@@ -522,6 +532,8 @@ def write_test(name, acquisitions, weight_sets, period, window, latency, images,
                 removed_total += line["removed"]
         if acquisition.min_run:
             scenario.append(filter_entry(acquisition.min_run, removed_total))
+        if acquisition.timing:
+            scenario.append(timing_entry(*acquisition.timing))
         for line in lines:
             for variant, line_runs in enumerate(line["variants"]):
                 key = tuple(line_runs)
@@ -573,7 +585,21 @@ def padded_overflows(normal):
     fill = normal(8)
     fill[7] = dict(fill[7], action=FILL, beats=1, trailing=FIFO_DEPTH)
 
-    return [Acquisition(overflow, OVERFLOW_STATUS, 0), Acquisition(fill, 0, STOP_BY_BENCH)]
+    # An overflow stops acquisition after BF(0), and the bench starts the next
+    # one before the padding of BF(0) ends. The overflowed burst keeps eight
+    # beats but has lost its last one, and its first beat is popped in the
+    # window of the new BF(0). The next burst, DF(0) of four beats, arrives
+    # while that line waits for more beats, so it must end that line and take
+    # the DF(0) tag once the line is padded. TR(0) has no burst and stops the
+    # acquisition with a dropped line after three triggers.
+    stopped = Acquisition([dict(normal(1)[0], action=OVERFLOW, beats=1,
+                                trailing=2 * FIFO_DEPTH)], OVERFLOW_STATUS, 0)
+    restarted = Acquisition([dict(normal(1)[0], action=HELD, beats=FIFO_DEPTH),
+                             dict(normal(2)[1], action=EARLY, beats=4),
+                             dict(normal(3)[2], action=DROP)], FRAMING, RESTART_IN_PAD)
+    stopped.timing = restarted.timing = (400, 320, 110)
+    return [Acquisition(overflow, OVERFLOW_STATUS, 0), Acquisition(fill, 0, STOP_BY_BENCH),
+            stopped, restarted]
 
 
 def main():

@@ -144,11 +144,14 @@ module fdc_top_tb;
   localparam int CAM_RESET = 5;
   localparam int OVERFLOW = 6;
   localparam int FILL = 7;
+  localparam int HELD = 8;
+  localparam int EARLY = 9;
 
   localparam int STOP_BY_BENCH = 1;
   localparam int BURST_WHILE_OFF = 2;
   localparam int STALE_AFTER_START = 4;
   localparam int RESTART_AT_ONCE = 8;
+  localparam int RESTART_IN_PAD = 16;
 
   // FAILURES
   int    errors = 0;
@@ -581,7 +584,7 @@ module fdc_top_tb;
     web_mode <= entry[15:8];
     case (int'(entry[39:32]))
       DROP: ;
-      OVERFLOW, FILL: schedule_padded(k, entry);
+      OVERFLOW, FILL, HELD, EARLY: schedule_padded(k, entry);
       EXTRA: begin
         camera.schedule(image, 512, latency);
         camera.schedule(image, 512, latency);
@@ -597,7 +600,10 @@ module fdc_top_tb;
   localparam int FILL_GAP = 20;
   localparam int AFTER_STOP = 250;
 
+  int early_lead = 0;
+
   function automatic void schedule_padded(int k, logic [63:0] entry);
+    logic [63:0] next;
     int image;
     int beats;
     int trailing;
@@ -613,6 +619,10 @@ module fdc_top_tb;
         camera.schedule(image, beats, latency);
         camera.schedule(image, trailing, latency + FILL_GAP);
         camera.schedule(image, 2 * trailing, latency + AFTER_STOP);
+      end
+      HELD: begin
+        next = scenario[acquisition_entry[scenario_acquisition] + 2 + k];
+        camera.schedule(int'(next[7:0]), int'(next[31:16]), early_lead);
       end
       default: ;
     endcase
@@ -1024,7 +1034,13 @@ module fdc_top_tb;
     configure(period, window);
     stall = 2'd1;
     for (int a = 0; a < acquisition_count; a++)
-      run_acquisition(a);
+      if (a + 1 < acquisition_count
+          && (scenario[acquisition_entry[a + 1]][23:16] & RESTART_IN_PAD)) begin
+        restart_index = a;
+        wait (restart_index < 0);
+        a++;
+      end else
+        run_acquisition(a);
     if (sink.lines_lost != 0)
       fail($sformatf("%0d label lines lost", sink.lines_lost));
   endtask
@@ -1535,6 +1551,94 @@ module fdc_top_tb;
     write_silent_shadows();
     silent_shadows = 2;
   end
+
+  // RESTART DURING PADDING
+  // The acquisition at index ends with a FIFO overflow behind a short line,
+  // and the next one starts while that line is still padded. The overflowed
+  // burst has lost its last beat, so only the first beat of the next burst
+  // ends its line. Both run at the period of the timing entry.
+  int restart_index = -1;
+
+  initial forever begin
+    wait (restart_index >= 0);
+    restart_in_padding(restart_index);
+    restart_index = -1;
+  end
+
+  task automatic restart_in_padding(int index);
+    logic [63:0] header;
+    logic [63:0] timing;
+    logic [31:0] data;
+    int          count;
+    int          status;
+    int          tries;
+    int          saved_period;
+    int          saved_window;
+    longint      deadline;
+    header = scenario[acquisition_entry[index + 1]];
+    timing = scenario[acquisition_entry[index + 1] + 1 + int'(header[47:32])];
+    if (timing[63:60] != 4'h4) begin
+      fail($sformatf("acquisition %0d has no timing entry", index + 1));
+      return;
+    end
+    saved_period = period;
+    saved_window = window;
+    period = int'(timing[47:32]);
+    window = int'(timing[31:16]);
+    early_lead = int'(timing[15:0]);
+    configure(period, window);
+
+    // overflow behind the short line
+    header = scenario[acquisition_entry[index]];
+    count = int'(header[47:32]);
+    status = int'(header[31:24]);
+    sink.begin_acquisition(index);
+    scenario_acquisition = index;
+    trigger_limit = count;
+    start_acquisition();
+    while (trigger_index < count)
+      core_cycles(1);
+    core_cycles(int'(latency * 10.0 / core_period) + 30);
+    tries = 0;
+    do begin
+      ahb_read(CTRL, data);
+      tries++;
+    end while (data[0] && tries < 10);
+    if (data[0])
+      fail($sformatf("acquisition %0d: CTRL.ACQ still set after an overflow", index));
+    sink.end_acquisition(0);
+
+    // restart in the padding
+    header = scenario[acquisition_entry[index + 1]];
+    count = int'(header[47:32]);
+    status |= int'(header[31:24]);
+    sink.begin_acquisition(index + 1);
+    scenario_acquisition = index + 1;
+    trigger_limit = count;
+    start_acquisition();
+    if (sink.verbose)
+      $display("[%0t] restart %0d core cycles after the last trigger", $time,
+               start_done_cycle - last_trigger_cycle);
+    deadline = core_cycle + longint'(count + 2) * period;
+    while (trigger_index < count && core_cycle < deadline)
+      core_cycles(1);
+    core_cycles(period + window + 900);
+    while (!camera.idle()) core_cycles(1);
+    core_cycles(200);
+    if (trigger_index != count)
+      fail($sformatf("acquisition %0d: %0d triggers, expected %0d", index + 1, trigger_index,
+                     count));
+    expect_read(CTRL, 32'd0, "CTRL after a restart in the padding");
+    expect_read(STATUS, 32'(status), "STATUS after a restart in the padding");
+    expect_read(LINE_COUNT, 32'd0, "LINE_COUNT after a restart in the padding");
+    sink.end_acquisition(0);
+    ahb_write(STATUS, 32'(status));
+    expect_read(STATUS, 32'd0, "STATUS after clearing");
+    scenario_acquisition = -1;
+    period = saved_period;
+    window = saved_window;
+    configure(period, window);
+  endtask
 
   // MINIMUM RUN LENGTH TESTS
   function automatic int scenario_lines();
