@@ -512,7 +512,8 @@ def write_test(name, acquisitions, weight_sets, period, window, latency, images,
     summary = []
     counts = []
     for index, acquisition in enumerate(acquisitions):
-        lines = expected_lines(acquisition, images, gains, weight_sets, period)
+        lines = expected_lines(acquisition, images, gains, weight_sets,
+                               acquisition.timing[0] if acquisition.timing else period)
         scenario.append((1 << 60) | (index << 52) | (len(acquisition.triggers) << 32)
                         | (acquisition.status << 24) | (acquisition.flags << 16) | len(lines))
         for k, t in enumerate(acquisition.triggers):
@@ -598,8 +599,10 @@ def padded_overflows(normal):
                              dict(normal(2)[1], action=EARLY, beats=4),
                              dict(normal(3)[2], action=DROP)], FRAMING, RESTART_IN_PAD)
     stopped.timing = restarted.timing = (400, 320, 110)
-    return [Acquisition(overflow, OVERFLOW_STATUS, 0), Acquisition(fill, 0, STOP_BY_BENCH),
-            stopped, restarted]
+    acquisitions = [Acquisition(overflow, OVERFLOW_STATUS, 0), Acquisition(fill, 0, STOP_BY_BENCH)]
+    for acquisition in acquisitions:
+        acquisition.timing = (LINE_PERIOD, 300, 0)
+    return acquisitions + [stopped, restarted]
 
 
 def main():

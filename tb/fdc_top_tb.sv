@@ -1039,7 +1039,9 @@ module fdc_top_tb;
         restart_index = a;
         wait (restart_index < 0);
         a++;
-      end else
+      end else if (timing_of(a) != 0)
+        run_timed_acquisition(a);
+      else
         run_acquisition(a);
     if (sink.lines_lost != 0)
       fail($sformatf("%0d label lines lost", sink.lines_lost));
@@ -1565,6 +1567,30 @@ module fdc_top_tb;
     restart_index = -1;
   end
 
+  // An acquisition's own TRIG_PERIOD and CAM_WINDOW follow its triggers and filter entry
+  function automatic logic [63:0] timing_of(int index);
+    int after;
+    after = acquisition_entry[index] + 1 + int'(scenario[acquisition_entry[index]][47:32]);
+    for (int i = after; i < after + 2; i++)
+      if (scenario[i][63:60] == 4'h4)
+        return scenario[i];
+    return '0;
+  endfunction
+
+  task automatic run_timed_acquisition(int index);
+    int saved_period;
+    int saved_window;
+    saved_period = period;
+    saved_window = window;
+    period = int'(timing_of(index)[47:32]);
+    window = int'(timing_of(index)[31:16]);
+    configure(period, window);
+    run_acquisition(index);
+    period = saved_period;
+    window = saved_window;
+    configure(period, window);
+  endtask
+
   task automatic restart_in_padding(int index);
     logic [63:0] header;
     logic [63:0] timing;
@@ -1575,8 +1601,7 @@ module fdc_top_tb;
     int          saved_period;
     int          saved_window;
     longint      deadline;
-    header = scenario[acquisition_entry[index + 1]];
-    timing = scenario[acquisition_entry[index + 1] + 1 + int'(header[47:32])];
+    timing = timing_of(index + 1);
     if (timing[63:60] != 4'h4) begin
       fail($sformatf("acquisition %0d has no timing entry", index + 1));
       return;
