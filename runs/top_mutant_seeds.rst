@@ -431,13 +431,9 @@ Reachable, no test written in either round:
   the fine fraction's bit 0. A web speed whose step interval is not a
   multiple of 16 would reach both, but its fractions depend on the
   encoder's phase against the triggers, which the generator refuses.
-- Seed 11 9: the overflow event raised by a full camera FIFO with no beat
-  waiting. The bench has no overflow test (``STATUS.OVERFLOW`` is the one
-  uncovered line of the register bank), and the note leaves open whether a
-  burst of at most eight beats during a padded line overflows.
-- Seed 11 30: a first beat popped while a line streams, not analysed.
-- Seed 11 104: the bracket's TR(n) term stuck at 1. A short TR line must
-  leave a gap in the line numbers, and no scenario has one.
+
+Answered by the ``framing`` run's overflow acquisitions (see Camera FIFO
+overflow and short lines): seed 11 9, 30 and 104.
 
 Line-number bits out of reach
 -----------------------------
@@ -477,3 +473,185 @@ Not run
   repeated.
 - No draw beyond the five seeds, and no gate-level simulation of the new
   runs.
+
+Camera FIFO overflow and short lines
+------------------------------------
+
+A third round appends four acquisitions to the ``framing`` run, to answer
+seed 11's survivors 9, 30 and 104 and to reach ``STATUS.OVERFLOW``. The RTL
+did not change, and the main line stood at ``2ff6df4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Acquisition
+     - Scenario
+     - What it checks
+   * - 5, overflow
+     - Eight triggers at ``TRIG_PERIOD`` 658. TR(0) is a short line of 200
+       beats. DF(2) is a burst of one beat, and a burst of 16 beats follows
+       it after the 4-cycle gap, while DF(2) is padded.
+     - ``STATUS.OVERFLOW`` set, ``CTRL.ACQ`` cleared, no trigger after
+       DF(2), label line 1 recorded and invalid, line 0 missing from the
+       LINE records, ``OVERFLOW`` cleared by a write of 1.
+   * - 6, exact fill
+     - Eight triggers at 658. DF(2) is one beat, and exactly eight beats
+       follow it 20 camera cycles later. The bench stops acquisition about
+       190 core cycles after the DF(2) trigger, and a burst of 16 beats
+       arrives 250 camera cycles after DF(2)'s own, with the FIFO still full.
+     - Nothing set, label line 0 and the invalid line 1 as the model gives
+       them, in the acquisition that follows the clear.
+   * - 7 and 8, restart in the padding
+     - ``TRIG_PERIOD`` 400 and ``CAM_WINDOW`` 320. BF(0) is one beat with 16
+       beats behind it, and the overflow stops acquisition 7. The bench
+       starts acquisition 8 while BF(0) is padded (151 core cycles after
+       the BF(0) trigger in ``build/dev2``). DF(0) is a burst of four beats,
+       sent 110 camera cycles after the new BF(0) trigger. TR(0) has no
+       burst.
+     - Three triggers, then a dropped line: ``STATUS`` reads 3 (the
+       overflow of 7, the dropped TR(0) of 8) and no LINE record.
+
+What the note gives for each:
+
+- Acquisition 5. DF(2) has taken its tag when the overflow comes, so it is
+  still processed (interface note, section Triggers, tags and framing),
+  and it is a label line marked invalid because it is short. The first
+  eight beats of the trailing burst fill the FIFO and the ninth finds it
+  full. Those eight beats are popped once DF(2) has been padded, with
+  acquisition off and the only window taken by DF(2), so they take no tag
+  and are no framing error.
+- Acquisition 6. A beat is lost only when it finds the 8-entry FIFO full
+  (section Camera input), so eight beats behind an empty FIFO lose none and
+  set nothing. They are popped after the stop with no window open. The
+  last burst arrives with acquisition off while the FIFO is full, so its
+  beats are lost and nothing is set.
+- Acquisitions 7 and 8. The eight beats left of the overflowed burst are
+  popped after the new BF(0) trigger, so they take the BF(0) tag by the
+  rule of the pop cycle. Their burst has lost its last beat, so that line
+  waits for more. The DF(0) burst is a burst of its own: its first beat
+  ends the BF(0) line, which is then padded, and it takes the DF(0) tag.
+  The note does not say whether the padding of a line that lost its last
+  beat starts at its last beat popped or at the next burst. The DF(0)
+  burst arrives about 80 core cycles after the eight beats are popped, so
+  both readings pop it inside the DF(0) window. DF(0) comes before its
+  trigger, which the note allows for a DF line that is no label line.
+
+A sweep of the DF(0) lead on copies of the vectors (``build/sweep2``, on the
+binary of ``build/dev2``) passed from 60 to 160 camera cycles. It failed at
+40, where the DF(0) burst arrives while the eight beats still fill the FIFO
+and overflows, and at 180, where it is popped after the DF(0) window.
+
+Mutant 30 of seed 11 pops the first beat of the DF(0) burst as it cuts
+the BF(0) line, and passes it nowhere. The rest of the burst is popped
+without a first beat and discarded, the DF(0) window ends with no burst,
+and acquisition 8 stops after two triggers. This is the only kind of input
+allowed by the note that leaves a first beat waiting while a line streams.
+A line streams until its last beat, a beat is lost only behind a padded
+line, a lost beat during acquisition stops it, and a burst that arrives
+while acquisition is off is discarded. So the burst that lost its last beat
+must have arrived during one acquisition and be tagged in the next, started
+during that padding.
+
+The beats lost with acquisition off in acquisition 6 are not seen at any
+port: a FIFO deeper than eight entries would pass them on, and the slicer
+would discard them as well. That case checks only that nothing is set.
+
+Mutant demonstrations
+~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor was applied by hand to a copy of the worktree at ``1c449df``
+(``build/mut_<name>``), and the bench ran there with ``--only
+design,bench``. Only ``framing`` failed in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Run folder
+     - First failure
+   * - Seed 11 9, ``hold_valid`` stuck at 1 in the overflow event
+     - ``build/mut_s11_9/build/mut_s11_9_run``
+     - "STATUS after the acquisition (0004) reads 00000002, expected
+       00000000" (acquisition 6)
+   * - Seed 11 104, the TR(n) term of the bracket stuck at 1
+     - ``build/mut_s11_104/build/mut_s11_104_run``
+     - "acquisition 5: label line 0 is not in the model", then
+       ``LINE_COUNT`` 2 for 1
+   * - Seed 11 30, a first beat popped while a line streams
+     - ``build/mut_s11_30/build/mut_s11_30_run``
+     - "acquisition 8: 2 triggers, expected 3"
+
+Out-of-reach reasons reviewed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read the reasons of the Survivors section against the note, looking for
+an input that the note allows and the reason does not cover, the new
+overflow and restart cases included. Each holds.
+
+- Default 24 and 106, seed 3 12 (bank choice at a line's first pair). The
+  slicer pads every tagged line and drains every longer one, so the
+  partitions see exactly 512 pairs a line, and a core reset clears the
+  slicer and the partitions together. A label line reads only the newest
+  DF and TR lines, so a bank that never flips still holds them once each
+  line has overwritten it in full. For seed 3 12, the first pair sits at an
+  even index and the words are written at odd pairs, so its bank is never
+  used.
+- Default 93 (tag fields reloaded every cycle). ``pix_tag`` changes only
+  with ``pix_sol``, and the first pair takes the tag directly, so the
+  reloaded fields equal the held ones in every cycle with a pair.
+- Seed 3 0 (``line_done`` in ``label_invalid``). The merger reads the
+  delayed flag only with the delayed ``label_last``, which is set only
+  with ``line_done``.
+- Seed 3 16 (beats taken while the core is in reset). The extra beat is
+  taken after the core has left reset, one camera cycle before the
+  synchronized level falls, and the acquisition enable is still clear
+  then, so the rest of that burst is discarded in both cases.
+- Seed 11 23 (merger wait count). Label line ends are at least two lines
+  apart, and the merger is back in IDLE long before the next one, so the
+  count always holds the 2 of the previous IDLE cycle.
+- Seed 11 98 (bracket flag at the start). The start clears the line
+  history, and at most one line of the previous acquisition can complete
+  after it, so DF(0) never finds BF(0) and three older lines complete.
+- Seed 3 96 (merger line number reloaded). Between two label lines the
+  slicer passes TR(n+1) and BF(n+2), over 1,000 cycles, and the merger
+  writes the LINE record within about 100 cycles of the line end.
+
+Seed 11 again
+~~~~~~~~~~~~~
+
+Seed 11 ran again on the new bench (``build/mutants_seed11``, ``--seed 11
+-j 3``, 965 s). It catches 28 of 30 over all modules (93.3%, bar 26) and 19
+of 20 in control logic (95%, bar 14), against 26 and 18 in
+``mutants_seed11_final``. The ``framing`` run catches mutants 9, 30 and 104.
+Mutants 18, 23 and 98 survive, all in the out-of-reach list. The other
+draws were not repeated.
+
+Bench time and coverage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only ``framing`` changed. It simulates 1.46 ms against 1.31 ms before
+(11% more). We ran the bench of ``2ff6df4`` (``build/base/build/bench_base2``)
+and of this round (``build/bench_final``) back to back, at a load average of
+3.6 to 4.6 on 15 cores. Runs that did not change moved by up to 50%
+between the two, so only the simulated time is a firm figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated before / after
+     - ``bench_base2`` (s)
+     - ``bench_final`` (s)
+   * - framing
+     - 1.31 / 1.46 ms
+     - 2.32
+     - 2.26
+   * - all twelve
+     -
+     - 31.9
+     - 33.4
+
+Coverage in ``build/cov`` (``--only coverage``) is 99.789% of lines (1,419
+of 1,422) and 98.986% of branches (586 of 592), against 99.648% and 98.818%
+in ``bench3``. The ``OVERFLOW`` bit of the register bank is now reached.
+The lines left are three lines of the AHB slave's core-in-reset branch.

@@ -596,7 +596,7 @@ module fdc_top_tb;
   // BURSTS DURING PADDING
   // In camera cycles. The FIFO fills behind a short line well after its one
   // beat has been popped, and the last burst of FILL comes once the bench has
-  // stopped acquisition, about 160 cycles after the trigger.
+  // stopped acquisition, which is about 150 cycles after the trigger.
   localparam int FILL_GAP = 20;
   localparam int AFTER_STOP = 250;
 
