@@ -642,7 +642,7 @@ def main():
                     min_run=MinRun(1021)),
         Acquisition(probe(14, ["long_c", "long_d", "long_e", "long_f"]), min_run=MinRun(1019)),
         Acquisition(probe(8, ["long_a", "long_b"]), min_run=MinRun(1023)),
-    ], [FILTER], 1000, 300, 60, images, gains)
+    ], [FILTER], LINE_PERIOD, 300, 60, images, gains)
 
     # Dense lines: queues overflow, then the record FIFO fills while the sink
     # stalls. Alternating labels then close eight runs a cycle, all removed, and
@@ -652,7 +652,7 @@ def main():
         Acquisition(probe(17, ["dense"]), min_run=MinRun(2, during=3, at=8)),
         Acquisition(cycle_images(5, [12], [13], [14]), min_run=MinRun(2)),
     ] + [Acquisition(probe(5, ["dense"]), min_run=MinRun(1 << bit)) for bit in range(2, 13)],
-        [FILTER], 1000, 300, 60, images, gains)
+        [FILTER], LINE_PERIOD, 300, 60, images, gains)
 
     # core reset after two label lines, camera reset in BF(3), fabric resets in two label lines
     camera_reset = probe(10, edges)
@@ -663,7 +663,7 @@ def main():
         Acquisition(camera_reset, CAM_RESET_STATUS, 0, min_run=MinRun(8)),
         Acquisition(probe(14, edges), min_run=MinRun(8, during=30, at=10)),
         Acquisition(probe(9, edges), min_run=MinRun(8)),
-    ], [FILTER], 1000, 300, 60, images, gains)
+    ], [FILTER], LINE_PERIOD, 300, 60, images, gains)
 
     # A long acquisition at the camera's full line rate, every group a label
     # line of alternating labels, so that line numbers reach 256, the drop
