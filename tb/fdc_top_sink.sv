@@ -111,6 +111,16 @@ module fdc_top_sink (
     received.delete();
   endfunction
 
+  // Highest label line number of this acquisition in the model, -1 for none
+  function automatic int last_model_line();
+    int last;
+    last = -1;
+    for (int i = 0; i < MAX_LINES && expected_lines[i] !== '1; i++)
+      if (int'(expected_lines[i][63:56]) == acquisition && int'(expected_lines[i][55:40]) > last)
+        last = int'(expected_lines[i][55:40]);
+    return last;
+  endfunction
+
   // RUN RECORDS
   function automatic void take_run(logic [63:0] word);
     int line;

@@ -844,7 +844,7 @@ module fdc_top_tb;
     end
     if (!(flags & STOP_BY_BENCH) || index + 1 >= acquisition_count
         || !(scenario[acquisition_entry[index + 1]][16 + 3])) begin
-      core_cycles(period + window + 900);
+      wait_after_acquisition();
       while (!camera.idle()) core_cycles(1);
       core_cycles(200);
     end
@@ -877,6 +877,37 @@ module fdc_top_tb;
     scenario_acquisition = -1;
     filter_base = 0;
     web_mode = 8'h40;
+  endtask
+
+  // Ends when the model's last label line is closed, the camera has been idle
+  // for 400 cycles and a trigger period has passed since the last trigger, so
+  // a trigger after the stop would have been seen. With the 200 cycles after
+  // it, this covers a short line's padding (one pair a cycle) after its last beat.
+  task automatic wait_after_acquisition();
+    longint limit;
+    longint idle_since;
+    int     last;
+    last = sink.last_model_line();
+    limit = core_cycle + period + window + 900;
+
+    // The workload keeps the whole wait, because its cycle figure and the
+    // activity behind the power figure come from this run.
+    if (test == "workload") begin
+      core_cycles(period + window + 900);
+      return;
+    end
+
+    idle_since = -1;
+    while (core_cycle < limit) begin
+      if (!camera.idle())
+        idle_since = -1;
+      else if (idle_since < 0)
+        idle_since = core_cycle;
+      if (idle_since >= 0 && core_cycle >= idle_since + 400 && sink.last_line >= last
+          && core_cycle >= last_trigger_cycle + period + 16)
+        break;
+      core_cycles(1);
+    end
   endtask
 
   task automatic configure(int trigger_period, int tag_window);
@@ -1280,7 +1311,7 @@ module fdc_top_tb;
       pulse_reset(2, 100.0);
       @(posedge clk_cam);
       camera.schedule(1, 512, 0);
-      core_cycles(period + window);
+      wait_past_next_trigger();
       while (!camera.idle()) core_cycles(1);
       triggers = trigger_index;
       expect_read(CTRL, 32'd0, "CTRL after a camera reset");
@@ -1363,6 +1394,13 @@ module fdc_top_tb;
     write_partial_weights(1);
     configure(period, window);
     run_acquisition(2);
+  endtask
+
+  // A trigger that the camera reset failed to stop comes one period after the
+  // last one, and its pulse lasts 16 cycles.
+  task automatic wait_past_next_trigger();
+    while (core_cycle < last_trigger_cycle + period + 16)
+      core_cycles(1);
   endtask
 
   // Only the nonzero words are written, so the other shadows must keep their
