@@ -76,16 +76,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=framing",
+      "+test=web+banks+dma_stall+framing",
       "+test=resets",
       "+test=ahb",
-      "+test=dma_stall",
-      "+test=web",
-      "+test=banks",
-      "+test=filter",
-      "+test=filter_stall",
-      "+test=filter_resets",
-      "+test=long",
+      "+test=filter+filter_stall+filter_resets+long",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },

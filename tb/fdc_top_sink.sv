@@ -121,6 +121,19 @@ module fdc_top_sink (
     return last;
   endfunction
 
+  // Counters start again for the next test of the same run
+  function automatic void restart();
+    checking = 0;
+    received.delete();
+    lines_checked = 0;
+    lines_lost = 0;
+    lines_missed = 0;
+    lines_with_drops = 0;
+    dropped_total = 0;
+    records = 0;
+    acquisition_dropped = 0;
+  endfunction
+
   // RUN RECORDS
   function automatic void take_run(logic [63:0] word);
     int line;

@@ -452,6 +452,7 @@ module fdc_top_tb;
   int          reads_after_writes = 0;  // 1 starts check_reads_after_writes, which sets 2
   int          long_state = 0;      // the same for test_long
   int          silent_shadows = 0;  // the same for write_silent_shadows
+  bit          gains_loaded = 0;    // the full table, once a run
 
   function automatic logic [15:0] gain_address(int column);
     return GAINS + 16'(column / 1024 * 'h1000) + 16'(column % 1024 * 4);
@@ -502,6 +503,8 @@ module fdc_top_tb;
   task automatic load_gains(bit sparse_only);
     logic [15:0] addresses [$];
     logic [31:0] data [$];
+    if (gains_loaded)
+      return;
     if (sparse_only) begin
       foreach (sparse[i])
         if (sparse[i] !== '1) begin
@@ -515,6 +518,7 @@ module fdc_top_tb;
       end
     end
     ahb_write_burst(addresses, data, 0);
+    gains_loaded = !sparse_only;
   endtask
 
   task automatic check_gains(int count);
@@ -1791,9 +1795,49 @@ module fdc_top_tb;
       fail($sformatf("counters read after %0d of %0d label lines", counts_checked, scenario_lines()));
   endtask
 
+  // TESTS SHARING A RUN
+  // A run may name several tests joined by '+'. They share the reset and the
+  // full gain table, which takes 4096 transfers (about 0.75 ms) in every run
+  // that loads it. A test that expects the reset values, the encoder count of
+  // POSITION or MIN_RUN at 0 must come before any test that leaves them changed.
+  string   following [$];
+  realtime test_start = 0.0;
+
+  function automatic void split_tests(string list, output string first, output string rest [$]);
+    int start;
+    start = 0;
+    rest.delete();
+    first = list;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == "+") begin
+        if (start == 0)
+          first = list.substr(0, i - 1);
+        else
+          rest.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // Tests that check reset values or stand alone for another reason come first
+  task automatic next_test(string name);
+    test = name;
+    if (test == "workload" || test == "ahb" || test == "resets" || test == "filter_preload") begin
+      fail({"test ", test, " cannot follow another in one run"});
+      finish();
+    end
+    test_start = $realtime;
+    acquisition_count = 0;
+    load_vectors();
+    sink.restart();
+    stall = 2'd0;
+    web_mode = 8'h40;
+    core_cycles(20);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test));
+    split_tests(test, test, following);
     load_vectors();
     #100.0;
     rst_core_n = 1'b1;
@@ -1808,38 +1852,43 @@ module fdc_top_tb;
     @(posedge clk_ahb);
     if (test != "resets")
       core_cycles(20);
-    case (test)
-      "workload": test_workload();
-      "framing": test_framing();
-      "dma_stall": test_dma_stall();
-      "web": test_web();
-      "banks": test_banks();
-      "ahb": test_ahb();
-      "filter": test_filter();
-      "filter_stall": test_filter_stall();
-      "filter_resets": test_filter_resets();
-      "filter_preload": test_filter_preload();
-      "long": begin
-        long_state = 1;
-        wait (long_state == 2);
-      end
-      "resets": begin
-        check_reset_values();
-        test_resets();
-      end
-      default: fail({"unknown test ", test});
-    endcase
+    for (int t = 0; t <= following.size(); t++) begin
+      if (t > 0)
+        next_test(following[t - 1]);
+      case (test)
+        "workload": test_workload();
+        "framing": test_framing();
+        "dma_stall": test_dma_stall();
+        "web": test_web();
+        "banks": test_banks();
+        "ahb": test_ahb();
+        "filter": test_filter();
+        "filter_stall": test_filter_stall();
+        "filter_resets": test_filter_resets();
+        "filter_preload": test_filter_preload();
+        "long": begin
+          long_state = 1;
+          wait (long_state == 2);
+        end
+        "resets": begin
+          check_reset_values();
+          test_resets();
+        end
+        default: fail({"unknown test ", test});
+      endcase
+    end
     core_cycles(100);
     finish();
   end
 
   // WATCHDOG
-  initial begin
-    #4ms;
-    if ($test$plusargs("test=long"))
-      #4ms;
-    fail("watchdog");
-    finish();
+  // Every test of a run has 4 ms from its own start, the long test 8 ms
+  initial forever begin
+    #100us;
+    if ($realtime - test_start > (test == "long" ? 8.0e6 : 4.0e6)) begin
+      fail("watchdog");
+      finish();
+    end
   end
 
 endmodule
