@@ -170,8 +170,8 @@ What is closed
   testbench vectors in ``tests/cases/``.
 - The RTL of both levels at full size, fixed at ``LANES`` = 2 (plan, section
   Line budget).
-- The partition testbench (9 runs) and the top testbench (12 runs), written
-  from the interface note. The main line's runs reach label line 256, read
+- The partition testbench (9 runs) and the top testbench (11 tests in 6
+  runs), written from the interface note. The main line's runs reach label line 256, read
   every register back in the data phase after a write to it, and overflow
   the run queues at ``MIN_RUN`` 4, 8, 16 and 32. Coverage is 100% of lines
   and branches in the partition and 99.6% and 98.8% at the top (release
@@ -246,7 +246,9 @@ What is open
 - Record line numbers and ``LINE_COUNT`` reach 256 in the top bench (bit
   8). Bits 9 to 15, ``FILTER_COUNT`` bits 20 and up and ``DROP_COUNT``
   bits 17 and up are out of reach within the bench's 40 s, which the runs
-  use 33 to 36 s of. ``FILTER_COUNT`` saturation is tested by the preload
+  used 33 to 36 s of. Run side by side under the same load, the runs now
+  take 18.5 s where the old ones took 31.7 and 35.7 s (record "Top
+  testbench time"). ``FILTER_COUNT`` saturation is tested by the preload
   bench (``make filter-preload``), not by the sign-off bench.
 - The power breakdown's figures carry two known errors of the timer, named
   in the record "Power baseline": flop clock pins are counted up to twice,

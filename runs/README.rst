@@ -493,3 +493,5 @@ Records
   ``make power-breakdown``.
 - ``top_mutant_seeds.rst`` and ``slice_mutant_seeds.rst``: the top and
   partition testbenches against the sign-off command's mutant check.
+- ``top_bench_time.rst``: where the top testbench's time went, and the
+  runs made cheaper without dropping a check.
