@@ -184,12 +184,19 @@ filter-preload``, ``make filter-preload-case``). A copy of the workload
 vectors whose commit trigger never comes ended on the watchdog at 4.1 ms
 (``build/wdog``).
 
+The default mutant draw on this bench (``build/mutants_default``,
+``--only mutants -j 3``, 953 s) catches 27 of 30 over all modules and 18 of
+20 in control logic, as ``mutants_seed_default`` did, with the same five
+survivors (14, 24, 26, 93 and 106). Mutants 6, 10, 19 and 29 now hang the
+``ahb`` run where they failed it, and 16, 100 and 110 fail it where they
+hung it. Both count as caught.
+
 Not run
 -------
 
-- No mutant draw ran on this bench. The checks are those of before, but
-  the shorter waits and the shared runs were not tried against the
-  survivors and catches of the five draws.
+- Seeds 3, 5, 7 and 11 were not drawn on this bench, so the catches that
+  the ``resets`` and ``long`` changes made at seeds 7 and 3 are not
+  confirmed in the shared runs.
 - No gate-level simulation of the new runs.
 - Only the first test of each run starts from a reset. The first
   acquisitions of ``banks``, ``dma_stall``, ``framing``, ``filter_stall``,
