@@ -457,6 +457,7 @@ module fdc_top_tb;
   int          reads_after_writes = 0;  // 1 starts check_reads_after_writes, which sets 2
   int          long_state = 0;      // the same for test_long
   int          silent_shadows = 0;  // the same for write_silent_shadows
+  bit          gains_loaded = 0;    // the full table, once a run
 
   function automatic logic [15:0] gain_address(int column);
     return GAINS + 16'(column / 1024 * 'h1000) + 16'(column % 1024 * 4);
@@ -507,6 +508,8 @@ module fdc_top_tb;
   task automatic load_gains(bit sparse_only);
     logic [15:0] addresses [$];
     logic [31:0] data [$];
+    if (gains_loaded)
+      return;
     if (sparse_only) begin
       foreach (sparse[i])
         if (sparse[i] !== '1) begin
@@ -520,6 +523,7 @@ module fdc_top_tb;
       end
     end
     ahb_write_burst(addresses, data, 0);
+    gains_loaded = !sparse_only;
   endtask
 
   task automatic check_gains(int count);
@@ -885,7 +889,7 @@ module fdc_top_tb;
     end
     if (!(flags & STOP_BY_BENCH) || index + 1 >= acquisition_count
         || !(scenario[acquisition_entry[index + 1]][16 + 3])) begin
-      core_cycles(period + window + 900);
+      wait_after_acquisition();
       while (!camera.idle()) core_cycles(1);
       core_cycles(200);
     end
@@ -918,6 +922,37 @@ module fdc_top_tb;
     scenario_acquisition = -1;
     filter_base = 0;
     web_mode = 8'h40;
+  endtask
+
+  // Ends when the model's last label line is closed, the camera has been idle
+  // for 400 cycles and a trigger period has passed since the last trigger, so
+  // a trigger after the stop would have been seen. With the 200 cycles after
+  // it, this covers a short line's padding (one pair a cycle) after its last beat.
+  task automatic wait_after_acquisition();
+    longint limit;
+    longint idle_since;
+    int     last;
+    last = sink.last_model_line();
+    limit = core_cycle + period + window + 900;
+
+    // The workload keeps the whole wait, because its cycle figure and the
+    // activity behind the power figure come from this run.
+    if (test == "workload") begin
+      core_cycles(period + window + 900);
+      return;
+    end
+
+    idle_since = -1;
+    while (core_cycle < limit) begin
+      if (!camera.idle())
+        idle_since = -1;
+      else if (idle_since < 0)
+        idle_since = core_cycle;
+      if (idle_since >= 0 && core_cycle >= idle_since + 400 && sink.last_line >= last
+          && core_cycle >= last_trigger_cycle + period + 16)
+        break;
+      core_cycles(1);
+    end
   endtask
 
   task automatic configure(int trigger_period, int tag_window);
@@ -1329,7 +1364,7 @@ module fdc_top_tb;
       pulse_reset(2, 100.0);
       @(posedge clk_cam);
       camera.schedule(1, 512, 0);
-      core_cycles(period + window);
+      wait_past_next_trigger();
       while (!camera.idle()) core_cycles(1);
       triggers = trigger_index;
       expect_read(CTRL, 32'd0, "CTRL after a camera reset");
@@ -1412,6 +1447,13 @@ module fdc_top_tb;
     write_partial_weights(1);
     configure(period, window);
     run_acquisition(2);
+  endtask
+
+  // A trigger that the camera reset failed to stop comes one period after the
+  // last one, and its pulse lasts 16 cycles.
+  task automatic wait_past_next_trigger();
+    while (core_cycle < last_trigger_cycle + period + 16)
+      core_cycles(1);
   endtask
 
   // Only the nonzero words are written, so the other shadows must keep their
@@ -1913,9 +1955,49 @@ module fdc_top_tb;
       fail($sformatf("counters read after %0d of %0d label lines", counts_checked, scenario_lines()));
   endtask
 
+  // TESTS SHARING A RUN
+  // A run may name several tests joined by '+'. They share the reset and the
+  // full gain table, which takes 4096 transfers (about 0.75 ms) in every run
+  // that loads it. A test that expects the reset values, the encoder count of
+  // POSITION or MIN_RUN at 0 must come before any test that leaves them changed.
+  string   following [$];
+  realtime test_start = 0.0;
+
+  function automatic void split_tests(string list, output string first, output string rest [$]);
+    int start;
+    start = 0;
+    rest.delete();
+    first = list;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == "+") begin
+        if (start == 0)
+          first = list.substr(0, i - 1);
+        else
+          rest.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // Tests that check reset values or stand alone for another reason come first
+  task automatic next_test(string name);
+    test = name;
+    if (test == "workload" || test == "ahb" || test == "resets" || test == "filter_preload") begin
+      fail({"test ", test, " cannot follow another in one run"});
+      finish();
+    end
+    test_start = $realtime;
+    acquisition_count = 0;
+    load_vectors();
+    sink.restart();
+    stall = 2'd0;
+    web_mode = 8'h40;
+    core_cycles(20);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test));
+    split_tests(test, test, following);
     load_vectors();
     #100.0;
     rst_core_n = 1'b1;
@@ -1930,38 +2012,43 @@ module fdc_top_tb;
     @(posedge clk_ahb);
     if (test != "resets")
       core_cycles(20);
-    case (test)
-      "workload": test_workload();
-      "framing": test_framing();
-      "dma_stall": test_dma_stall();
-      "web": test_web();
-      "banks": test_banks();
-      "ahb": test_ahb();
-      "filter": test_filter();
-      "filter_stall": test_filter_stall();
-      "filter_resets": test_filter_resets();
-      "filter_preload": test_filter_preload();
-      "long": begin
-        long_state = 1;
-        wait (long_state == 2);
-      end
-      "resets": begin
-        check_reset_values();
-        test_resets();
-      end
-      default: fail({"unknown test ", test});
-    endcase
+    for (int t = 0; t <= following.size(); t++) begin
+      if (t > 0)
+        next_test(following[t - 1]);
+      case (test)
+        "workload": test_workload();
+        "framing": test_framing();
+        "dma_stall": test_dma_stall();
+        "web": test_web();
+        "banks": test_banks();
+        "ahb": test_ahb();
+        "filter": test_filter();
+        "filter_stall": test_filter_stall();
+        "filter_resets": test_filter_resets();
+        "filter_preload": test_filter_preload();
+        "long": begin
+          long_state = 1;
+          wait (long_state == 2);
+        end
+        "resets": begin
+          check_reset_values();
+          test_resets();
+        end
+        default: fail({"unknown test ", test});
+      endcase
+    end
     core_cycles(100);
     finish();
   end
 
   // WATCHDOG
-  initial begin
-    #4ms;
-    if ($test$plusargs("test=long"))
-      #4ms;
-    fail("watchdog");
-    finish();
+  // Every test of a run has 4 ms from its own start, the long test 8 ms
+  initial forever begin
+    #100us;
+    if ($realtime - test_start > (test == "long" ? 8.0e6 : 4.0e6)) begin
+      fail("watchdog");
+      finish();
+    end
   end
 
 endmodule
