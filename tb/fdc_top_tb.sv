@@ -577,6 +577,7 @@ module fdc_top_tb;
     image = int'(entry[7:0]);
     beats = int'(entry[31:16]);
     web_mode <= entry[15:8];
+    place_encoder(k, int'(entry[14:8]));
     case (int'(entry[39:32]))
       DROP: ;
       EXTRA: begin
@@ -630,6 +631,43 @@ module fdc_top_tb;
         fail("trig_line high in core reset");
     end
   end
+
+  // PLACED ENCODER STEPS
+  // An entry of type 4 after an acquisition's triggers places the steps that
+  // follow trigger k: the first one delay cycles after the bench sees the
+  // trigger, then steps of them at the interval of the trigger's mode.
+  function automatic void place_encoder(int k, int interval);
+    for (int i = acquisition_entry[scenario_acquisition] + 1; i < 1024; i++) begin
+      if (scenario[i][63:60] == 4'h1 || scenario[i][63:60] == 4'hE)
+        break;
+      if (scenario[i][63:60] == 4'h4 && int'(scenario[i][49:40]) == k)
+        encoder.place(interval, int'(scenario[i][31:16]), int'(scenario[i][15:0]));
+    end
+  endfunction
+
+  // The encoder rests at 00 through a core reset, so the count starts from 0
+  // and every step of the acquisition is one that its triggers place.
+  task automatic run_from_rest(int index);
+    logic [31:0] data;
+    int          base;
+    web_mode = 8'h04;
+    encoder.rest();
+    core_cycles(24);
+    web_mode = 8'h00;
+    base = web_count;
+    pulse_reset(1, 100.0);
+    read_after_reset(CTRL, data);
+    expect_read(POSITION, 32'd0, "POSITION after a core reset");
+    write_weights(0, 1);
+    configure(period, window);
+    run_acquisition(index);
+    web_mode = 8'h00;
+    core_cycles(8);
+    expect_read(POSITION, 32'(signed'(24'(web_count - base))),
+                $sformatf("POSITION after acquisition %0d from rest", index));
+    encoder.free();
+    web_mode = 8'h40;
+  endtask
 
   // CAMERA LATENCY
   // The fractions of a tag are ready 25 core cycles after its trigger, and the
@@ -1050,6 +1088,8 @@ module fdc_top_tb;
       end
     join
     check_position();
+    for (int a = 1; a < acquisition_count; a++)
+      run_from_rest(a);
   endtask
 
   task automatic test_ahb();
