@@ -820,12 +820,15 @@ def main():
     # After a core reset with the encoder at rest, steps placed after each trigger:
     # single slow steps whose spans are near two trigger periods, short trains
     # at 10 to 126 cycles a step, forward and backward through a count of 0,
-    # and a train at one cycle a step that only POSITION sees. Most triggers
-    # find the encoder stopped, where F is 255.
+    # and a train at one cycle a step that only POSITION sees. Up to trigger 13
+    # most triggers find the encoder stopped, where F is 255. Triggers 14 to 19
+    # find it moving backwards at 7 cycles a step, 1 to 6 cycles after a step.
     from_rest = AcquisitionFromRest(placed_triggers([
         (0xC3, 389, 1), (0x1D, 24, 1), (0x41, 955, 1), (0x1D, 935, 2), (0xD9, 117, 1),
         (0x9E, 42, 2), (0xC9, 132, 3), (0x7E, 116, 3), (0x58, 638, 3), (0x15, 834, 1),
-        (0xC3, 859, 1), (STOP, 1, 0), (0x8A, 935, 6), (0x81, 100, 200)], [15, 16], [17, 18], [19]))
+        (0xC3, 859, 1), (STOP, 1, 0), (0x8A, 935, 6), (0x87, 630, 53), (0x87, 882, 17),
+        (0x87, 812, 27), (0x87, 959, 6), (0x87, 868, 19), (0x87, 742, 37), (0x81, 100, 200)],
+        [15, 16], [17, 18], [19]))
     write_test("web", [Acquisition(web), from_rest], [PROBE], 1000, 300, 60, images, gains)
     check_from_rest("web", from_rest, images, gains, PROBE, 1000)
 
