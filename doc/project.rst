@@ -237,10 +237,8 @@ What is open
 - The sign-off command's mutant check passes at its default seed and at
   seeds 3, 5, 7 and 11 on the partition, and at the default seed and seeds
   5, 7 and 11 on the top. The top stays below its bar for all modules at
-  seed 3 (22 of 30 caught, bar 26). Eight of its nine survivors are out of
-  reach of the interface note, and the ninth (bit 3 of the position
-  divider) needs an encoder step interval that is not a multiple of 16
-  cycles, which the vector generator does not make. The records "Top
+  seed 3 (24 of 30 caught, bar 26), and its seven survivors (one in
+  control logic) are out of reach of the interface note. The records "Top
   testbench against five mutant draws" and "Partition testbench against
   five mutant draws" in the runs folder list every survivor.
 - Record line numbers and ``LINE_COUNT`` reach 256 in the top bench (bit

@@ -350,6 +350,154 @@ are those of the second round, which ran on the same bench files.
      - 18 of 20, 90%
      - pass
 
+Placed encoder steps
+--------------------
+
+Every encoder speed of the earlier tests stepped at a multiple of 16 core
+cycles from a free-running counter, whose phase against the triggers the
+vector generator cannot know. F was therefore a multiple of 4, and the
+generator kept only fractions that came out the same at every phase. Seed
+3's mutant 7 (bit 3 of the divider's difference) and seed 7's mutant 27 (bit
+0 of F) survived for that reason.
+
+The encoder driver can now place its steps after the trigger that the bench
+sees: a delay, then a given number of steps at the interval of the
+trigger's mode, after which it stops. The ``web`` run takes a second
+acquisition of 20 triggers after a core reset, with both encoder inputs held
+low through the reset, so the count starts from 0 and every step of the
+acquisition is a placed one. The note does not fix the delay from a trigger
+to the bench or from an input change to its timestamp. The generator tries
+0 to 2 and 1 to 4 cycles for them, as it does for the other web speeds, and
+requires the same fractions for every pair.
+
+Up to trigger 13 most triggers find the encoder stopped after a short
+train, where F is 255 and the position does not depend on the delays.
+Three follow single steps 1,020 to 1,931 cycles apart, where F comes from
+the divider (5, 40 or 41, and 33 to 35) and moves with the delays by at
+most two 256ths of a step. Trains run at 10 to 126 cycles a step, forward
+and backward, and the count passes 0 five times. Triggers 14 to 19 find
+the encoder moving backwards at 7 cycles a step, 1 to 6 cycles after its
+last step, so F is the divider's quotient by 7 at every delay. Their
+positions move with the delays, and the fractions of label lines 4 and 5
+do not. No two consecutive steps of the acquisition are a multiple of 16
+cycles apart. The last trigger places 200 steps at one cycle a step, which
+only the POSITION read after the acquisition sees.
+
+The generator also recomputes the labels with each of three faults in the
+position arithmetic, and requires a changed label line under each fault at
+every pair of delays. The six label lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Label line
+     - fB
+     - fD
+     - Changed by
+   * - 0
+     - 63
+     - 26
+     - divider bit 3 (fB 62), count bit 16
+   * - 1
+     - 0
+     - 24
+     - count bit 16
+   * - 2
+     - 26
+     - 39
+     - F bit 0 (fB 25), count bit 16
+   * - 3
+     - 36
+     - 10
+     - count bit 16
+   * - 4
+     - 50
+     - 35
+     - count bit 16
+   * - 5
+     - 41
+     - 6
+     -
+
+Every bit of fB and of fD takes both values, and each line's labels tell
+its fB and fD from the neighbouring values.
+
+Each mutant was applied by hand to a copy of the RTL, and the copy's bench
+ran with ``--only design,bench``. Each failed the ``web`` run alone, in the
+acquisition from rest, and passed the other eleven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - First failure
+   * - Seed 7 27, ``fine[0]`` stuck at 0
+     - ``build/mut_fine_run2``
+     - line 2: RUN record 410cd00010000002 is not in the model
+   * - Seed 3 7, ``difference[3]`` stuck at 0
+     - ``build/mut_divider_run2``
+     - line 0: RUN record 4106400040000000 is not in the model
+   * - Seed 3 11, ``count_at_trigger[16]`` stuck at 1
+     - ``build/mut_count_run2``
+     - line 0: RUN record 4285d00020000000 is not in the model (10 errors)
+
+The seed 3 draw ran again (``build/mutants_seed3_enc``, ``-j 3``) while
+the acquisition had its first 14 triggers, which hold all of its catches.
+The ``web`` run caught mutants 7 and 11, so the draw reaches 24 of 30
+(80%) over all modules and 19 of 20 in control logic. It stays two short
+of the bar, and its six other survivors are in the out-of-reach list.
+The seed 7 draw was not repeated.
+
+Two reasons read again
+~~~~~~~~~~~~~~~~~~~~~~
+
+Seed 3 11 was out of reach because bit 16 of the count cancels unless the
+encoder passes 65,536 steps. That does not hold for every input the note
+allows. The count is two's complement and wraps, so bit 16 also changes
+where N passes from 0 to -1, and after a core reset N is 0. One step
+backwards inside a label line's bracket shows the fault, which costs no
+encoder time, only a short acquisition after a core reset. The acquisition
+from rest carries it in label lines 0 to 4. Passing 65,536 steps upwards
+instead would take 65,536 cycles (514 us of simulated time) at one cycle a
+step, which the note allows, within a bracket of three trigger periods
+(``TRIG_PERIOD`` of at least 21,846).
+
+Default 26 stays out of reach, and its reason holds for every input the
+note allows. The flag counts only together with ``fraction_index`` equal
+to the trigger index at a DF tag. A fraction is computed at every DF
+trigger from DF(1) on, whether its lines arrive or not, and it is ready 25
+cycles after the trigger, well inside the shortest period of 64. A flag
+left over therefore always holds the previous DF trigger's index, three
+apart modulo 8. Acquisition start and the core reset clear it in both
+designs.
+
+Bench time
+~~~~~~~~~~
+
+The ``web`` run grows from 943 us to 1,124 us of simulated time, and the
+acquisition from rest costs more per microsecond than the register
+traffic before it. The committed bench (``build/bench_base3``, a copy of
+``2ff6df4``) and the new one (``build/bench_final``) ran back to back, with
+a load average of 2.3 to 4.6 on 15 cores. The machine's load moved the
+unchanged runs by up to 1 s between the two, so only the ``web`` figures
+compare. Nine more runs of ``web`` from each build, taken in turn (five
+timed by the wall clock, four by CPU time), gave medians of 1.9 s before
+and 2.4 s after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``bench_base3`` (s)
+     - ``bench_final`` (s)
+   * - web
+     - 2.05
+     - 2.25
+   * - all twelve
+     - 33.4
+     - 37.4
+
 Survivors
 ---------
 
@@ -373,6 +521,12 @@ Answered by the second round's ``resets`` change, in ``mutants_seed7_c``
   columns stuck at 0.
 - Seed 7 30: slice 2's shadow ``w[2][3]`` not reset.
 
+Answered by the ``web`` acquisition from rest (see Placed encoder steps):
+
+- Seed 3 7: bit 3 of the divider's difference stuck at 0.
+- Seed 3 11: bit 16 of the count at a trigger stuck at 1.
+- Seed 7 27: bit 0 of the position's fine fraction stuck at 0.
+
 Out of reach:
 
 - Default 14 and seed 11 18: a clock inverted at a clock gate's or a RAM's
@@ -384,7 +538,8 @@ Out of reach:
   pairs, which the partition always receives.
 - Default 26: ``fraction_valid`` not cleared at a DF trigger. A stale flag
   carries the previous DF's trigger index, three apart modulo 8, so the
-  index compare refuses it.
+  index compare refuses it. This holds for every input that the note
+  allows (see Two reasons read again).
 - Default 93: the tag fields of a line reloaded in every cycle. The slicer
   holds ``pix_tag`` for the whole line.
 - Seed 3 0: ``line_done`` stuck at 1 in ``label_invalid``. The flag is read
@@ -392,10 +547,6 @@ Out of reach:
 - Seed 3 2: the camera reset synchronizer's first stage stuck at 1. The
   camera domain leaves its reset one cycle earlier, which the note does not
   time.
-- Seed 3 11: bit 16 of the count at a trigger stuck at 1. It cancels in
-  every position difference unless the encoder passes 65,536 steps between
-  two brackets, over a million core cycles at the fastest step in the
-  tests.
 - Seed 3 15: ``ahb_hrdata`` loaded in every cycle. It then changes during
   writes and between transfers, where AHB-Lite leaves HRDATA undefined, and
   a read's data phase still ends with the right word.
@@ -410,9 +561,6 @@ Out of reach:
   beat, two trigger periods after the LINE record.
 - Seed 7 4: the arbiter's turn. The order of RUN records in a line is free,
   and which runs a full queue refuses is not specified.
-- Seed 7 27: bit 0 of the position's fine fraction stuck at 0. The tests'
-  encoder steps are multiples of 16 cycles apart, so the fine fraction is a
-  multiple of 4 (see the open list for a test).
 - Seed 7 26: the first read tag's slot in slice 0's line buffer not reset.
   The slot is loaded in every cycle, and its valid flag, which is reset,
   is low in the one cycle after the reset in which the stale slot moves on,
@@ -427,10 +575,6 @@ Out of reach:
 
 Reachable, no test written in either round:
 
-- Seed 3 7 and seed 7 27: the position divider (bit 3 of a difference) and
-  the fine fraction's bit 0. A web speed whose step interval is not a
-  multiple of 16 would reach both, but its fractions depend on the
-  encoder's phase against the triggers, which the generator refuses.
 - Seed 11 9: the overflow event raised by a full camera FIFO with no beat
   waiting. The bench has no overflow test (``STATUS.OVERFLOW`` is the one
   uncovered line of the register bank), and the note leaves open whether a

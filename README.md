@@ -88,9 +88,8 @@ What is open
   cycles rather than proof.
 - The sign-off command's mutant check passes at its default seed and at
   seeds 5, 7 and 11 at both levels, but the top stays below its bar at
-  seed 3 (22 of 30 caught, bar 26). Eight of its survivors are out of
-  reach of the interface note, and one (bit 3 of the position divider)
-  needs an encoder step interval that the vector generator does not make.
+  seed 3 (24 of 30 caught, bar 26), and its seven survivors (one in
+  control logic) are out of reach of the interface note.
   The [record of the top's mutant seeds](runs/top_mutant_seeds.rst) lists
   each survivor with its reason.
 - The top bench sets record line numbers up to 256 (bit 8); bits 9 to 15,
