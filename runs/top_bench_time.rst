@@ -191,12 +191,15 @@ survivors (14, 24, 26, 93 and 106). Mutants 6, 10, 19 and 29 now hang the
 ``ahb`` run where they failed it, and 16, 100 and 110 fail it where they
 hung it. Both count as caught.
 
+Seed 7 (``build/mutants_seed7``, 986 s) catches 27 of 30 and 19 of 20, as
+``mutants_seed7_c`` did, with the same survivors (4, 26, 27 and 93). The
+``resets`` run still catches mutants 5, 12 and 30, and only mutants 11 and
+98 trade a failure for a hang in ``ahb``.
+
 Not run
 -------
 
-- Seeds 3, 5, 7 and 11 were not drawn on this bench, so the catches that
-  the ``resets`` and ``long`` changes made at seeds 7 and 3 are not
-  confirmed in the shared runs.
+- Seeds 3, 5 and 11 were not drawn on this bench.
 - No gate-level simulation of the new runs.
 - Only the first test of each run starts from a reset. The first
   acquisitions of ``banks``, ``dma_stall``, ``framing``, ``filter_stall``,
