@@ -171,11 +171,15 @@ What is closed
 - The RTL of both levels at full size, fixed at ``LANES`` = 2 (plan, section
   Line budget).
 - The partition testbench (9 runs) and the top testbench (11 tests in 6
-  runs), written from the interface note. The main line's runs reach label line 256, read
-  every register back in the data phase after a write to it, and overflow
-  the run queues at ``MIN_RUN`` 4, 8, 16 and 32. Coverage is 100% of lines
-  and branches in the partition and 99.6% and 98.8% at the top (release
-  1.1: 99.6% and 98.6%).
+  runs), written from the interface note. The top's runs reach label line
+  256, read every register back in the data phase after a write to it,
+  overflow the run queues at ``MIN_RUN`` 4, 8, 16 and 32, overflow the
+  camera FIFO behind a padded line (and fill it exactly without loss),
+  leave a short line in each place of a bracket, and drive encoder steps
+  placed after the triggers at spans that are not multiples of 16 cycles,
+  so that every bit of both fractions takes both values. Coverage is 100%
+  of lines and branches in the partition and 99.8% and 99.0% at the top
+  (release 1.1: 99.6% and 98.6%).
 - The restricted cell list and the cell audit at both levels, on the
   synthesized and the routed netlists.
 - Constraints by level and mode, with a written reason for each exception.
@@ -237,17 +241,26 @@ What is open
 - The sign-off command's mutant check passes at its default seed and at
   seeds 3, 5, 7 and 11 on the partition, and at the default seed and seeds
   5, 7 and 11 on the top. The top stays below its bar for all modules at
-  seed 3 (24 of 30 caught, bar 26), and its seven survivors (one in
-  control logic) are out of reach of the interface note. The records "Top
-  testbench against five mutant draws" and "Partition testbench against
-  five mutant draws" in the runs folder list every survivor.
+  seed 3 (24 of 30 caught, bar 26). Its six survivors over all modules
+  (0, 2, 12, 15, 16 and 22) and the one in control logic (96) are out of
+  reach of the interface note. The records "Top testbench against five
+  mutant draws" and "Partition testbench against five mutant draws" in
+  the runs folder list every survivor with its reason.
 - Record line numbers and ``LINE_COUNT`` reach 256 in the top bench (bit
   8). Bits 9 to 15, ``FILTER_COUNT`` bits 20 and up and ``DROP_COUNT``
-  bits 17 and up are out of reach within the bench's 40 s, which the runs
-  used 33 to 36 s of. Run side by side under the same load, the runs now
-  take 18.5 s where the old ones took 31.7 and 35.7 s (record "Top
-  testbench time"). ``FILTER_COUNT`` saturation is tested by the preload
-  bench (``make filter-preload``), not by the sign-off bench.
+  bits 17 and up are not reached. Bit 9 alone would take 768 more
+  triggers, about 4 ms of simulated time. ``FILTER_COUNT`` saturation is
+  tested by the preload bench (``make filter-preload``), not by the
+  sign-off bench. The runs take about 22.5 s of their 40 s on an idle
+  machine (record "Top testbench against five mutant draws", section Five
+  draws on the merged bench).
+- Top bench tests share runs, so only the first test of a run starts from
+  a reset and their order inside a run matters (record "Top testbench
+  time"). The restart-in-padding case of ``framing`` depends on when the
+  padding of a line that lost its last beat starts, which the interface
+  note does not state. Its timing lies inside a passing window that covers
+  both readings. The encoder placements of ``web`` were found by a search
+  that is not part of the repository; the generator checks each of them.
 - The timer counts flop clock pins up to twice and weighs SRAM accesses
   wrongly, as sign-off's figure does. The power breakdown gives a corrected
   reading beside the timer's, and the record "Power baseline" (section

@@ -759,6 +759,36 @@ overflow and restart cases included. Each holds.
 - Seed 3 96 (merger line number reloaded). Between two label lines the
   slicer passes TR(n+1) and BF(n+2), over 1,000 cycles, and the merger
   writes the LINE record within about 100 cycles of the line end.
+- Default 14 and seed 11 18 (a partition clock inverted at the request
+  register's clock gate, or at the write clock of the TR line buffer). The
+  request register is loaded from ``cfg_we``, ``cfg_addr`` and
+  ``cfg_wdata``, which the requester must hold until ``cfg_ack``
+  (interface note, section Configuration), and its outputs are first used
+  in the cycle after the start, so loading it half a cycle early changes
+  nothing. The TR line buffer is written only during TR lines and read
+  only during label lines, and its write port sees address, data and mask
+  from rising-edge registers, steady over the whole cycle, so the write
+  lands half a cycle early with the same contents. Neither depends on the
+  pixel or request timing that the note allows.
+- Seed 3 2 (camera reset synchronizer's first stage stuck at 1). The note
+  releases every reset through a synchronizer in its own domain and gives
+  no cycle count, so no input tells one stage from two.
+- Seed 3 15 (``ahb_hrdata`` loaded in every cycle). The word in the last
+  cycle of a read's data phase is the same, and AHB-Lite reads HRDATA
+  only there. This holds for every transfer sequence that the note
+  allows, reads right after writes and ERROR responses included.
+- Seed 3 22 (acknowledge synchronizer's second flop not reset). All clocks
+  must run during a reset of at least 100 ns (section Clocks and resets),
+  so the reset first stage has cleared the second flop long before the
+  slave takes a transfer.
+- Seed 7 4 (arbiter's turn). The mutant still serves a queue in every
+  cycle in which one holds a run, so every line ends. Which queue waits,
+  and so which runs a full queue refuses, the note leaves free (section
+  Records).
+- Seed 7 26 and 93 (tag slot not reset, open class updated in bubbles).
+  Both hold for every pixel timing: the slot's valid flag is reset, and
+  ``lbl_class`` holds the last label pair while ``lbl_valid`` is low
+  (section Pixel processing), so a bubble repeats the open class.
 
 Seed 11 again
 ~~~~~~~~~~~~~
@@ -799,3 +829,71 @@ Coverage in ``build/cov`` (``--only coverage``) is 99.789% of lines (1,419
 of 1,422) and 98.986% of branches (586 of 592), against 99.648% and 98.818%
 in ``bench3``. The ``OVERFLOW`` bit of the register bank is now reached.
 The lines left are three lines of the AHB slave's core-in-reset branch.
+
+Five draws on the merged bench
+------------------------------
+
+The three rounds above were made on separate branches from ``2ff6df4``
+and merged into ``a5c302d``: the overflow acquisitions of ``framing``, the
+acquisition from rest of ``web``, and the cheaper runs of the record "Top
+testbench time", which join the eleven tests into six runs. The two new
+scenario entries first shared type 4, so the overflow acquisitions' timing
+entry became type 5 in the merge. The regenerated vectors equal the
+committed ones. The RTL did not change.
+
+Each draw ran on ``a5c302d`` in the main checkout, all five side by side
+with ``-j 3``, as ``signoff run signoff/fdc_top.toml --only mutants --out
+build/tb18/mutants_<seed> [--seed N] -j 3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Verdict
+     - Survivors
+   * - default
+     - 27 of 30, 90%
+     - 18 of 20, 90%
+     - pass
+     - 14, 24, 26; control 93, 106
+   * - seed 3
+     - 24 of 30, 80%
+     - 19 of 20, 95%
+     - fails the bar for all modules
+     - 0, 2, 12, 15, 16, 22; control 96
+   * - seed 5
+     - 30 of 30, 100%
+     - 20 of 20, 100%
+     - pass
+     -
+   * - seed 7
+     - 28 of 30, 93.3%
+     - 19 of 20, 95%
+     - pass
+     - 4, 26; control 93
+   * - seed 11
+     - 28 of 30, 93.3%
+     - 19 of 20, 95%
+     - pass
+     - 18, 23; control 98
+
+Against the committed bench of ``eec7c3d``, seed 3 gains mutants 7 and 11
+(``web``), seed 7 gains 27 (``web``) and seed 11 gains 9, 30 and 104
+(``framing``). Seed 3 stays two catches short of the bar for all modules.
+Its six survivors over all modules and the one in control logic are in
+the out-of-reach list, and each reason was read again against the note
+(section Out-of-reach reasons reviewed). No reachable survivor is left in
+any of the five draws.
+
+The same tree (``build/bench_merged`` in a scratch checkout of the merge,
+``--only design,bench,coverage -j 4``) passed all six runs, with coverage
+of 99.789% of lines (1,419 of 1,422) and 98.986% of branches (586 of 592).
+The lines left are three lines of the AHB slave's core-in-reset branch.
+Its six runs, repeated one after another from that build's binary on an
+idle machine (load average 0.4), took 22.5 s together: 11.9 s for
+``filter+filter_stall+filter_resets+long``, 4.9 s for
+``web+banks+dma_stall+framing``, 2.4 s for ``workload``, 1.7 s and 1.0 s
+for the two ``resets`` runs and 0.5 s for ``ahb``. The committed bench of
+``eec7c3d`` took 28 to 32 s under light load in the rounds above.

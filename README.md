@@ -25,7 +25,11 @@ obstructions of release 1.0. Every figure below comes from run signoff-eec7c3d, 
 main line's `SIGNOFF_RECORD=1 make signoff` on a clean checkout of commit
 `eec7c3d`.
 The last column names the check behind the figure, and the
-[run index](runs/README.rst) lists every run.
+[run index](runs/README.rst) lists every run. The RTL and both layouts
+have not changed since `eec7c3d`, so that run stands. The top testbench
+has changed: its runs, coverage and mutant draws on the new bench come
+from commit `a5c302d` and from run ci-CI_COMMIT (see
+[the record of the top's mutant seeds](runs/top_mutant_seeds.rst)).
 
 | Target | Specification | `fdc_slice` | `fdc_top` | Measured by |
 |---|---|---|---|---|
@@ -87,15 +91,31 @@ What is open
 - 603 of 11,525 compare points of the partition's RTL check rest on random
   cycles rather than proof.
 - The sign-off command's mutant check passes at its default seed and at
-  seeds 5, 7 and 11 at both levels, but the top stays below its bar at
-  seed 3 (24 of 30 caught, bar 26), and its seven survivors (one in
-  control logic) are out of reach of the interface note.
-  The [record of the top's mutant seeds](runs/top_mutant_seeds.rst) lists
-  each survivor with its reason.
-- The top bench sets record line numbers up to 256 (bit 8); bits 9 to 15,
-  `FILTER_COUNT` bits 20 and up and `DROP_COUNT` bits 17 and up stay out of
-  the bench's 40 s. `FILTER_COUNT` saturation is tested by a preload of the
+  seeds 5, 7 and 11 at both levels, but the top stays below its bar for
+  all modules at seed 3 (24 of 30 caught, bar 26). Its survivors are out
+  of reach of the interface note: 0 (the line-done term of a label line's
+  invalid flag), 2 (the first stage of the camera reset synchronizer), 12
+  (a line buffer's bank at a line's first pair), 15 (the load enable of
+  the AHB read data), 16 (the camera receiver's core-in-reset gate), 22
+  (the reset of the acknowledge synchronizer's second stage) and, in
+  control logic, 96 (the merger's line number reload). The
+  [record of the top's mutant seeds](runs/top_mutant_seeds.rst) gives
+  each reason, read against the note for every input it allows.
+- The top bench sets record line numbers up to 256 (bit 8). Bits 9 to 15,
+  `FILTER_COUNT` bits 20 and up and `DROP_COUNT` bits 17 and up are not
+  reached. Bit 9 alone would take 768 more triggers, about 4 ms of
+  simulated time. `FILTER_COUNT` saturation is tested by a preload of the
   counter in a bench of its own (`make filter-preload`).
+- Top bench tests now share runs (six runs for eleven tests), so only the
+  first test of a run starts from a reset, and their order inside a run
+  matters. The restart-in-padding case of `framing` depends on when the
+  padding of a line that lost its last beat starts, which the interface
+  note does not state. Its timing was chosen inside a passing window of 60
+  to 160 camera cycles that covers both readings.
+- The power figures of the timer, and sign-off's, count flop clock pins up
+  to twice and weigh SRAM accesses wrongly. The power breakdown gives a
+  corrected reading beside them (record "Power baseline"), but still
+  leaves the SRAM read data without activity.
 
 The [build and status notes](doc/project.rst) give the details, the checks
 that run by hand and what is closed.
