@@ -326,17 +326,22 @@ def step_times(modes, period, count, phase, detect, delay):
     return [start + k * period for k in range(count)], steps
 
 
-def positions(modes, period, count, phase, detect, delay):
-    triggers, steps = step_times(modes, period, count, phase, detect, delay)
+def trigger_positions(times, steps, read):
+    """Encoder state read at each trigger, with the steps before it counted."""
     encoder = Encoder()
     result = []
     index = 0
-    for time in triggers:
+    for time in times:
         while index < len(steps) and steps[index][0] < time:
             encoder.step(steps[index][0], steps[index][1])
             index += 1
-        result.append(encoder.position(time))
+        result.append(read(encoder, time))
     return result
+
+
+def positions(modes, period, count, phase, detect, delay):
+    triggers, steps = step_times(modes, period, count, phase, detect, delay)
+    return trigger_positions(triggers, steps, Encoder.position)
 
 
 def robust_fractions(modes, period, groups):
@@ -454,15 +459,8 @@ def placed_step_times(triggers, period, detect, delay):
 
 def placed_positions(triggers, period, detect, delay, fault=None):
     times, steps = placed_step_times(triggers, period, detect, delay)
-    encoder = Encoder()
-    result = []
-    index = 0
-    for time in times:
-        while index < len(steps) and steps[index][0] < time:
-            encoder.step(steps[index][0], steps[index][1])
-            index += 1
-        result.append(faulted_position(encoder, time, fault))
-    return result
+    return trigger_positions(times, steps,
+                             lambda encoder, time: faulted_position(encoder, time, fault))
 
 
 def placed_fractions(triggers, period, groups):
