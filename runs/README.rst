@@ -10,8 +10,10 @@ the flow sets. A run named ``ci-COMMIT`` is ``make ci`` from a clean checkout
 of that commit, ``signoff-COMMIT`` a whole run of the sign-off command on the
 layout built from that commit, ``release-COMMIT`` the command's release run
 after it, ``coupling-COMMIT`` ``make coupling-bound`` at that commit on the
-sign-off outputs named, and ``top-COMMIT`` the command's layout and
-timing checks on the top. A run named ``trial-N`` was made on a working tree before the
+sign-off outputs named, ``top-COMMIT`` the command's layout and
+timing checks on the top, and ``function-COMMIT`` the command's function
+checks (lock, design, bench, coverage and mutants at the default draw) at
+both levels on a clean checkout with an empty HOME. A run named ``trial-N`` was made on a working tree before the
 commit named, and its figures are not reproduced by a committed state.
 
 The rows of the 1.1 top (``fdc_top_eco``) and trials 6 to 13 belong to the
@@ -454,6 +456,24 @@ commits that follow.
      - not routed again
      - not checked
      - as signoff-eec7c3d
+   * - ci-8d16a21
+     - all levels
+     - ``make ci`` from a clean checkout with an empty HOME, on the merged top bench: 22 passed, 0 failed, about 40 minutes beside other runs; function checks at both levels pass (top coverage 99.789% and 98.986%, default mutant draw 27 of 30 and 18 of 20); final DEFs as signoff-eec7c3d
+     - gate as trial-16
+     - 0
+     - gate as trial-16
+     - 0
+     - 0 (router)
+     - as signoff-eec7c3d
+   * - function-10e50c9
+     - both levels
+     - the sign-off command's function checks on a clean checkout with an empty HOME: ``fdc_slice`` coverage 100% and 100%, mutants 30 of 30 and 19 of 20; ``fdc_top`` six bench runs pass, coverage 99.789% and 98.986%, mutants 27 of 30 and 18 of 20 (lock not applicable outside the project's own folder)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not checked
+     - not built
 
 Records
 -------

@@ -897,3 +897,42 @@ idle machine (load average 0.4), took 22.5 s together: 11.9 s for
 ``web+banks+dma_stall+framing``, 2.4 s for ``workload``, 1.7 s and 1.0 s
 for the two ``resets`` runs and 0.5 s for ``ahb``. The committed bench of
 ``eec7c3d`` took 28 to 32 s under light load in the rounds above.
+
+The sign-off command's gate-level check also ran the new bench, on the
+synthesized netlist and on the final netlist of the main line's top (DEF
+``684e6e40c72a``, as in signoff-eec7c3d): ``signoff run
+signoff/fdc_top.toml --only gatesim --out build/tb18/gatesim -j 8`` on
+``a5c302d``. All six runs passed on both netlists from three random starts
+and from all ones (12 of 12 items, 392 s). The partition's bench did not
+change, so its draws and its gate-level runs were not repeated.
+
+On a clean checkout
+~~~~~~~~~~~~~~~~~~~
+
+Two clean checkouts ran the function checks with an empty HOME. Run
+ci-8d16a21 (``make ci`` on ``8d16a21``, the merged bench and this
+record's first part) passed 22 of 22 steps, the function checks of both
+levels among them, and built the same final DEFs as signoff-eec7c3d. Run
+function-10e50c9 (``signoff run`` with ``--only
+lock,design,bench,mutants,coverage`` at each level, ``-j 3`` and ``-j
+4``) ran on ``10e50c9``, whose generator change writes the same vectors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Coverage, lines and branches
+     - Mutants at the default draw, all and control
+   * - ``fdc_slice``
+     - 9 runs pass
+     - 100% (559 of 559), 100% (195 of 195)
+     - 30 of 30, 19 of 20
+   * - ``fdc_top``
+     - 6 runs pass
+     - 99.789% (1,419 of 1,422), 98.986% (586 of 592)
+     - 27 of 30, 18 of 20
+
+The lock check was not applicable in either checkout, since it compares
+the limits with a folder that only the project's own working copy has
+beside it.

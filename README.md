@@ -28,7 +28,7 @@ The last column names the check behind the figure, and the
 [run index](runs/README.rst) lists every run. The RTL and both layouts
 have not changed since `eec7c3d`, so that run stands. The top testbench
 has changed: its runs, coverage and mutant draws on the new bench come
-from commit `a5c302d` and from run ci-CI_COMMIT (see
+from commit `a5c302d` and from runs ci-8d16a21 and function-10e50c9 (see
 [the record of the top's mutant seeds](runs/top_mutant_seeds.rst)).
 
 | Target | Specification | `fdc_slice` | `fdc_top` | Measured by |
