@@ -86,6 +86,92 @@ two-flop synchronizers into ``clk_core``. Crossing paths carry a maximum delay
 of at most 7.8 ns (just under a core period) with no hold check, so that a
 Gray pointer or handshake word settles within one receiving cycle.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.2 cuts the clock power, which is most of the block's power. The
+record "Power baseline" (run power-6ca61d2, corrected reading) gives the
+clock network 56.6 of 73.3 mW with the partitions in place on the top's
+workload run and 55.1 of 55.1 mW idle. The trees alone draw about 26 mW,
+so gates at the leaves alone cannot meet the idle figure. We put a gate
+ahead of each partition's clock pin, so that a whole partition tree stops,
+and gate each enabled register group of both levels at the root of its own
+branch, so that the leaf buffers below each gate stop with its flops.
+
+Every gate is an ``fdc_clock_gate`` (the kit's integrated clock gate,
+``sg13g2_slgcp_1``) with its test enable on ``scan_en``, so that shift
+clocks every flop and capture uses the functional enables. Gating is on
+from reset. No register bit, port or software step turns it on or off.
+Where a gate serves a register group, its enable replaces the group's load
+enable in the RTL instead of repeating it. Each gate is open while the
+reset of its domain is asserted, and a gate whose group clears
+synchronously (the partition, the SRAM enables) stays open for as many
+cycles after the release as the reset sequence needs.
+
+Gates ahead of the partitions, one per partition at the top
+(``clk_core``). Each sits beside its partition's clock pin and is the
+root of that partition's whole tree:
+
+- Open while the partition reset is asserted, and for 16 cycles after the
+  last cycle in which any of these held: partition reset asserted,
+  ``pix_valid`` high, that partition's ``cfg_req`` high. 16 cycles cover
+  the 4-cycle gain prefetch after reset, the 11-cycle label latency plus
+  the cycle in which ``lbl_valid`` falls, and the gain-table write and
+  prefetch patch that follow a configuration acknowledge.
+- Expected duty (estimate from the baseline activity): idle 0% once the
+  configuration is written; top workload about 30% for each partition
+  while the gain tables load (only the partition being written is open)
+  and most of the acquisition, which carries about 92% of the lines' cycles
+  as pairs.
+
+Gates inside the partition (``clk``), each at the root of its group's
+branch, beside the 16 gates of release 1.0 (configuration groups, classifier
+and interpolation stages, word packing):
+
+===============================  ========  ==================================  ============  =========
+Group                            Flops     Enable                              Own bench     Idle
+===============================  ========  ==================================  ============  =========
+gain prefetch slot s (8 gates)   69 each   slot s filled or patched            about 10%     0%
+read queue slot s (4 gates)      96 each   first read word of slot s returns   about 3%      0%
+read queue B1 slot s (4 gates)   32 each   second read word of slot s returns  about 3%      0%
+line-buffer write port i (3)     41 each   pair written to buffer i            about 12%     0%
+read data at the macros          96        read tag returns                    about 20%     0%
+configuration read data          32        read acknowledge                    under 1%      0%
+gain write and patch words       60        configuration gain access           under 1%      0%
+===============================  ========  ==================================  ============  =========
+
+The flat-field stages p1 to p4 may also be gated by the valid bit of the
+stage before them, as the interpolation and classifier stages already
+are. They are kept only if the own-bench figure needs them, because they
+hold their last values instead of loading invalid data.
+
+Gates at the top, each at the root of its group's branch:
+
+=============================  =========  =====  ===================================  ==============  =====
+Group                          Clock      Flops  Enable                               Top workload    Idle
+=============================  =========  =====  ===================================  ==============  =====
+camera FIFO entry e (8)        clk_cam    82     beat written to entry e              under 2%        0%
+camera hold register           clk_cam    80     beat held                            under 10%       0%
+run queue entry (32)           clk_core   23     run written to that entry            under 1%        0%
+sequencer groups               clk_core   640    trigger, encoder step, divider busy  under 5%        0%
+slicer pixel and tag outputs   clk_core   110    beat popped or line start            about 20%       0%
+run encoders and merger        clk_core   340    label valid, run closed, record      about 20%       0%
+record FIFO data stages        clk_core   256    record written or popped             under 1%        0%
+register bank groups           clk_core   120    register write or read request       under 1%        0%
+=============================  =========  =====  ===================================  ==============  =====
+
+The free-running position timestamp, the pointers and counters that change
+in most cycles, the synchronizers and the AHB slave (92 flops) stay on the
+free clocks. The duties above are estimates from the baseline activity.
+The release 1.2 breakdown measures each gate's share of clock edges on the
+workload, acquisition and idle runs.
+
+The clock tree builder treats each gate as a sink of the tree above it and
+builds a tree below it. Skew and insertion delay per clock and level are
+measured on the final layouts before and after, and every gate's enable is
+timed by the clock gating checks at every corner and mode with the gate's
+own clock arrival, which is early for a gate high in the tree.
+
 Resets
 ------
 
