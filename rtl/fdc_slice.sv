@@ -104,6 +104,7 @@ module fdc_slice #(
   fdc_slice_gain u_prefetch (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .pix_valid       (pix_valid),
     .pair_index      (pair_index),
     .head_gains      (head_gains),

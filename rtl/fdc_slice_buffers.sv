@@ -99,23 +99,41 @@ module fdc_slice_buffers (
 
   // WRITE PORTS
   // Macro enables take a synchronous clear, as in the gain table
-  always_ff @(posedge clk) begin
+  logic [2:0] write_port;
+
+  always_comb begin
     for (int i = 0; i < 3; i++) begin
-      if (!rst_n) begin
-        wr_en[i] <= 1'b0;
-      end else begin
-        wr_en[i] <= p4_valid && p4_illum == 2'(i) && p4_index[0];
-      end
+      write_port[i] = p4_valid && p4_illum == 2'(i) && p4_index[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (p4_valid && p4_illum == 2'(i) && p4_index[0]) begin
-        wr_addr[i] <= {p4_write_bank, p4_index[8:1]};
-        wr_data[i] <= {p4_pixels, pack_pixels};
-      end
+    if (!rst_n) begin
+      wr_en <= '0;
+    end else begin
+      wr_en <= write_port;
     end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_write
+    logic        write_clk;
+    logic [8:0]  addr;
+    logic [31:0] data;
+
+    fdc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_port[i]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      addr <= {p4_write_bank, p4_index[8:1]};
+      data <= {p4_pixels, pack_pixels};
+    end
+
+    assign wr_addr[i] = addr;
+    assign wr_data[i] = data;
   end
 
   // READ SEQUENCER
@@ -251,10 +269,30 @@ module fdc_slice_buffers (
   end
 
   // OUTPUT FLOPS AT THE MACROS
+  // DF and TR are read with the first word only, so they take a gate of their own
+  logic        bf_clk;
+  logic        df_tr_clk;
   logic [31:0] bf_word, df_word, tr_word;
 
-  always_ff @(posedge clk) begin
+  fdc_clock_gate u_gate_bf_word (
+    .clk         (clk),
+    .enable      (tag1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bf_clk)
+  );
+
+  fdc_clock_gate u_gate_df_tr_word (
+    .clk         (clk),
+    .enable      (tag1_valid && !tag1_second),
+    .test_enable (scan_en),
+    .gated_clk   (df_tr_clk)
+  );
+
+  always_ff @(posedge bf_clk) begin
     bf_word <= rd_data[BF];
+  end
+
+  always_ff @(posedge df_tr_clk) begin
     df_word <= rd_data[DF];
     tr_word <= rd_data[TR];
   end
@@ -265,15 +303,39 @@ module fdc_slice_buffers (
   logic [31:0] queue_d0 [4];
   logic [31:0] queue_t  [4];
 
-  always_ff @(posedge clk) begin
-    if (tag2_valid && !tag2_second) begin
-      queue_b0[tag2_slot] <= bf_word;
-      queue_d0[tag2_slot] <= df_word;
-      queue_t[tag2_slot]  <= tr_word;
+  for (genvar s = 0; s < 4; s++) begin : g_queue
+    logic        first_clk;
+    logic        second_clk;
+    logic [31:0] b0, b1, d0, t;
+
+    fdc_clock_gate u_gate_first (
+      .clk         (clk),
+      .enable      (tag2_valid && !tag2_second && tag2_slot == 2'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    fdc_clock_gate u_gate_second (
+      .clk         (clk),
+      .enable      (tag2_valid && tag2_second && tag2_slot == 2'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      b0 <= bf_word;
+      d0 <= df_word;
+      t  <= tr_word;
     end
-    if (tag2_valid && tag2_second) begin
-      queue_b1[tag2_slot] <= bf_word;
+
+    always_ff @(posedge second_clk) begin
+      b1 <= bf_word;
     end
+
+    assign queue_b0[s] = b0;
+    assign queue_b1[s] = b1;
+    assign queue_d0[s] = d0;
+    assign queue_t[s]  = t;
   end
 
   assign d0_pixels = p5_odd ? queue_d0[popped_early[1:0]][31:16] : queue_d0[popped_early[1:0]][15:0];

@@ -240,27 +240,46 @@ module fdc_slice_cfg (
   end
 
   // ACKNOWLEDGE
+  logic done;
+  logic done_clk;
+
+  assign done = register_done || (cfg_gain_req && cfg_gain_done);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy         <= 1'b0;
-      cfg_ack      <= 1'b0;
-      commit_acked <= 1'b0;
-      cfg_rdata    <= '0;
+      busy    <= 1'b0;
+      cfg_ack <= 1'b0;
     end else begin
       cfg_ack <= 1'b0;
       if (start) begin
         busy <= 1'b1;
-      end else if (register_done || (cfg_gain_req && cfg_gain_done)) begin
-        busy         <= 1'b0;
-        cfg_ack      <= 1'b1;
-        commit_acked <= write && is_commit;
-        if (write) begin
-          cfg_rdata <= '0;
-        end else if (is_gain) begin
-          cfg_rdata <= {2'b00, cfg_gain_rdata};
-        end else begin
-          cfg_rdata <= register_rdata;
-        end
+      end else if (done) begin
+        busy    <= 1'b0;
+        cfg_ack <= 1'b1;
+      end
+    end
+  end
+
+  // READ DATA OUT
+  fdc_clock_gate u_gate_done (
+    .clk         (clk),
+    .enable      (done),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_acked <= 1'b0;
+      cfg_rdata    <= '0;
+    end else begin
+      commit_acked <= write && is_commit;
+      if (write) begin
+        cfg_rdata <= '0;
+      end else if (is_gain) begin
+        cfg_rdata <= {2'b00, cfg_gain_rdata};
+      end else begin
+        cfg_rdata <= register_rdata;
       end
     end
   end

@@ -2,6 +2,7 @@
 module fdc_slice_gain (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        pix_valid,
   output logic [8:0]  pair_index,      // pair that enters next
@@ -57,9 +58,6 @@ module fdc_slice_gain (
   // MEN and WEN come from flops with a synchronous clear. rst_n is asserted and
   // released on the clock, so both pins change only just after an edge and the
   // macro never sees a cut access, which keeps the gains through a reset.
-  logic        column_odd;
-  logic [29:0] write_gain;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sram_en <= 1'b0;
@@ -76,9 +74,39 @@ module fdc_slice_gain (
     end else if (cfg_issue) begin
       sram_addr <= cfg_gain_column[9:1];
     end
-    if (cfg_issue && cfg_gain_we) begin
-      column_odd <= cfg_gain_column[0];
-      write_gain <= cfg_gain_wdata;
+  end
+
+  // GAIN WRITE
+  logic        gain_write;
+  logic        write_clk;
+  logic        column_odd;
+  logic [29:0] write_gain;
+  logic [8:0]  patch_addr;
+  logic        patch_odd;
+  logic [29:0] patch_gain;
+
+  assign gain_write = cfg_issue && cfg_gain_we;
+
+  fdc_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (gain_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    column_odd <= cfg_gain_column[0];
+    write_gain <= cfg_gain_wdata;
+    patch_gain <= cfg_gain_wdata;
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      patch_addr <= '0;
+      patch_odd  <= 1'b0;
+    end else begin
+      patch_addr <= cfg_gain_column[9:1];
+      patch_odd  <= cfg_gain_column[0];
     end
   end
 
@@ -158,26 +186,13 @@ module fdc_slice_gain (
   // macro's pipeline. The last write is kept and laid over every matching
   // entry, and the next gain write waits three cycles until all older reads
   // have landed.
-  logic        patch_valid;
-  logic [8:0]  patch_addr;
-  logic        patch_odd;
-  logic [29:0] patch_gain;
+  logic patch_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       patch_valid <= 1'b0;
-      patch_addr  <= '0;
-      patch_odd   <= 1'b0;
-    end else if (cfg_issue && cfg_gain_we) begin
+    end else if (gain_write) begin
       patch_valid <= 1'b1;
-      patch_addr  <= cfg_gain_column[9:1];
-      patch_odd   <= cfg_gain_column[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cfg_issue && cfg_gain_we) begin
-      patch_gain <= cfg_gain_wdata;
     end
   end
 
@@ -186,6 +201,7 @@ module fdc_slice_gain (
   logic [8:0]  slot_addr  [DEPTH];
   logic [59:0] next_gains [DEPTH];
   logic [8:0]  next_addr  [DEPTH];
+  logic [DEPTH-1:0] slot_load;
   logic        fill;
 
   assign fill = tag2_valid && !tag2_cfg;
@@ -194,9 +210,11 @@ module fdc_slice_gain (
     for (int s = 0; s < DEPTH; s++) begin
       next_gains[s] = slot_gains[s];
       next_addr[s]  = slot_addr[s];
+      slot_load[s]  = 1'b0;
       if (fill && tag2_addr[2:0] == 3'(s)) begin
         next_gains[s] = read_word;
         next_addr[s]  = tag2_addr;
+        slot_load[s]  = 1'b1;
       end
       if (patch_valid && next_addr[s] == patch_addr) begin
         if (patch_odd) begin
@@ -204,26 +222,37 @@ module fdc_slice_gain (
         end else begin
           next_gains[s][29:0] = patch_gain;
         end
+        slot_load[s] = 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < DEPTH; s++) begin
-        slot_addr[s] <= 9'(s);
-      end
-    end else begin
-      for (int s = 0; s < DEPTH; s++) begin
-        slot_addr[s] <= next_addr[s];
-      end
-    end
-  end
+  for (genvar s = 0; s < DEPTH; s++) begin : g_slot
+    logic        slot_clk;
+    logic [59:0] gains;
+    logic [8:0]  addr;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < DEPTH; s++) begin
-      slot_gains[s] <= next_gains[s];
+    fdc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        addr <= 9'(s);
+      end else begin
+        addr <= next_addr[s];
+      end
     end
+
+    always_ff @(posedge slot_clk) begin
+      gains <= next_gains[s];
+    end
+
+    assign slot_gains[s] = gains;
+    assign slot_addr[s]  = addr;
   end
 
   assign head_gains = slot_gains[pair_index[2:0]];
