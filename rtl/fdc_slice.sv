@@ -136,6 +136,7 @@ module fdc_slice #(
   fdc_slice_flat u_flat (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .pix_valid    (pix_valid),
     .pix_sol      (pix_sol),
     .pix_data     (pix_data),

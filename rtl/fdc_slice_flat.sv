@@ -2,6 +2,7 @@
 module fdc_slice_flat (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        pix_valid,
   input  logic        pix_sol,
@@ -29,6 +30,25 @@ module fdc_slice_flat (
 
   localparam logic [1:0] ILLUM_DF = 2'd1;
 
+  // CLOCK GATES
+  // Each stage loads only behind a valid pair, so its fields hold their last
+  // values between pairs. The valid and start bits stay on the free clock.
+  logic [4:1] stage_clk;
+  logic [3:0] stage_valid;
+  logic       p2_valid;
+  logic       p3_valid;
+
+  assign stage_valid = {p3_valid, p2_valid, p1_valid, pix_valid};
+
+  for (genvar s = 1; s <= 4; s++) begin : g_gate
+    fdc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[s-1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+  end
+
   // STAGE 1
   // The ports go straight into flops at the pins
   logic [14:0] p1_tag;
@@ -40,17 +60,23 @@ module fdc_slice_flat (
     if (!rst_n) begin
       p1_valid <= 1'b0;
       p1_sol   <= 1'b0;
-      p1_tag   <= '0;
-      p1_index <= '0;
     end else begin
       p1_valid <= pix_valid;
       p1_sol   <= pix_valid && pix_sol;
+    end
+  end
+
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_tag   <= '0;
+      p1_index <= '0;
+    end else begin
       p1_tag   <= pix_tag;
       p1_index <= pair_index;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     p1_raw   <= pix_data;
     p1_gains <= head_gains;
   end
@@ -107,7 +133,6 @@ module fdc_slice_flat (
   end
 
   // STAGE 2
-  logic       p2_valid;
   logic       p2_sol;
   logic [1:0] p2_illum;
   logic       p2_label;
@@ -119,16 +144,22 @@ module fdc_slice_flat (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p2_valid  <= 1'b0;
-      p2_sol    <= 1'b0;
+      p2_valid <= 1'b0;
+      p2_sol   <= 1'b0;
+    end else begin
+      p2_valid <= p1_valid;
+      p2_sol   <= p1_sol;
+    end
+  end
+
+  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
       p2_illum  <= 2'd3;
       p2_label  <= 1'b0;
       p2_index  <= '0;
       p2_frac_b <= '0;
       p2_frac_d <= '0;
     end else begin
-      p2_valid  <= p1_valid;
-      p2_sol    <= p1_sol;
       p2_illum  <= p1_illum;
       p2_label  <= p1_label;
       p2_index  <= p1_index;
@@ -137,7 +168,7 @@ module fdc_slice_flat (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     p2_raw_even  <= p1_raw[9:0];
     p2_raw_odd   <= p1_raw[19:10];
     p2_gain_even <= gain_even;
@@ -146,7 +177,6 @@ module fdc_slice_flat (
 
   // STAGE 3
   // The product is split at bit 5 of the gain so that each half fits a cycle
-  logic        p3_valid;
   logic        p3_sol;
   logic [1:0]  p3_illum;
   logic        p3_label;
@@ -158,16 +188,22 @@ module fdc_slice_flat (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p3_valid  <= 1'b0;
-      p3_sol    <= 1'b0;
+      p3_valid <= 1'b0;
+      p3_sol   <= 1'b0;
+    end else begin
+      p3_valid <= p2_valid;
+      p3_sol   <= p2_sol;
+    end
+  end
+
+  always_ff @(posedge stage_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       p3_illum  <= 2'd3;
       p3_label  <= 1'b0;
       p3_index  <= '0;
       p3_frac_b <= '0;
       p3_frac_d <= '0;
     end else begin
-      p3_valid  <= p2_valid;
-      p3_sol    <= p2_sol;
       p3_illum  <= p2_illum;
       p3_label  <= p2_label;
       p3_index  <= p2_index;
@@ -176,7 +212,7 @@ module fdc_slice_flat (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     p3_low_even  <= p2_raw_even * p2_gain_even[4:0];
     p3_low_odd   <= p2_raw_odd * p2_gain_odd[4:0];
     p3_high_even <= p2_raw_even * p2_gain_even[9:5];
@@ -191,16 +227,22 @@ module fdc_slice_flat (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p4_valid  <= 1'b0;
-      p4_sol    <= 1'b0;
+      p4_valid <= 1'b0;
+      p4_sol   <= 1'b0;
+    end else begin
+      p4_valid <= p3_valid;
+      p4_sol   <= p3_sol;
+    end
+  end
+
+  always_ff @(posedge stage_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
       p4_illum  <= 2'd3;
       p4_label  <= 1'b0;
       p4_index  <= '0;
       p4_frac_b <= '0;
       p4_frac_d <= '0;
     end else begin
-      p4_valid  <= p3_valid;
-      p4_sol    <= p3_sol;
       p4_illum  <= p3_illum;
       p4_label  <= p3_label;
       p4_index  <= p3_index;
@@ -209,7 +251,7 @@ module fdc_slice_flat (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     p4_pixels[7:0]  <= (scaled_even[10:8] != 3'd0) ? 8'd255 : scaled_even[7:0];
     p4_pixels[15:8] <= (scaled_odd[10:8] != 3'd0) ? 8'd255 : scaled_odd[7:0];
   end
