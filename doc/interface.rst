@@ -419,6 +419,47 @@ pair. For a pair that enters less than 16 cycles after the acknowledge, the
 old or the new gain may be used, and the order is free. Gains are not cleared
 by any reset.
 
+Clock
+~~~~~
+
+The top may stop ``clk`` while the partition is idle. A stopped partition
+keeps its state and goes on from it when the clock returns, but some of its
+work continues for a few cycles after the input that started it. The clock
+must run in every cycle in which ``rst_n`` is low, ``pix_valid`` is high or
+``cfg_req`` is high, and in the cycles that follow as given below. A cycle
+runs when the rising edge that ends it reaches the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the last cycle with
+     - Running cycles
+     - Work that continues
+   * - ``rst_n`` low
+     - 11
+     - The gain prefetch reads 8 gain words. The last one lands in the
+       queue at the end of the 11th cycle.
+   * - ``pix_valid`` high
+     - 11
+     - The labels of the last pair leave in the 11th cycle, and
+       ``lbl_valid`` falls at its end. A shadow write that waits for a
+       weight load lands at most 10 cycles after the label line's first
+       pair. The line-buffer writes end after 5 cycles, and the reads of a
+       label line stop once 4 words wait ahead of the pairs.
+   * - ``cfg_ack`` high
+     - 1
+     - ``cfg_ack`` falls at the end of its own cycle. The wait between two
+       gain writes and the copy of the COMMIT pending flag settle one cycle
+       later.
+
+The acknowledge comes at most one cycle after the last cycle with
+``cfg_req`` high, so a transfer needs the clock for 2 cycles after that
+cycle. Nothing else in the partition changes without an input: it has no
+free-running counter, and the prefetch, the read queue and a posted shadow
+write move only after a pair, a transfer or a reset. Counts of cycles in
+this note, such as the 4 cycles before the first pair after a reset and the
+16 cycles after a gain write, are counts of running cycles.
+
 Registers at the top
 --------------------
 
