@@ -11,6 +11,7 @@
     "rtl/fdc_rle.sv",
     "rtl/fdc_run_merge.sv",
     "rtl/fdc_run_queue.sv",
+    "rtl/fdc_partition_clock.sv",
     "rtl/fdc_sequencer.sv",
     "rtl/fdc_slicer.sv",
     "rtl/fdc_slice.sv",

@@ -301,6 +301,19 @@ module fdc_top (
     .extra_line      (extra_line)
   );
 
+  // PARTITION CLOCKS
+  logic [3:0] slice_clk;
+
+  fdc_partition_clock u_partition_clock (
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .slice_rst_n (slice_rst_n),
+    .scan_en     (scan_en),
+    .pix_valid   (pix_valid),
+    .cfg_req     (cfg_req),
+    .slice_clk   (slice_clk)
+  );
+
   // PARTITIONS
   logic [3:0]  lbl_valid;
   logic [3:0]  lbl_sol;
@@ -311,7 +324,7 @@ module fdc_top (
   logic [3:0]  chain_3;
 
   fdc_slice u_slice0 (
-    .clk       (clk_core),
+    .clk       (slice_clk[0]),
     .rst_n     (slice_rst_n),
     .pix_valid (pix_valid),
     .pix_sol   (pix_sol),
@@ -333,7 +346,7 @@ module fdc_top (
   );
 
   fdc_slice u_slice1 (
-    .clk       (clk_core),
+    .clk       (slice_clk[1]),
     .rst_n     (slice_rst_n),
     .pix_valid (pix_valid),
     .pix_sol   (pix_sol),
@@ -355,7 +368,7 @@ module fdc_top (
   );
 
   fdc_slice u_slice2 (
-    .clk       (clk_core),
+    .clk       (slice_clk[2]),
     .rst_n     (slice_rst_n),
     .pix_valid (pix_valid),
     .pix_sol   (pix_sol),
@@ -377,7 +390,7 @@ module fdc_top (
   );
 
   fdc_slice u_slice3 (
-    .clk       (clk_core),
+    .clk       (slice_clk[3]),
     .rst_n     (slice_rst_n),
     .pix_valid (pix_valid),
     .pix_sol   (pix_sol),
