@@ -2,6 +2,8 @@
 module fdc_cam_fifo #(
   parameter int WIDTH = 82
 ) (
+  input  logic             scan_en,
+
   // camera side
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -44,10 +46,24 @@ module fdc_cam_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_en) begin
-      storage[write_ptr[2:0]] <= write_data;
+  // ENTRY CLOCKS
+  logic [7:0] entry_clk;
+
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    fdc_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (write_en & (write_ptr[2:0] == 3'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry <= write_data;
     end
+
+    assign storage[e] = entry;
   end
 
   fdc_sync #(.WIDTH(4)) u_read_gray_sync (

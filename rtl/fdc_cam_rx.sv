@@ -2,6 +2,7 @@
 module fdc_cam_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_in_reset,   // synchronized, clears like a reset
   input  logic [79:0] cam_data,
   input  logic        cam_valid,
@@ -75,10 +76,17 @@ module fdc_cam_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_accept) begin
-      hold_data <= pin_data;
-    end
+  logic hold_clk;
+
+  fdc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (beat_accept),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= pin_data;
   end
 
   // FIFO WRITE

@@ -125,6 +125,7 @@ module fdc_top (
   fdc_cam_rx u_cam_rx (
     .clk             (clk_cam),
     .rst_n           (cam_rst_n),
+    .scan_en         (scan_en),
     .core_in_reset   (core_in_reset_cam),
     .cam_data        (cam_data),
     .cam_valid       (cam_valid),
@@ -136,6 +137,7 @@ module fdc_top (
   );
 
   fdc_cam_fifo u_cam_fifo (
+    .scan_en     (scan_en),
     .write_clk   (clk_cam),
     .write_rst_n (cam_rst_n),
     .write_clear (core_in_reset_cam),
