@@ -2,6 +2,7 @@
 module fdc_rle (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        lbl_valid,
   input  logic        lbl_sol,
@@ -58,10 +59,18 @@ module fdc_rle (
 
   // SECOND LABEL OF THE PAIR
   logic same_odd;
+  logic label_clk;
 
   assign same_odd = (label_odd == even_class);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fdc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (lbl_valid),
+    .test_enable (scan_en),
+    .gated_clk   (label_clk)
+  );
+
+  always_ff @(posedge label_clk or negedge rst_n) begin
     if (!rst_n) begin
       column        <= 10'd0;
       open_class    <= 2'd0;
@@ -70,7 +79,7 @@ module fdc_rle (
       open_is_first <= 1'b0;
       first_class   <= 2'd0;
       first_length  <= 11'd0;
-    end else if (lbl_valid) begin
+    end else begin
       column <= lbl_sol ? 10'd2 : column + 10'd2;
       if (same_odd) begin
         open_class    <= even_class;
@@ -105,7 +114,9 @@ module fdc_rle (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A closed run is read only with its valid bit, which needs a label pair,
+  // so the run words load on the same gated clock.
+  always_ff @(posedge label_clk) begin
     close_run[0] <= {open_class, open_start, open_length};
     close_run[1] <= {even_class, even_start, even_length};
   end

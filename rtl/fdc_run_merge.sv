@@ -4,6 +4,7 @@ module fdc_run_merge #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        acq_start,
 
   // partition labels
@@ -67,26 +68,27 @@ module fdc_run_merge #(
   assign line_end         = last_delay[LABEL_DELAY-1];
   assign line_end_invalid = invalid_delay[LABEL_DELAY-1];
 
-  logic [15:0] line_number;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_number <= 16'd0;
-    end else if (label_valid_q[0] && label_sol_q[0]) begin
-      line_number <= label_number;
-    end
-  end
-
-  // MINIMUM RUN LENGTH
+  // LINE NUMBER AND MINIMUM RUN LENGTH
   // Each label line is judged by the value in force when its first labels
   // arrive, so a write during a line applies from the next line on.
+  logic [15:0] line_number;
   logic [12:0] min_line;
+  logic        line_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fdc_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (label_valid_q[0] & label_sol_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
-      min_line <= 13'd0;
-    end else if (label_valid_q[0] && label_sol_q[0]) begin
-      min_line <= min_run;
+      line_number <= 16'd0;
+      min_line    <= 13'd0;
+    end else begin
+      line_number <= label_number;
+      min_line    <= min_run;
     end
   end
 
@@ -110,6 +112,7 @@ module fdc_run_merge #(
     fdc_rle u_rle (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .lbl_valid     (label_valid_q[s]),
       .lbl_sol       (label_sol_q[s]),
       .lbl_class     (label_class_q[4*s+3:4*s]),
@@ -136,6 +139,7 @@ module fdc_run_merge #(
     fdc_run_queue u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push_valid (push_valid[s]),
       .push_run   (close_run[s]),
       .refused    (refused[s]),
@@ -197,29 +201,44 @@ module fdc_run_merge #(
   logic [12:0] carry_length;
   logic        joins;
   logic        emit;
+  logic        carry_load;
+  logic        carry_clk;
 
   assign joins = carry_valid & candidate_edge & (candidate_class == carry_class) &
                  (carry_class != 2'd0) & (step != 4'd0);
   assign emit  = (state == MERGE) & carry_valid & (carry_class != 2'd0) &
                  ((step == 4'd8) | (~candidate_skip & ~joins));
 
+  assign carry_load = (state == MERGE) & (step != 4'd8) & ~candidate_skip;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      carry_valid  <= 1'b0;
+      carry_valid <= 1'b0;
+    end else if (state != MERGE) begin
+      carry_valid <= 1'b0;
+    end else if (carry_load) begin
+      carry_valid <= 1'b1;
+    end
+  end
+
+  fdc_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (carry_load),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       carry_class  <= 2'd0;
       carry_start  <= 12'd0;
       carry_length <= 13'd0;
-    end else if (state != MERGE) begin
-      carry_valid <= 1'b0;
-    end else if (step != 4'd8 && !candidate_skip) begin
-      carry_valid <= 1'b1;
-      if (joins) begin
-        carry_length <= carry_length + candidate_length;
-      end else begin
-        carry_class  <= candidate_class;
-        carry_start  <= candidate_start;
-        carry_length <= candidate_length;
-      end
+    end else if (joins) begin
+      carry_length <= carry_length + candidate_length;
+    end else begin
+      carry_class  <= candidate_class;
+      carry_start  <= candidate_start;
+      carry_length <= candidate_length;
     end
   end
 
@@ -312,26 +331,38 @@ module fdc_run_merge #(
 
   // RECORD STAGE
   logic [22:0] granted_run;
+  logic        record_load;
   logic        record_valid;          // a record in the stage, before the length filter
+  logic        record_clk;
 
   assign granted_run = head_run[grant];
+  assign record_load = emit | line_request | ((state != MERGE) & grant_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
-      record_data  <= 64'd0;
-    end else if (emit) begin
-      record_valid <= 1'b1;
-      record_data  <= {2'b01, 4'd0, carry_class, carry_start, 3'd0, carry_length, 12'd0, line_number};
-    end else if (line_request) begin
-      record_valid <= 1'b1;
-      record_data  <= {2'b10, 11'd0, line_invalid, 2'd0, drop_since_line, missed_since_line, 8'd0, line_number};
-    end else if (state != MERGE && grant_valid) begin
-      record_valid <= 1'b1;
-      record_data  <= {2'b01, 4'd0, granted_run[22:21], grant, granted_run[20:11], 3'd0,
-                       2'd0, granted_run[10:0], 12'd0, line_number};
     end else begin
-      record_valid <= 1'b0;
+      record_valid <= record_load;
+    end
+  end
+
+  fdc_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_data <= 64'd0;
+    end else if (emit) begin
+      record_data <= {2'b01, 4'd0, carry_class, carry_start, 3'd0, carry_length, 12'd0, line_number};
+    end else if (line_request) begin
+      record_data <= {2'b10, 11'd0, line_invalid, 2'd0, drop_since_line, missed_since_line, 8'd0, line_number};
+    end else begin
+      record_data <= {2'b01, 4'd0, granted_run[22:21], grant, granted_run[20:11], 3'd0,
+                      2'd0, granted_run[10:0], 12'd0, line_number};
     end
   end
 
@@ -383,9 +414,18 @@ module fdc_run_merge #(
     end
   end
 
+  logic filter_clk;
+
   assign filter_total_sum = {1'b0, filter_count} + {29'd0, filter_step};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fdc_clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (acq_start | (filter_step != 4'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (filter_clk)
+  );
+
+  always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_count <= 32'd0;
     end else if (acq_start) begin
@@ -395,10 +435,19 @@ module fdc_run_merge #(
     end
   end
 
+  logic drop_clk;
+
   assign drop_line_sum  = {1'b0, drop_since_line} + {13'd0, drop_step};
   assign drop_total_sum = {1'b0, drop_count} + {29'd0, drop_step};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fdc_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (acq_start | (drop_step != 4'd0) | line_written | line_missed),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count        <= 32'd0;
       drop_since_line   <= 16'd0;

@@ -2,6 +2,7 @@
 module fdc_run_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push_valid [2],
   input  logic [22:0] push_run [2],
   output logic [1:0]  refused,
@@ -27,13 +28,33 @@ module fdc_run_queue (
   assign take_second = push_valid[1] & (room > {3'd0, take_first});
   assign refused     = {1'b0, push_valid[0] & ~take_first} + {1'b0, push_valid[1] & ~take_second};
 
-  always_ff @(posedge clk) begin
-    if (take_first) begin
-      storage[write_ptr] <= push_run[0];
+  // ENTRY CLOCKS
+  logic [2:0] second_ptr;
+  logic [7:0] entry_clk;
+
+  assign second_ptr = write_ptr + {2'd0, take_first};
+
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic write_first;
+    logic write_second;
+
+    assign write_first  = take_first & (write_ptr == 3'(e));
+    assign write_second = take_second & (second_ptr == 3'(e));
+
+    fdc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_first | write_second),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    logic [22:0] entry;
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry <= write_first ? push_run[0] : push_run[1];
     end
-    if (take_second) begin
-      storage[write_ptr + {2'd0, take_first}] <= push_run[1];
-    end
+
+    assign storage[e] = entry;
   end
 
   assign head_valid = (count != 4'd0);

@@ -426,6 +426,7 @@ module fdc_top (
   fdc_run_merge u_run_merge (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .acq_start     (acq_start),
     .lbl_valid     (lbl_valid),
     .lbl_sol       (lbl_sol),
