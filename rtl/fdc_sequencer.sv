@@ -2,6 +2,7 @@
 module fdc_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        enc_a,
   input  logic        enc_b,
@@ -60,16 +61,11 @@ module fdc_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle         <= 2'd0;
-      encoder_prev   <= 2'd0;
-      step           <= 1'b0;
-      step_up        <= 1'b0;
-      now            <= 32'd0;
-      position_count <= 24'd0;
-      step_time      <= 32'd0;
-      step_time_prev <= 32'd0;
-      last_up        <= 1'b0;
-      step_count     <= 2'd0;
+      settle       <= 2'd0;
+      encoder_prev <= 2'd0;
+      step         <= 1'b0;
+      step_up      <= 1'b0;
+      now          <= 32'd0;
     end else begin
       now          <= now + 32'd1;
       encoder_prev <= encoder;
@@ -78,14 +74,33 @@ module fdc_sequencer (
       if (settle != 2'd3) begin
         settle <= settle + 2'd1;
       end
-      if (step) begin
-        position_count <= step_up ? position_count + 24'd1 : position_count - 24'd1;
-        step_time      <= now;
-        step_time_prev <= step_time;
-        last_up        <= step_up;
-        if (step_count != 2'd2) begin
-          step_count <= step_count + 2'd1;
-        end
+    end
+  end
+
+  // ENCODER STEP
+  logic step_clk;
+
+  fdc_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_count <= 24'd0;
+      step_time      <= 32'd0;
+      step_time_prev <= 32'd0;
+      last_up        <= 1'b0;
+      step_count     <= 2'd0;
+    end else begin
+      position_count <= step_up ? position_count + 24'd1 : position_count - 24'd1;
+      step_time      <= now;
+      step_time_prev <= step_time;
+      last_up        <= step_up;
+      if (step_count != 2'd2) begin
+        step_count <= step_count + 2'd1;
       end
     end
   end
@@ -115,7 +130,26 @@ module fdc_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trigger         <= 1'b0;
+      trigger <= 1'b0;
+    end else begin
+      trigger <= trigger_next;
+    end
+  end
+
+  // TRIGGER FIELDS
+  // trigger_next is never set with acq_start, so the gate opens for one or
+  // the other.
+  logic trigger_clk;
+
+  fdc_clock_gate u_trigger_gate (
+    .clk         (clk),
+    .enable      (acq_start | trigger_next),
+    .test_enable (scan_en),
+    .gated_clk   (trigger_clk)
+  );
+
+  always_ff @(posedge trigger_clk or negedge rst_n) begin
+    if (!rst_n) begin
       trigger_illum   <= ILLUM_BF;
       trigger_index   <= 3'd0;
       trigger_bracket <= 1'b0;
@@ -125,26 +159,22 @@ module fdc_sequencer (
       triggers_seen   <= 3'd0;
       df_count        <= 16'd0;
     end else if (acq_start) begin
-      trigger         <= 1'b0;
       illum_next      <= ILLUM_BF;
       index_next      <= 3'd0;
       triggers_seen   <= 3'd0;
       df_count        <= 16'd0;
     end else begin
-      trigger <= trigger_next;
-      if (trigger_next) begin
-        trigger_illum   <= illum_next;
-        trigger_index   <= index_next;
-        trigger_bracket <= triggers_seen[2];
-        trigger_group   <= df_count - 16'd1;
-        illum_next      <= (illum_next == ILLUM_TR) ? ILLUM_BF : illum_next + 2'd1;
-        index_next      <= index_next + 3'd1;
-        if (!triggers_seen[2]) begin
-          triggers_seen <= triggers_seen + 3'd1;
-        end
-        if (illum_next == ILLUM_DF) begin
-          df_count <= df_count + 16'd1;
-        end
+      trigger_illum   <= illum_next;
+      trigger_index   <= index_next;
+      trigger_bracket <= triggers_seen[2];
+      trigger_group   <= df_count - 16'd1;
+      illum_next      <= (illum_next == ILLUM_TR) ? ILLUM_BF : illum_next + 2'd1;
+      index_next      <= index_next + 3'd1;
+      if (!triggers_seen[2]) begin
+        triggers_seen <= triggers_seen + 3'd1;
+      end
+      if (illum_next == ILLUM_DF) begin
+        df_count <= df_count + 16'd1;
       end
     end
   end
@@ -191,7 +221,16 @@ module fdc_sequencer (
   logic        bracket_at_trigger;
   logic        started;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic capture_clk;
+
+  fdc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (trigger),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       since_step         <= 32'd0;
       step_span          <= 32'd0;
@@ -201,7 +240,7 @@ module fdc_sequencer (
       illum_at_trigger   <= ILLUM_BF;
       index_at_trigger   <= 3'd0;
       bracket_at_trigger <= 1'b0;
-    end else if (trigger) begin
+    end else begin
       since_step         <= now - step_time;
       step_span          <= step_time - step_time_prev;
       count_at_trigger   <= position_count;
@@ -223,6 +262,7 @@ module fdc_sequencer (
   fdc_divider #(.WIDTH(41)) u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .start     (divide_start),
     .numerator (divide_numerator),
     .divisor   (divide_divisor),
@@ -277,22 +317,8 @@ module fdc_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state            <= IDLE;
-      position_bf      <= 32'd0;
-      position_df      <= 32'd0;
-      position_tr      <= 32'd0;
-      fraction_num     <= 32'd0;
-      fraction_den     <= 32'd0;
-      fraction_zero    <= 1'b0;
-      num_abs          <= 32'd0;
-      den_abs          <= 32'd0;
-      position_q       <= 32'd0;
-      fraction_full    <= 1'b0;
-      fraction_bf_next <= 6'd0;
-      fraction_valid   <= 1'b0;
-      fraction_index   <= 3'd0;
-      fraction_bf      <= 6'd0;
-      fraction_df      <= 6'd0;
+      state          <= IDLE;
+      fraction_valid <= 1'b0;
     end else begin
       if (acq_start || (trigger && trigger_illum == ILLUM_DF)) begin
         fraction_valid <= 1'b0;
@@ -309,43 +335,19 @@ module fdc_sequencer (
           end
         end
         POSITION_SUM: begin
-          position_q <= position;
-          state      <= POSITION_STORE;
+          state <= POSITION_STORE;
         end
         POSITION_STORE: begin
           state <= IDLE;
-          case (illum_at_trigger)
-            ILLUM_BF: begin
-              position_bf      <= position_q;
-              fraction_num     <= position_tr - position_bf;
-              fraction_den     <= position_q - position_bf;
-              if (bracket_at_trigger) begin
-                state <= FRACTION_SETUP;
-              end
-            end
-            ILLUM_DF: begin
-              position_df      <= position_q;
-              fraction_num     <= position_tr - position_df;
-              fraction_den     <= position_q - position_df;
-              if (bracket_at_trigger) begin
-                state <= FRACTION_SETUP;
-              end
-            end
-            default: begin
-              position_tr <= position_q;
-            end
-          endcase
+          if ((illum_at_trigger == ILLUM_BF || illum_at_trigger == ILLUM_DF) && bracket_at_trigger) begin
+            state <= FRACTION_SETUP;
+          end
         end
         FRACTION_SETUP: begin
-          fraction_zero <= (fraction_num == 32'd0) | (fraction_den == 32'd0) |
-                           (fraction_num[31] ^ fraction_den[31]);
-          num_abs       <= fraction_num[31] ? -fraction_num : fraction_num;
-          den_abs       <= fraction_den[31] ? -fraction_den : fraction_den;
-          state         <= FRACTION_COMPARE;
+          state <= FRACTION_COMPARE;
         end
         FRACTION_COMPARE: begin
-          fraction_full <= ({1'b0, num_abs} >= {den_abs, 1'b0});
-          state         <= FRACTION_DIVIDE;
+          state <= FRACTION_DIVIDE;
         end
         FRACTION_DIVIDE: begin
           if (fraction_zero || fraction_full || divide_done) begin
@@ -354,16 +356,99 @@ module fdc_sequencer (
         end
         default: begin
           state <= IDLE;
-          if (illum_at_trigger == ILLUM_BF) begin
-            fraction_bf_next <= fraction_value;
-          end else begin
+          if (illum_at_trigger != ILLUM_BF) begin
             fraction_valid <= 1'b1;
-            fraction_index <= index_at_trigger;
-            fraction_bf    <= fraction_bf_next;
-            fraction_df    <= fraction_value;
           end
         end
       endcase
+    end
+  end
+
+  // POSITION STORE
+  logic position_clk;
+
+  fdc_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      ((state == POSITION_SUM) | (state == POSITION_STORE)),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_q   <= 32'd0;
+      position_bf  <= 32'd0;
+      position_df  <= 32'd0;
+      position_tr  <= 32'd0;
+      fraction_num <= 32'd0;
+      fraction_den <= 32'd0;
+    end else if (state == POSITION_SUM) begin
+      position_q <= position;
+    end else begin
+      case (illum_at_trigger)
+        ILLUM_BF: begin
+          position_bf  <= position_q;
+          fraction_num <= position_tr - position_bf;
+          fraction_den <= position_q - position_bf;
+        end
+        ILLUM_DF: begin
+          position_df  <= position_q;
+          fraction_num <= position_tr - position_df;
+          fraction_den <= position_q - position_df;
+        end
+        default: begin
+          position_tr <= position_q;
+        end
+      endcase
+    end
+  end
+
+  // FRACTION OPERANDS AND RESULT
+  logic operand_clk;
+  logic result_clk;
+
+  fdc_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      ((state == FRACTION_SETUP) | (state == FRACTION_COMPARE)),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fraction_zero <= 1'b0;
+      num_abs       <= 32'd0;
+      den_abs       <= 32'd0;
+      fraction_full <= 1'b0;
+    end else if (state == FRACTION_SETUP) begin
+      fraction_zero <= (fraction_num == 32'd0) | (fraction_den == 32'd0) |
+                       (fraction_num[31] ^ fraction_den[31]);
+      num_abs       <= fraction_num[31] ? -fraction_num : fraction_num;
+      den_abs       <= fraction_den[31] ? -fraction_den : fraction_den;
+    end else begin
+      fraction_full <= ({1'b0, num_abs} >= {den_abs, 1'b0});
+    end
+  end
+
+  fdc_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (state == FRACTION_STORE),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fraction_bf_next <= 6'd0;
+      fraction_index   <= 3'd0;
+      fraction_bf      <= 6'd0;
+      fraction_df      <= 6'd0;
+    end else if (illum_at_trigger == ILLUM_BF) begin
+      fraction_bf_next <= fraction_value;
+    end else begin
+      fraction_index <= index_at_trigger;
+      fraction_bf    <= fraction_bf_next;
+      fraction_df    <= fraction_value;
     end
   end
 

@@ -245,6 +245,7 @@ module fdc_top (
   fdc_sequencer u_sequencer (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enc_a           (enc_a),
     .enc_b           (enc_b),
     .acq             (acq),
