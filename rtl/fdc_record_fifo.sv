@@ -2,6 +2,7 @@
 module fdc_record_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        record_valid,
   input  logic [63:0] record_data,     // bit 63 set for a LINE record
@@ -59,10 +60,17 @@ module fdc_record_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      write_data <= record_data;
-    end
+  logic write_clk;
+
+  fdc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= record_data;
   end
 
   // READ PORT
@@ -117,6 +125,7 @@ module fdc_record_fifo (
   logic        read_valid;
   logic [63:0] read_data;
   logic        move;
+  logic        read_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,15 +135,22 @@ module fdc_record_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issued) begin
-      read_data <= macro_data;
-    end
+  fdc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issued),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_data;
   end
 
   // OUTPUT STAGE
   logic        spare_valid;
   logic [63:0] spare_data;
+  logic        output_clk;
+  logic        spare_clk;
 
   assign move = read_valid & ~spare_valid;
 
@@ -152,20 +168,35 @@ module fdc_record_fifo (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The output gate opens on any waiting record, and the sink's ready stays
+  // in the flops' own enable. The port input then never reaches a gate
+  // enable, which is timed against the earlier clock at the gate.
+  fdc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (spare_valid | move),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_tdata <= 64'd0;
-    end else if ((!rec_tvalid || take) && (spare_valid || move)) begin
+    end else if (!rec_tvalid || take) begin
       rec_tdata <= spare_valid ? spare_data : read_data;
     end
   end
 
   // The spare loads on every move, taken or not, to keep the sink's ready off
   // its enable.
-  always_ff @(posedge clk) begin
-    if (move) begin
-      spare_data <= read_data;
-    end
+  fdc_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= read_data;
   end
 
   assign rec_tlast = rec_tdata[63];

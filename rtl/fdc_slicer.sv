@@ -2,6 +2,7 @@
 module fdc_slicer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // camera FIFO
   input  logic        beat_valid,
@@ -234,20 +235,36 @@ module fdc_slicer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      pix_data <= send_zero ? 80'd0 : beat_data[79:0];
-    end
-    if (take_tag) begin
-      pix_tag <= {fraction_df, fraction_bf, classify, trigger_illum};
-    end
+  logic pixel_clk;
+  logic tag_clk;
+
+  fdc_clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pix_data <= send_zero ? 80'd0 : beat_data[79:0];
   end
 
-  // LABEL LINE NUMBER
-  always_ff @(posedge clk or negedge rst_n) begin
+  // TAG AND LABEL LINE NUMBER
+  fdc_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (take_tag),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    pix_tag <= {fraction_df, fraction_bf, classify, trigger_illum};
+  end
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       label_number <= 16'd0;
-    end else if (take_tag && classify) begin
+    end else if (classify) begin
       label_number <= trigger_group;
     end
   end

@@ -277,6 +277,7 @@ module fdc_top (
   fdc_slicer u_slicer (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_pop        (beat_pop),
@@ -449,6 +450,7 @@ module fdc_top (
   fdc_record_fifo u_record_fifo (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .record_valid (record_valid),
     .record_data  (record_data),
     .run_refused  (run_refused),
