@@ -2,6 +2,7 @@
 module fdc_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // fabric handshake
   input  logic        ahb_in_reset,    // two flops from the fabric reset
@@ -121,12 +122,9 @@ module fdc_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acq         <= 1'b0;
-      acq_start   <= 1'b0;
-      status      <= 3'd0;
-      trig_period <= 16'd1000;
-      cam_window  <= 16'd500;
-      min_run     <= 13'd0;
+      acq       <= 1'b0;
+      acq_start <= 1'b0;
+      status    <= 3'd0;
     end else begin
       acq_start <= 1'b0;
       if (stop) begin
@@ -153,13 +151,35 @@ module fdc_regs (
               acq <= 1'b0;
             end
           end
-          4'd1:    status      <= status & ~req_wdata[2:0];
-          4'd2:    trig_period <= req_wdata[15:0];
-          4'd3:    cam_window  <= req_wdata[15:0];
-          4'd7:    min_run     <= req_wdata[12:0];
+          4'd1:    status <= status & ~req_wdata[2:0];
           default: ;
         endcase
       end
+    end
+  end
+
+  // SETTINGS
+  logic settings_clk;
+
+  fdc_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (write_local),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_period <= 16'd1000;
+      cam_window  <= 16'd500;
+      min_run     <= 13'd0;
+    end else begin
+      case (local_index)
+        4'd2:    trig_period <= req_wdata[15:0];
+        4'd3:    cam_window  <= req_wdata[15:0];
+        4'd7:    min_run     <= req_wdata[12:0];
+        default: ;
+      endcase
     end
   end
 
@@ -202,11 +222,7 @@ module fdc_regs (
       req_seen   <= 1'b0;
       abandon    <= 1'b0;
       ack_toggle <= 1'b0;
-      rdata      <= 32'd0;
       cfg_req    <= 4'd0;
-      cfg_we     <= 1'b0;
-      cfg_addr   <= 12'd0;
-      cfg_wdata  <= 32'd0;
     end else begin
       if (ahb_in_reset) begin
         req_seen   <= 1'b0;
@@ -224,23 +240,16 @@ module fdc_regs (
         EXECUTE: begin
           if (region_local) begin
             state <= IDLE;
-            rdata <= local_rdata;
             if (!ahb_in_reset && !abandon) begin
               ack_toggle <= ~ack_toggle;
             end
           end else begin
-            state     <= PARTITION;
-            cfg_req   <= targets;
-            cfg_we    <= req_write;
-            cfg_addr  <= region_partition ? {8'h40, req_addr[3:0]} : {2'd0, req_addr[9:0]};
-            cfg_wdata <= req_wdata;
+            state   <= PARTITION;
+            cfg_req <= targets;
           end
         end
         default: begin
           cfg_req <= cfg_req & ~cfg_ack;
-          if (cfg_ack[read_slice]) begin
-            rdata <= cfg_rdata[read_slice];
-          end
           if ((cfg_req & ~cfg_ack) == 4'd0) begin
             state <= IDLE;
             if (!ahb_in_reset && !abandon) begin
@@ -249,6 +258,53 @@ module fdc_regs (
           end
         end
       endcase
+    end
+  end
+
+  // PARTITION REQUEST
+  logic request_clk;
+
+  fdc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      ((state == EXECUTE) & ~region_local),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_we    <= 1'b0;
+      cfg_addr  <= 12'd0;
+      cfg_wdata <= 32'd0;
+    end else begin
+      cfg_we    <= req_write;
+      cfg_addr  <= region_partition ? {8'h40, req_addr[3:0]} : {2'd0, req_addr[9:0]};
+      cfg_wdata <= req_wdata;
+    end
+  end
+
+  // READ DATA
+  logic local_read;
+  logic partition_read;
+  logic read_clk;
+
+  assign local_read     = (state == EXECUTE) & region_local;
+  assign partition_read = (state == PARTITION) & cfg_ack[read_slice];
+
+  fdc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (local_read | partition_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= 32'd0;
+    end else if (local_read) begin
+      rdata <= local_rdata;
+    end else begin
+      rdata <= cfg_rdata[read_slice];
     end
   end
 

@@ -202,6 +202,7 @@ module fdc_top (
   fdc_regs u_regs (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .ahb_in_reset    (ahb_in_reset_core),
     .req_toggle      (req_toggle),
     .req_write       (req_write),
