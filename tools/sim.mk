@@ -72,3 +72,19 @@ filter-preload:
 filter-preload-case:
 	$(FILTER_PRELOAD) --work $(BUILD)/filter_preload/case --saturation-case
 
+
+# PARTITION CLOCK GATES
+# A core reset in a line, then pixels with no configuration transfer. Each
+# case patches a copy of the RTL and must fail on the named check.
+GATING_RUN = python3 tests/gating/run_gating.py --simulator "$(SIM_BATCH) --top fdc_top_gating_tb -f" \
+  --timeout $(SIM_TIMEOUT)
+.PHONY: gating gating-case
+
+gating:
+	$(GATING_RUN) --work $(BUILD)/gating/run
+
+gating-case:
+	$(GATING_RUN) --work $(BUILD)/gating/short_hold --patch tests/gating/short_hold.patch \
+	  --expect-fail 'clock stopped with lbl_valid high'
+	$(GATING_RUN) --work $(BUILD)/gating/reset_shut --patch tests/gating/reset_shut.patch \
+	  --expect-fail 'reset 1'
