@@ -36,6 +36,11 @@ to ``clk_core`` (two flops after ``rst_core_n`` changes). 100 ns covers five
 far side. All clocks must run during a reset. Resets may be applied in any
 order and may overlap.
 
+The clocks are gated inside the block, from reset on. No register bit, port
+or software step turns gating on or off, and it cannot be seen at the
+ports. Every register and output behaves as it would with free-running
+clocks. While ``scan_en`` is high every gate is open.
+
 What a reset of one domain alone does:
 
 - ``rst_core_n``: clears the partitions (but not the gain tables), the slicer,
