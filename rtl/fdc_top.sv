@@ -125,6 +125,7 @@ module fdc_top (
   fdc_cam_rx u_cam_rx (
     .clk             (clk_cam),
     .rst_n           (cam_rst_n),
+    .scan_en         (scan_en),
     .core_in_reset   (core_in_reset_cam),
     .cam_data        (cam_data),
     .cam_valid       (cam_valid),
@@ -136,6 +137,7 @@ module fdc_top (
   );
 
   fdc_cam_fifo u_cam_fifo (
+    .scan_en     (scan_en),
     .write_clk   (clk_cam),
     .write_rst_n (cam_rst_n),
     .write_clear (core_in_reset_cam),
@@ -200,6 +202,7 @@ module fdc_top (
   fdc_regs u_regs (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .ahb_in_reset    (ahb_in_reset_core),
     .req_toggle      (req_toggle),
     .req_write       (req_write),
@@ -243,6 +246,7 @@ module fdc_top (
   fdc_sequencer u_sequencer (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enc_a           (enc_a),
     .enc_b           (enc_b),
     .acq             (acq),
@@ -274,6 +278,7 @@ module fdc_top (
   fdc_slicer u_slicer (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_pop        (beat_pop),
@@ -301,6 +306,19 @@ module fdc_top (
     .extra_line      (extra_line)
   );
 
+  // PARTITION CLOCKS
+  logic [3:0] slice_clk;
+
+  fdc_partition_clock u_partition_clock (
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .slice_rst_n (slice_rst_n),
+    .scan_en     (scan_en),
+    .pix_valid   (pix_valid),
+    .cfg_req     (cfg_req),
+    .slice_clk   (slice_clk)
+  );
+
   // PARTITIONS
   logic [3:0]  lbl_valid;
   logic [3:0]  lbl_sol;
@@ -311,7 +329,7 @@ module fdc_top (
   logic [3:0]  chain_3;
 
   fdc_slice u_slice0 (
-    .clk       (clk_core),
+    .clk       (slice_clk[0]),
     .rst_n     (slice_rst_n),
     .pix_valid (pix_valid),
     .pix_sol   (pix_sol),
@@ -333,7 +351,7 @@ module fdc_top (
   );
 
   fdc_slice u_slice1 (
-    .clk       (clk_core),
+    .clk       (slice_clk[1]),
     .rst_n     (slice_rst_n),
     .pix_valid (pix_valid),
     .pix_sol   (pix_sol),
@@ -355,7 +373,7 @@ module fdc_top (
   );
 
   fdc_slice u_slice2 (
-    .clk       (clk_core),
+    .clk       (slice_clk[2]),
     .rst_n     (slice_rst_n),
     .pix_valid (pix_valid),
     .pix_sol   (pix_sol),
@@ -377,7 +395,7 @@ module fdc_top (
   );
 
   fdc_slice u_slice3 (
-    .clk       (clk_core),
+    .clk       (slice_clk[3]),
     .rst_n     (slice_rst_n),
     .pix_valid (pix_valid),
     .pix_sol   (pix_sol),
@@ -411,6 +429,7 @@ module fdc_top (
   fdc_run_merge u_run_merge (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .acq_start     (acq_start),
     .lbl_valid     (lbl_valid),
     .lbl_sol       (lbl_sol),
@@ -432,6 +451,7 @@ module fdc_top (
   fdc_record_fifo u_record_fifo (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .record_valid (record_valid),
     .record_data  (record_data),
     .run_refused  (run_refused),
