@@ -1,2 +1,3 @@
 source [file join [file dirname [info script]] sram_flops.tcl]
 source [file join [file dirname [info script]] pin_flops.tcl]
+source [file join [file dirname [info script]] slice_gates.tcl]
