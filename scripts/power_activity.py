@@ -86,12 +86,12 @@ module power_dump;
   end
 
 {blocks}
-
+{marks}
   final begin
     int handle;
     handle = $fopen(file, "w");
     $fwrite(handle, "duration %0.3f\\n", $realtime - from_ns);
-{ends}
+{mark_ends}{ends}
     for (int port = 0; port < PORTS; port++)
       $fwrite(handle, "states %0d %0d %0d %0d %0d %0d %0d %0d %0d\\n", port, states[port][0], states[port][1],
               states[port][2], states[port][3], states[port][4], states[port][5], states[port][6], states[port][7]);
@@ -157,7 +157,21 @@ def sram_ports(netlist, scope):
     return found
 
 
-def write_probe(path, bench_top, nets, ports, output):
+# The first rising edge of a marked net, and whether the window had opened
+# by then, for a window that must open at that edge
+MARK = """
+  real first_rise = -1.0;
+  bit  rise_counted = 0;
+
+  always @(posedge {net})
+    if (first_rise < 0.0) begin
+      first_rise = $realtime;
+      rise_counted = $realtime >= from_ns;
+    end
+"""
+
+
+def write_probe(path, bench_top, nets, ports, output, mark=None):
     blocks_of_ports = []
     for index, (scope, _, _, clock, controls) in enumerate(ports):
         state = ", ".join(reference(scope, net) for net in controls)
@@ -173,9 +187,12 @@ def write_probe(path, bench_top, nets, ports, output):
         blocks.append(f"  always @(group_{index}) begin\n    note({index * GROUP}, group_{index}, last_{index});\n"
                       f"    last_{index} = group_{index};\n  end")
         ends.append(f"    note_last({index * GROUP}, group_{index}, handle);")
+    marks = MARK.format(net=reference("", mark)) if mark else ""
+    mark_ends = ('    $fwrite(handle, "first_rise %0.3f %0d\\n", first_rise, rise_counted);\n' if mark else "")
     path.write_text(PROBE.format(bench=bench_top, count=len(nets), output=output, wires="\n".join(wires),
                                  port_count=max(1, len(ports)), ports="\n".join(blocks_of_ports),
-                                 starts="\n".join(starts), blocks="\n".join(blocks), ends="\n".join(ends)))
+                                 starts="\n".join(starts), blocks="\n".join(blocks), ends="\n".join(ends),
+                                 marks=marks, mark_ends=mark_ends))
 
 
 def read_counts(path, nets, ports):
@@ -184,10 +201,14 @@ def read_counts(path, nets, ports):
     counts = {}
     states = {}
     duration = None
+    first_rise = None
     for line in path.read_text().splitlines():
         words = line.split()
         if words[:1] == ["duration"]:
             duration = float(words[1])
+            continue
+        if words[:1] == ["first_rise"] and len(words) == 3:
+            first_rise = (float(words[1]), words[2] == "1")
             continue
         if words[:1] == ["states"] and len(words) == 10:
             states[int(words[1])] = [int(word) for word in words[2:]]
@@ -209,7 +230,7 @@ def read_counts(path, nets, ports):
     port_states = {}
     for index, (scope, instance, port, _, _) in enumerate(ports):
         port_states.setdefault(scope, {}).setdefault(instance, {})[port] = states[index]
-    return picoseconds, activity, port_states
+    return picoseconds, activity, port_states, first_rise
 
 
 def main():
@@ -230,6 +251,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--saif", required=True, help="pin-level SAIF to write")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+    parser.add_argument("--opens-at-rise", metavar="NET",
+                        help="level net whose first rising edge must be where +power_from_ns opens the window")
     args = parser.parse_args()
     try:
         run(args)
@@ -253,6 +276,26 @@ def source_of(saif):
 
 def digest(path):
     return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def window_start(plusargs):
+    starts = [word.split("=", 1)[1] for word in plusargs if word.startswith("+power_from_ns=")]
+    if len(starts) != 1:
+        raise CannotRun("a window that opens at a rising edge needs one +power_from_ns")
+    return float(starts[0])
+
+
+def check_window(net, opens_at, first_rise):
+    # The edge must fall in the window and on its first picosecond, so that a
+    # changed bench or netlist cannot move the window away from the edge
+    if first_rise is None:
+        raise CannotRun(f"the probe wrote no first rising edge of {net}")
+    time_ns, counted = first_rise
+    if time_ns < 0:
+        raise CannotRun(f"the window opens at {opens_at:.3f} ns, and {net} never rose in the run")
+    if abs(time_ns - opens_at) > 0.0005 or not counted:
+        raise CannotRun(f"the window opens at {opens_at:.3f} ns, and {net} first rose at {time_ns:.3f} ns"
+                        + ("" if counted else ", outside the window"))
 
 
 def run(args):
@@ -300,7 +343,12 @@ def run(args):
     # PROBE AND FILE LIST
     counts = work / "counts.txt"
     probe = work / "power_dump.sv"
-    write_probe(probe, bench_top, nets, ports, counts)
+    opens_at = None
+    if args.opens_at_rise:
+        if args.opens_at_rise not in level.nets:
+            raise CannotRun(f"{args.level} has no net {args.opens_at_rise}")
+        opens_at = window_start(args.plusargs)
+    write_probe(probe, bench_top, nets, ports, counts, args.opens_at_rise)
     files = ["+define+FUNCTIONAL", str(cell_models(args.liberty, work)), str(CELL_MODELS)]
     files += [str(model) for model in SRAM_MODELS] + [str(path) for path in netlists]
     files += bench_files + [str(probe)] + list(args.plusargs)
@@ -319,7 +367,11 @@ def run(args):
         raise CannotRun(f"the bench run did not pass, status {status} (see {log})")
 
     # PIN ACTIVITY
-    duration, activity, port_states = read_counts(counts, nets, ports)
+    duration, activity, port_states, first_rise = read_counts(counts, nets, ports)
+    window = {}
+    if args.opens_at_rise:
+        check_window(args.opens_at_rise, opens_at, first_rise)
+        window = {"opens_at_rise": args.opens_at_rise, "first_rise_ns": first_rise[0]}
     views = [(level, "", args.level, args.netlist)]
     views += [(partition, instance, "fdc_slice", args.partition_netlist) for instance in args.inside]
     for (view, scope, name, source), path in zip(views, outputs_of(args)):
@@ -328,7 +380,7 @@ def run(args):
             raise CannotRun(f"{missing} pins of {scope or args.level} on nets that were not counted")
         record = {"netlist": str(source), "netlist_sha256": digest(source), "scope": scope or args.level,
                   "bench": bench_top, "plusargs": list(args.plusargs), "duration_ps": duration,
-                  "sram_states": port_states.get(scope, {})}
+                  "sram_states": port_states.get(scope, {}), **window}
         source_of(path).write_text(json.dumps(record, indent=1) + "\n")
         print(f"power_activity: {scope or args.level}: {written} pins over {duration / 1000:.3f} ns in {path}")
 

@@ -46,6 +46,11 @@ POWER_TIMER ?= sta -no_init -no_splash -exit -threads 1
 POWER_SLICE_IDLE = +period_ns=7.843 +power_from_ns=2000 +idle_cycles=4000
 POWER_TOP_IDLE = +period_ns=7.843 +power_from_ns=20000 +idle_cycles=10000
 
+# The acquisition window of the top's workload run opens at the first rising
+# edge of trig_line, after the gain tables are loaded. The run stops if the
+# edge has moved, so this start must follow a changed bench or netlist.
+POWER_TOP_ACQUISITION ?= +test=workload +power_from_ns=747098.228
+
 POWER_ACTIVITY = python3 scripts/power_activity.py --liberty $(POWER_CELL_LIB) --simulator "$(POWER_SIM)" \
   --timeout $(POWER_TIMEOUT) --bench-root $(POWER_BENCH_ROOT)
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --liberty $(POWER_CELL_LIB) $(POWER_SRAM_LIBS) \
@@ -72,8 +77,9 @@ power-parasitics: | lib
 
 # ACTIVITY
 # Sign-off's workload run of each level's bench, and an idle bench of each,
-# on the final netlists. The top's runs also count the nets inside the
-# partitions.
+# on the final netlists. The top's workload is counted twice, over the whole
+# run and over the acquisition window. The top's runs also count the nets
+# inside the partitions.
 power-activity:
 	$(POWER_ACTIVITY) --level fdc_slice --netlist $(POWER_SLICE_NETLIST) --design $(POWER_SLICE_DESIGN) \
 	  --plusargs +test=workload --work $(POWER_BUILD)/fdc_slice/workload \
@@ -87,6 +93,10 @@ power-activity:
 	$(POWER_ACTIVITY) --level fdc_top --netlist $(POWER_TOP_NETLIST) --partition-netlist $(POWER_SLICE_NETLIST) \
 	  --inside $(POWER_INSIDE) --bench-top fdc_top_idle_tb --bench-files $(abspath tests/power/fdc_top_idle_tb.sv) \
 	  --plusargs $(POWER_TOP_IDLE) --work $(POWER_BUILD)/fdc_top/idle --saif $(POWER_BUILD)/fdc_top/idle.saif
+	$(POWER_ACTIVITY) --level fdc_top --netlist $(POWER_TOP_NETLIST) --partition-netlist $(POWER_SLICE_NETLIST) \
+	  --inside $(POWER_INSIDE) --design $(POWER_TOP_DESIGN) --plusargs $(POWER_TOP_ACQUISITION) \
+	  --opens-at-rise trig_line --work $(POWER_BUILD)/fdc_top/acquisition \
+	  --saif $(POWER_BUILD)/fdc_top/acquisition.saif
 
 # BREAKDOWN
 # Writes power_tables.rst and power.json into build/power/breakdown.
@@ -100,10 +110,19 @@ power-tables:
 	$(POWER_BREAKDOWN) --slice-activity $(POWER_BUILD)/fdc_slice/workload.saif \
 	  --slice-idle-activity $(POWER_BUILD)/fdc_slice/idle.saif --tables-only
 
-# A breakdown whose partition activity file is missing must stop, and name it.
+# A breakdown whose partition activity file is missing must stop, and name
+# it. So must an activity run whose window is set to open at a trigger that
+# never comes: the top's idle bench never starts acquisition.
 power-breakdown-case:
 	mkdir -p $(POWER_BUILD)/case
 	! $(POWER_BREAKDOWN) --slice-activity $(POWER_BUILD)/case/missing.saif \
 	  --slice-idle-activity $(POWER_BUILD)/fdc_slice/idle.saif --work $(POWER_BUILD)/case/work \
 	  > $(POWER_BUILD)/case/breakdown.log 2>&1
 	grep -F 'FAILED: missing partition activity file: $(POWER_BUILD)/case/missing.saif' $(POWER_BUILD)/case/breakdown.log
+	! $(POWER_ACTIVITY) --level fdc_top --netlist $(POWER_TOP_NETLIST) --partition-netlist $(POWER_SLICE_NETLIST) \
+	  --bench-top fdc_top_idle_tb --bench-files $(abspath tests/power/fdc_top_idle_tb.sv) \
+	  --plusargs $(POWER_TOP_IDLE) --opens-at-rise trig_line --work $(POWER_BUILD)/case/window \
+	  --saif $(POWER_BUILD)/case/window.saif > $(POWER_BUILD)/case/window.log 2>&1
+	grep -F 'no activity: the window opens at 20000.000 ns, and trig_line never rose in the run' \
+	  $(POWER_BUILD)/case/window.log
+	test ! -e $(POWER_BUILD)/case/window.saif
