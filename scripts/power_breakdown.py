@@ -21,6 +21,9 @@ ROOT = HERE.parent
 TCL = ROOT / "flow" / "power" / "power.tcl"
 CATEGORIES = ["clock", "registers", "logic", "sram", "leakage"]
 CATEGORY_TITLES = ["Clock network", "Registers", "Logic", "SRAMs", "Leakage"]
+TOP_RUNS = ("workload", "idle", "acquisition")
+RUNS = {"fdc_slice": ("workload", "idle"), "fdc_top": TOP_RUNS}
+RUN_TITLES = {"workload": "workload", "acquisition": "acquisition window", "idle": "idle"}
 BUFFER = re.compile(r"sg13g2_(buf|inv|clkbuf|clkinv)_\d+$")
 ENABLE_FLOP = re.compile(r"\$_(DFF|SDFF|SDFFC|DFFSR|ALDFF)E_\w*$")
 TOP_UNITS = [
@@ -406,6 +409,9 @@ def main():
     parser.add_argument("--top-spef", required=True)
     parser.add_argument("--top-activity", required=True, help="pin SAIF of the top's workload run")
     parser.add_argument("--top-idle-activity", required=True)
+    parser.add_argument("--top-acquisition-activity", required=True,
+                        help="pin SAIF of the top's workload run from the first trigger on")
+    parser.add_argument("--targets", required=True, help="JSON file of the release's baselines and targets")
     parser.add_argument("--inside", nargs="*", default=[], help="partitions counted in place in the top's runs")
     parser.add_argument("--slice-design", default="designs/fdc_slice.json")
     parser.add_argument("--top-design", default="designs/fdc_top.json")
@@ -437,12 +443,13 @@ def breakdown(args):
 
     # INPUTS
     # Activity first, so that a missing run is named before anything else
-    activity = {(name, run): need(path, f"{title} {'idle ' if run == 'idle' else ''}activity file")
-                for name, title, run, path in (
-                    ("fdc_slice", "partition", "workload", args.slice_activity),
-                    ("fdc_slice", "partition", "idle", args.slice_idle_activity),
-                    ("fdc_top", "top", "workload", args.top_activity),
-                    ("fdc_top", "top", "idle", args.top_idle_activity))}
+    activity = {(name, run): need(path, f"{title} activity file") for name, title, run, path in (
+        ("fdc_slice", "partition", "workload", args.slice_activity),
+        ("fdc_slice", "partition idle", "idle", args.slice_idle_activity),
+        ("fdc_top", "top", "workload", args.top_activity),
+        ("fdc_top", "top idle", "idle", args.top_idle_activity),
+        ("fdc_top", "top acquisition window", "acquisition", args.top_acquisition_activity))}
+    targets = json.loads(need(args.targets, "file of targets").read_text())
     liberty = [need(path, "Liberty file") for path in args.liberty]
     partition_liberty = need(args.partition_liberty, "partition timing view")
     inputs = {}
@@ -451,11 +458,12 @@ def breakdown(args):
                         "def": need(getattr(args, f"{prefix}_def"), f"{title} layout (DEF)"),
                         "sdc": need(getattr(args, f"{prefix}_sdc"), f"{title} constraints"),
                         "spef": need(getattr(args, f"{prefix}_spef"), f"{title} parasitics"),
-                        "workload": activity[(name, "workload")], "idle": activity[(name, "idle")],
+                        **{run: path for (level, run), path in activity.items() if level == name},
                         "design": json.loads(need(getattr(args, f"{prefix}_design"), f"{title} design file")
                                              .read_text())}
+    window = opening_edge(inputs["fdc_top"]["acquisition"], "trig_line")
     inside = {}
-    for run in ("workload", "idle"):
+    for run in TOP_RUNS:
         saif = inputs["fdc_top"][run]
         for instance in args.inside:
             inside[(run, instance)] = need(saif.with_name(f"{saif.stem}_{instance}{saif.suffix}"),
@@ -473,7 +481,7 @@ def breakdown(args):
     # One for each run of each level and for each partition counted in place
     jobs = []
     for name in levels:
-        for run in ("workload", "idle"):
+        for run in RUNS[name]:
             jobs.append(session_job(args, levels[name], inputs[name], run, inputs[name][run],
                                     liberty + ([partition_liberty] if name == "fdc_top" else []),
                                     work / name / run))
@@ -503,7 +511,7 @@ def breakdown(args):
         if share < 0.95:
             print(f"power_breakdown: note: {name} has activity on less than 95% of its pins")
 
-    tables, record = write_tables(args, levels, inputs, sessions)
+    tables, record = write_tables(args, levels, inputs, sessions, targets, window)
     (work / "power_tables.rst").write_text(tables)
     (work / "power.json").write_text(json.dumps(record, indent=1, sort_keys=True) + "\n")
     return tables + f"\npower_breakdown: tables in {work / 'power_tables.rst'}, figures in {work / 'power.json'}"
@@ -531,6 +539,16 @@ def check_layout(level, def_path):
     if missing:
         raise Failed(f"{level.name}: {len(missing)} netlist instances are not in {def_path} (first {missing[0]}):"
                      " the netlist and the layout are from different runs")
+
+
+def opening_edge(saif, net):
+    """Time in ns of the first rising edge of net, at which the run's window was
+    checked to open."""
+    source = saif.with_name(saif.name + ".json")
+    record = json.loads(source.read_text()) if source.is_file() else {}
+    if record.get("opens_at_rise") != net or "first_rise_ns" not in record:
+        raise Failed(f"{saif} was not counted from the first rising edge of {net}")
+    return record["first_rise_ns"]
 
 
 def check_source(saif, netlist):
@@ -609,21 +627,27 @@ def clock_detail(level, session):
     return detail
 
 
-def gating_slice(level, session):
+def gating(level, session):
+    """Flops and partitions behind each clock gate, and those on an ungated clock last."""
     rows = []
     clock_pins = session["clock_pins"]
     instances = session["instances"]
     pins = session["pins"]
     behind = defaultdict(list)
+    partitions = Counter()
     for instance, kind in level.kind.items():
         if kind == "flop":
             behind[level.gate_of.get(instance)].append(instance)
+        elif kind == "partition":
+            partitions[level.gate_of.get(instance)] += 1
     for gate in sorted(instance for instance, kind in level.kind.items() if kind == "gate"):
         edges = pins[(gate, "CLK")][1]
         rows.append(gate_row(gate, behind[gate], clock_pins, pins[(gate, "GCLK")][1] / edges if edges else 0.0,
                              mw(sum(sum(instances[cell][1:3]) for cell in tree_below(level, gate))),
                              mw(sum(instances[gate][1:]))))
     rows.append(gate_row(None, behind[None], clock_pins, 1.0, None, None))
+    for row in rows:
+        row["partitions"] = partitions[row["gate"]]
     return rows
 
 
@@ -893,6 +917,33 @@ def chip_selects(level, session, fixed, prefix=""):
     return rows
 
 
+# Figures that a target can name, as (run, part of kind_figures)
+TARGET_FIGURES = {"in_place_workload": ("workload", "placed_total"), "in_place_idle": ("idle", "placed_total"),
+                  "in_place_acquisition": ("acquisition", "placed_total"),
+                  "own_bench_workload": ("workload", "own_bench_total"), "partition_workload": ("workload", "own")}
+
+
+def release_targets(targets, figures, signoff):
+    rows, record = [], []
+    for target in targets["rows"]:
+        if target["figure"] not in TARGET_FIGURES:
+            raise Failed(f"target {target['row']}: unknown figure {target['figure']}")
+        run, part = TARGET_FIGURES[target["figure"]]
+        corrected = mw(total(figures[("corrected", run)][part]))
+        timer = mw(total(figures[("timer", run)][part]))
+        theirs = signoff.get(target["signoff"], {}).get("power_mw") if target.get("signoff") else None
+        baseline, limit = target.get("baseline_mw"), target.get("target_mw")
+        if limit is None:
+            result = "no target"
+        else:
+            result = "pass" if round(corrected, 3) <= limit else "miss"
+        rows.append([target["row"], target["part"], figure(corrected), figure(timer),
+                     figure(theirs) if theirs is not None else "", figure(baseline) if baseline is not None
+                     else "not set", f"{limit:g}" if limit is not None else "not set", result])
+        record.append(dict(target, corrected_mw=corrected, timer_mw=timer, signoff_power_mw=theirs, result=result))
+    return rows, record
+
+
 def total(values):
     return sum(values[category] for category in CATEGORIES)
 
@@ -904,7 +955,8 @@ def nonzero(table):
 def kind_figures(levels, sessions, inside, run):
     """Totals by kind of each level and partition in place for one run."""
     slice_level, top_level = levels["fdc_slice"], levels["fdc_top"]
-    figures = {"own": totals(slice_level, sessions[f"fdc_slice {run}"]),
+    own = sessions.get(f"fdc_slice {run}")
+    figures = {"own": totals(slice_level, own) if own else None,
                "top": totals(top_level, sessions[f"fdc_top {run}"]),
                "in_place": {instance: totals(slice_level, sessions[f"{instance} in the top's {run} run"])
                             for instance in inside}}
@@ -912,22 +964,23 @@ def kind_figures(levels, sessions, inside, run):
     figures["complete"] = bool(partitions) and len(figures["in_place"]) == len(partitions)
     figures["partitions"] = len(partitions)
     figures["placed_total"] = add((figures["top"], 1.0), *[(values, 1.0) for values in figures["in_place"].values()])
-    figures["own_bench_total"] = add((figures["top"], 1.0), (figures["own"], len(partitions)))
+    figures["own_bench_total"] = add((figures["top"], 1.0), (figures["own"], len(partitions))) if own else None
     return figures
 
 
 def kind_rows(figures, bench):
-    rows = [category_row(f"``fdc_slice``, own {bench} bench", figures["own"]),
-            category_row("``fdc_top`` cells", figures["top"])]
+    rows = [category_row(f"``fdc_slice``, own {bench} bench", figures["own"])] if figures["own"] else []
+    rows.append(category_row("``fdc_top`` cells", figures["top"]))
     rows += [category_row(f"``{instance}`` in place", values) for instance, values in figures["in_place"].items()]
     if figures["complete"]:
         rows.append(category_row("``fdc_top``, partitions in place", figures["placed_total"]))
-    rows.append(category_row(f"``fdc_top``, partitions as {figures['partitions']} x own {bench} bench",
-                             figures["own_bench_total"]))
+    if figures["own"]:
+        rows.append(category_row(f"``fdc_top``, partitions as {figures['partitions']} x own {bench} bench",
+                                 figures["own_bench_total"]))
     return rows
 
 
-def write_tables(args, levels, inputs, sessions):
+def write_tables(args, levels, inputs, sessions, targets, window):
     slice_level, top_level = levels["fdc_slice"], levels["fdc_top"]
     fixed = {name: session for name, session in sessions.items() if "second timer" not in name}
     for name, session in fixed.items():
@@ -938,7 +991,7 @@ def write_tables(args, levels, inputs, sessions):
     record = {"run": args.run, "inputs": {}, "levels": {"fdc_slice": {}, "fdc_top": {}}}
     for name, files in inputs.items():
         record["inputs"][name] = {key: f"{files[key]} (sha256 {digest(files[key])})"
-                                  for key in ("netlist", "def", "spef", "workload", "idle")}
+                                  for key in ("netlist", "def", "spef") + TOP_RUNS if key in files}
     signoff = {}
     for name, path in (("fdc_slice", args.slice_report), ("fdc_top", args.top_report)):
         if path and Path(path).is_file():
@@ -955,33 +1008,54 @@ def write_tables(args, levels, inputs, sessions):
 
     # LEVELS BY KIND
     figures = {(reading, run): kind_figures(levels, chosen, args.inside, run)
-               for reading, chosen in (("timer", sessions), ("corrected", fixed)) for run in ("workload", "idle")}
+               for reading, chosen in (("timer", sessions), ("corrected", fixed)) for run in TOP_RUNS}
     text.append(rst_table("Power by kind, workload runs, as the timer reads it", header,
                           kind_rows(figures[("timer", "workload")], "workload")))
     text.append(rst_table("Power by kind, workload runs, corrected", header,
                           kind_rows(figures[("corrected", "workload")], "workload")))
     for (reading, run), values in figures.items():
         prefix = "" if reading == "timer" else "corrected_"
-        suffix = "" if run == "workload" else "_idle"
-        record["levels"]["fdc_slice"][f"{prefix}{run}"] = values["own"]
+        suffix = "" if run == "workload" else f"_{run}"
+        if values["own"]:
+            record["levels"]["fdc_slice"][f"{prefix}{run}"] = values["own"]
+            record["levels"]["fdc_top"][f"{prefix}total_own_bench{suffix}"] = values["own_bench_total"]
         record["levels"]["fdc_top"].update({f"{prefix}{run}_cells": values["top"],
                                             f"{prefix}in_place{suffix}": values["in_place"],
-                                            f"{prefix}total_in_place{suffix}": values["placed_total"],
-                                            f"{prefix}total_own_bench{suffix}": values["own_bench_total"]})
+                                            f"{prefix}total_in_place{suffix}": values["placed_total"]})
+
+    # ACQUISITION WINDOW
+    duration = sessions["fdc_top acquisition"]["duration"] / 1000
+    text.append(f"The acquisition window of the top's workload run opens at the first rising edge of ``trig_line``,"
+                f" {window:.3f} ns into the run, and lasts {duration:.3f} ns to its end. The gain tables are"
+                " loaded before it.\n")
+    record["levels"]["fdc_top"]["acquisition_window_ns"] = {"from": window, "duration": duration}
+    text.append(rst_table("Power by kind, acquisition window of the top's workload run, as the timer reads it",
+                          header, kind_rows(figures[("timer", "acquisition")], "workload")))
+    text.append(rst_table("Power by kind, acquisition window of the top's workload run, corrected", header,
+                          kind_rows(figures[("corrected", "acquisition")], "workload")))
+
+    # RELEASE TARGETS
+    rows, record["targets"] = release_targets(targets, figures, signoff)
+    text.append(rst_table(f"Release {targets['release']} targets, corrected figures against the targets",
+                          ["Row", "Part", "Corrected", "Timer", "Sign-off", "Baseline", "Target, at most",
+                           "Result"], rows))
 
     # CORRECTIONS
     rows = []
     parts = [("``fdc_slice``, own bench", ["fdc_slice"]), ("``fdc_top`` cells", ["fdc_top"]),
              ("partitions in place, together", [f"{instance} in the top's" for instance in args.inside])]
     groups = sorted({group for session in fixed.values() for group in session["corrections"]})
-    for run in ("workload", "idle"):
+    for run in TOP_RUNS:
         for title, names in parts:
             keys = [f"{name} {run}" if name in levels else f"{name} {run} run" for name in names]
+            keys = [key for key in keys if key in fixed]
+            if not keys:
+                continue
             for group in groups:
                 timer = sum(fixed[key]["corrections"].get(group, [0.0, 0.0])[0] for key in keys)
                 corrected = sum(fixed[key]["corrections"].get(group, [0.0, 0.0])[1] for key in keys)
                 if timer or corrected:
-                    rows.append([title, run, group, figure(mw(timer)), figure(mw(corrected)),
+                    rows.append([title, RUN_TITLES[run], group, figure(mw(timer)), figure(mw(corrected)),
                                  figure(mw(corrected - timer))])
     text.append(rst_table("Pins weighed again: internal power as the timer reads it and corrected",
                           ["Part", "Run", "Pins", "Timer", "Corrected", "Change"], rows))
@@ -1050,7 +1124,7 @@ def write_tables(args, levels, inputs, sessions):
                            "Clock pins of those with an enable"], rows))
     record["levels"]["fdc_top"]["flops"] = flops
 
-    gates = gating_slice(slice_level, own)
+    gates = gating(slice_level, own)
     rows = [[f"``{row['gate']}``" if row["gate"] else "ungated clock", str(row["flops"]), str(row["enable_flops"]),
              figure(100 * row["passed"], 1), figure(row["clock_pins_mw"]), figure(row["enable_clock_pins_mw"]),
              figure(row["tree_mw"]) if row["tree_mw"] is not None else "",
@@ -1059,6 +1133,31 @@ def write_tables(args, levels, inputs, sessions):
                           ["Gate", "Flops", "With an enable", "Clock edges passed (%)", "Flop clock pins",
                            "Clock pins of those with an enable", "Tree below the gate", "Gate cell"], rows))
     record["levels"]["fdc_slice"]["gates"] = gates
+
+    # A partition whose clock pin the trace misses, through a top gate for
+    # example, would lose its clock domain and its share of the tree
+    untraced = [instance for instance in partitions if instance not in top_level.sinks]
+    if untraced:
+        raise Failed(f"fdc_top: the clock trace reaches no clock pin of {', '.join(untraced)}")
+    top_gates = {run: gating(top_level, fixed[f"fdc_top {run}"]) for run in TOP_RUNS}
+    gated = len(top_gates["workload"]) > 1
+    rows = []
+    for index, row in enumerate(top_gates["workload"]):
+        name = f"``{row['gate']}``" if row["gate"] else "ungated clock" if gated else "ungated clock, no clock gate"
+        for run in ("workload", "acquisition", "idle"):
+            row = top_gates[run][index]
+            rows.append([name, RUN_TITLES[run], str(row["flops"]), str(row["enable_flops"]), str(row["partitions"]),
+                         figure(100 * row["passed"], 1), figure(row["clock_pins_mw"]),
+                         figure(row["enable_clock_pins_mw"]),
+                         figure(row["tree_mw"]) if row["tree_mw"] is not None else "",
+                         figure(row["gate_mw"]) if row["gate_mw"] is not None else ""])
+    text.append(rst_table("Top flops and partitions behind each clock gate, top runs, corrected",
+                          ["Gate", "Run", "Flops", "With an enable", "Partitions", "Clock edges passed (%)",
+                           "Flop clock pins", "Clock pins of those with an enable", "Tree below the gate",
+                           "Gate cell"], rows))
+    if not gated:
+        text.append("``fdc_top`` has no clock gate, so every top flop and partition is on an ungated clock.\n")
+    record["levels"]["fdc_top"]["gates"] = top_gates
 
     # CHIP SELECTS
     selects = [dict(row, run="partition, own bench") for row in

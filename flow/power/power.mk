@@ -50,6 +50,7 @@ POWER_TOP_IDLE = +period_ns=7.843 +power_from_ns=20000 +idle_cycles=10000
 # edge of trig_line, after the gain tables are loaded. The run stops if the
 # edge has moved, so this start must follow a changed bench or netlist.
 POWER_TOP_ACQUISITION ?= +test=workload +power_from_ns=747098.228
+POWER_TARGETS ?= flow/power/targets_1.2.json
 
 POWER_ACTIVITY = python3 scripts/power_activity.py --liberty $(POWER_CELL_LIB) --simulator "$(POWER_SIM)" \
   --timeout $(POWER_TIMEOUT) --bench-root $(POWER_BENCH_ROOT)
@@ -60,6 +61,7 @@ POWER_BREAKDOWN = python3 scripts/power_breakdown.py --liberty $(POWER_CELL_LIB)
   --top-netlist $(POWER_TOP_NETLIST) --top-def $(POWER_TOP_DEF) --top-sdc $(POWER_TOP_SDC) \
   --top-spef $(POWER_BUILD)/fdc_top/fdc_top_typ.spef --top-design $(POWER_TOP_DESIGN) \
   --top-activity $(POWER_BUILD)/fdc_top/workload.saif --top-idle-activity $(POWER_BUILD)/fdc_top/idle.saif \
+  --top-acquisition-activity $(POWER_BUILD)/fdc_top/acquisition.saif --targets $(POWER_TARGETS) \
   --inside $(POWER_INSIDE) --slice-report $(POWER_SLICE_REPORT) --top-report $(POWER_TOP_REPORT) \
   --timer "$(POWER_TIMER)" --second-timer "$(POWER_SECOND_TIMER)" --jobs $(POWER_THREADS) \
   --timeout $(POWER_TIMEOUT) --work $(POWER_BUILD)/breakdown --run "$(POWER_RUN)"
