@@ -168,7 +168,7 @@ counters take 245 s.
 The workload runs are sign-off's: the bench of each level's design file
 with ``+test=workload`` and its first clock's period, over the whole run
 (125.3 us for the partition, 1019.4 us for the top, as in sign-off's
-``workload_ns``). The idle runs use two benches of ours under
+``workload_ns``). The idle runs use two benches of the breakdown under
 ``tests/power``. Each resets the level, writes the weights, thresholds and
 commit, and at the top ``TRIG_PERIOD``, ``CAM_WINDOW`` and ``MIN_RUN``, reads
 back a register, and then counts 4,000 cycles (partition) or 10,000 core
@@ -998,11 +998,11 @@ Against sign-off
 
 Both totals are within 0.2% of sign-off's ``power_mw``, so no difference
 needs more than this note. Sign-off's macro group at the top holds its four
-partitions at 26.155 mW each, where our row adds our own 26.104 mW. The
-clock groups agree to 1 uW, and the rest of the gap is in the sequential and
-combinational groups, whose activity differs. Our simulation starts from
-unknown values and leaves changes to and from them out, where sign-off's
-starts from random values.
+partitions at 26.155 mW each, where the breakdown's row adds the partition's
+own workload figure, 26.104 mW. The clock groups agree to 1 uW, and the rest
+of the gap is in the sequential and combinational groups, whose activity
+differs. The breakdown's simulation starts from unknown values and leaves
+changes to and from them out, where sign-off's starts from random values.
 
 Caveats
 -------
