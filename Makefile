@@ -170,6 +170,9 @@ include flow/own_checks.mk
 # POWER BREAKDOWN
 include flow/power/power.mk
 
+# CLOCK TREE REPORT
+include flow/clock.mk
+
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command and the project's
 # own checks, and writes and checks the hand-off views.
