@@ -475,6 +475,16 @@ def tables(report):
                 f"{fmt(row['slew_max_ns'] * 1000, 0):>5} {row['gates']:>5} {fmt(row['gate_setup_slack_ns']):>7} "
                 f"{fmt(row['gate_hold_slack_ns']):>7}  {row['slew_pin']} ({row['slew_kind']})")
     lines.append("")
+    lines.append("Latency by kind of sink (late arrival, min/mean/max)")
+    header = f"{'clock':<8} {'mode':<5} {'corner':<16} {'register':>20} {'sram':>20} {'partition':>20}"
+    lines += [header, "-" * len(header)]
+    for name, entry in report["sessions"].items():
+        for clock, row in entry["clocks"].items():
+            cells = ["/".join(f"{value:.3f}" for value in row[f"{kind}_latency_ns"]) if f"{kind}_latency_ns" in row else "-"
+                     for kind in SINK_KINDS]
+            lines.append(f"{clock:<8} {entry['mode']:<5} {entry['corner']:<16} " +
+                         " ".join(f"{cell:>20}" for cell in cells))
+    lines.append("")
     limits = {tuple(limit) for entry in report["sessions"].values() for limit in entry["slew_limits"]}
     lines.append("Slew limits in the constraints: " +
                  (", ".join(f"{value} ns on {scope}" for value, scope in sorted(limits)) if limits else "none"))
