@@ -19,7 +19,7 @@ in ``build/so_mut``, default draw).
    :header-rows: 1
 
    * - Check
-     - Main line (``top_bench_time``)
+     - Main line (function-10e50c9)
      - ``e74877a``
    * - bench, six runs
      - pass
