@@ -211,6 +211,94 @@ release's patch added the same runs to the testbench.
      - top ``ahb``
      - passes
 
+Release 1.2
+-----------
+
+The power recovery plan (plan, section Clock gating) was read in the same
+way before its RTL was written, against the record "Power baseline" (run
+power-6ca61d2). The findings are R1 to R5 below. "Covered by" names the
+test, check or run that answers each one, and the status is that of the
+release 1.2 sign-off run given in the release note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The top bench's ``resets`` run restarts the core and then touches
+       only top registers before the next acquisition. A gate ahead of a
+       partition that opens only for pixels, labels and configuration
+       gives the partition no edge between the reset and the first pair,
+       so the reset taken on the clock and the SRAM enables that clear
+       synchronously never clear, and pair 0 reads a stale gain word
+       before the 4-cycle prefetch. A gate that shuts on the edge that
+       raises ``lbl_valid`` holds it high.
+     - high
+     - Each partition gate opens with the core reset, stays open while the
+       partition reset is asserted and for 16 cycles after the last cycle
+       with the partition reset, ``pix_valid`` or that partition's
+       ``cfg_req`` (interface note, section Partition ``fdc_slice``,
+       subsection Clock, which needs 11).
+     - own bench ``make gating`` (core reset in a line, then pixels with no
+       configuration, RTL assertions on; gate checked against the reset,
+       ``lbl_valid``, ``pix_valid`` and ``cfg_req`` in every cycle), seen to
+       fail with a 4-cycle hold and with gates that ignore the resets
+       (``make gating-case``); top ``resets``
+     - passes
+   * - R2
+     - About 745 of the top workload run's 1,019 us load the gain tables,
+       and the acquisition takes about 272 us. Stopping the partitions
+       between configuration writes alone would meet a whole-run cut of
+       35% with no saving while lines stream.
+     - high
+     - The acquisition window is measured on its own, from the first
+       trigger to the end of the run, with its own target of a 20% cut.
+       Its baseline (120.420 mW, run power-2204aa7) was measured on the
+       baseline layouts before any RTL change.
+     - ``make power-breakdown``, row "acquisition window" of the release
+       1.2 targets
+     - passes
+   * - R3
+     - 4 x 25.527 = 102.108 mW, so a partition at its baseline leaves the
+       top cells 0.29 mW to meet 102.4 mW, and a gate at the top ahead of
+       the partitions does not show in sign-off's count.
+     - medium
+     - A target of 23.5 mW for the partition on its own bench, which leaves
+       the top cells about 8.4 mW. The partition gates its enabled groups
+       and its flat-field stages.
+     - ``make power-breakdown``, rows "partition, own workload bench" and
+       "block as sign-off counts it"
+     - passes
+   * - R4
+     - The idle benches, their includes and the clock gate cell model of
+       the activity runs could change and move the idle figure without
+       failing the lock check.
+     - medium
+     - These files are locked with the testbench. The breakdown keeps its
+       windows and settings, and the acquisition window is added beside
+       them.
+     - sign-off's ``lock`` check at both levels; run power-2204aa7 gave
+       the baseline's figures again with the new window in place
+     - passes
+   * - R5
+     - The top's default draw catches 27 of 30 (bar 26). Two survivors in
+       gating logic that the locked bench cannot see would fail it, and a
+       test outside the bench is never counted.
+     - medium
+     - Each gate's enable replaces its group's load enable, so a gate held
+       shut or open changes the function and the bench sees it. A
+       survivor left in gating logic is answered by a bench of the
+       project's own declared as an extra bench.
+     - sign-off's ``mutants`` check at the default draw and seeds 3, 5, 7
+       and 11 at both levels (record "Mutant draws of release 1.2")
+     - passes
+
 Cases that held without a change include the partition area and pinwheel, the
 die with the PLL keep-out clear of the north-east partition, the line buffer
 contents at each DF line, one BF read a cycle on port B, the 19-bit scores,
