@@ -45,6 +45,7 @@ step final-audit make audit AUDIT_SLICE=build/fdc_slice/final/fdc_slice.v AUDIT_
 step scan-sim make scan-sim scan-sim-case
 step xcheck make xcheck xcheck-case
 step filter-preload make filter-preload filter-preload-case
+step gating make gating gating-case
 step report-cases make antenna-strict-case over-partition-case
 
 finish ci

@@ -35,9 +35,11 @@ step equiv make equiv-slice equiv-top
 step scan-sim make scan-sim-slice scan-sim-top
 step xcheck make xcheck-slice xcheck-top
 step filter-preload make filter-preload
+step gating make gating gating-case
 step flat-timing make flat-timing
 step ir-sum make ir-sum
 step power-breakdown make power-breakdown power-breakdown-case
+step clock-report make clock-report clock-report-case
 
 # HAND-OFF
 # Both levels' folders with their manifests, which name the runs above, and
