@@ -510,7 +510,8 @@ Records
   checkout of ``eec7c3d``, with flat timing, drop, hand-off checks and the
   hand checks on the same outputs.
 - ``power_baseline.rst``: the main line's power baseline by
-  ``make power-breakdown``.
+  ``make power-breakdown``, with the release 1.2 targets and the
+  acquisition window's baseline (run ``power-2204aa7``).
 - ``top_mutant_seeds.rst`` and ``slice_mutant_seeds.rst``: the top and
   partition testbenches against the sign-off command's mutant check.
 - ``top_bench_time.rst``: where the top testbench's time went, and the

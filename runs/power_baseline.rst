@@ -103,10 +103,119 @@ top's own cells no longer read more idle than busy (17.400 against
 The make target ``power-breakdown-case`` stopped, as it must, on a missing
 partition activity file in the same run.
 
-The sections that follow describe the method and discuss the figures of the
+The sections from Run on describe the method and discuss the figures of the
 development run ``power-rel11`` on the release 1.1 layouts, as the timer
 read them before the correction. Clock domain, unit, gating and chip-select
 tables of the main line are in the generated file named above.
+
+Release 1.2 baseline
+--------------------
+
+Release 1.2 recovers power by clock gating. Its targets are judged on the
+corrected figures of the breakdown, against the baselines and targets held
+in ``flow/power/targets_1.2.json``, which the breakdown reads.
+
+The top's workload run loads the gain tables for its first 747 us, so the
+whole-run figure says little about acquisition. The acquisition window opens
+at the first rising edge of ``trig_line`` in that run, 747,098.228 ns, and
+lasts 272,280.928 ns to its end. It is counted in a third run of the top's
+sign-off bench, with ``+test=workload +power_from_ns=747098.228``, and the
+other runs keep their windows. The probe records the time of the first
+rising edge of ``trig_line``, and the run stops unless that edge falls on
+the first picosecond of the window, so a changed bench or netlist cannot
+move the window unnoticed.
+
+Run ``power-2204aa7`` is ``make power-breakdown power-breakdown-case`` at
+commit ``2204aa7`` on a clean tree, with the inputs and command of section
+Main line. It took 16 min 13 s at 4 threads, 241 s of it in the top's
+whole-run simulation and 430 s in the acquisition run. Its tables are
+``runs/power_tables_2204aa7.rst``, written by ``scripts/power_breakdown.py``
+in that run and committed as written. Every table of ``power-6ca61d2`` comes
+out figure for figure, from the same activity files. Only the SPEF files
+differ, in their date line. In mW at typ_1p20V_25C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Part
+     - Corrected
+     - Timer
+     - Sign-off ``power_mw``
+     - Target, at most
+   * - a
+     - block, partitions in place, top workload run, whole run
+     - 73.323
+     - 95.041
+     -
+     - 47.7
+   * - b
+     - block idle, partitions in place
+     - 55.137
+     - 86.038
+     -
+     - 16.5
+   * - c
+     - block as sign-off counts it, 4 x partition own bench and top cells
+     - 120.511
+     - 131.039
+     - 131.164
+     - 102.4
+   * - d
+     - partition, own workload bench
+     - 25.527
+     - 26.104
+     - 26.155
+     - 23.5
+   * - e
+     - block, partitions in place, acquisition window
+     - 120.420
+     - 130.597
+     -
+     - 96.336
+
+The corrected 120.420 mW is the baseline of row e, and its target is 80% of
+it. In the window each partition in place draws 24.9 mW corrected, close to
+the 25.5 mW of its own bench and against 13.7 mW over the whole run, and the
+top's cells draw 20.7 mW. The SRAMs take 43.3 mW of the block's 120.4 mW.
+
+The top has no clock gate yet, so the table of the top's flops and
+partitions behind each clock gate holds one ungated row a run: 3,733 flops,
+3,134 of them with an enable, and the four partitions, with 9.540 mW of flop
+clock pins on the workload run. The trace and the table were tried on a copy
+of the final top netlist edited by hand and not kept, with one
+``sg13g2_slgcp_1`` ahead of the clock pin of ``u_slice0`` and one ahead of
+five ``u_slicer`` flops. ``u_slice0`` stayed a ``clk_core`` sink behind its
+gate, the gate and the leaf buffer above it were placed on ``u_slice0`` by
+the sinks below, and the table counted one partition and five flops behind
+the gates. The breakdown now stops if the clock trace misses the clock pin
+of a partition.
+
+``power-breakdown-case`` also runs the top's idle bench with the window set
+to open at the first edge of ``trig_line``, which never comes there. In
+``power-2204aa7`` both of its cases stopped as they must::
+
+   power_breakdown: FAILED: missing partition activity file: build/power/case/missing.saif
+   power_activity: fdc_top: no activity: the window opens at 20000.000 ns, and trig_line never rose in the run
+
+A window start that misses the edge was seen to stop once, on the top's
+workload run with ``+power_from_ns=745000``, which is how the start was
+found::
+
+   power_activity: fdc_top: no activity: the window opens at 745000.000 ns, and trig_line first rose at 747098.228 ns
+
+Not checked:
+
+- In a partition in place, the flops on its ungated clock read the rate of
+  the clock in the partition's own constraints (2 / 7.843 ns), not the
+  toggles counted at its clock pin, while flops behind a gate inside the
+  partition read the gated rate. A top gate ahead of a partition's clock
+  pin may therefore leave the in-place figures of rows a, b and e
+  unchanged. No timer session was run with a gated partition clock.
+- The top's gate table was not run through the timer on a gated netlist,
+  only on the hand-edited copy with made-up power.
+- A top gate whose name starts with a unit's prefix (``u_run_merge.``, for
+  example) is placed on that unit by name, even when it feeds a partition.
 
 Run
 ---
