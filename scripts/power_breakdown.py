@@ -830,6 +830,10 @@ def pin_readings(level, session, instance, pin, deselect=False):
         port = pin[0]
         counts = session["states"].get(instance, {}).get(port)
         if not counts or not sum(counts):
+            # A port whose clock never toggled in the window has no state to
+            # count, and its clock pin draws nothing
+            if counts is not None and (instance, pin) in pins and not pins[(instance, pin)][1]:
+                return timer, 0.0, 0.0
             raise Failed(f"{instance}: no counted states of port {port}")
         corrected = 0.0
         for energy, group in zip(energies, groups):
