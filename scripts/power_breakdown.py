@@ -72,7 +72,7 @@ def run_session(job):
                        POWER_NETLIST=str(job["netlist"]), POWER_DESIGN=job["design"],
                        POWER_SDC=str(job["sdc"]), POWER_SPEF=str(job["spef"]), POWER_SAIF=str(job["saif"]),
                        POWER_SCOPE=job["design"], POWER_OUT=str(out), POWER_QUIET=str(job["quiet"]),
-                       POWER_PINS=str(job["listed"]))
+                       POWER_PINS=str(job["listed"]), POWER_COUNTED_CLOCKS=" ".join(job["counted"]))
     log = out / "power.log"
     with open(log, "w") as handle:
         process = subprocess.Popen(shlex.split(job["timer"]) + [str(TCL)], cwd=ROOT, env=environment,
@@ -91,7 +91,8 @@ def run_session(job):
 
 def reread_session(job):
     session = read_session(job["name"], job["out"], job["weighed"])
-    session.update(name=job["name"], pins=job["pins"], duration=job["duration"], states=job["states"])
+    session.update(name=job["name"], pins=job["pins"], duration=job["duration"], states=job["states"],
+                   counted=job["counted"])
     return session
 
 
@@ -510,6 +511,9 @@ def breakdown(args):
               f" {mw(session['groups']['Total'][3]):.3f} mW")
         if share < 0.95:
             print(f"power_breakdown: note: {name} has activity on less than 95% of its pins")
+        for port, (toggles, expected) in session["counted"].items():
+            print(f"power_breakdown: {name}: {port} read from its {toggles} counted toggles"
+                  f" ({expected:.0f} at its period)")
 
     tables, record = write_tables(args, levels, inputs, sessions, targets, window)
     (work / "power_tables.rst").write_text(tables)
@@ -566,7 +570,8 @@ def check_source(saif, netlist):
 def session_job(args, level, inputs, run, saif, liberty, out, name=None):
     out.mkdir(parents=True, exist_ok=True)
     states = check_source(saif, inputs["netlist"])
-    duration, pins = read_pin_activity(saif, level.name)
+    duration, pins, ports = read_pin_activity(saif, level.name)
+    counted = counted_clocks(saif, ports, duration, inputs["design"]["clocks"])
     weighed = weighed_pins(level, pins)
     listed = out / "listed.tsv"
     listed.write_text("".join(f"{instance}/{pin}\n" for instance, pin in weighed))
@@ -586,12 +591,36 @@ def session_job(args, level, inputs, run, saif, liberty, out, name=None):
     return {"name": name or f"{level.name} {run}", "level": level.name, "netlist": inputs["netlist"],
             "design": level.name, "sdc": inputs["sdc"], "spef": inputs["spef"], "saif": saif,
             "liberty": liberty, "quiet": quiet, "out": out, "timer": args.timer, "timeout": args.timeout,
-            "pins": pins, "duration": duration, "states": states, "weighed": weighed, "listed": listed}
+            "pins": pins, "duration": duration, "states": states, "weighed": weighed, "listed": listed,
+            "counted": counted}
+
+
+# COUNTED CLOCKS
+# A partition in place runs behind a clock gate of the top, so its clock may
+# stop for part of a run or all of it. A clock whose port toggled more than
+# 0.1% away from its period's count is read from the count. A free-running
+# clock stays within a few edges of it, and the timer keeps its period.
+CLOCK_TOLERANCE = 1e-3
+
+
+def counted_clocks(saif, ports, duration, clocks):
+    """{port: (counted toggles, toggles at the clock's period)} of the clocks read from the count."""
+    counted = {}
+    for clock in clocks:
+        port = clock["port"]
+        if port not in ports:
+            raise Failed(f"{saif}: no activity for clock port {port}")
+        toggles = ports[port][1]
+        expected = 2 * duration / (1000 * clock["period_ns"])
+        if abs(toggles - expected) > CLOCK_TOLERANCE * expected:
+            counted[port] = (toggles, expected)
+    return counted
 
 
 def read_pin_activity(saif, scope):
-    """Returns {(instance, pin): (duty, toggles)} of a pin-level SAIF."""
+    """Returns the duration, {(instance, pin): (duty, toggles)} and {port: (duty, toggles)} of a SAIF."""
     pins = {}
+    ports = {}
     instance = None
     duration = None
     pattern = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\).*\(TC (\d+)\)")
@@ -602,14 +631,18 @@ def read_pin_activity(saif, scope):
                 duration = int(stripped.split()[1].rstrip(")"))
             elif stripped.startswith("(INSTANCE"):
                 instance = stripped.split(None, 1)[1]
-            elif stripped.startswith("(") and instance and instance != scope:
+            elif stripped.startswith("(") and instance:
                 match = pattern.match(stripped)
                 if match:
                     pin = match.group(1).replace("\\[", "[").replace("\\]", "]")
-                    pins[(instance, pin)] = (int(match.group(3)) / duration, int(match.group(4)))
+                    activity = (int(match.group(3)) / duration, int(match.group(4)))
+                    if instance == scope:
+                        ports[pin] = activity
+                    else:
+                        pins[(instance, pin)] = activity
     if not pins or not duration:
         raise Failed(f"{saif}: no pin activity")
-    return duration, pins
+    return duration, pins, ports
 
 
 def clock_detail(level, session):
@@ -1230,6 +1263,16 @@ def write_tables(args, levels, inputs, sessions, targets, window):
             for name, session in sorted(sessions.items())]
     text.append(rst_table("Pins with activity", ["Analysis", "Annotated", "Without activity"], rows))
     record["annotation"] = {name: [session["annotated"], session["unannotated"]] for name, session in sessions.items()}
+
+    rows = [[name, f"``{port}``", str(toggles), f"{expected:.1f}"] for name, session in sorted(sessions.items())
+            for port, (toggles, expected) in session["counted"].items()]
+    if rows:
+        text.append(rst_table("Clocks read from their counted toggles instead of their period",
+                              ["Analysis", "Clock port", "Counted toggles", "Toggles at the period"], rows))
+    else:
+        text.append("Every clock toggled at its period, so the timer read every clock network from its period.\n")
+    record["counted_clocks"] = {name: {port: list(values) for port, values in session["counted"].items()}
+                                for name, session in sessions.items() if session["counted"]}
     return "\n".join(text), record
 
 

@@ -24,6 +24,28 @@ read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 set out $::env(POWER_OUT)
 report_activity_annotation > $out/annotation.rpt
 
+# COUNTED CLOCKS
+# The timer reads a clock's network at the clock's rate and ignores the
+# annotation there. A clock whose port toggled at another rate in the run is
+# removed, so that its network takes the counted toggles like any other net.
+# The slews stay those of the propagated clock.
+foreach port $::env(POWER_COUNTED_CLOCKS) {
+  set removed 0
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $port} {
+        puts "power: clock [get_name $clock] on $port removed, read from the annotation"
+        delete_clock $clock
+        incr removed
+        break
+      }
+    }
+  }
+  if {!$removed} {
+    error "power: no clock on port $port"
+  }
+}
+
 # POWER
 report_power -digits 6 > $out/groups.rpt
 fdc_power_write $out/instances.tsv
