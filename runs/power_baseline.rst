@@ -1087,6 +1087,75 @@ clock pins equal the corrected figure to 1 uW (9.540 against 9.540 mW at
 the top, 5.234 against 5.234 mW on the partition's idle run), where its
 totals differ for other reasons (18.273 against 18.405 mW at the top).
 
+Gated clocks
+~~~~~~~~~~~~
+
+The timer takes the activity of a clock's whole network from the clock's
+period, 2 toggles per 7.843 ns, whatever the activity file gives the clock
+port, the tree buffers and the clock pins on it. Only the nets behind a
+clock gate take their counted toggles. That was harmless while every clock
+ran through every run. In release 1.2 each partition in place runs behind a
+clock gate of the top, and in the top's idle run every partition gate is
+shut once the configuration is written. On the gated layouts, in that run,
+``u_slice0`` counted no toggle at ``clk``, yet the timer read the ungated
+flop ``u_cfg.busy$_DFFE_PN0P_`` at 255.004 M toggles/s (5.476 uW), the tree
+buffer ``clkbuf_4_0_0_clk`` at 3.138 uW and the gate
+``u_cfg.g_group[0].u_gate.u_cell`` at 1.924 uW, and the whole partition at
+2.775 mW, the figure of its own idle bench with the clock running. The
+router's timer reads the period in the same way. ``set_power_activity`` is
+refused on a clock port and ignored on the pins of a clock network.
+
+Each timer session now compares the counted toggles at every clock port
+with the clock's period. A clock more than 0.1% away is deleted after the
+activity file is read, so that its network takes the counted toggles and
+duty like any other net. The slews of the propagated clock are kept (the
+pins above read the same slews to 1 fs). Free-running clocks end within 33
+toggles of the period's count (0.013% over the top's workload run) and keep
+their period. The generated tables list the clocks read from the count. The
+clock pin of an SRAM port whose clock never toggled in the window counts no
+state and is taken as zero, while a port without counts whose clock did
+toggle still stops the breakdown. Nets behind the top's own gates already
+took their counted toggles. In the top's workload and idle runs each of the
+3,163 flop clock pins behind a top gate is read at its counted rate.
+
+``make power-breakdown`` at ``6841970`` on the gated layouts of both levels
+counted the same activity, byte for byte, as the first gated run, which had
+stopped on the SRAM states. The rows of the release targets that hold
+partitions in place fall as follows. The first column reads the first
+gated run's timer reports again with the SRAM fix only (``--tables-only``
+at ``7ceeecb``). In mW, corrected, with the timer's reading in
+parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Clock period
+     - Counted toggles
+   * - block in place, whole workload run
+     - 49.044 (33.554)
+     - 27.715 (23.206)
+   * - block idle, in place
+     - 12.339 (16.795)
+     - 4.321 (5.722)
+   * - block in place, acquisition window
+     - 87.386 (80.628)
+     - 84.717 (78.684)
+
+The partition clocks passed 41.3% of the core clock's edges over the
+workload run, 94.9% over the acquisition window and none in the idle run.
+The rows on the partition's own bench do not change.
+
+``make power-breakdown power-breakdown-case`` at ``6841970``, with the
+inputs of the main line's baseline, read every clock from its period and
+gave the baseline's figures unchanged: corrected 25.527, 18.405, 73.323,
+55.137, 120.511 and 120.420 mW for the partition's own bench, the top's
+cells, the block in place, the block idle, the block as sign-off counts it
+and the acquisition window, and 26.104, 26.621, 95.041, 86.038, 131.039 and
+130.597 mW as the timer reads them. Every table of ``power-6ca61d2`` came
+out the same, line for line, beside the tables added since. Only the heading
+and the digests of the newly extracted SPEF files differ.
+
 Hand calculations
 -----------------
 
@@ -1205,6 +1274,11 @@ Each other stop was seen once on a bad input, by hand:
      - ``FAILED: fdc_slice workload: the timer ended with status 1 (see .../power.log)``
    * - activity run of a test with no vectors
      - ``fdc_slice: no activity: the bench run did not pass, status 0``, and no SAIF left
+   * - SRAM port states zeroed where its clock toggled (port A of ``u_buf_bf.u_macro``, workload run of
+       ``u_slice0``, through the corrected reading's own function)
+     - ``u_buf_bf.u_macro: no counted states of port A``
+   * - clock read from the count on a port without a clock (``clk_core`` in a partition session)
+     - ``power: no clock on port clk_core``, the timer ending with status 1
 
 A time-out of the simulator or of the timer was not tried.
 
@@ -1227,3 +1301,10 @@ Not run or not checked
   of the top's clock tree (0.012 mW for ``u_slice0``), which the kind table
   counts with the top's cells.
 - The router's timer was run on the level workloads and idle runs only.
+- The router's timer was seen to read a stopped clock at its period, and
+  to read it from the count once the clock is deleted, on the top's idle
+  run of ``u_slice0`` by hand. It is still run on the level workloads and
+  idle runs only, where every clock runs.
+- The hand calculations were not repeated on the gated layouts. No
+  sign-off run of release 1.2 exists, so the gated run sets the baseline's
+  sign-off figures beside its own.
