@@ -25,7 +25,8 @@ SLICE_PICTURE = LEF_FILES="$(SLICE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no
 SLICE_SETTINGS = $(SLICE_FLOW)/config.mk $(SLICE_COMMON)/platform.mk $(SLICE_ROOT)/tools/layout.mk \
   $(SLICE_COMMON)/tracks.tcl $(SLICE_COMMON)/fastroute.tcl
 SLICE_FLOORPLAN_INPUTS = $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pins.tcl \
-  $(SLICE_FLOW)/rows.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_COMMON)/scan_swap.tcl
+  $(SLICE_FLOW)/rows.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_COMMON)/scan_swap.tcl $(SLICE_COMMON)/reference_pins.tcl \
+  $(SLICE_ROOT)/views/fdc_slice_1.0/fdc_slice.lef
 SLICE_PLACE_INPUTS = $(SLICE_COMMON)/scan_stitch.tcl $(SLICE_FLOW)/pin_diodes.tcl
 SLICE_CTS_INPUTS = $(SLICE_FLOW)/post_cts.tcl
 SLICE_GRT_INPUTS =

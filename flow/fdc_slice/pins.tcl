@@ -69,6 +69,14 @@ set_io_pin_constraint -pin_names $south_pins -region bottom:$low-$high
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
 
+# RELEASE 1.0 PIN SHAPES
+# The top's floorplan holds the partition's pins where release 1.0 put them,
+# so every signal pin goes back on its shape in that release's abstract.
+# The regions above only decide the first placement.
+source $::env(PROJECT_ROOT)/flow/common/reference_pins.tcl
+set placed [fdc_place_reference_pins $::env(PROJECT_ROOT)/views/fdc_slice_1.0/fdc_slice.lef]
+puts "pins: $placed signal ports placed as in release 1.0"
+
 # Keep the pins where the floorplan put them, since the top reads them
 # from the abstract before placement.
 foreach bterm [$block getBTerms] {

@@ -65,39 +65,6 @@ set_io_pin_constraint -pin_names [fdc_ports enc_a enc_b trig_line trig_strobe*] 
 # Chip integration keeps the release 1.0 floorplan, so every signal pin is
 # placed on its shape in that release's abstract. The regions above remain
 # for the pins that the abstract does not hold.
-set reference $::env(PROJECT_ROOT)/views/fdc_top_1.0/fdc_top.lef
-set lef [open $reference]
-set pin ""
-set layer ""
-set placed 0
-foreach line [split [read $lef] \n] {
-  if {[regexp {^  PIN (\S+)} $line -> pin]} {
-    set layer ""
-  } elseif {[regexp {^  END (\S+)} $line]} {
-    set pin ""
-  } elseif {$pin ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
-  } elseif {$pin ne "" && $layer ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
-    set bterm [[ord::get_db_block] findBTerm $pin]
-    if {$bterm eq "NULL"} {
-      error "pins: $pin of the release 1.0 abstract is no port of the netlist"
-    }
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    place_pin -pin_name $pin -layer $layer \
-      -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-    incr placed
-  }
-}
-close $lef
-set ports 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND}} {
-    incr ports
-  }
-}
-if {$placed != $ports} {
-  error "pins: $placed of $ports signal ports placed from $reference"
-}
+source $::env(PROJECT_ROOT)/flow/common/reference_pins.tcl
+set placed [fdc_place_reference_pins $::env(PROJECT_ROOT)/views/fdc_top_1.0/fdc_top.lef]
 puts "pins: $placed signal ports placed as in release 1.0"
