@@ -6,14 +6,17 @@ proc fdc_place_reference_pins {reference} {
   set lef [open $reference]
   set pin ""
   set layer ""
+  set use SIGNAL
   set placed 0
   foreach line [split [read $lef] \n] {
     if {[regexp {^  PIN (\S+)} $line -> pin]} {
       set layer ""
+      set use SIGNAL
+    } elseif {$pin ne "" && [regexp {^\s+USE (\S+) ;} $line -> use]} {
     } elseif {[regexp {^  END (\S+)} $line]} {
       set pin ""
     } elseif {$pin ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
-    } elseif {$pin ne "" && $layer ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+    } elseif {$pin ne "" && $use ni {POWER GROUND} && $layer ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
       set bterm [$block findBTerm $pin]
       if {$bterm eq "NULL"} {
         error "pins: $pin of $reference is no port of the netlist"
