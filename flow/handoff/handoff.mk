@@ -13,7 +13,7 @@ HANDOFF_TIMER = openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
   handoff-slack-slice handoff-slack-top handoff-netlist-slice handoff-netlist-top \
   handoff-lef-case handoff-arcs-case handoff-arcs-async-case handoff-slack-case handoff-netlist-case \
   handoff-sdc-slice handoff-sdc-top handoff-sdc-case \
-  handoff-abstract-top handoff-abstract-case
+  handoff-abstract-top handoff-abstract-slice handoff-abstract-case
 
 handoff: handoff-slice handoff-top
 
@@ -169,7 +169,7 @@ $(eval $(call handoff_level,fdc_top,top))
 # Run them all with make -k handoff-check.
 handoff-check: handoff-lef-slice handoff-lef-top handoff-arcs-slice handoff-arcs-top \
   handoff-slack-slice handoff-slack-top handoff-netlist-slice handoff-netlist-top handoff-sdc-slice handoff-sdc-top \
-  handoff-abstract-top
+  handoff-abstract-top handoff-abstract-slice
 
 # A model may read up to 10 ps more slack than the level at a port, and up to
 # 25 ps less: the pessimistic side costs the chip margin but hides no miss,
@@ -262,6 +262,12 @@ handoff_abstract_compare = python3 scripts/compare_abstract.py --reference $(HAN
 handoff-abstract-top: | $(HANDOFF_CHECKS)
 	$(call handoff_abstract_compare,$(HANDOFF)/fdc_top/fdc_top.lef) \
 	  2>&1 | tee $(HANDOFF_CHECKS)/fdc_top_abstract.log; exit $${PIPESTATUS[0]}
+
+# The partition keeps release 1.0's outline, pins and obstructions too, so
+# that the top's floorplan stands.
+handoff-abstract-slice: | $(HANDOFF_CHECKS)
+	python3 scripts/compare_abstract.py --reference views/fdc_slice_1.0/fdc_slice.lef \
+	  --new $(HANDOFF)/fdc_slice/fdc_slice.lef 2>&1 | tee $(HANDOFF_CHECKS)/fdc_slice_abstract.log; exit $${PIPESTATUS[0]}
 
 # CHECKS ON BROKEN COPIES
 # Each check must end with exit 1 on a copy of the partition's hand-off
