@@ -11,6 +11,13 @@ set core [at_mean_arrival clk]
 # and the register at the pins.
 set budget 4.5
 
+# CLOCK
+# The top may stop clk while the partition is idle, through a clock gate
+# ahead of the pin. It must pass every edge while rst_n is low, pix_valid or
+# cfg_req is high, and for 11 more edges after the last such cycle (interface
+# note, section Partition fdc_slice, Clock). The gate's enable is timed at
+# the top against the gate's own clock.
+
 # PIXELS
 set_input_delay {*}$core -max $budget [get_ports {pix_valid pix_sol pix_data[*] pix_tag[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {pix_valid pix_sol pix_data[*] pix_tag[*]}]
