@@ -93,10 +93,10 @@ Release 1.2 cuts the clock power, which is most of the block's power. The
 record "Power baseline" (run power-6ca61d2, corrected reading) gives the
 clock network 56.6 of 73.3 mW with the partitions in place on the top's
 workload run and 55.1 of 55.1 mW idle. The trees alone draw about 26 mW,
-so gates at the leaves alone cannot meet the idle figure. We put a gate
+so gates at the leaves alone cannot meet the idle figure. A gate sits
 ahead of each partition's clock pin, so that a whole partition tree stops,
-and gate each enabled register group of both levels at the root of its own
-branch, so that the leaf buffers below each gate stop with its flops.
+and each enabled register group of both levels is gated at the root of
+its own branch, so that the leaf buffers below each gate stop with its flops.
 
 Every gate is an ``fdc_clock_gate`` (the kit's integrated clock gate,
 ``sg13g2_slgcp_1``) with its test enable on ``scan_en``, so that shift

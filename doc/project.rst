@@ -4,7 +4,7 @@ Isernia-FDC build and status
 The main line holds both levels as ordinary sources. ``rtl/``, ``tb/``,
 ``model/`` and ``tests/`` carry the release 1.1 function, the minimum run
 length filter, with one module per file. The partition is built as in
-release 1.0, and we expect its final DEF to be release 1.0's
+release 1.0, and its final DEF is expected to be release 1.0's
 (``ec612239f529``). The top is synthesized from its RTL and laid out by the
 top flow with release 1.0's floorplan, so its outline, pins, supply pins and
 obstructions are those of release 1.0. The abstract check holds them to

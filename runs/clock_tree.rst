@@ -2,8 +2,8 @@ Clock tree report
 =================
 
 Release 1.2 adds clock gates (``fdc_clock_gate``, the kit's
-``sg13g2_slgcp_1``) at both levels. We measure the clock trees of the final
-layouts with ``make clock-report`` before and after the gates go in. This
+``sg13g2_slgcp_1``) at both levels. The clock trees of the final layouts are
+measured with ``make clock-report`` before and after the gates go in. This
 note holds the figures before, on the final layouts of sign-off run
 signoff-eec7c3d, where the partition already has 16 gates and the top none.
 
@@ -259,7 +259,7 @@ Comparison with sign-off
 
 Sign-off's clock figures count register clock pins only, without SRAMs,
 gates and partitions, and take each arrival midway between early and late.
-Read the same way, our arrivals equal sign-off's ``sink`` rows at every one
+Read the same way, the report's arrivals equal sign-off's ``sink`` rows at every one
 of the 3394 (partition) and 3733 (top) pins in every mode and corner, to the
 1 ps rounding of its file.
 
@@ -295,9 +295,9 @@ of the 3394 (partition) and 3733 (top) pins in every mode and corner, to the
      - 56.49
      - 56.49
 
-The differences from our own table are those of definition. Our latency and
+The differences from the report's own table are those of definition. Its latency and
 skew use the late arrival and include the SRAMs (0.137 ns of skew at slow in
-the partition, where the midway register spread is 0.108), and our worst
+the partition, where the midway register spread is 0.108), and its worst
 slew is over all clock network pins, so it includes the tree buffer inputs
 (141 ps at slow, 95 ps at typ in the partition). The 192 enable slacks of the
 partition's gates (16 gates, setup and hold, six sessions) are within

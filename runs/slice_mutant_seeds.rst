@@ -3,9 +3,9 @@ Partition testbench against five mutant draws
 
 The sign-off command's mutant check draws 30 mutants over all modules of
 ``fdc_slice`` and 20 more in control logic. The bars are 85% of all (26 of
-30) and 70% of control (14 of 20). We ran the check at the default draw and
-at seeds 3, 5, 7 and 11 on the partition bench as committed, answered the
-survivors, and ran all five draws again. The RTL did not change, so every
+30) and 70% of control (14 of 20). The check was run at the default draw and
+at seeds 3, 5, 7 and 11 on the partition bench as committed, the
+survivors were answered, and all five draws were run again. The RTL did not change, so every
 draw picked the same mutants both times.
 
 Each run wrote its own folder under ``build/tb_slice/``:

@@ -2,8 +2,8 @@ Top testbench time
 ==================
 
 The sign-off bench of ``fdc_top`` had twelve runs, which took 33 to 36 s of
-their 40 s budget under load. Other cases must fit into the same runs, so we
-looked for the time that checks nothing and removed it. Every check is
+their 40 s budget under load. Other cases must fit into the same runs, so the
+time that checks nothing was found and removed. Every check is
 still made, against the same expected records, and coverage is unchanged.
 
 Where the time went

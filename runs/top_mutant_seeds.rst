@@ -9,7 +9,7 @@ because no test reached label line 32, no check read ``ahb_hrdata`` right
 after a write, and the queue-side filter was judged only where the run
 queues overflow at ``MIN_RUN`` 2 and 3.
 
-We added one bench run and extended two, then ran the check at the default
+One bench run was added and two extended, then the check was run at the default
 draw and at seeds 3, 5, 7 and 11. The RTL did not change. The runs used
 the working tree while the main line moved from ``47af153`` to
 ``0f1ef38``, whose commits change no RTL, bench or vector file of the top.
@@ -728,7 +728,7 @@ design,bench``. Only ``framing`` failed in each.
 Out-of-reach reasons reviewed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We read the reasons of the Survivors section against the note, looking for
+The reasons of the Survivors section were read against the note, looking for
 an input that the note allows and the reason does not cover, the new
 overflow and restart cases included. Each holds.
 
@@ -804,8 +804,8 @@ Bench time and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Only ``framing`` changed. It simulates 1.46 ms against 1.31 ms before
-(11% more). We ran the bench of ``2ff6df4`` (``build/base/build/bench_base2``)
-and of this round (``build/bench_final``) back to back, at a load average of
+(11% more). The bench of ``2ff6df4`` (``build/base/build/bench_base2``)
+and that of this round (``build/bench_final``) were run back to back, at a load average of
 3.6 to 4.6 on 15 cores. Runs that did not change moved by up to 50%
 between the two, so only the simulated time is a firm figure.
 
