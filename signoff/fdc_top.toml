@@ -111,7 +111,7 @@ reason = "camera FIFO read pointer in Gray code, one bit changes per pop"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cam_fifo.storage*"]
+from = ["u_cam_fifo.g_entry*"]
 reason = "FIFO words are written before the Gray write pointer that announces them"
 
 [[crossing]]
