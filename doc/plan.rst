@@ -166,6 +166,36 @@ free clocks. The duties above are estimates from the baseline activity.
 The release 1.2 breakdown measures each gate's share of clock edges on the
 workload, acquisition and idle runs.
 
+As built, the partition has 43 gates (27 new, the flat-field stages
+included) and keeps 260 of its 3,394 flops on the free clock. The top has
+70 gates (four ahead of the partitions, 66 on register groups) and keeps
+590 of its 3,753 flops on free clocks, the 20 flops of the partition gates'
+hold counters included. The activity runs of the power breakdown measured
+these shares of clock edges passed:
+
+=====================================  ==============  ============  ===========  =====
+Gate                                   Own bench       Top workload  Acquisition  Idle
+=====================================  ==============  ============  ===========  =====
+ahead of each partition                                41.4%         94.9%        0%
+gain prefetch slot s                   8.9 to 9.9%
+flat-field stages 1 to 4               70.5%
+read queue slots                       2.4%
+line-buffer write ports                11.2 to 12.8%
+read words at the macros               9.6 and 19.2%
+camera FIFO entries                                    3.1%          11.8%        0%
+camera hold register                                   25.1%         94.0%        0%
+slicer pixel bus                                       19.7%         73.7%        0%
+run-length encoders                                    6.3%          23.6%        0%
+run queue entries                                      under 0.1%    0.1%         0%
+sequencer and divider groups                           0 to 1.6%     0 to 2.1%    0%
+record FIFO and merger record stage                    0.7 to 1.0%   2.6 to 3.6%  0%
+register bank groups                                   0 to 3.2%     0 to 0.2%    0%
+=====================================  ==============  ============  ===========  =====
+
+The partition's own bench shows only its own gates, and the top's runs
+show the partition gates ahead of them. The figures come from the
+breakdown's gate tables (record "Power baseline", section on release 1.2).
+
 The clock tree builder treats each gate as a sink of the tree above it and
 builds a tree below it. Skew and insertion delay per clock and level are
 measured on the final layouts before and after, and every gate's enable is
