@@ -76,6 +76,7 @@ audit-case: lib
 -include flow/handoff/handoff.mk
 
 include tools/equiv.mk
+include flow/equiv/gating.mk
 
 # FLOW GATE
 GATE_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
