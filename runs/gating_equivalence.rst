@@ -1,0 +1,150 @@
+Gated RTL against the release 1.1 RTL
+=====================================
+
+Release 1.2 replaces the load enables of many register groups by clock gates
+(``fdc_clock_gate``) and adds gates to groups that loaded in every cycle
+before. This record compares the gated RTL with the main line RTL of release
+1.1 (``539448b``, whose ``rtl/`` equals ``0d3e29f``) at both levels, with each
+gate read as a load enable.
+
+Method
+------
+
+Both sides are elaborated and flattened by Yosys (``read_slang``). The SRAM
+macros are cut at their pins, which become ports on both sides. At the top,
+``fdc_slice`` is read from its port list only and is cut the same way.
+
+``scripts/gates_as_enables.py`` then reads every ``sg13g2_slgcp_1`` as an
+enable:
+
+- every flop and memory write port clocked by the gate's ``GCLK`` is moved to
+  the gate's ``CLK`` and loads only when ``GATE | SCE`` is high, and a gate
+  below another gate takes both enables;
+- a synchronous reset below a gate acts only when the gate is open, as in
+  the gated circuit;
+- a gate whose ``GCLK`` reaches a box pin passes the clock unchanged
+  (``GCLK = CLK``). This holds only for the four gates ahead of the
+  partitions' ``clk`` pins;
+- ``scan_en`` and ``scan_mode`` are tied to 0, so ``SCE`` is 0.
+
+The release 1.0 gates of the partition are present on both sides and are
+read the same way.
+
+The two sides form one miter of all outputs, with every register at 0 at the
+start and the resets as free inputs. ABC's ``dprove`` pairs registers by
+signal correspondence and proves the miter by induction, so a register that
+now holds where it loaded in every cycle before needs no partner as long as
+the outputs agree. A time-out or any answer other than "equivalent" fails.
+
+.. code-block:: text
+
+   make equiv-gating                        # rtl/ against 539448b, both levels
+   make equiv-gating GATING_RTL=DIR         # another gated copy
+   make equiv-gating-scratch                # 539448b with tests/gating/scratch_gates.patch
+   make equiv-gating-case                   # scratch copy with tests/gating/wrong_enable.patch, must end in exit 1
+
+Other routes
+------------
+
+The equivalence checker was tried first on the scratch copy of the
+partition, with its option that reads a library clock gate as an enable.
+It accepts only a cell netlist as the second design, so RTL against RTL was
+refused. The synthesized gated partition against the 1.1 RTL gave no answer
+within 600 s, both with the read data gate and with only the one-to-one slot
+gates (with the synthesis stages as hints). The tool notes under ``tools/``
+keep the lines it reported.
+
+Yosys' ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` pair registers by
+name and proved the one-to-one slot gates of the partition in 217 s. They
+left 60 points of the read data register unproved, because ``equiv_struct``
+pairs that register across both sides, and 647 points in the run queues,
+where the gated and the 1.1 write logic differ in structure. The miter with
+``dprove`` was taken instead, so registers are not paired by name.
+
+Results
+-------
+
+The scratch copy is the main line RTL with the eight gain prefetch slots and
+the gain read data gated in the partition, and the 32 run queue entries and
+a gate ahead of ``u_slice0`` at the top. The real gated RTL was read from the
+release 1.2 branches before they landed: the partition files from
+``b65504a``, the rest from ``fb0f120``. Times are for the proof alone, on one
+thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gated RTL
+     - Gates
+     - Register bits given enables
+     - Result
+     - Time
+   * - ``fdc_slice``
+     - main line (no new gates)
+     - 16
+     - 3,205
+     - equal
+     - 6 s
+   * - ``fdc_top``
+     - main line (no new gates)
+     - 0
+     - 0
+     - equal
+     - 2 s
+   * - ``fdc_slice``
+     - scratch copy
+     - 25
+     - 3,745
+     - equal
+     - 80 s
+   * - ``fdc_top``
+     - scratch copy
+     - 33
+     - 736
+     - equal
+     - 6 s
+   * - ``fdc_top``
+     - scratch copy, wrong run queue enable
+     - 33
+     - 736
+     - not equal, output differs in frame 7
+     - 0 s
+   * - ``fdc_slice``
+     - ``b65504a``
+     - 43
+     - 4,884
+     - no answer within 1,200 s, fails
+     - 1,200 s
+   * - ``fdc_top``
+     - ``fb0f120``
+     - 70, 4 of them passed
+     - 3,163
+     - equal
+     - 81 s
+
+The partition's 43 gates include the flat-field stages 1 to 4, which now
+hold behind the valid bit before each. ``dprove`` ran its bounded check to
+6 frames and then spent the rest of the budget in signal correspondence.
+
+A wrong enable was also tried in the partition (the gain read data gate
+opened by ``tag0_valid``, one cycle early). It gave no answer within 600 s,
+and a bounded check reached 10 frames in 380 s without a difference, because
+the miter holds the classifier's products on both sides. The case target
+therefore runs at the top, where the miter is half the size.
+
+Not covered
+-----------
+
+- The enables of the four gates ahead of the partition clock pins. They are
+  read as passing the clock, so this proof says nothing about when a
+  partition clock stops. The partition clock bench and its assertions cover
+  them.
+- The gated partition of ``b65504a``, which remains unproved.
+- Shift and capture with ``scan_en`` or ``scan_mode`` high.
+- The gate cell itself (its latch and glitch freedom), which is taken as an
+  ideal enable, and the gates' timing.
+- The three top clocks are stepped as one clock, so crossings are compared
+  only with all clocks ticking together.
+- An ``x`` of the RTL is read as 0 on both sides.
+- The SRAM contents. Macro outputs are free inputs, equal on both sides.

@@ -146,6 +146,12 @@ writes and checks the hand-off views in `build/handoff`. With
 runs the sign-off command's release bars on `fdc_slice` and `fdc_top`.
 Neither runs in CI.
 
+`make equiv-gating` compares the gated RTL in `rtl/` with the release 1.1
+RTL at both levels, with every clock gate read as a load enable, and
+`make equiv-gating-case` must find a wrong gate enable. The record "Gated
+RTL against the release 1.1 RTL" in `runs/` gives the method and what it
+leaves out. Neither runs in CI yet.
+
 The notes in `doc/` are the [plan](doc/plan.rst), the
 [interface note](doc/interface.rst), the [design review](doc/design_review.rst),
 the [integration notes](doc/integration.rst), the
