@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-set -euo pipefail
+set -Eeuo pipefail
 
 # Exit 1 is kept for "not equal" and 2 for no answer, so any other failure ends in 5.
 trap 'echo "gating_equiv: stopped before the proof" >&2; exit 5' ERR
