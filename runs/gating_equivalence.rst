@@ -126,6 +126,8 @@ thread.
 The partition's 43 gates include the flat-field stages 1 to 4, which now
 hold behind the valid bit before each. ``dprove`` ran its bounded check to
 6 frames and then spent the rest of the budget in signal correspondence.
+ABC's ``scorr -F 4`` followed by ``pdr`` on the same miter gave no answer
+within 900 s either.
 
 A wrong enable was also tried in the partition (the gain read data gate
 opened by ``tag0_valid``, one cycle early). It gave no answer within 600 s,
