@@ -13,14 +13,18 @@ GATING_RUN = scripts/gating_equiv.sh --golden $(GATING_GOLDEN) --budget $(GATING
 GATING_SLICE = $(GATING_RUN) --top fdc_slice --files "$(GATING_SLICE_FILES)"
 GATING_TOP = $(GATING_RUN) --top fdc_top --files "*.sv" --blackbox fdc_slice
 
-.PHONY: gating-golden equiv-gating equiv-gating-scratch equiv-gating-case
+.PHONY: gating-golden equiv-gating equiv-gating-slice equiv-gating-top equiv-gating-scratch equiv-gating-case
 
 gating-golden:
 	rm -rf $(GATING_GOLDEN) && mkdir -p $(GATING_GOLDEN)
 	git archive $(GATING_BASE) rtl | tar -x -C $(GATING_GOLDEN) --strip-components 1
 
-equiv-gating: gating-golden | lib
+equiv-gating: equiv-gating-slice equiv-gating-top
+
+equiv-gating-slice: gating-golden | lib
 	$(GATING_SLICE) --gated $(GATING_RTL) --work $(GATING_BUILD)/slice
+
+equiv-gating-top: gating-golden | lib
 	$(GATING_TOP) --gated $(GATING_RTL) --work $(GATING_BUILD)/top
 
 # The main line RTL with a few groups gated by hand, for the method alone
@@ -34,6 +38,6 @@ equiv-gating-scratch: $(GATING_SCRATCH) | lib
 
 # A run queue gate that misses the second write port must end in exit 1
 # (not equal), and not in 2 (no answer) or a refusal.
-equiv-gating-case: $(GATING_SCRATCH) | lib
-	$(GATING_TOP) --gated $(GATING_SCRATCH) --case tests/gating/wrong_enable.patch \
+equiv-gating-case: gating-golden | lib
+	$(GATING_TOP) --gated $(GATING_RTL) --case tests/gating/wrong_enable.patch \
 	  --work $(GATING_BUILD)/case_top; test $$? -eq 1
