@@ -39,7 +39,7 @@ the outputs agree. A time-out or any answer other than "equivalent" fails.
 .. code-block:: text
 
    make equiv-gating                        # rtl/ against 539448b, both levels
-   make equiv-gating GATING_RTL=DIR         # another gated copy
+   make equiv-gating EQUIV_GATES_RTL=DIR        # another gated copy
    make equiv-gating-scratch                # 539448b with tests/gating/scratch_gates.patch
    make equiv-gating-case                   # scratch copy with tests/gating/wrong_enable.patch, must end in exit 1
 

@@ -1,43 +1,43 @@
 # CLOCK GATES READ AS LOAD ENABLES
 # The gated RTL is proved against the release 1.1 RTL of the main line, with
 # every clock gate read as the load enable of the flops below it.
-GATING_BUILD := $(BUILD)/gating
-GATING_BASE ?= 539448b
-GATING_RTL ?= $(RTL_DIR)
-GATING_BUDGET ?= 1800
-GATING_GOLDEN := $(GATING_BUILD)/golden_rtl
-GATING_SCRATCH := $(GATING_BUILD)/scratch_rtl
-GATING_SLICE_FILES := fdc_slice.sv fdc_slice_*.sv fdc_sram_2p.sv fdc_sram_1p.sv fdc_clock_gate.sv fdc_sync.sv \
+EQUIV_GATES_BUILD := $(BUILD)/equiv_gates
+EQUIV_GATES_BASE ?= 539448b
+EQUIV_GATES_RTL ?= $(RTL_DIR)
+EQUIV_GATES_BUDGET ?= 1800
+EQUIV_GATES_GOLDEN := $(EQUIV_GATES_BUILD)/golden_rtl
+EQUIV_GATES_SCRATCH := $(EQUIV_GATES_BUILD)/scratch_rtl
+EQUIV_GATES_SLICE_FILES := fdc_slice.sv fdc_slice_*.sv fdc_sram_2p.sv fdc_sram_1p.sv fdc_clock_gate.sv fdc_sync.sv \
   fdc_reset_sync.sv
-GATING_RUN = scripts/gating_equiv.sh --golden $(GATING_GOLDEN) --budget $(GATING_BUDGET)
-GATING_SLICE = $(GATING_RUN) --top fdc_slice --files "$(GATING_SLICE_FILES)"
-GATING_TOP = $(GATING_RUN) --top fdc_top --files "*.sv" --blackbox fdc_slice
+EQUIV_GATES_RUN = scripts/gating_equiv.sh --golden $(EQUIV_GATES_GOLDEN) --budget $(EQUIV_GATES_BUDGET)
+EQUIV_GATES_SLICE = $(EQUIV_GATES_RUN) --top fdc_slice --files "$(EQUIV_GATES_SLICE_FILES)"
+EQUIV_GATES_TOP = $(EQUIV_GATES_RUN) --top fdc_top --files "*.sv" --blackbox fdc_slice
 
 .PHONY: gating-golden equiv-gating equiv-gating-slice equiv-gating-top equiv-gating-scratch equiv-gating-case
 
 gating-golden:
-	rm -rf $(GATING_GOLDEN) && mkdir -p $(GATING_GOLDEN)
-	git archive $(GATING_BASE) rtl | tar -x -C $(GATING_GOLDEN) --strip-components 1
+	rm -rf $(EQUIV_GATES_GOLDEN) && mkdir -p $(EQUIV_GATES_GOLDEN)
+	git archive $(EQUIV_GATES_BASE) rtl | tar -x -C $(EQUIV_GATES_GOLDEN) --strip-components 1
 
 equiv-gating: equiv-gating-slice equiv-gating-top
 
 equiv-gating-slice: gating-golden | lib
-	$(GATING_SLICE) --gated $(GATING_RTL) --work $(GATING_BUILD)/slice
+	$(EQUIV_GATES_SLICE) --gated $(EQUIV_GATES_RTL) --work $(EQUIV_GATES_BUILD)/slice
 
 equiv-gating-top: gating-golden | lib
-	$(GATING_TOP) --gated $(GATING_RTL) --work $(GATING_BUILD)/top
+	$(EQUIV_GATES_TOP) --gated $(EQUIV_GATES_RTL) --work $(EQUIV_GATES_BUILD)/top
 
 # The main line RTL with a few groups gated by hand, for the method alone
-$(GATING_SCRATCH): tests/gating/scratch_gates.patch gating-golden
-	rm -rf $@ && cp -r $(GATING_GOLDEN) $@
+$(EQUIV_GATES_SCRATCH): tests/gating/scratch_gates.patch gating-golden
+	rm -rf $@ && cp -r $(EQUIV_GATES_GOLDEN) $@
 	patch -s -p1 -d $@ < tests/gating/scratch_gates.patch
 
-equiv-gating-scratch: $(GATING_SCRATCH) | lib
-	$(GATING_SLICE) --gated $(GATING_SCRATCH) --work $(GATING_BUILD)/scratch_slice
-	$(GATING_TOP) --gated $(GATING_SCRATCH) --work $(GATING_BUILD)/scratch_top
+equiv-gating-scratch: $(EQUIV_GATES_SCRATCH) | lib
+	$(EQUIV_GATES_SLICE) --gated $(EQUIV_GATES_SCRATCH) --work $(EQUIV_GATES_BUILD)/scratch_slice
+	$(EQUIV_GATES_TOP) --gated $(EQUIV_GATES_SCRATCH) --work $(EQUIV_GATES_BUILD)/scratch_top
 
 # A run queue gate that misses the second write port must end in exit 1
 # (not equal), and not in 2 (no answer) or a refusal.
 equiv-gating-case: gating-golden | lib
-	$(GATING_TOP) --gated $(GATING_RTL) --case tests/gating/wrong_enable.patch \
-	  --work $(GATING_BUILD)/case_top; test $$? -eq 1
+	$(EQUIV_GATES_TOP) --gated $(EQUIV_GATES_RTL) --case tests/gating/wrong_enable.patch \
+	  --work $(EQUIV_GATES_BUILD)/case_top; test $$? -eq 1
