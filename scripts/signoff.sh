@@ -36,6 +36,7 @@ step scan-sim make scan-sim-slice scan-sim-top
 step xcheck make xcheck-slice xcheck-top
 step filter-preload make filter-preload
 step gating make gating gating-case
+step equiv-gating make equiv-gating-top equiv-gating-case
 step flat-timing make flat-timing
 step ir-sum make ir-sum
 step power-breakdown make power-breakdown power-breakdown-case
