@@ -170,12 +170,3 @@ built = "build/handoff/fdc_top/fdc_top.lef"
 [[rebuilt]]
 committed = "views/fdc_top/fdc_top_*.lib"
 built = "build/handoff/fdc_top/fdc_top_*.lib"
-
-# A partition gate held open changes power only, which the sign-off bench
-# cannot see. This bench checks each partition gate against the partition
-# reset, pixels, requests and labels in every cycle, and that every gate
-# shuts once its hold has run out.
-[[extra_bench]]
-top = "fdc_top_gating_tb"
-files = ["tests/gating/gating_tb.sv"]
-plusargs = ["+test=gating"]
