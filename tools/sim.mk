@@ -88,3 +88,5 @@ gating-case:
 	  --expect-fail 'clock stopped with lbl_valid high'
 	$(GATING_RUN) --work $(BUILD)/gating/reset_shut --patch tests/gating/reset_shut.patch \
 	  --expect-fail 'reset 1'
+	$(GATING_RUN) --work $(BUILD)/gating/held_open --patch tests/gating/held_open.patch \
+	  --expect-fail 'partition 1 clock passed'
