@@ -38,10 +38,11 @@ the outputs agree. A time-out or any answer other than "equivalent" fails.
 
 .. code-block:: text
 
-   make equiv-gating                        # rtl/ against 539448b, both levels
-   make equiv-gating EQUIV_GATES_RTL=DIR        # another gated copy
+   make equiv-gating-slice                  # rtl/ against 539448b, partition
+   make equiv-gating-top                    # rtl/ against 539448b, top
+   make equiv-gating-top EQUIV_GATES_RTL=DIR    # another gated copy
    make equiv-gating-scratch                # 539448b with tests/gating/scratch_gates.patch
-   make equiv-gating-case                   # scratch copy with tests/gating/wrong_enable.patch, must end in exit 1
+   make equiv-gating-case                   # rtl/ with tests/gating/wrong_enable.patch, must end in exit 1
 
 Other routes
 ------------
@@ -123,6 +124,54 @@ thread.
      - equal
      - 81 s
 
+Landed RTL
+~~~~~~~~~~
+
+On the landed RTL (``rtl/`` of ``23ab8ed``, the same as in the release
+commit), run by hand with ``make equiv-gating-top equiv-gating-case`` and,
+for the partition, with ``scripts/gating_equiv.sh`` on a copy of ``rtl/``
+with the flat-field stage gates taken out (commit ``6838c1d`` reverted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gated RTL
+     - Gates
+     - Register bits given enables
+     - Result
+     - Time
+   * - ``fdc_top``
+     - ``rtl/`` of ``23ab8ed``
+     - 70, 4 of them passed
+     - 3,163
+     - equal
+     - 78 s
+   * - ``fdc_top``
+     - the same with the wrong run queue enable (``make equiv-gating-case``)
+     - 70
+     - 3,163
+     - not equal, output differs in frame 7, exit 1
+     - 0 s
+   * - ``fdc_slice``
+     - ``rtl/`` of ``23ab8ed`` without the flat-field stage gates
+     - 39
+     - 4,592
+     - equal
+     - 82 s
+   * - ``fdc_slice``
+     - ``rtl/`` of ``23ab8ed``
+     - 43
+     - 4,884
+     - not run again (no answer within 1,200 s on ``b65504a``, whose
+       partition RTL is the same)
+     -
+
+So every gate of the partition but the four of the flat-field stages is
+proved against release 1.1, and the top is proved whole. ``make signoff``
+and ``make ci`` run ``equiv-gating-top`` and ``equiv-gating-case``. The
+partition target stays out of both until it can be decided.
+
 The partition's 43 gates include the flat-field stages 1 to 4, which now
 hold behind the valid bit before each. ``dprove`` ran its bounded check to
 6 frames and then spent the rest of the budget in signal correspondence.
@@ -142,7 +191,13 @@ Not covered
   read as passing the clock, so this proof says nothing about when a
   partition clock stops. The partition clock bench and its assertions cover
   them.
-- The gated partition of ``b65504a``, which remains unproved.
+- The four flat-field stage gates of the partition (282 flops), which remain
+  unproved against release 1.1. Their valid and start bits stay on the free
+  clock, and only the data fields hold behind the valid bit. What stands in
+  is the partition's sign-off bench (twelve runs, 100% of lines and
+  branches), its mutant draws, the gate-level runs on the synthesized and
+  final netlists, and the flow's own proof of the final netlist against the
+  gated RTL. None of these is a proof against release 1.1.
 - Shift and capture with ``scan_en`` or ``scan_mode`` high.
 - The gate cell itself (its latch and glitch freedom), which is taken as an
   ideal enable, and the gates' timing.
