@@ -3,20 +3,22 @@ Isernia-FDC build and status
 
 The main line holds both levels as ordinary sources. ``rtl/``, ``tb/``,
 ``model/`` and ``tests/`` carry the release 1.1 function, the minimum run
-length filter, with one module per file. The partition is built as in
-release 1.0, and its final DEF is expected to be release 1.0's
-(``ec612239f529``). The top is synthesized from its RTL and laid out by the
-top flow with release 1.0's floorplan, so its outline, pins, supply pins and
-obstructions are those of release 1.0. The abstract check holds them to
-release 1.0's abstract, which is kept in ``views/fdc_top_1.0``. The
-committed views of the main line's top are in ``views/fdc_top``.
+length filter, with one module per file, and the clock gating of release
+1.2 (plan, section Clock gating). Both levels are synthesized from their RTL
+and laid out on release 1.0's floorplans. Every signal pin of either level
+is placed on its shape in release 1.0's abstract, which is kept in
+``views/fdc_slice_1.0`` and ``views/fdc_top_1.0``, and the abstract checks
+hold the outlines, pins, supply pins and obstructions to them. The
+committed views of the main line are in ``views/fdc_slice`` and
+``views/fdc_top``.
 
 Releases are named by commit, because tags do not travel with the branch.
-Release 1.0 is ``4962670`` and release 1.1 is ``658ad66``. Each is built by
-``make signoff`` and ``make release`` on a checkout of its commit. Release
-1.1 was made as a functional ECO of the release 1.0 top. The ECO's patch,
-stages, configuration, views and own checks stay at ``658ad66``, and the
-record "Release 1.1 ECO of the top" in the runs folder describes them.
+Release 1.0 is ``4962670``, release 1.1 is ``658ad66`` and release 1.2 is
+``8c3830a``. Each is built by ``make signoff`` and ``make release`` on a
+checkout of its commit. Release 1.1 was made as a functional ECO of the
+release 1.0 top. The ECO's patch, stages, configuration, views and own
+checks stay at ``658ad66``, and the record "Release 1.1 ECO of the top" in
+the runs folder describes them.
 
 Test command
 ------------
@@ -50,6 +52,9 @@ final-audit        cell audit of both routed netlists
 scan-sim           scan shift simulation of both levels, and its failing case
 xcheck             four-state reset check of both levels, and its failing case
 filter-preload     ``FILTER_COUNT`` saturation run, and its failing case
+gating             partition clock gate bench, and its failing cases
+equiv-gating       gated top against the release 1.1 RTL with gates read as load
+                   enables, and its failing case
 report-cases       failing cases of the strict antenna report and the routing table
 =================  ==================================================================
 
@@ -84,9 +89,14 @@ equiv             equivalence of both levels
 scan-sim          scan shift simulation of both levels
 xcheck            four-state reset check of both levels
 filter-preload    ``FILTER_COUNT`` saturation run
+gating            partition clock gate bench, and its failing cases
+equiv-gating      gated top against the release 1.1 RTL, and its failing case
 flat-timing       timing across the levels
 ir-sum            static drop of the partition and the top added
-power-breakdown   the power baseline from both final layouts, and its failing case
+power-breakdown   the power breakdown of both final layouts against the release 1.2
+                  targets, and its failing case
+clock-report      clock latency, skew, slew and gate enable checks of both final
+                  layouts, and its failing cases
 handoff           both levels' hand-off folders with their manifests
 handoff-check     every hand-off check, run with ``make -k``
 filter-paths      ``make top-paths`` on the hand-off folder
