@@ -96,7 +96,12 @@ gate_newest_def = $(firstword $(shell ls -t $(wildcard $(foreach stage,placed ct
   $(BUILD)/$(1)/$(stage).def) $(BUILD)/$(1)/final/$(1).def) 2>/dev/null))
 gate_stage_flags = $(if $(filter-out %/placed.def,$(1)),--tree-built) \
   $(if $(filter %/route.def %/routed.def %/final/fdc_slice.def %/final/fdc_top.def,$(1)),--routed)
-GATE = python3 scripts/flow_gate.py --router "$(PNR_EXE)" --threads $(GATE_THREADS) --pending signoff/pending
+# The gate extracts and times the layout in OpenROAD, as sign-off does. The
+# router's own timer took the early arrival of an output port's reference
+# register, and read the gated top's record outputs 0.38 ns worse than
+# sign-off once the core clock tree reached 4 ns of latency.
+GATE_TIMER ?= $(shell command -v openroad)
+GATE = python3 scripts/flow_gate.py --router "$(GATE_TIMER)" --threads $(GATE_THREADS) --pending signoff/pending
 
 .PHONY: gate gate-slice gate-top gate-slice-case
 
