@@ -292,12 +292,18 @@ release 1.2 sign-off run given in the release note.
        test outside the bench is never counted.
      - medium
      - Each gate's enable replaces its group's load enable, so a gate held
-       shut or open changes the function and the bench sees it. A
-       survivor left in gating logic is answered by a bench of the
-       project's own declared as an extra bench.
+       shut or open changes the function and the bench sees it. The
+       survivors left are gates ahead of the partitions held open, which
+       change power only. The partition clock gate bench checks that every
+       such gate shuts once its hold has run out. It cannot be declared as
+       an extra bench, because the mutant check simulates netlists with no
+       internal names, so it runs as a check of its own.
      - sign-off's ``mutants`` check at the default draw and seeds 3, 5, 7
-       and 11 at both levels (record "Mutant draws of release 1.2")
-     - passes
+       and 11 at both levels (record "Release 1.2 runs", section Mutant
+       draws); ``make gating-case`` on a gate held open
+     - open: the gate held open is answered outside the mutant check, and
+       the top's seed 3 stays under its bar for all modules, as on the
+       main line
 
 Cases that held without a change include the partition area and pinwheel, the
 die with the PLL keep-out clear of the north-east partition, the line buffer

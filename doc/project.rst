@@ -203,6 +203,14 @@ What is closed
   level's own within 10 ps optimistic and 25 ps pessimistic, the SPEF and
   the plain constraints against sign-off's slack, the netlist against the
   signed-off one, and the top's abstract against release 1.0's.
+- Clock gating of release 1.2 at both levels (plan, section Clock gating):
+  a gate ahead of each partition's clock pin, 66 gates on the top's
+  register groups and 27 more in the partition, with the power recorded
+  against the release's five targets (record "Power baseline", section
+  Release 1.2, and record "Release 1.2 runs"). The gated top is proved
+  equal to the release 1.1 RTL with each gate read as a load enable, and
+  so is the partition but for its four flat-field stage gates (record
+  "Gated RTL against the release 1.1 RTL").
 - The integration notes and the release notes.
 - Antenna at the partition pins. Each partition input but the clock has a
   diode beside its pin inside the partition, the abstract carries its
@@ -251,11 +259,20 @@ What is open
 - The sign-off command's mutant check passes at its default seed and at
   seeds 3, 5, 7 and 11 on the partition, and at the default seed and seeds
   5, 7 and 11 on the top. The top stays below its bar for all modules at
-  seed 3 (24 of 30 caught, bar 26). Its six survivors over all modules
-  (0, 2, 12, 15, 16 and 22) and the one in control logic (96) are out of
-  reach of the interface note. The records "Top testbench against five
-  mutant draws" and "Partition testbench against five mutant draws" in
-  the runs folder list every survivor with its reason.
+  seed 3 (25 of 30 caught with the gated RTL, bar 26; the main line caught
+  24). Its survivors over all modules are of the kind that the record "Top
+  testbench against five mutant draws" found out of reach of the interface
+  note. The record "Release 1.2 runs" (section Mutant draws) lists every
+  survivor of the gated RTL.
+- A partition gate held open changes power only. The mutant check leaves
+  such mutants as survivors (five over the top's four seeds), because it
+  simulates netlists with no internal names, where no bench can watch a
+  gated clock. The partition clock gate bench answers them outside the
+  check (``make gating-case``, a gate held open).
+- The four flat-field stage gates of the partition are not proved against
+  the release 1.1 RTL: the proof gave no answer within 1,200 s. The
+  partition's bench, mutant draws, gate-level runs and the flow's proof of
+  the final netlist against the gated RTL stand in.
 - Record line numbers and ``LINE_COUNT`` reach 256 in the top bench (bit
   8). Bits 9 to 15, ``FILTER_COUNT`` bits 20 and up and ``DROP_COUNT``
   bits 17 and up are not reached. Bit 9 alone would take 768 more
@@ -271,6 +288,11 @@ What is open
   note does not state. Its timing lies inside a passing window that covers
   both readings. The encoder placements of ``web`` were found by a search
   that is not part of the repository; the generator checks each of them.
+- The timer reads a clock root behind a gate at its clock's period, so
+  the power breakdown deletes a clock whose counted toggles differ from its
+  period and reads its network from the count (record "Power baseline",
+  section Caveats). Sign-off's ``power_mw`` of each level comes from its
+  own bench, where no top gate stops the partition.
 - The timer counts flop clock pins up to twice and weighs SRAM accesses
   wrongly, as sign-off's figure does. The power breakdown gives a corrected
   reading beside the timer's, and the record "Power baseline" (section

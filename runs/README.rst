@@ -474,6 +474,51 @@ commits that follow.
      - not routed
      - not checked
      - not built
+   * - trial-17 (``6ee6950``, built again at ``1d60e75``)
+     - both levels
+     - release 1.2's gated RTL, partition pins as the pin placer left them (record "Release 1.2 runs")
+     - +0.262 / +0.313 (sign-off slack check)
+     - 0
+     - +0.064 / +0.092
+     - not read
+     - 0 (router)
+     - partition 61%
+   * - trial-18 (``9d913a9``)
+     - both levels
+     - partition pins on release 1.0's shapes
+     - +0.272 / +0.159 (sign-off slack check)
+     - 0
+     - +0.075 / +0.098
+     - not read
+     - 0 (router)
+     - as signoff-8c3830a
+   * - trial-19 (``19dc2db`` less ``6838c1d``)
+     - ``fdc_slice``
+     - trial-18 without the flat-field stage gates
+     - +0.273 (sign-off slack check)
+     - 0
+     - +0.071
+     - not read
+     - 0 (router)
+     - 1,046,871 um2, 61%
+   * - signoff-8c3830a
+     - ``fdc_slice``
+     - ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout of release 1.2: SIGNOFF PASS, 30 passed (lock included), DEF ``c4d0aea3b33c``
+     - +0.272
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 1,726,596 um2, 61.3%
+   * - signoff-8c3830a
+     - ``fdc_top``
+     - the same run: SIGNOFF PASS, 31 passed (lock included), DEF ``abe3a3f6da37``
+     - +0.159 (flat +0.159)
+     - 0
+     - +0.098 (flat +0.080)
+     - not read
+     - 0
+     - 9,488,581 um2
 
 Records
 -------
@@ -516,3 +561,12 @@ Records
   partition testbenches against the sign-off command's mutant check.
 - ``top_bench_time.rst``: where the top testbench's time went, and the
   runs made cheaper without dropping a check.
+- ``top_clock_gating.rst``: the top's clock gates of release 1.2, their
+  function checks and synthesis.
+- ``clock_tree.rst``: both levels' clock trees before and after release
+  1.2's gates, by ``make clock-report``.
+- ``gating_equivalence.rst``: the gated RTL against the release 1.1 RTL,
+  with every gate read as a load enable.
+- ``release_1.2.rst``: release 1.2, ``make signoff`` and ``make release``
+  from a clean checkout of ``8c3830a``, the power against its targets, the
+  mutant draws and the trial layouts (trials 17 to 19).

@@ -330,3 +330,66 @@ What is not checked
 - Clock slew is judged against the SDC only. The Liberty limits are left to
   sign-off.
 - The "after" figures wait for the gated layouts of release 1.2.
+
+After clock gating
+------------------
+
+``make clock-report`` ran as a step of sign-off run signoff-8c3830a, on the
+release 1.2 layouts (partition DEF ``c4d0aea3b33c``, top DEF
+``abe3a3f6da37``). Its tables are committed as written, in
+``runs/clock_tables_8c3830a_fdc_slice.txt`` and
+``runs/clock_tables_8c3830a_fdc_top.txt``. Their heading says
+``8c3830a-dirty`` because the same run had renewed ``runs/signoff.csv``
+with ``--record`` before this step. Every figure of the report passed, and
+its failing cases failed as they must. Late arrivals in ns at func slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock
+     - Gates, before / after
+     - Register latency min / mean / max, before
+     - Register latency min / mean / max, after
+     - Register skew, before / after
+     - Worst gate enable setup / hold, after
+     - Worst slew (ps), before / after
+   * - ``fdc_slice`` clk
+     - 16 / 43
+     - 1.264 / 1.347 / 1.402 (SRAMs included)
+     - 1.490 / 1.609 / 1.657 (SRAMs included)
+     - 0.114 / 0.148
+     - +0.637 / +0.907
+     - 141 / 184
+   * - ``fdc_top`` clk_core
+     - 0 / 61
+     - 2.578 / 2.753 / 3.060
+     - 3.964 / 4.257 / 4.612
+     - 0.482 / 0.648
+     - +1.153 / +0.897
+     - 190 / 232
+   * - ``fdc_top`` clk_cam
+     - 0 / 9
+     - 0.887 / 0.943 / 0.979
+     - 1.423 / 1.462 / 1.488
+     - 0.092 / 0.065
+     - +6.021 / +1.462
+     - 152 / 171
+   * - ``fdc_top`` clk_ahb
+     - 0 / 0
+     - 0.452 / 0.459 / 0.466
+     - 0.493 / 0.498 / 0.502
+     - 0.014 / 0.009
+     - none
+     - 171 / 174
+
+The gates add a level to each gated branch, so the insertion delay grew by
+about 0.26 ns in the partition and 1.5 ns at the top's core registers, where
+the gates of the run queues and sequencer sit far from the root. The
+partition clock pins see the clock at 2.290 to 2.743 ns at slow, through
+the gates beside them (1.254 to 1.546 ns before), and the partition's
+own tree adds about 1.6 ns.
+Register skew grew from 0.482 to 0.648 ns on ``clk_core``, which sign-off's
+port skew and timing checks still pass. The worst enable check of a gate
+is +0.637 ns of setup (partition) and +0.897 ns of hold (top), each timed
+against the gate's own clock arrival. The constraints set no clock slew
+limit, so the slew is tabled but not judged.

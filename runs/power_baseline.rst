@@ -204,18 +204,97 @@ found::
 
    power_activity: fdc_top: no activity: the window opens at 745000.000 ns, and trig_line first rose at 747098.228 ns
 
-Not checked:
+Not checked in that run:
 
 - In a partition in place, the flops on its ungated clock read the rate of
   the clock in the partition's own constraints (2 / 7.843 ns), not the
-  toggles counted at its clock pin, while flops behind a gate inside the
-  partition read the gated rate. A top gate ahead of a partition's clock
-  pin may therefore leave the in-place figures of rows a, b and e
-  unchanged. No timer session was run with a gated partition clock.
+  toggles counted at its clock pin. This was found true and mended before
+  the release 1.2 run (section Caveats, Gated clocks).
 - The top's gate table was not run through the timer on a gated netlist,
-  only on the hand-edited copy with made-up power.
+  only on the hand-edited copy with made-up power. The release 1.2 run
+  below ran it on the gated layouts.
 - A top gate whose name starts with a unit's prefix (``u_run_merge.``, for
   example) is placed on that unit by name, even when it feeds a partition.
+
+Release 1.2
+-----------
+
+The power-breakdown step of sign-off run signoff-8c3830a (``make
+power-breakdown power-breakdown-case`` on a clean checkout of release 1.2,
+``8c3830a``, on its final layouts, partition DEF ``c4d0aea3b33c`` and top
+DEF ``abe3a3f6da37``) took 660 s beside the release run and CI. Its tables
+are ``runs/power_tables_8c3830a.rst``, committed as the script wrote them.
+The benches, windows and settings are those of the baseline runs.
+
+.. list-table:: Release 1.2 targets (corrected reading, mW at typ_1p20V_25C)
+   :header-rows: 1
+
+   * - Row
+     - Figure
+     - Baseline
+     - Release 1.2
+     - Timer
+     - Sign-off
+     - Target
+   * - a
+     - block, partitions in place, whole workload run
+     - 73.323
+     - 28.195
+     - 23.685
+     -
+     - 47.7
+   * - b
+     - block idle, partitions in place
+     - 55.137
+     - 4.883
+     - 6.282
+     -
+     - 16.5
+   * - c
+     - block as sign-off counts it
+     - 120.511
+     - 83.263
+     - 77.955
+     - 78.406
+     - 102.4
+   * - d
+     - partition, own workload bench
+     - 25.527
+     - 19.234
+     - 17.563
+     - 17.671
+     - 23.5
+   * - e
+     - block, partitions in place, acquisition window
+     - 120.420
+     - 85.100
+     - 79.067
+     -
+     - 96.336
+
+Every row passes. Where the power went:
+
+- The partition's own bench falls from 25.527 to 19.234 mW, 5.8 mW of it
+  in the clock network (10.448 to 4.635 mW) and 0.4 mW in its logic. The flop clock pins fall
+  from 5.856 to 2.078 mW and the tree buffers from 4.541 to 2.428 mW. 260
+  flops stay on the free clock, and their clock pins draw 0.714 mW.
+- The top's own cells fall from 18.405 to 6.325 mW on the workload run:
+  flop clock pins 9.540 to 1.604 mW, tree 7.885 to 3.576 mW. The 590 flops
+  on free clocks draw 1.389 mW at their clock pins, the 3,163 behind gates
+  0.216 mW.
+- In place, each partition falls from 13.73 to 5.47 mW on the workload run
+  and to its leakage, 0.007 mW, idle. Its gate at the top passes 41.4% of
+  the core clock's edges on the workload run, 94.9% in the acquisition
+  window and none idle.
+- In the acquisition window the partitions run almost all the time, so the
+  saving there (120.420 to 85.100 mW) comes from the gates inside them and
+  the top's own gates.
+- The SRAM figures do not change, since gating changes no access.
+
+The idle figure holds only the top's free-clock flops, its tree above the
+gates and the gate cells (4.855 mW), with the partitions stopped. Sign-off's
+own ``power_mw`` reads each level on its own bench, where no top gate stops
+the partition, and carries the timer's errors.
 
 Run
 ---
