@@ -519,6 +519,15 @@ commits that follow.
      - not read
      - 0
      - 9,488,581 um2
+   * - release-8c3830a
+     - both levels
+     - ``make release`` in the clone of signoff-8c3830a: SIGNOFF PASS ``fdc_slice`` (31 passed) and ``fdc_top`` (32 passed), record included
+     - as signoff-8c3830a
+     - 0
+     - as signoff-8c3830a
+     - not read
+     - 0
+     - as signoff-8c3830a
 
 Records
 -------

@@ -73,7 +73,19 @@ Release run
 -----------
 
 Run release-8c3830a is ``make release`` in the same clone, started while
-the last own checks of the sign-off run went on. RELEASE_RESULT
+the last own checks of the sign-off run went on, with four jobs a level.
+It took 60 min and ended with both verdicts passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS fdc_slice: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fdc_top: 32 passed; not applicable: frozen, faults
+
+The record check passed at both levels against the ``runs/signoff.csv``
+that the sign-off run had just renewed. No extra bench is declared, so the
+release run's mutant result is the sign-off bench's alone, the same as in
+the sign-off run: partition 30 of 30 and 19 of 20, top 27 of 30 and 19 of
+20 at the default draw.
 
 
 Trial layouts
@@ -237,3 +249,15 @@ Survivors in the new gating logic:
 The other survivors lie in logic that gating did not change, or in the
 data of the gated groups (partition 3 and 24), and were not analysed
 again in this release.
+
+Not run or weak
+---------------
+
+- The strict antenna deck, the coupling bound and the trigger report were
+  not run on the release 1.2 layouts.
+- The top bench's runs took 51 s under load, over the sign-off command's
+  40 s.
+- The duplicates tool finds repeated boilerplate between the new gate
+  bench and the other top benches (clock and reset generation), between
+  the gate bench's runner and the preload bench's, and between the clock
+  report's helpers and those of the flat timing and summed drop scripts.
