@@ -528,6 +528,15 @@ commits that follow.
      - not read
      - 0
      - as signoff-8c3830a
+   * - ci-fe70bd5
+     - all levels
+     - ``make ci`` (``.ci/run``) from a clean checkout with an empty HOME, on the layout gate timed in OpenROAD: 24 passed, 0 failed, 46 minutes beside other runs; final DEFs as signoff-8c3830a. The run before it on ``b5a0dc6`` had 23 passed, 1 failed: the layout gate, timed by the router, read the top's ``rec_tdata[30]`` at -0.028 ns where sign-off reads +0.349 ns
+     - +0.272 / +0.159 (gate)
+     - 0
+     - +0.075 / +0.098 (gate)
+     - not read
+     - 0 (router)
+     - as signoff-8c3830a
 
 Records
 -------

@@ -250,6 +250,19 @@ The other survivors lie in logic that gating did not change, or in the
 data of the gated groups (partition 3 and 24), and were not analysed
 again in this release.
 
+CI
+--
+
+``.ci/run`` (``make ci``) on a clean clone of ``fe70bd5`` with an empty
+HOME gave 24 passed, 0 failed in 46 minutes (run ci-fe70bd5), with the same
+final DEFs as signoff-8c3830a. The run before it, on ``b5a0dc6``, had one
+failure: the layout gate, then timed by the router, read the top's
+``rec_tdata[30]`` output at -0.028 ns, where sign-off reads +0.349 ns. The
+router's timer took the early arrival of the port's reference register.
+The gate now extracts and times in OpenROAD and reads +0.159 and +0.098
+ns, sign-off's figures. The commits after ``fe70bd5`` change only
+documents and records.
+
 Not run or weak
 ---------------
 
