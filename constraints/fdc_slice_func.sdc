@@ -1,6 +1,21 @@
+# SPEED GRADE
+# A grade's own mode file names its folder in grade_dir and then reads this
+# file. Read alone, this file is the standard grade. A copy of this file,
+# such as the one the layout flow keeps with its results, finds the shared
+# files through FDC_CONSTRAINTS.
+set constraints [file dirname [info script]]
+if {[info exists ::env(FDC_CONSTRAINTS)]} {
+  set constraints $::env(FDC_CONSTRAINTS)
+}
+if {![info exists grade_dir]} {
+  set grade_dir $constraints
+}
+source [file join $grade_dir fdc_grade.sdc]
+unset grade_dir
+
 # CLOCKS
-create_clock -name clk -period 7.843 [get_ports clk]
-set_clock_uncertainty -setup 0.236 [get_clocks clk]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.050 [get_clocks clk]
 
 # TEST CONTROLS
@@ -11,12 +26,6 @@ if {![info exists ::env(FDC_SCAN_FREE)] || !$::env(FDC_SCAN_FREE)} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
-# A copy of this file, such as the one the layout flow keeps with its results,
-# finds the shared files through FDC_CONSTRAINTS.
-set constraints [file dirname [info script]]
-if {[info exists ::env(FDC_CONSTRAINTS)]} {
-  set constraints $::env(FDC_CONSTRAINTS)
-}
 source [file join $constraints fdc_environment.sdc]
 source [file join $constraints fdc_slice_ports.sdc]
 

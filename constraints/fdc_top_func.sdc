@@ -1,9 +1,24 @@
+# SPEED GRADE
+# A grade's own mode file names its folder in grade_dir and then reads this
+# file. Read alone, this file is the standard grade. A copy of this file,
+# such as the one the layout flow keeps with its results, finds the shared
+# files through FDC_CONSTRAINTS.
+set constraints [file dirname [info script]]
+if {[info exists ::env(FDC_CONSTRAINTS)]} {
+  set constraints $::env(FDC_CONSTRAINTS)
+}
+if {![info exists grade_dir]} {
+  set grade_dir $constraints
+}
+source [file join $grade_dir fdc_grade.sdc]
+unset grade_dir
+
 # CLOCKS
-create_clock -name clk_core -period 7.843 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cam -period 10.0 [get_ports clk_cam]
 create_clock -name clk_ahb -period 20.0 [get_ports clk_ahb]
 
-set_clock_uncertainty -setup 0.236 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 0.300 [get_clocks clk_cam]
 set_clock_uncertainty -setup 0.600 [get_clocks clk_ahb]
 set_clock_uncertainty -hold 0.050 [all_clocks]
@@ -16,12 +31,6 @@ if {![info exists ::env(FDC_SCAN_FREE)] || !$::env(FDC_SCAN_FREE)} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
-# A copy of this file, such as the one the layout flow keeps with its results,
-# finds the shared files through FDC_CONSTRAINTS.
-set constraints [file dirname [info script]]
-if {[info exists ::env(FDC_CONSTRAINTS)]} {
-  set constraints $::env(FDC_CONSTRAINTS)
-}
 source [file join $constraints fdc_environment.sdc]
 source [file join $constraints fdc_top_ports.sdc]
 

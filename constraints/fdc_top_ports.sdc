@@ -27,11 +27,11 @@ set_output_delay {*}$fabric -max 9.0 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
 # ASYNCHRONOUS INPUTS
-# 7.8 ns is one core period, within the limit on any maximum delay. It keeps
-# the pin-to-first-stage wires short and bounds the skew between bits that
-# cross together, such as the camera FIFO's Gray pointers and the AHB address
-# and data that the toggle handshake holds.
-set async_bound 7.8
+# The grade's crossing bound is just under one core period. It keeps the
+# pin-to-first-stage wires short and bounds the skew between bits that cross
+# together, such as the camera FIFO's Gray pointers and the AHB address and
+# data that the toggle handshake holds.
+set async_bound $crossing_bound
 set async_inputs [get_ports {enc_a enc_b rst_core_n rst_cam_n rst_ahb_n}]
 
 # The encoder lines and the three resets are sampled only by two-flop

@@ -1,3 +1,18 @@
+# SPEED GRADE
+# A grade's own mode file names its folder in grade_dir and then reads this
+# file. Read alone, this file is the standard grade. A copy of this file,
+# such as the one the layout flow keeps with its results, finds the shared
+# files through FDC_CONSTRAINTS.
+set constraints [file dirname [info script]]
+if {[info exists ::env(FDC_CONSTRAINTS)]} {
+  set constraints $::env(FDC_CONSTRAINTS)
+}
+if {![info exists grade_dir]} {
+  set grade_dir $constraints
+}
+source [file join $grade_dir fdc_grade.sdc]
+unset grade_dir
+
 # CLOCKS
 create_clock -name clk_core -period 50.0 [get_ports clk_core]
 create_clock -name clk_cam -period 50.0 [get_ports clk_cam]
@@ -10,12 +25,6 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Shift mode: scan flops take their scan inputs and resets bypass their synchronizers
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
-# A copy of this file, such as the one the layout flow keeps with its results,
-# finds the shared files through FDC_CONSTRAINTS.
-set constraints [file dirname [info script]]
-if {[info exists ::env(FDC_CONSTRAINTS)]} {
-  set constraints $::env(FDC_CONSTRAINTS)
-}
 source [file join $constraints fdc_environment.sdc]
 source [file join $constraints fdc_top_ports.sdc]
 

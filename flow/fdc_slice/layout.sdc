@@ -6,6 +6,6 @@ source [file join [file dirname [info script]] .. .. constraints fdc_slice_func.
 # the other ports it gets a shallow tree. Sign-off holds it by case analysis.
 if {[info exists ::env(FDC_SCAN_FREE)] && $::env(FDC_SCAN_FREE)} {
   set scan_enable_clock [at_mean_arrival clk]
-  set_input_delay {*}$scan_enable_clock -max 4.5 [get_ports scan_en]
+  set_input_delay {*}$scan_enable_clock -max $partition_budget [get_ports scan_en]
   set_input_delay {*}$scan_enable_clock -min 0.0 [get_ports scan_en]
 }
