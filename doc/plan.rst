@@ -83,8 +83,10 @@ There are two modes:
 Each crossing between clocks goes through a two-flop synchronizer, Gray
 pointers or the toggle handshake. The encoder inputs are asynchronous and pass
 two-flop synchronizers into ``clk_core``. Crossing paths carry a maximum delay
-of at most 7.8 ns (just under a core period) with no hold check, so that a
-Gray pointer or handshake word settles within one receiving cycle.
+of at most 7.8 ns (just under a core period; 7.1 ns at speed grade 2) with
+no hold check, so that a Gray pointer or handshake word settles within one
+receiving cycle. Speed grade 2 (section Release 1.3: speed grade 2) runs
+``clk_core`` at 7.143 ns with 0.214 ns of setup uncertainty.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -628,3 +630,130 @@ from that RTL with release 1.0's floorplan, so the outline, pins, supply
 pins and obstructions stay those of release 1.0. Release 1.1 itself
 (``658ad66``) was a functional ECO on the release 1.0 layout, described in
 the record "Release 1.1 ECO of the top" in the runs folder.
+
+Release 1.3: speed grade 2
+--------------------------
+
+Grade 2 runs the core clock at 140 MHz (7.143 ns). The camera, fabric and
+shift clocks, the port budgets in ns, the function, the latencies in cycles,
+the outlines, pins and abstracts are those of the standard grade. One layout
+per level is built against grade 2's constraints and signed off at both
+grades, so a part can be sold at either speed without a second layout.
+
+=================================  ===============  ===============
+Figure                             Standard grade   Grade 2
+=================================  ===============  ===============
+Core clock period                  7.843 ns         7.143 ns
+Core setup uncertainty (3%)        0.236 ns         0.214 ns
+Hold uncertainty                   0.050 ns         0.050 ns
+Crossing and asynchronous bound    7.8 ns           7.1 ns
+Partition port budget, each way    4.5 ns           4.1 ns
+Partition reset budget             3.5 ns           3.2 ns
+Sign-off configurations            ``fdc_slice``,   ``fdc_slice_g2``,
+                                   ``fdc_top``      ``fdc_top_g2``
+=================================  ===============  ===============
+
+The grade's figures stand in ``constraints/fdc_grade.sdc`` and
+``constraints/grade2/fdc_grade.sdc``. The grade 2 mode files in
+``constraints/grade2/`` read the standard mode files with those figures, so
+both grades keep one arrangement by clock and interface. The partition's
+budgets at grade 2 keep the standard grade's shares of the period (57% each
+way, 45% for the reset). The grade 2 top run takes the partition's grade 2
+run as its level report. The LEF, Liberty, SPEF, netlist and GDS are
+written once, and both configurations compare against the same copies.
+
+Path classes
+~~~~~~~~~~~~
+
+The first grade 2 trial layouts were built with release 1.2's synthesis
+netlists and scripts, changing only the constraints that the layout reads
+(partition trial 1 in the record "Grade 2 partition", top trial 1 in the
+record "Grade 2 top"; the top on release 1.2's partition views). The table
+gives the worst setup slack of each class at the slow corner, in ns, on
+those layouts at both grades. Grade 2 costs about 0.68 ns on a
+single-cycle path.
+
+===========================================  =========  ========  ========  ==============================
+Class                                        Level      Standard  Grade 2   Fix
+===========================================  =========  ========  ========  ==============================
+BF line buffer, ``B_DOUT`` to ``bf_word``    partition  +0.294    -0.384    SRAM clocked early
+DF line buffer, ``B_DOUT`` to ``df_word``    partition  +0.335    -0.343    SRAM clocked early
+TR line buffer, ``B_DOUT`` to ``tr_word``    partition  +0.271    -0.407    SRAM clocked early
+Gain table, ``A_DOUT`` to ``read_word``      partition  +0.409    -0.269    SRAM clocked early
+``rst_n`` recovery                           partition  +0.358    -0.044    repair at the grade's budget
+``pix_valid`` input                          partition  +0.580    +0.302    none needed
+``cfg_req`` input                            partition  +1.630    +1.352    none needed
+Read registers, outgoing paths               partition  +2.191    +1.913    reported at each change
+All other logic                              partition  +0.667    -0.011    repair
+Record FIFO ``u_rec_lo``, ``B_DOUT``         top        +0.293    -0.385    SRAM clocked early
+Record FIFO ``u_rec_hi``, ``B_DOUT``         top        +0.210    -0.468    SRAM clocked early
+``rec_tdata`` and ``rec_tlast`` outputs      top        +1.664    +0.986    stage kept at the east pins
+``rec_tready`` into the same registers       top        +0.797    +0.119    stage kept at the east pins
+AHB read crossing to ``u_regs.rdata``        top        +1.229    +0.529    repaired at the grade's bound
+``label_invalid``                            top        +2.949    +2.271    none needed
+Paths to the partition pins                  top        +1.881    +1.203    none needed
+Read registers, outgoing paths               top        +5.660    +4.982    reported at each change
+All other logic                              top        +0.810    +0.132    none needed
+===========================================  =========  ========  ========  ==============================
+
+Hold is the same at both grades. The tightest on the partition trial was
+the SRAM input hold (+0.060 ns, fast corner, shift mode), and on the top
+trial +0.091 ns at the SRAM inputs. The partition trial used 61.1% of its
+core and the top trial had 20,453 cells.
+
+Built against grade 2's constraints, the top's repair already met the
+record port and the AHB crossing that release 1.2's layout missed at grade
+2 (-0.329 and -0.301 ns). The SRAM reads are the only classes that the
+layout's repair cannot close, because no logic may stand between an SRAM
+pin and its register.
+
+SRAM clocks
+~~~~~~~~~~~
+
+An SRAM gives its read data 6.9 ns after its clock at the slow corner with
+the late derate (6.56 ns in Liberty), so a read register fed straight from
+the pin closes at 7.143 ns only if the SRAM is clocked ahead of it. At the
+fast corner the access is about 2.2 ns with the early derate, so an early
+SRAM clock costs no hold on the read side. It widens the SRAM input holds,
+which are the tightest holds of both levels. On the first trial layouts
+every SRAM was clocked within 0.07 ns of its read registers' mean arrival.
+
+The clock script moves each SRAM's clock pins, after the tree is built and
+before timing repair, onto a buffer of their own. The buffer hangs on the
+lowest net of that SRAM's tree path (found by query from the SRAM's clock
+pin towards the root) whose arrival meets the target at the slow corner.
+Tree buffers left without loads are removed. The target is the mean late
+arrival at the SRAM's read registers less the lead.
+
+===================  =========================  ==========  ==========
+SRAM                 Read registers             Lead, slow  Lead, fast
+===================  =========================  ==========  ==========
+``u_buf_bf``         ``u_linebuf.bf_word``      0.60 ns     0.20 ns
+``u_buf_df``         ``u_linebuf.df_word``      0.60 ns     0.20 ns
+``u_buf_tr``         ``u_linebuf.tr_word``      0.60 ns     0.20 ns
+``u_gain``           ``u_prefetch.read_word``   0.60 ns     0.20 ns
+``u_rec_lo``         ``u_record_fifo.read_data``  0.60 ns   0.20 ns
+``u_rec_hi``         ``u_record_fifo.read_data``  0.60 ns   0.20 ns
+===================  =========================  ==========  ==========
+
+The read registers keep their place in the tree, so their outgoing paths
+and the shift hold from the scan flop ahead of each do not move. Both are
+reported after every change, with each SRAM's arrival against its read
+registers at each corner (``make clock-report``, ``make clock-report-g2``).
+
+Record port and AHB crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64 ``rec_tdata`` registers launch the outputs and also take
+``rec_tready`` through the take enable, so both 4.3 ns budgets meet at the
+same registers and leave 2 x 7.143 - 8.6 - 2 x 0.214 = 5.26 ns for both
+ends together. The registers and the ``rec_tready`` buffer tree stay at the
+east pins, their clock stays near the mean arrival, and both ends are
+reported at every step.
+
+On release 1.2's layout the AHB read crossing from ``u_ahb_slave.req_addr``
+to ``u_regs.rdata`` had +0.40 ns against the standard grade's 7.8 ns bound.
+A drive-1 buffer drove 135 fF, an ``a21oi_1`` drove 105 fF at a 1.4 ns
+slew, and a 0.44 ns delay cell stood on the path. The grade 2 layout is
+repaired against the 7.1 ns bound, and the delay cell stays only on the
+branch of that net whose hold needs it.
