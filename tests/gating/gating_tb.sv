@@ -106,10 +106,53 @@ module fdc_top_gating_tb;
           nonzero_labels++;
       end
     end
+    check_gains();
     if (after_reset && req_before !== 4'd0)
       requests_after_reset++;
     if (rec_tvalid === 1'b1 && rec_tlast === 1'b1)
       line_records++;
+  endtask
+
+  // GAIN WORDS TAKEN BY THE PAIRS
+  // Every pair must take the gain words last written to its two columns. The
+  // bench writes gains only while no line runs, so no pair enters within 16
+  // cycles of a write.
+  logic [29:0] gain_model [4][1024];
+  bit          gain_known [4][1024];
+  logic [59:0] head_gains [4];
+  logic [59:0] head_before [4];
+  logic        sol_in_before;
+  int          pair_index = 0;
+  int          gains_checked = 0;
+
+  assign head_gains[0] = dut.u_slice0.u_prefetch.head_gains;
+  assign head_gains[1] = dut.u_slice1.u_prefetch.head_gains;
+  assign head_gains[2] = dut.u_slice2.u_prefetch.head_gains;
+  assign head_gains[3] = dut.u_slice3.u_prefetch.head_gains;
+
+  always @(negedge clk_core) begin
+    head_before   = head_gains;
+    sol_in_before = dut.pix_sol;
+  end
+
+  task automatic check_gains();
+    int column;
+    if (reset_before !== 1'b1 || pix_before !== 1'b1)
+      return;
+    if (sol_in_before === 1'b1)
+      pair_index = 0;
+    for (int k = 0; k < 4; k++) begin
+      for (int half = 0; half < 2; half++) begin
+        column = 2 * pair_index + half;
+        if (column < 1024 && gain_known[k][column]) begin
+          gains_checked++;
+          if (head_before[k][30 * half +: 30] !== gain_model[k][column])
+            fail($sformatf("partition %0d pair %0d took gain %08x for column %0d, expected %08x", k,
+                           pair_index, head_before[k][30 * half +: 30], column, gain_model[k][column]));
+        end
+      end
+    end
+    pair_index++;
   endtask
 
   task automatic core_cycles(int count);
@@ -160,6 +203,12 @@ module fdc_top_gating_tb;
     transfer(1'b1, address, data, unused);
   endtask
 
+  task automatic write_gain(int slice, int column, logic [29:0] gain);
+    write_register(GAINS + 16'(slice * 'h1000) + 16'(column * 4), 32'(gain));
+    gain_model[slice][column] = gain;
+    gain_known[slice][column] = 1'b1;
+  endtask
+
   task automatic expect_register(input logic [15:0] address, input logic [31:0] expected);
     logic [31:0] data;
     transfer(1'b0, address, 32'd0, data);
@@ -193,7 +242,7 @@ module fdc_top_gating_tb;
     int earlier [4];
     expect_stopped($sformatf("before the gain write to partition %0d", slice));
     earlier = passed;
-    write_register(GAINS + 16'(slice * 'h1000) + 16'h0010, 32'h0100_4010 + 32'(slice));
+    write_gain(slice, 4, 30'h0100_4010 + 30'(slice));
     core_cycles(20);
     #1;
     for (int k = 0; k < 4; k++) begin
@@ -219,7 +268,7 @@ module fdc_top_gating_tb;
     write_register(CAM_WINDOW, 32'(WINDOW));
     for (int slice = 0; slice < 4; slice++)
       for (int column = 0; column < 1024; column += 97)
-        write_register(GAINS + 16'(slice * 'h1000) + 16'(column * 4), 32'h1004_0100 + 32'(column));
+        write_gain(slice, column, 30'h1004_0100 + 30'(column));
     for (int i = 0; i < 6; i++)
       write_register(PARTITION + 16'(4 * i), 32'h0102_0304 * (i + 1));
     write_register(COMMIT, 32'd1);
@@ -262,7 +311,7 @@ module fdc_top_gating_tb;
     core_cycles(200);
     after_reset = 1'b0;
 
-    // RESULTS
+    // LABELS AND RECORDS
     for (int k = 0; k < 4; k++) begin
       if (labels[k] != BEATS || line_starts[k] != 1)
         fail($sformatf("partition %0d gave %0d labels and %0d line starts, expected %0d and 1", k,
@@ -274,9 +323,32 @@ module fdc_top_gating_tb;
       fail($sformatf("cfg_req high in %0d cycles after the core reset", requests_after_reset));
     if (line_records != 1)
       fail($sformatf("%0d LINE records, expected 1", line_records));
+
+    // GAIN WRITES OVER THE PREFETCH QUEUE
+    // Between lines the queue holds pairs 0 to 7, so the writes to columns 0
+    // to 15 must reach the queued words. Column 10 goes last and stays in the
+    // write patch, and pair 13 is loaded in the same slot, so a patch laid on
+    // the wrong address shows in column 26.
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int column = 16; column < 32; column++)
+        write_gain(slice, column, 30'h0200_0000 + 30'(slice << 16) + 30'(column << 4));
+      for (int column = 0; column < 16; column++)
+        if (column != 10)
+          write_gain(slice, column, 30'h0300_0000 + 30'(slice << 16) + 30'(column << 4));
+      write_gain(slice, 10, 30'h0300_0000 + 30'(slice << 16) + 30'(10 << 4));
+    end
+    write_register(CTRL, 32'd1);
+    repeat (2)
+      burst_after_trigger(BEATS);
+    write_register(CTRL, 32'd0);
+    core_cycles(200);
+
+    // RESULTS
+    if (gains_checked == 0)
+      fail("no gain word was checked");
     expect_stopped("idle at the end");
-    $display("labels %0d %0d %0d %0d, LINE records %0d", labels[0], labels[1], labels[2], labels[3],
-             line_records);
+    $display("labels %0d %0d %0d %0d, LINE records %0d, gain words checked %0d", labels[0], labels[1],
+             labels[2], labels[3], line_records, gains_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else
