@@ -90,3 +90,7 @@ gating-case:
 	  --expect-fail 'reset 1'
 	$(GATING_RUN) --work $(BUILD)/gating/held_open --patch tests/gating/held_open.patch \
 	  --expect-fail 'partition 1 clock passed'
+	$(GATING_RUN) --work $(BUILD)/gating/slot2_unpatched --patch tests/gating/slot2_unpatched.patch \
+	  --expect-fail 'partition 2 pair 2 took gain'
+	$(GATING_RUN) --work $(BUILD)/gating/slot5_match --patch tests/gating/slot5_match.patch \
+	  --expect-fail 'pair 13 took gain'
