@@ -5,8 +5,8 @@ set -Eeuo pipefail
 trap 'echo "gating_equiv: stopped before the proof" >&2; exit 5' ERR
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-top="" work="" golden="" gated="" blackbox="" case_patch="" files=""
-budget=1800
+top="" work="" golden="" gated="" blackbox="" case_patch="" files="" view=""
+budget=1800 held="scan_en scan_mode" engine=dprove
 while [ $# -gt 0 ]; do
   case $1 in
     --top) top=$2; shift 2 ;;
@@ -17,16 +17,23 @@ while [ $# -gt 0 ]; do
     --blackbox) blackbox=$2; shift 2 ;;
     --case) case_patch=$2; shift 2 ;;
     --budget) budget=$2; shift 2 ;;
+    --view) view=$2; shift 2 ;;
+    --hold) held=$2; shift 2 ;;
+    --engine) engine=$2; shift 2 ;;
     *) echo "gating_equiv: unknown option $1" >&2
        echo "usage: gating_equiv.sh --top NAME --work DIR --golden RTL_DIR --gated RTL_DIR --files 'GLOBS'" \
-         "[--blackbox NAME] [--case PATCH] [--budget SECONDS]" >&2
+         "[--blackbox NAME] [--case PATCH] [--budget SECONDS] [--view FILE] [--hold 'PORTS'] [--engine dprove|pdr]" >&2
        exit 4 ;;
   esac
 done
 for option in top work golden gated files; do
   [ -n "${!option}" ] || { echo "gating_equiv: --$option is missing or empty" >&2; exit 4; }
 done
-for path in "$golden" "$gated" ${case_patch:+"$case_patch"}; do
+case $engine in
+  dprove|pdr) ;;
+  *) echo "gating_equiv: unknown engine $engine" >&2; exit 4 ;;
+esac
+for path in "$golden" "$gated" ${case_patch:+"$case_patch"} ${view:+"$view"}; do
   [ -e "$path" ] || { echo "gating_equiv: $path is missing" >&2; exit 4; }
 done
 
@@ -46,7 +53,14 @@ fi
 
 # ELABORATION
 # The partition at the top is read from a copy of its port list only, so it
-# stays an empty box whose pins become ports, like the SRAM macros.
+# stays an empty box whose pins become ports, like the SRAM macros. A view
+# file is read on both sides and holds the top, for a unit whose outputs are
+# compared only where its readers take them.
+[ -z "$view" ] || view=$(realpath "$view")
+holds=()
+for port in $held; do
+  holds+=(--hold "$port")
+done
 elaborate() {
   local side=$1 dir=$2 sources=()
   for pattern in $files; do
@@ -60,6 +74,7 @@ elaborate() {
       sources+=("$file")
     done
   done
+  [ -z "$view" ] || sources+=("$view")
   yosys -q -l "$work/${side}_read.log" -p "
     read_liberty -lib $libraries
     read_slang -D SYNTHESIS --empty-blackboxes --top $top ${sources[*]}
@@ -73,7 +88,7 @@ elaborate() {
     select $top
     write_json -selected $work/$side.json" > /dev/null
   python3 "$root/scripts/gates_as_enables.py" "$work/$side.json" -o "$work/${side}_enabled.json" --top "$top" \
-    --hold scan_en --hold scan_mode --report "$work/${side}_gates.txt"
+    "${holds[@]}" --report "$work/${side}_gates.txt"
 }
 elaborate golden "$golden"
 elaborate gated "$gated"
@@ -103,26 +118,35 @@ write_aiger $work/miter.aig
 MITER
 yosys -q -l "$work/miter.log" "$work/miter.ys" > /dev/null 2>&1
 
+# The pdr engine merges equal registers first and then runs property directed
+# reachability alone. dprove's own retiming and its 60 s PDR left the
+# flat-field unit undecided, where this proves it.
 trap - ERR
 set +e
 start=$(date +%s)
-timeout "$budget" yosys-abc -c "read_aiger $work/miter.aig; print_stats; dprove -v" > "$work/dprove.log" 2>&1
+log=$work/$engine.log
+if [ "$engine" = pdr ]; then
+  timeout $((budget + 60)) yosys-abc -c "read_aiger $work/miter.aig; print_stats; scorr; print_stats; pdr -v -T $budget" \
+    > "$log" 2>&1
+else
+  timeout "$budget" yosys-abc -c "read_aiger $work/miter.aig; print_stats; dprove -v" > "$log" 2>&1
+fi
 status=$?
 set -e
 seconds=$(( $(date +%s) - start ))
-size=$(grep -o 'lat = *[0-9]*  and = *[0-9]*' "$work/dprove.log" | tr -s ' ')
-if [ $status -eq 0 ] && grep -q '^Networks are equivalent' "$work/dprove.log"; then
-  echo "gating_equiv: $top equal with gates read as enables ($size, ${seconds} s)"
+size=$(grep -o 'lat = *[0-9]*  and = *[0-9]*' "$log" | head -n 1 | tr -s ' ')
+if [ $status -eq 0 ] && grep -q '^Networks are equivalent\|^Property proved' "$log"; then
+  echo "gating_equiv: $top equal with gates read as enables ($size, $engine, ${seconds} s)"
   exit 0
-elif grep -q '^Networks are not equivalent' "$work/dprove.log"; then
-  echo "gating_equiv: $top NOT equal with gates read as enables ($size, ${seconds} s)"
-  grep 'was asserted in frame' "$work/dprove.log"
+elif grep -q '^Networks are not equivalent\|was asserted in frame' "$log"; then
+  echo "gating_equiv: $top NOT equal with gates read as enables ($size, $engine, ${seconds} s)"
+  grep 'was asserted in frame' "$log"
   exit 1
-elif [ $status -eq 124 ]; then
+elif [ $status -eq 124 ] || grep -q '^Reached timeout' "$log"; then
   echo "gating_equiv: $top undecided within ${budget} s, which fails"
   exit 2
 else
-  echo "gating_equiv: $top undecided, which fails (see $work/dprove.log)"
-  tail -n 3 "$work/dprove.log"
+  echo "gating_equiv: $top undecided, which fails (see $log)"
+  tail -n 3 "$log"
   exit 2
 fi

@@ -12,8 +12,11 @@ EQUIV_GATES_SLICE_FILES := fdc_slice.sv fdc_slice_*.sv fdc_sram_2p.sv fdc_sram_1
 EQUIV_GATES_RUN = scripts/gating_equiv.sh --golden $(EQUIV_GATES_GOLDEN) --budget $(EQUIV_GATES_BUDGET)
 EQUIV_GATES_SLICE = $(EQUIV_GATES_RUN) --top fdc_slice --files "$(EQUIV_GATES_SLICE_FILES)"
 EQUIV_GATES_TOP = $(EQUIV_GATES_RUN) --top fdc_top --files "*.sv" --blackbox fdc_slice
+EQUIV_GATES_FLAT = $(EQUIV_GATES_RUN) --top fdc_slice_flat_view --files "fdc_slice_flat.sv fdc_clock_gate.sv" \
+  --view flow/equiv/fdc_slice_flat_view.sv --hold scan_en --engine pdr
 
-.PHONY: gating-golden equiv-gating equiv-gating-slice equiv-gating-top equiv-gating-scratch equiv-gating-case
+.PHONY: gating-golden equiv-gating equiv-gating-slice equiv-gating-top equiv-gating-scratch equiv-gating-case \
+  equiv-gating-flat equiv-gating-flat-case
 
 gating-golden:
 	rm -rf $(EQUIV_GATES_GOLDEN) && mkdir -p $(EQUIV_GATES_GOLDEN)
@@ -26,6 +29,11 @@ equiv-gating-slice: gating-golden | lib
 
 equiv-gating-top: gating-golden | lib
 	$(EQUIV_GATES_TOP) --gated $(EQUIV_GATES_RTL) --work $(EQUIV_GATES_BUILD)/top
+
+# The flat-field unit alone, whose four stage gates the partition proof does
+# not decide. Its stage 4 fields are compared only behind p4_valid.
+equiv-gating-flat: gating-golden | lib
+	$(EQUIV_GATES_FLAT) --gated $(EQUIV_GATES_RTL) --work $(EQUIV_GATES_BUILD)/flat
 
 # The main line RTL with a few groups gated by hand, for the method alone
 $(EQUIV_GATES_SCRATCH): tests/gating/scratch_gates.patch gating-golden
@@ -41,3 +49,8 @@ equiv-gating-scratch: $(EQUIV_GATES_SCRATCH) | lib
 equiv-gating-case: gating-golden | lib
 	$(EQUIV_GATES_TOP) --gated $(EQUIV_GATES_RTL) --case tests/gating/wrong_enable.patch \
 	  --work $(EQUIV_GATES_BUILD)/case_top; test $$? -eq 1
+
+# Stage 3 of the flat-field unit loading one cycle early must end in exit 1
+equiv-gating-flat-case: gating-golden | lib
+	$(EQUIV_GATES_FLAT) --gated $(EQUIV_GATES_RTL) --case tests/gating/flat_wrong_enable.patch \
+	  --work $(EQUIV_GATES_BUILD)/case_flat; test $$? -eq 1
