@@ -43,6 +43,8 @@ the outputs agree. A time-out or any answer other than "equivalent" fails.
    make equiv-gating-top EQUIV_GATES_RTL=DIR    # another gated copy
    make equiv-gating-scratch                # 539448b with tests/gating/scratch_gates.patch
    make equiv-gating-case                   # rtl/ with tests/gating/wrong_enable.patch, must end in exit 1
+   make equiv-gating-flat                   # the flat-field unit alone, see below
+   make equiv-gating-flat-case              # the unit with tests/gating/flat_wrong_enable.patch, must end in exit 1
 
 Other routes
 ------------
@@ -184,6 +186,74 @@ and a bounded check reached 10 frames in 380 s without a difference, because
 the miter holds the classifier's products on both sides. The case target
 therefore runs at the top, where the miter is half the size.
 
+Flat-field unit alone
+---------------------
+
+The whole partition stays undecided, so the flat-field unit
+(``rtl/fdc_slice_flat.sv``) is proved on its own against the release 1.1
+unit of ``539448b``, with its four stage gates read as enables by the same
+script. The rest of the partition was proved with the unit as in release
+1.1 (the 82 s row above).
+
+The gated unit is not equal to the 1.1 unit at its ports. Between pairs its
+stage 4 fields (``p4_illum``, ``p4_label``, ``p4_index``, ``p4_frac_b``,
+``p4_frac_d``, ``p4_pixels``) hold the last pair, where the 1.1 unit loaded
+them in every cycle. Every reader takes them only with ``p4_valid`` high:
+the line buffers' pack enable and write ports, and the interpolation's
+``p4_take``. The proof therefore reads the unit through a view module
+(``flow/equiv/fdc_slice_flat_view.sv``) that zeroes these six fields while
+``p4_valid`` is low. The stage 1 outputs, ``p4_valid`` and ``p4_sol`` are
+compared in every cycle.
+
+``dprove`` gave no answer on this miter: with its PDR step raised to 800 s
+(``dprove -T 800``, run by hand on the miter of ``build/equiv_gates/flat``)
+it stopped undecided after 802 s. The script's ``pdr`` engine first merges
+equal registers with ``scorr`` and then runs ABC's ``pdr`` alone, and
+decides the unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target and folder
+     - Gated unit
+     - Gates
+     - Register bits given enables
+     - Result
+     - Time
+   * - ``make equiv-gating-flat``, ``build/equiv_gates/flat``
+     - ``rtl/`` of ``e2c6316``, the release's unit
+     - 4
+     - 292
+     - equal (630 latches, 5,978 AND nodes)
+     - 33 s
+   * - ``make equiv-gating-flat-case``, ``build/equiv_gates/case_flat``
+     - the same, stage 3 gate opened by ``p1_valid``
+     - 4
+     - 292
+     - not equal, output asserted in frame 5, exit 1
+     - 1 s
+   * - by hand, ``build/equiv_gates/flat_unmasked``
+     - ``rtl/``, stage 4 fields compared in every cycle
+     - 4
+     - 292
+     - not equal, output asserted in frame 4
+     - 0 s
+
+The last row shows that the view is needed, and that the unmasked fields do
+differ between pairs.
+
+With the script's new options in place, ``make equiv-gating-top
+equiv-gating-case`` gave the results above again on ``e2c6316``: the top
+equal in 74 s, and the wrong run queue enable not equal in frame 7, exit 1
+(``build/equiv_gates/top``, ``build/equiv_gates/case_top``).
+
+Together with the partition proof without these gates, this covers the
+four flat-field stage gates against release 1.1. The step between the two
+rests on the readers of the stage 4 fields named above, which were read
+from the RTL and not proved. The whole partition with all 43 gates is still
+undecided, and ``equiv-gating-flat`` is not yet part of ``make signoff`` or
+``make ci``.
+
 Not covered
 -----------
 
@@ -191,13 +261,10 @@ Not covered
   read as passing the clock, so this proof says nothing about when a
   partition clock stops. The partition clock bench and its assertions cover
   them.
-- The four flat-field stage gates of the partition (282 flops), which remain
-  unproved against release 1.1. Their valid and start bits stay on the free
-  clock, and only the data fields hold behind the valid bit. What stands in
-  is the partition's sign-off bench (twelve runs, 100% of lines and
-  branches), its mutant draws, the gate-level runs on the synthesized and
-  final netlists, and the flow's own proof of the final netlist against the
-  gated RTL. None of these is a proof against release 1.1.
+- The four flat-field stage gates of the partition (292 register bits) in
+  a proof of the whole partition. They are proved in the unit alone (see
+  Flat-field unit alone), with the stage 4 fields compared only behind
+  ``p4_valid``.
 - Shift and capture with ``scan_en`` or ``scan_mode`` high.
 - The gate cell itself (its latch and glitch freedom), which is taken as an
   ideal enable, and the gates' timing.

@@ -218,3 +218,38 @@ What was not run
 
 The whole sign-off run and ``make ci`` were not run for this record, and
 no draws other than the five above were tried.
+
+Release 1.2, seed 7 survivor 30
+-------------------------------
+
+The draw was repeated on ``17afde3``, whose RTL and bench equal release
+1.2's, as ``signoff run signoff/fdc_slice.toml --only mutants --out
+build/draws/slice_seed7 --seed 7 -j 1`` (235 s). It passed again with 29 of
+30 and 19 of 20, and survivors 30 and 92 (control). Mutant 30 reads:
+
+.. code-block:: text
+
+   rtl/fdc_slice_gain.sv:219: u_prefetch.next_addr[21] stuck at 0 in
+   'next_addr[s] == patch_addr', in the logic of
+   u_prefetch.g_slot[5].u_gate.enable (Yosys's $eq, pin A, bit 3 of 9)
+
+Bit 21 is address bit 3 of slot 5. With it read as 0, slot 5 matches the
+write patch of pair 5 when it loads pair 13, and lays the last gain written
+to column 10 or 11 over column 26 or 27, in every line until the next gain
+write. The partition bench does not reach this case.
+
+The partition clock gate bench (``make gating``) now checks the gain word
+of every pair against the last write to its columns, and its new phase
+writes column 10 last in each partition. ``tests/gating/slot5_match.patch``
+applies the mutant to a copy of the partition RTL, so all four partitions
+carry it, and ``make gating-case`` runs it (``build/gating/slot5_match``):
+
+.. code-block:: text
+
+   ERROR partition 0 pair 13 took gain 030000a0 for column 26, expected 020001a0
+   ERROR partition 1 pair 13 took gain 030100a0 for column 26, expected 020101a0
+   gating: tests/gating/slot5_match.patch fails, as it must
+
+Each partition fails in both lines of the phase. The RTL passes the bench
+(``build/gating/run``). The partition bench is locked and did not change,
+so the draw's figures stay as above.

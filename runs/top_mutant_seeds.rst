@@ -936,3 +936,41 @@ lock,design,bench,mutants,coverage`` at each level, ``-j 3`` and ``-j
 The lock check was not applicable in either checkout, since it compares
 the limits with a folder that only the project's own working copy has
 beside it.
+
+Release 1.2, seed 3 survivor 105
+--------------------------------
+
+The draw was repeated on ``17afde3``, whose RTL and bench equal release
+1.2's, as ``signoff run signoff/fdc_top.toml --only mutants --out
+build/draws/top_seed3 --seed 3 -j 2`` (1,858 s). It gave the release's
+figures again: 25 of 30 over all modules (fails the bar of 26) and 18 of
+20 in control logic, with survivors 0, 2, 12, 18 and 23, and 101 and 105 in
+control logic. Mutant 105 reads:
+
+.. code-block:: text
+
+   rtl/fdc_slice_gain.sv:219: u_slice2.u_prefetch.patch_valid stuck at 0 in
+   'patch_valid && next_addr[s] == patch_addr', in the logic of
+   u_slice2.u_prefetch.g_slot[2].u_gate.enable
+
+The term drives both the gate of slot 2 and the patch of its word, so in
+partition 2 a gain written while slot 2 holds its column never reaches the
+queue. Between lines the queue holds pairs 0 to 7, and slot 2 holds pair 2
+(columns 4 and 5).
+
+The partition clock gate bench (``make gating``) now checks the gain word
+that every pair takes from the queue, in all four partitions, against the
+last write to its two columns. A new phase writes columns 0 to 31 of each
+partition between lines and runs two lines. ``tests/gating/slot2_unpatched.patch``
+applies the mutant to a copy of the RTL, in ``u_slice2`` alone, and
+``make gating-case`` runs it (``build/gating/slot2_unpatched``):
+
+.. code-block:: text
+
+   ERROR partition 2 pair 2 took gain xxxxxxxx for column 4, expected 01004012
+   ERROR partition 2 pair 2 took gain 01004012 for column 4, expected 03020040
+   gating: tests/gating/slot2_unpatched.patch fails, as it must
+
+The RTL passes the bench with 600 gain words checked (``build/gating/run``).
+The gate bench is not counted by the mutant check, so seed 3 still fails the
+bar for all modules. Why the top bench misses the mutant was not traced.
