@@ -254,6 +254,12 @@ from the RTL and not proved. The whole partition with all 43 gates is still
 undecided, and ``equiv-gating-flat`` is not yet part of ``make signoff`` or
 ``make ci``.
 
+The ``pdr`` engine was also tried on the whole partition
+(``scripts/gating_equiv.sh --top fdc_slice --engine pdr``, all 43 gates,
+``build/equiv_gates/slice_pdr``). ``scorr`` took the miter from 6,810 to
+5,178 latches, and ``pdr`` was still in frame 11 when the budget ran out:
+undecided within 1,800 s, exit 2.
+
 Not covered
 -----------
 
