@@ -23,6 +23,21 @@ def constraint_file(directory, level, mode, corner):
     return None
 
 
+def clock_periods(path):
+    """{source port: period in ns} of the clocks that the file creates on a port."""
+    periods = {}
+    with open(path) as handle:
+        for line in handle:
+            if not line.startswith("create_clock"):
+                continue
+            period = re.search(r"\s-period\s+([\d.]+)", line)
+            port = re.search(r"\[get_ports\s+\{?([^}\]\s]+)\}?\]", line)
+            if not period or not port:
+                raise Unreadable("%s: clock without a period or a port: %s" % (path, line.strip()))
+            periods[port.group(1)] = float(period.group(1))
+    return periods
+
+
 def tcl_word(text):
     return "{%s}" % text
 
@@ -71,6 +86,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--constraints", required=True, help="folder of the hand-off constraints")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--period-mode", default="func",
+                        help="the mode whose clock periods the report's period figures give")
     parser.add_argument("--corner", nargs="+", action="append", required=True,
                         metavar="CORNER FIGURE_NAME SPEF LIBERTY",
                         help="corner, its name in the report's figures, its SPEF and its Liberty files")
@@ -115,6 +132,20 @@ def main():
                 if sdc is None:
                     faults.append("no constraints for %s %s in %s" % (mode, corner, arguments.constraints))
                     continue
+
+                # The periods tell the grade, so constraints of another grade fail here
+                # whether or not their slack happens to come close.
+                if mode == arguments.period_mode:
+                    periods = clock_periods(sdc)
+                    if not periods:
+                        faults.append("%s creates no clock on a port" % os.path.basename(sdc))
+                    for port, period in sorted(periods.items()):
+                        reported = figures.get("period_%s_ns" % port)
+                        if reported is None:
+                            faults.append("report.json has no figure period_%s_ns" % port)
+                        elif abs(period - reported) > 0.0005:
+                            faults.append("period of %s in %s %.6f ns, sign-off %g ns"
+                                          % (port, os.path.basename(sdc), period, reported))
                 stem = os.path.join(os.path.abspath(arguments.work), "%s_%s_%s" % (arguments.level, mode, corner))
                 write_session(stem + ".tcl", arguments.level, arguments.netlist, libraries, spef, sdc)
                 slack, messages = run_session(arguments, stem + ".tcl", stem + ".log")

@@ -9,10 +9,10 @@ HANDOFF_PNR = $(PNR_EXE) -no_init -exit -threads $(HANDOFF_THREADS)
 HANDOFF_TIMER = openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 
 .PHONY: handoff handoff-slice handoff-top handoff-views-slice handoff-views-top handoff-check handoff-cases \
-  handoff-lef-slice handoff-lef-top handoff-arcs-slice handoff-arcs-top \
-  handoff-slack-slice handoff-slack-top handoff-netlist-slice handoff-netlist-top \
+  handoff-lef-slice handoff-lef-top handoff-netlist-slice handoff-netlist-top \
+  $(foreach check,arcs slack sdc,$(foreach level,slice top,handoff-$(check)-$(level) handoff-$(check)-$(level)-g2)) \
   handoff-lef-case handoff-arcs-case handoff-arcs-async-case handoff-slack-case handoff-netlist-case \
-  handoff-sdc-slice handoff-sdc-top handoff-sdc-case \
+  handoff-sdc-case handoff-grade-case \
   handoff-abstract-top handoff-abstract-slice handoff-abstract-case
 
 handoff: handoff-slice handoff-top
@@ -24,12 +24,31 @@ HANDOFF_LAYOUT_fdc_slice ?= build/fdc_slice
 HANDOFF_LAYOUT_fdc_top ?= build/fdc_top
 HANDOFF_SIGNOFF_fdc_slice ?= build/signoff/fdc_slice
 HANDOFF_SIGNOFF_fdc_top ?= build/signoff/fdc_top
+HANDOFF_SIGNOFF_fdc_slice_g2 ?= build/signoff/fdc_slice_g2
+HANDOFF_SIGNOFF_fdc_top_g2 ?= build/signoff/fdc_top_g2
 HANDOFF_LIBS ?= build/lib
 HANDOFF_SLICE_VIEWS ?= build/fdc_slice/views
 HANDOFF_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 HANDOFF_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 HANDOFF_CORNERS := slow typ fast
+
+# SPEED GRADES
+# One layout per level is signed off at each grade, against the grade's own
+# constraints and in a run of its own. The constraints are handed over in a
+# folder per grade, since both grades use the same mode names. The LEF,
+# Liberty, SPEF, netlist and GDS are written once and serve both.
+HANDOFF_GRADES := standard grade2
+handoff_constraints_standard := constraints
+handoff_constraints_grade2 := constraints/grade2
+handoff_suffix_standard :=
+handoff_suffix_grade2 := -g2
+handoff_run_standard :=
+handoff_run_grade2 := _g2
+# $(1) level, $(2) grade
+handoff_signoff = $(HANDOFF_SIGNOFF_$(1)$(handoff_run_$(2)))
+handoff_work_sdc = $(HANDOFF_WORK)/$(1)/sdc$(if $(filter grade2,$(2)),/grade2)
+handoff_check_dir = $(HANDOFF_CHECKS)$(if $(filter grade2,$(2)),/grade2)
 
 handoff_db = $(HANDOFF_LAYOUT_$(1))/orfs/results/ihp-sg13g2/$(1)/base/6_final.odb
 handoff_final = $(HANDOFF_LAYOUT_$(1))/final/$(1)
@@ -75,15 +94,17 @@ $(HANDOFF_WORK) $(HANDOFF_CHECKS) $(HANDOFF_CASES):
 handoff_netlist_command = DB_IN=$(call handoff_db,$(1)) VERILOG_OUT=$(HANDOFF)/$(1)/$(1).v \
   PG_VERILOG_OUT=$(HANDOFF)/$(1)/$(1).pg.v $(HANDOFF_PNR) flow/handoff/handoff_netlist.tcl \
   > $(HANDOFF_WORK)/$(1)/netlist.log
-# $(1) level, $(2) mode, $(3) corner. The constraints are written in the
-# open timer from the DEF, as sign-off reads them. In the router's session
-# the SDC helper chose other reference registers than sign-off did.
-handoff_sdc_output = $(HANDOFF)/$(1)/constraints/$(1)_$(2)_$(3).sdc
+# $(1) level, $(2) mode, $(3) corner, $(4) grade. The constraints are
+# written in the open timer from the DEF, as sign-off reads them. In the
+# router's session the SDC helper chose other reference registers than
+# sign-off did.
+handoff_sdc_output = $(HANDOFF)/$(1)/constraints/$(4)/$(1)_$(2)_$(3).sdc
 handoff_sdc_command = LEF_FILES="$(strip $(call handoff_lefs,$(1)))" \
   LIBERTY_FILES="$(strip $(call handoff_signoff_libraries,$(1),$(3)))" DEF_IN=$(call handoff_final,$(1)).def \
-  SPEF_IN=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC_IN=constraints/$(1)_$(2).sdc SDC_OUT=$(call handoff_sdc_output,$(1),$(2),$(3)) \
-  $(HANDOFF_TIMER) flow/handoff/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(2)_$(3)_sdc.log && \
-  python3 scripts/sdc_plain.py $(call handoff_sdc_output,$(1),$(2),$(3)) >> $(HANDOFF_WORK)/$(1)/$(2)_$(3)_sdc.log
+  SPEF_IN=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC_IN=$(handoff_constraints_$(4))/$(1)_$(2).sdc \
+  SDC_OUT=$(call handoff_sdc_output,$(1),$(2),$(3),$(4)) \
+  $(HANDOFF_TIMER) flow/handoff/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(4)_$(2)_$(3)_sdc.log && \
+  python3 scripts/sdc_plain.py $(call handoff_sdc_output,$(1),$(2),$(3),$(4)) >> $(HANDOFF_WORK)/$(1)/$(4)_$(2)_$(3)_sdc.log
 handoff_spef_outputs = $(HANDOFF)/$(1)/$(1)_$(2).spef
 handoff_spef_command = CORNER=$(2) DEF_IN=$(call handoff_final,$(1)).def LEF_FILES="$(strip $(call handoff_lefs,$(1)))" \
   SPEF_OUT=$(HANDOFF)/$(1)/$(1)_$(2).spef $(HANDOFF_TIMER) flow/common/extract_def.tcl \
@@ -96,13 +117,14 @@ handoff_audit_command = $(AUDIT) --top $(1) $(handoff_audit_$(1)) $(HANDOFF)/$(1
 # $(1) level, $(2) target suffix. handoff-views-$(2) writes the views from
 # an empty folder; make signoff runs it ahead of the level's sign-off, which
 # holds the committed views equal to them. handoff-$(2) writes them again
-# and adds the manifest, which names the sign-off run, and fails if the final
-# database changed under it.
+# and adds the manifest, which names both grades' sign-off runs, and fails if
+# the final database changed under it.
 define handoff_level
 handoff-$(2): handoff-views-$(2)
 	sha256sum --check --quiet $(HANDOFF_WORK)/$(1)/database.sum
 	python3 scripts/handoff_manifest.py --level $(1) --dir $(HANDOFF)/$(1) \
-	  --commands $(HANDOFF_WORK)/$(1).commands --report $(HANDOFF_SIGNOFF_$(1))/report.json \
+	  --commands $(HANDOFF_WORK)/$(1).commands \
+	  $(foreach grade,$(HANDOFF_GRADES),--report $(grade) $(call handoff_signoff,$(1),$(grade))/report.json) \
 	  --layout $(call handoff_final,$(1)).def $(call handoff_final,$(1)).gds \
 	  --source $(call handoff_db,$(1)) $(handoff_sources_$(1))
 
@@ -110,16 +132,19 @@ handoff-views-$(2): | lib $(HANDOFF_WORK)
 	$$(shell mkdir -p $(HANDOFF_WORK))$$(file >$(HANDOFF_WORK)/$(1).commands,)
 	test -f $(call handoff_db,$(1)) -a -f $(call handoff_final,$(1)).gds -a -f $(call handoff_final,$(1)).v
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
-	mkdir -p $(HANDOFF)/$(1)/constraints $(HANDOFF_WORK)/$(1)/sdc
+	mkdir -p $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$(1)/constraints/$(grade) $(call handoff_work_sdc,$(1),$(grade)))
 	sha256sum $(call handoff_db,$(1)) > $(HANDOFF_WORK)/$(1)/database.sum
 	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1).gds,cp $(call handoff_final,$(1)).gds $(HANDOFF)/$(1)/$(1).gds)
 	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v,$$(call handoff_netlist_command,$(1)))
 	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1).lef,$$(handoff_abstract_$(1)))
-	for file in $(1)_func.sdc $(1)_ports.sdc fdc_environment.sdc; do \
+	for file in $(1)_func.sdc $(1)_ports.sdc fdc_environment.sdc fdc_grade.sdc; do \
 	  grep -v set_driving_cell constraints/$$$$file > $(HANDOFF_WORK)/$(1)/sdc/$$$$file || exit 1; \
 	done
+	for file in $(1)_func.sdc fdc_grade.sdc; do \
+	  grep -v set_driving_cell $(handoff_constraints_grade2)/$$$$file > $(call handoff_work_sdc,$(1),grade2)/$$$$file || exit 1; \
+	done
 	$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_step,$(1),$$(call handoff_spef_outputs,$(1),$(corner)),$$(call handoff_spef_command,$(1),$(corner))))
-	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_step,$(1),$$(call handoff_sdc_output,$(1),$(mode),$(corner)),$$(call handoff_sdc_command,$(1),$(mode),$(corner)))))
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_step,$(1),$$(call handoff_sdc_output,$(1),$(mode),$(corner),$(grade)),$$(call handoff_sdc_command,$(1),$(mode),$(corner),$(grade))))))
 	$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_step,$(1),$$(call handoff_corner_outputs,$(1),$(corner)),$$(call handoff_corner_command_$(1),$(corner))))
 	$$(call handoff_step,$(1),$(HANDOFF)/$(1)/$(1)_cells.rpt,$$(call handoff_audit_command,$(1)))
 	$(handoff_partition_$(1))
@@ -166,9 +191,11 @@ $(eval $(call handoff_level,fdc_top,top))
 
 # CHECKS
 # Each reads the level's hand-off folder and writes its log under checks/.
-# Run them all with make -k handoff-check.
-handoff-check: handoff-lef-slice handoff-lef-top handoff-arcs-slice handoff-arcs-top \
-  handoff-slack-slice handoff-slack-top handoff-netlist-slice handoff-netlist-top handoff-sdc-slice handoff-sdc-top \
+# The arcs, slack and SDC checks run once per grade, each against its own
+# sign-off run; a -g2 target writes under checks/grade2. Run them all with
+# make -k handoff-check.
+handoff-check: handoff-lef-slice handoff-lef-top handoff-netlist-slice handoff-netlist-top \
+  $(foreach check,arcs slack sdc,$(foreach level,slice top,handoff-$(check)-$(level) handoff-$(check)-$(level)-g2)) \
   handoff-abstract-top handoff-abstract-slice
 
 # A model may read up to 10 ps more slack than the level at a port, and up to
@@ -196,8 +223,8 @@ HANDOFF_REPORT_TOLERANCE := 0.020
 # the slow corner's reference pins, which reads 3.7 ps less setup slack.
 HANDOFF_STA := sta -no_init -no_splash -exit
 HANDOFF_SDC_TOLERANCE := 0.001
-# $(1) level, $(2) constraints folder, $(3) work folder
-handoff_sdc_check = python3 scripts/handoff_check_sdc.py --level $(1) --report $(HANDOFF_SIGNOFF_$(1))/report.json \
+# $(1) level, $(2) constraints folder, $(3) work folder, $(4) sign-off run folder
+handoff_sdc_check = python3 scripts/handoff_check_sdc.py --level $(1) --report $(4)/report.json \
   --netlist $(HANDOFF)/$(1)/$(1).v --constraints $(2) \
   $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(handoff_cells_$(corner)) \
   $(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_signoff_libraries,$(1),$(corner))) \
@@ -208,51 +235,61 @@ define newline
 
 endef
 
-# $(1) level, $(2) corner
+# $(1) level, $(2) corner, $(3) grade. The models are written once, from the
+# standard grade's constraints, and each grade times them with its own.
 handoff_arcs_command = python3 scripts/handoff_check_arcs.py --level $(1) --corner $(2) \
   --liberty $(HANDOFF)/$(1)/$(1)_$(2).lib --netlist $(HANDOFF)/$(1)/$(1).v --spef $(HANDOFF)/$(1)/$(1)_$(2).spef \
   --lef $(call handoff_lefs,$(1)) --model-lef $(HANDOFF_TECH_LEF) $(HANDOFF)/$(1)/$(1).lef \
-  --libraries $(call handoff_libraries,$(1),$(2)) --sdc $(HANDOFF_WORK)/$(1)/sdc/$(1)_func.sdc \
+  --libraries $(call handoff_libraries,$(1),$(2)) --sdc $(call handoff_work_sdc,$(1),$(3))/$(1)_func.sdc \
   --timer "$(HANDOFF_TIMER)" --tolerance-ns $(HANDOFF_ARC_TOLERANCE) --pessimism-ns $(HANDOFF_ARC_PESSIMISM) \
-  --async-inputs $(HANDOFF_ASYNC_$(1)) --work $(HANDOFF_CHECKS)/arcs
+  --async-inputs $(HANDOFF_ASYNC_$(1)) --work $(call handoff_check_dir,$(3))/arcs
 
 handoff_lef_check = klayout -b -r scripts/handoff_check_lef.py -rd lef=$(1) -rd gds=$(2) -rd map=$(HANDOFF_LAYER_MAP)
 
+# $(1) level, $(2) target suffix
 define handoff_checks
 handoff-lef-$(2): | $(HANDOFF_CHECKS)
 	$(call handoff_lef_check,$(HANDOFF)/$(1)/$(1).lef,$(HANDOFF)/$(1)/$(1).gds) \
 	  2>&1 | tee $(HANDOFF_CHECKS)/$(1)_lef.log; exit $$$${PIPESTATUS[0]}
 
-handoff-arcs-$(2): | $(HANDOFF_CHECKS)
-	rm -f $(HANDOFF_CHECKS)/$(1)_arcs.log $(HANDOFF_CHECKS)/$(1)_arcs.failed
-	$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_arcs_command,$(1),$(corner)) >> $(HANDOFF_CHECKS)/$(1)_arcs.log 2>&1 || touch $(HANDOFF_CHECKS)/$(1)_arcs.failed$$(newline))
-	cat $(HANDOFF_CHECKS)/$(1)_arcs.log
-	test ! -f $(HANDOFF_CHECKS)/$(1)_arcs.failed
-
-handoff-slack-$(2): | $(HANDOFF_CHECKS)
-	python3 scripts/handoff_check_slack.py --level $(1) --report $(HANDOFF_SIGNOFF_$(1))/report.json \
-	  --layout $(call handoff_final,$(1)).def \
-	  --netlist $(HANDOFF)/$(1)/$(1).v --sdc constraints/$(1)_func.sdc --lef $(call handoff_lefs,$(1)) \
-	  --slow-spef $(HANDOFF)/$(1)/$(1)_slow.spef --slow-libraries $(call handoff_signoff_libraries,$(1),slow) \
-	  --fast-spef $(HANDOFF)/$(1)/$(1)_fast.spef --fast-libraries $(call handoff_signoff_libraries,$(1),fast) \
-	  --signoff-netlist $(HANDOFF_SIGNOFF_$(1))/layout/final.v \
-	  --signoff-slow-spef $(HANDOFF_SIGNOFF_$(1))/parasitics/slow_1p08V_125C.spef \
-	  --signoff-fast-spef $(HANDOFF_SIGNOFF_$(1))/parasitics/fast_1p32V_m40C.spef \
-	  --timer "$(HANDOFF_TIMER)" --tolerance-ns $(HANDOFF_SPEF_TOLERANCE) \
-	  --report-tolerance-ns $(HANDOFF_REPORT_TOLERANCE) --work $(HANDOFF_CHECKS)/slack \
-	  2>&1 | tee $(HANDOFF_CHECKS)/$(1)_slack.log; exit $$$${PIPESTATUS[0]}
-
 handoff-netlist-$(2): | $(HANDOFF_CHECKS)
 	python3 scripts/handoff_check_netlist.py --handoff $(HANDOFF)/$(1)/$(1).v --signed-off $(call handoff_final,$(1)).v \
 	  2>&1 | tee $(HANDOFF_CHECKS)/$(1)_netlist.log; exit $$$${PIPESTATUS[0]}
+endef
 
-handoff-sdc-$(2): | $(HANDOFF_CHECKS)
-	$(call handoff_sdc_check,$(1),$(HANDOFF)/$(1)/constraints,$(HANDOFF_CHECKS)/sdc) \
-	  2>&1 | tee $(HANDOFF_CHECKS)/$(1)_sdc.log; exit $$$${PIPESTATUS[0]}
+# $(1) level, $(2) target suffix, $(3) grade, $(4) log folder
+define handoff_grade_checks
+handoff-arcs-$(2)$(handoff_suffix_$(3)):
+	mkdir -p $(4)
+	rm -f $(4)/$(1)_arcs.log $(4)/$(1)_arcs.failed
+	$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_arcs_command,$(1),$(corner),$(3)) >> $(4)/$(1)_arcs.log 2>&1 || touch $(4)/$(1)_arcs.failed$$(newline))
+	cat $(4)/$(1)_arcs.log
+	test ! -f $(4)/$(1)_arcs.failed
+
+handoff-slack-$(2)$(handoff_suffix_$(3)):
+	mkdir -p $(4)
+	python3 scripts/handoff_check_slack.py --level $(1) --report $(call handoff_signoff,$(1),$(3))/report.json \
+	  --layout $(call handoff_final,$(1)).def \
+	  --netlist $(HANDOFF)/$(1)/$(1).v --sdc $(handoff_constraints_$(3))/$(1)_func.sdc --lef $(call handoff_lefs,$(1)) \
+	  --slow-spef $(HANDOFF)/$(1)/$(1)_slow.spef --slow-libraries $(call handoff_signoff_libraries,$(1),slow) \
+	  --fast-spef $(HANDOFF)/$(1)/$(1)_fast.spef --fast-libraries $(call handoff_signoff_libraries,$(1),fast) \
+	  --signoff-netlist $(call handoff_signoff,$(1),$(3))/layout/final.v \
+	  --signoff-slow-spef $(call handoff_signoff,$(1),$(3))/parasitics/slow_1p08V_125C.spef \
+	  --signoff-fast-spef $(call handoff_signoff,$(1),$(3))/parasitics/fast_1p32V_m40C.spef \
+	  --timer "$(HANDOFF_TIMER)" --tolerance-ns $(HANDOFF_SPEF_TOLERANCE) \
+	  --report-tolerance-ns $(HANDOFF_REPORT_TOLERANCE) --work $(4)/slack \
+	  2>&1 | tee $(4)/$(1)_slack.log; exit $$$${PIPESTATUS[0]}
+
+handoff-sdc-$(2)$(handoff_suffix_$(3)):
+	mkdir -p $(4)
+	$(call handoff_sdc_check,$(1),$(HANDOFF)/$(1)/constraints/$(3),$(4)/sdc,$(call handoff_signoff,$(1),$(3))) \
+	  2>&1 | tee $(4)/$(1)_sdc.log; exit $$$${PIPESTATUS[0]}
 endef
 
 $(eval $(call handoff_checks,fdc_slice,slice))
 $(eval $(call handoff_checks,fdc_top,top))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,slice top,\
+  $(eval $(call handoff_grade_checks,fdc_$(level),$(level),$(grade),$(call handoff_check_dir,$(grade))))))
 
 # The top's abstract must keep release 1.0's outline, pins and obstructions,
 # so that chip integration keeps its floorplan. Only antenna values may differ.
@@ -274,7 +311,7 @@ handoff-abstract-slice: | $(HANDOFF_CHECKS)
 # views that carries one fault. Exit 2, an input that could not be read,
 # does not count.
 handoff-cases: handoff-lef-case handoff-arcs-case handoff-arcs-async-case handoff-slack-case handoff-netlist-case \
-  handoff-sdc-case handoff-abstract-case
+  handoff-sdc-case handoff-grade-case handoff-abstract-case
 
 # The first signal pin of the abstract moved 5 um east
 handoff-lef-case: | $(HANDOFF_CASES)
@@ -301,7 +338,7 @@ handoff-arcs-case: | $(HANDOFF_CASES)
 # The top's slow model checked with rst_ahb_n left off the list of
 # asynchronous inputs, so that its maximum delay stays in the level's timing
 handoff-arcs-async-case: | $(HANDOFF_CASES)
-	$(subst $(HANDOFF_CHECKS)/arcs,$(HANDOFF_CASES)/arcs_async,$(subst rst_ahb_n,,$(call handoff_arcs_command,fdc_top,slow))) \
+	$(subst $(HANDOFF_CHECKS)/arcs,$(HANDOFF_CASES)/arcs_async,$(subst rst_ahb_n,,$(call handoff_arcs_command,fdc_top,slow,standard))) \
 	  > $(HANDOFF_CASES)/arcs_async.log 2>&1; test $$? -eq 1
 	grep '^FAIL  input rst_ahb_n max' $(HANDOFF_CASES)/arcs_async.log
 
@@ -337,10 +374,24 @@ handoff-sdc-case: | $(HANDOFF_CASES)
 	mkdir -p $(HANDOFF_CASES)/sdc_copies
 	cp $(foreach mode,func shift ports,constraints/fdc_slice_$(mode).sdc) constraints/fdc_environment.sdc \
 	  $(HANDOFF_CASES)/sdc_copies/
-	$(call handoff_sdc_check,fdc_slice,$(HANDOFF_CASES)/sdc_copies,$(HANDOFF_CASES)/sdc) \
+	$(call handoff_sdc_check,fdc_slice,$(HANDOFF_CASES)/sdc_copies,$(HANDOFF_CASES)/sdc,$(HANDOFF_SIGNOFF_fdc_slice)) \
 	  > $(HANDOFF_CASES)/sdc.log 2>&1; test $$? -eq 1
 	grep 'fdc_slice_ports.sdc:1: command source is not plain SDC' $(HANDOFF_CASES)/sdc.log
 	grep -A 12 '^mode ' $(HANDOFF_CASES)/sdc.log
+
+# The partition's grade 2 constraints checked against the standard grade's
+# run, and the standard ones against the grade 2 run: both must fail on the
+# core clock's period before any slack is compared.
+handoff-grade-case: | $(HANDOFF_CASES)
+	$(call handoff_sdc_check,fdc_slice,$(HANDOFF)/fdc_slice/constraints/grade2,$(HANDOFF_CASES)/grade/g2_on_standard,$(call handoff_signoff,fdc_slice,standard)) \
+	  > $(HANDOFF_CASES)/grade_g2_on_standard.log 2>&1; test $$? -eq 1
+	grep '^FAIL  period of clk in fdc_slice_func_slow.sdc 7.143000 ns, sign-off 7.843 ns' \
+	  $(HANDOFF_CASES)/grade_g2_on_standard.log
+	$(call handoff_sdc_check,fdc_slice,$(HANDOFF)/fdc_slice/constraints/standard,$(HANDOFF_CASES)/grade/standard_on_g2,$(call handoff_signoff,fdc_slice,grade2)) \
+	  > $(HANDOFF_CASES)/grade_standard_on_g2.log 2>&1; test $$? -eq 1
+	grep '^FAIL  period of clk in fdc_slice_func_slow.sdc 7.843000 ns, sign-off 7.143 ns' \
+	  $(HANDOFF_CASES)/grade_standard_on_g2.log
+	grep -h '^SDC CHECK' $(HANDOFF_CASES)/grade_g2_on_standard.log $(HANDOFF_CASES)/grade_standard_on_g2.log
 
 # Copies of the committed top abstract: the first signal pin moved east by
 # the 5 nm manufacturing grid, the same pin renamed and the PLL keep-out on
