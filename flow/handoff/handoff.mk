@@ -48,7 +48,8 @@ handoff_run_grade2 := _g2
 # $(1) level, $(2) grade
 handoff_signoff = $(HANDOFF_SIGNOFF_$(1)$(handoff_run_$(2)))
 handoff_work_sdc = $(HANDOFF_WORK)/$(1)/sdc$(if $(filter grade2,$(2)),/grade2)
-handoff_check_dir = $(HANDOFF_CHECKS)$(if $(filter grade2,$(2)),/grade2)
+# $(1) grade
+handoff_check_dir = $(HANDOFF_CHECKS)$(if $(filter grade2,$(1)),/grade2)
 
 handoff_db = $(HANDOFF_LAYOUT_$(1))/orfs/results/ihp-sg13g2/$(1)/base/6_final.odb
 handoff_final = $(HANDOFF_LAYOUT_$(1))/final/$(1)
