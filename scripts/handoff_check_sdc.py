@@ -24,18 +24,21 @@ def constraint_file(directory, level, mode, corner):
 
 
 def clock_periods(path):
-    """{source port: period in ns} of the clocks that the file creates on a port."""
+    """{source port: period in ns} of the clocks that the file creates on a port, and the
+    create_clock lines that give no number or no port."""
     periods = {}
+    unread = []
     with open(path) as handle:
         for line in handle:
             if not line.startswith("create_clock"):
                 continue
-            period = re.search(r"\s-period\s+([\d.]+)", line)
+            period = re.search(r"\s-period\s+([\d.]+)(?:\s|$)", line)
             port = re.search(r"\[get_ports\s+\{?([^}\]\s]+)\}?\]", line)
             if not period or not port:
-                raise Unreadable("%s: clock without a period or a port: %s" % (path, line.strip()))
+                unread.append(line.strip())
+                continue
             periods[port.group(1)] = float(period.group(1))
-    return periods
+    return periods, unread
 
 
 def tcl_word(text):
@@ -136,8 +139,10 @@ def main():
                 # The periods tell the grade, so constraints of another grade fail here
                 # whether or not their slack happens to come close.
                 if mode == arguments.period_mode:
-                    periods = clock_periods(sdc)
-                    if not periods:
+                    periods, unread = clock_periods(sdc)
+                    for line in unread:
+                        faults.append("%s: no period in ns or no port in: %s" % (os.path.basename(sdc), line))
+                    if not periods and not unread:
                         faults.append("%s creates no clock on a port" % os.path.basename(sdc))
                     for port, period in sorted(periods.items()):
                         reported = figures.get("period_%s_ns" % port)
