@@ -109,6 +109,7 @@ def session(arguments, mode, corner, spef, gates):
                        CLOCK_RESULT=str(result),
                        CLOCK_PARTITION=arguments.partition,
                        CLOCK_SRAMS="RM_IHPSG13_*",
+                       CLOCK_SRAM_READS=" ".join(word for pair in arguments.sram_read for word in pair),
                        CLOCK_GATE_CELLS=" ".join(f"{cell} {pins[0]} {pins[1]}" for cell, pins in gates.items()))
     log = arguments.out / f"{name}.log"
     code, seconds = run([*shlex.split(arguments.timer), str(arguments.script)], environment, log, arguments.timeout)
@@ -125,8 +126,8 @@ def number(text, line):
 def read_session(path):
     """The session's rows, each checked for its field count; any other row is an error."""
     widths = {"session": 4, "clock": 4, "pin": 9, "gate": 15, "timer_skew": 4, "pair_skew": 6, "pairs": 3,
-              "annotation": 3, "end": 3}
-    data = {"clocks": {}, "pins": [], "gates": [], "timer_skew": {}, "pair_skew": {}, "pairs": {}}
+              "sram": 20, "srams": 2, "annotation": 3, "end": 3}
+    data = {"clocks": {}, "pins": [], "gates": [], "timer_skew": {}, "pair_skew": {}, "pairs": {}, "srams": []}
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         if fields[0] not in widths or len(fields) != widths[fields[0]]:
@@ -160,16 +161,38 @@ def read_session(path):
                 "skew_ns": number(fields[3], line), "launch": fields[4], "capture": fields[5]}
         elif kind == "pairs":
             data["pairs"][fields[1]] = int(fields[2])
+        elif kind == "sram":
+            values = [None if value == "-" else value for value in fields[1:]]
+            (instance, port, early, late, outputs, reached, registers, register_min, register_mean, register_max,
+             register_early, read_setup, read_setup_end, read_hold, read_hold_end, out_setup, out_setup_end,
+             in_hold, in_hold_start) = values
+
+            def value(text):
+                return None if text is None else number(text, line)
+
+            data["srams"].append({
+                "instance": instance, "port": port, "clock_early_ns": value(early), "clock_late_ns": value(late),
+                "outputs": int(outputs), "outputs_reaching_registers": int(reached), "registers": int(registers),
+                "register_late_ns": [value(register_min), value(register_mean), value(register_max)],
+                "register_early_min_ns": value(register_early),
+                "read_setup_ns": value(read_setup), "read_setup_end": read_setup_end,
+                "read_hold_ns": value(read_hold), "read_hold_end": read_hold_end,
+                "outgoing_setup_ns": value(out_setup), "outgoing_setup_end": out_setup_end,
+                "hold_into_ns": value(in_hold), "hold_into_start": in_hold_start})
+        elif kind == "srams":
+            data["sram_count"] = int(fields[1])
         elif kind == "annotation":
             data["annotation"] = (int(fields[1]), fields[2])
         elif kind == "end":
             data["end"] = (int(fields[1]), int(fields[2]))
-    for section in ("session", "annotation", "end"):
+    for section in ("session", "sram_count", "annotation", "end"):
         if section not in data:
             raise Failure(f"no {section} row in {path}")
     for section in ("clocks", "pins", "pairs"):
         if not data[section]:
             raise Failure(f"no {section} rows in {path}")
+    if data["sram_count"] != len(data["srams"]):
+        raise Failure(f"{path} has {len(data['srams'])} SRAM rows, its count row says {data['sram_count']}")
     if data["end"] != (len(data["pins"]), len(data["gates"])):
         raise Failure(f"{path} has {len(data['pins'])} pins and {len(data['gates'])} gates, "
                       f"its end row counts {data['end'][0]} and {data['end'][1]}")
@@ -268,6 +291,11 @@ def main():
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
     parser.add_argument("--extra-sdc", type=Path, nargs="*", default=[])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--sram-read", nargs=2, action="append", default=[], metavar=("INSTANCE", "PORT"),
+                        help="an SRAM instance and the letter of its read port, such as u_gain.u_macro A")
+    parser.add_argument("--sram-lead", nargs=2, action="append", default=[], metavar=("CORNER", "NS"),
+                        help="the least time by which each SRAM read clock must arrive ahead of its earliest "
+                             "read register in func mode at the corner")
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"], choices=list(CORNERS))
     parser.add_argument("--timer", default="sta -no_init -no_splash -exit -threads 1")
     parser.add_argument("--extractor", default="openroad -no_init -no_splash -exit -threads 1")
@@ -373,10 +401,31 @@ def main():
             tally.judge(f"{name}/slew_limit", not over,
                         f"{len(over)} clock pins over the constraints' slew limit" +
                         (f", first {over[0][1]} at {over[0][2]:.4f} ns (at most {over[0][3]})" if over else ""))
+        leads = {bound_corner: float(bound) for bound_corner, bound in arguments.sram_lead}
+        for sram in data["srams"]:
+            sram["lead_ns"] = None
+            if sram["registers"] == 0:
+                tally.judge(f"{name}/sram/{sram['instance']}", False,
+                            f"{sram['port']}_DOUT: {sram['outputs']} pins, none feeds a register")
+                continue
+            sram["lead_ns"] = sram["register_late_ns"][0] - sram["clock_late_ns"]
+            tally.judge(f"{name}/sram/{sram['instance']}", True,
+                        f"{sram['port']}_CLK {sram['clock_late_ns']:.3f} ns, {sram['registers']} read registers "
+                        f"{'/'.join(fmt(value) for value in sram['register_late_ns'])} ns, lead {sram['lead_ns']:+.3f} ns; "
+                        f"read setup {fmt(sram['read_setup_ns'])}, outgoing setup {fmt(sram['outgoing_setup_ns'])}, "
+                        f"hold into {fmt(sram['hold_into_ns'])} ns")
+            if mode == "func" and corner in leads:
+                tally.judge(f"{name}/sram_lead/{sram['instance']}", sram["lead_ns"] >= leads[corner],
+                            f"lead {sram['lead_ns']:+.3f} ns over the earliest read register, at least "
+                            f"{leads[corner]:+.3f} ns")
         pins[name] = data["pins"]
         sessions[name] = {"mode": mode, "corner": CORNERS[corner][0], "seconds": round(seconds, 1),
-                          "clocks": clocks, "slew_limits": limits,
+                          "clocks": clocks, "slew_limits": limits, "srams": data["srams"],
                           "timer_skew_ns": data["timer_skew"], "pairs": data["pairs"], "gates": data["gates"]}
+
+    for bound_corner, _ in arguments.sram_lead:
+        if ("func", bound_corner) not in cases:
+            tally.judge(f"sram_lead/{bound_corner}", False, "a lead is set for a corner without a func session")
 
     if len(sessions) != len(cases):
         tally.judge("sessions", False, f"{len(sessions)} of {len(cases)} sessions read")
@@ -504,6 +553,23 @@ def tables(report):
             gap = max(abs(row["signoff"] - row["ours"]) if None not in (row["signoff"], row["ours"]) else float("inf")
                       for row in slacks)
             lines.append(f"Gate enable slack, {len(slacks)} checks: largest difference to sign-off {fmt(gap, 4)} ns")
+        lines.append("")
+
+    srams = [(entry, sram) for entry in report["sessions"].values() for sram in entry["srams"]]
+    if srams:
+        lines.append("SRAM read clocks: the clock pin's late arrival against the read registers' late arrivals")
+        lines.append("(min/mean/max); lead is the earliest register less the SRAM. Worst slack of the read paths,")
+        lines.append("of the paths the read registers launch, and of hold into them (from the named start).")
+        width = max(len(f"{sram['instance']} {sram['port']}") for _, sram in srams)
+        header = (f"{'sram':<{width}} {'mode':<5} {'corner':<16} {'clk':>6} {'regs':>4} {'registers min/mean/max':>22} "
+                  f"{'lead':>6} {'read':>6} {'r hold':>6} {'out':>6} {'hold in':>7}  hold into from")
+        lines += [header, "-" * len(header)]
+        for entry, sram in srams:
+            registers = "/".join(fmt(value) for value in sram["register_late_ns"])
+            lines.append(f"{sram['instance'] + ' ' + sram['port']:<{width}} {entry['mode']:<5} {entry['corner']:<16} "
+                         f"{fmt(sram['clock_late_ns']):>6} {sram['registers']:>4} {registers:>22} "
+                         f"{fmt(sram['lead_ns']):>6} {fmt(sram['read_setup_ns']):>6} {fmt(sram['read_hold_ns']):>6} "
+                         f"{fmt(sram['outgoing_setup_ns']):>6} {fmt(sram['hold_into_ns']):>7}  {sram['hold_into_start'] or '-'}")
         lines.append("")
 
     gates = [(name, entry, gate) for name, entry in report["sessions"].items() for gate in entry["gates"]]

@@ -189,6 +189,95 @@ foreach side {max min} {
   emit pairs $side [llength $related]
 }
 
+# SRAM READ CLOCKS
+# For each SRAM read port named in CLOCK_SRAM_READS (instance and port
+# letter), its clock pin's arrival against the registers that its DOUT pins
+# feed, found through the netlist. The read paths, the registers' outgoing
+# paths and the hold into the registers (in shift mode, from the scan flop
+# before each) are reported beside it. Arrivals are read before each path
+# search, and each search's ends are read out before the next.
+proc worst_end {side args} {
+  set ends [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -endpoint_path_count 1]
+  set end [lindex $ends 0]
+  if {$end eq "" || [$end slack] > 1e29} {
+    return [list - -]
+  }
+  return [list [ns [$end slack]] [get_full_name [get_property $end endpoint]]]
+}
+proc worst_start {side args} {
+  set ends [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -endpoint_path_count 1]
+  set end [lindex $ends 0]
+  if {$end eq "" || [$end slack] > 1e29} {
+    return [list - -]
+  }
+  return [list [ns [$end slack]] [get_full_name [get_property $end startpoint]]]
+}
+# The registers that a pin feeds, followed through the netlist and through
+# at most four levels of logic, whatever the mode's case analysis
+proc read_registers {pin registers_name} {
+  upvar $registers_name registers
+  set found 0
+  set front [list $pin]
+  for {set level 0} {$level <= 4 && [llength $front]} {incr level} {
+    set next {}
+    foreach driver $front {
+      set net [get_nets -quiet -of_objects $driver]
+      if {$net eq ""} continue
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set clock_pin ""
+        foreach other [get_pins -quiet -of_objects $cell] {
+          if {[get_property $other is_register_clock]} { set clock_pin $other }
+        }
+        if {$clock_pin ne ""} {
+          if {[get_property $load is_register_clock]} continue
+          dict set registers [get_full_name $cell] $clock_pin
+          set found 1
+        } else {
+          lappend next {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+set sram_count 0
+foreach {instance port} $::env(CLOCK_SRAM_READS) {
+  set clock_pin [get_pins -quiet $instance/${port}_CLK]
+  if {$clock_pin eq ""} { error "no SRAM clock pin $instance/${port}_CLK" }
+  set outputs [get_pins -quiet $instance/${port}_DOUT*]
+  if {![llength $outputs]} { error "no read data pins $instance/${port}_DOUT*" }
+  set registers {}
+  set reached 0
+  foreach output $outputs {
+    if {[read_registers $output registers]} { incr reached }
+  }
+  set late {}
+  set early {}
+  foreach name [dict keys $registers] {
+    set pin [dict get $registers $name]
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  set row [list sram $instance $port [get_property $clock_pin arrival_min_rise] \
+    [get_property $clock_pin arrival_max_rise] [llength $outputs] $reached [dict size $registers]]
+  if {[llength $late]} {
+    set sum 0.0
+    foreach value $late { set sum [expr {$sum + $value}] }
+    lappend row [tcl::mathfunc::min {*}$late] [expr {$sum / [llength $late]}] [tcl::mathfunc::max {*}$late] \
+      [tcl::mathfunc::min {*}$early]
+    set cells [get_cells [dict keys $registers]]
+    lappend row {*}[worst_end max -through $outputs] {*}[worst_end min -through $outputs]
+    lappend row {*}[worst_end max -from $cells] {*}[worst_start min -to $cells]
+  } else {
+    lappend row - - - - - - - - - - - -
+  }
+  emit {*}$row
+  incr sram_count
+}
+emit srams $sram_count
+
 # ANNOTATION
 # A clock net without parasitics would give a short latency without a word,
 # so every driver in the clock network must be fully annotated.
