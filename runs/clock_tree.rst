@@ -393,3 +393,108 @@ port skew and timing checks still pass. The worst enable check of a gate
 is +0.637 ns of setup (partition) and +0.897 ns of hold (top), each timed
 against the gate's own clock arrival. The constraints set no clock slew
 limit, so the slew is tabled but not judged.
+
+SRAM read clocks and speed grades
+---------------------------------
+
+Speed grade 2 needs each SRAM clocked ahead of its read registers (plan,
+review item S4), so the report now sets every SRAM read port against the
+registers that its read data feeds. The SRAMs and their read ports are
+listed in ``flow/clock.mk``: ``u_gain`` (port A) and ``u_buf_bf``,
+``u_buf_df``, ``u_buf_tr`` (port B) in the partition, and
+``u_record_fifo.u_rec_lo`` and ``u_rec_hi`` (port B) at the top. The read
+registers are found in the netlist, by following each ``DOUT`` pin through
+at most four levels of logic to the first register, so that the mode's case
+analysis does not hide them. In every session the report gives:
+
+- the late clock arrival at the SRAM's clock pin and at its read registers
+  (minimum, mean and maximum), and the lead, which is the earliest read
+  register's arrival less the SRAM's;
+- the worst setup and hold slack of the read paths;
+- the worst setup slack of the paths that the read registers launch;
+- the worst hold slack into the read registers and its start point. In
+  ``shift`` at the fast corner it came, at every SRAM, from the scan flop
+  just before a read register in its chain (checked against the chain
+  lists in ``build/LEVEL/scan/chains.txt``).
+
+A session stops on an SRAM that the netlist does not have, and the run
+fails on an SRAM whose read data feeds no register. ``CLOCK_SRAM_LEAD``
+(``CLOCK_SRAM_LEAD_G2`` at grade 2) takes pairs of corner and ns, and
+fails every SRAM whose lead in ``func`` at that corner is smaller. Neither is
+set yet, since the targets belong to the clock script of the grade 2
+layouts. ``make clock-report-case`` now also runs the partition at
+``func`` slow with a 0.5 ns bound, which fails ``func_slow/sram_lead`` on
+``u_gain.u_macro`` (lead +0.013 ns), and a session with
+``--sram-read u_gain.u_spare A``, which stops on the missing clock pin.
+
+``make clock-report-g2`` runs the same report with ``constraints/grade2``
+and compares it with the grade 2 sign-off runs
+(``build/signoff/LEVEL_g2``). Its tables go to ``build/clock/grade2/LEVEL``.
+The clock tree figures are the same at both grades, because the layouts
+are shared; only the slack differs.
+
+The table below is from ``make clock-report-g2`` with the code of commit
+``188783b`` on copies of the release 1.2 layouts (partition DEF
+``c4d0aea3b33c``, top DEF ``abe3a3f6da37``), compared with grade 2 runs
+of those layouts limited to slack, electrical, clocks and constraints. Both
+levels passed all 71 items, and ``make clock-report clock-report-case``
+passed at the standard grade. Times in ns, late arrivals at the slow
+corner, slack at grade 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM, port
+     - Clock pin
+     - Read registers min / mean / max
+     - Lead
+     - Read setup
+     - Outgoing setup
+     - Shift hold into, fast
+   * - ``u_gain`` A
+     - 1.526
+     - 1.539 / 1.574 / 1.591 (60)
+     - +0.013
+     - -0.256
+     - +2.593
+     - +0.146
+   * - ``u_buf_bf`` B
+     - 1.490
+     - 1.567 / 1.569 / 1.573 (32)
+     - +0.077
+     - -0.406
+     - +1.211
+     - +0.155
+   * - ``u_buf_df`` B
+     - 1.565
+     - 1.575 / 1.583 / 1.593 (32)
+     - +0.011
+     - -0.382
+     - +5.527
+     - +0.162
+   * - ``u_buf_tr`` B
+     - 1.542
+     - 1.584 / 1.610 / 1.623 (32)
+     - +0.042
+     - -0.370
+     - +5.581
+     - +0.221
+   * - ``u_rec_lo`` B
+     - 4.059
+     - 4.045 / 4.076 / 4.106 (32)
+     - -0.013
+     - -0.519
+     - +5.352
+     - +0.155
+   * - ``u_rec_hi`` B
+     - 4.008
+     - 4.047 / 4.079 / 4.108 (32)
+     - +0.040
+     - -0.406
+     - +5.281
+     - +0.135
+
+On these layouts no SRAM is clocked more than 0.08 ns ahead of its read
+registers, so every read path misses at grade 2 by 0.26 to 0.52 ns. The
+fast-corner read hold is over 2.1 ns at every SRAM. ``u_gain`` has 64 read
+data pins, of which 60 feed registers.
