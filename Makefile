@@ -171,6 +171,8 @@ include tools/sim.mk
 # OWN CHECKS ACROSS LEVELS
 SLICE_SIGNOFF ?= build/signoff/fdc_slice
 TOP_SIGNOFF ?= build/signoff/fdc_top
+SLICE_SIGNOFF_G2 ?= build/signoff/fdc_slice_g2
+TOP_SIGNOFF_G2 ?= build/signoff/fdc_top_g2
 include flow/own_checks.mk
 
 # POWER BREAKDOWN

@@ -5,8 +5,10 @@ LIB_DIR ?= $(BUILD)/lib
 # SIGN-OFF RESULTS OF BOTH LEVELS
 SLICE_SIGNOFF ?= $(BUILD)/fdc_slice_signoff/full
 TOP_SIGNOFF ?= $(BUILD)/fdc_top_signoff/full
+SLICE_SIGNOFF_G2 ?= $(BUILD)/signoff/fdc_slice_g2
+TOP_SIGNOFF_G2 ?= $(BUILD)/signoff/fdc_top_g2
 
-.PHONY: flat-timing flat-timing-case ir-sum ir-sum-case
+.PHONY: flat-timing flat-timing-g2 flat-timing-case ir-sum ir-sum-case
 
 # FLAT TIMING
 FLAT_BUILD := $(BUILD)/flat
@@ -14,7 +16,7 @@ FLAT_STA ?= sta
 FLAT_THREADS ?= 4
 FLAT_CASE_PERIOD ?= 6.0
 FLAT_RUN = python3 scripts/flat_timing.py --lib-dir $(LIB_DIR) \
-	--sram-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --constraints constraints \
+	--sram-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib \
 	--sta "$(FLAT_STA)" --threads $(FLAT_THREADS)
 
 # The cells are timed with the flow platform's Liberty, as in sign-off.
@@ -23,6 +25,14 @@ flat-timing: | $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 	$(FLAT_RUN) --lib-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lib \
 		--top-dir $(TOP_SIGNOFF) --slice-dir $(SLICE_SIGNOFF) --out $(FLAT_BUILD) \
 		2>&1 | tee $(FLAT_BUILD)/flat_timing.log; exit $${PIPESTATUS[0]}
+
+# Grade 2 on the same layouts, with its own constraints, against the levels'
+# grade 2 runs. The figures go to build/flat/grade2.
+flat-timing-g2: | $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+	mkdir -p $(FLAT_BUILD)/grade2
+	$(FLAT_RUN) --lib-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lib --constraints constraints/grade2 \
+		--top-dir $(TOP_SIGNOFF_G2) --slice-dir $(SLICE_SIGNOFF_G2) --out $(FLAT_BUILD)/grade2 \
+		2>&1 | tee $(FLAT_BUILD)/flat_timing_g2.log; exit $${PIPESTATUS[0]}
 
 # Both runs must fail on the named item: a core clock tightened to FLAT_CASE_PERIOD, and a
 # partition whose parasitics are missing.
@@ -37,6 +47,14 @@ flat-timing-case: | $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 		--only func_slow_1p08V_125C > $(FLAT_BUILD)/case/spef.log 2>&1
 	grep '^FAIL  input/slow_1p08V_125C.spef ' $(FLAT_BUILD)/case/spef.log
 	tail -n 1 $(FLAT_BUILD)/case/spef.log
+
+# FILTER PATHS AT GRADE 2
+# make top-paths with the grade 2 constraints of the same hand-off folder,
+# whose netlist and SPEF serve both grades. The figures go to paths/grade2.
+.PHONY: top-paths-g2
+
+top-paths-g2:
+	$(MAKE) top-paths TOP_PATHS_GRADE=grade2 TOP_PATHS_OUT=$(TOP_BUILD)/reports/paths/grade2
 
 # COUPLING OVER THE PARTITIONS
 # Neither level extracts the coupling between the top's TopMetal1 wires and

@@ -240,6 +240,7 @@ def main():
         return 1
     if renames:
         print(f"note: inner nets renamed in the top netlist copy: {', '.join(renames)}")
+    print(f"note: constraints {arguments.constraints}/fdc_top_MODE.sdc")
     for corner in corners:
         print(f"note: parasitics at {corner} from {top_spefs[corner]} and "
               f"{' '.join(sorted({str(slice_spefs[(instance, corner)]) for instance in arguments.instances}))}")

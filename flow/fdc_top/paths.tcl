@@ -6,7 +6,19 @@ foreach lib $::env(LIBERTY_FILES) {
 read_verilog $::env(NETLIST)
 link_design fdc_top
 read_spef $::env(SPEF)
-read_sdc $::env(SDC)
+
+# The hand-off keeps each speed grade's constraints in a folder of its own
+# below the one that SDC names. TOP_PATHS_GRADE picks it, standard by default.
+set grade standard
+if {[info exists ::env(TOP_PATHS_GRADE)] && $::env(TOP_PATHS_GRADE) ne ""} {
+  set grade $::env(TOP_PATHS_GRADE)
+}
+set sdc [file join [file dirname $::env(SDC)] $grade [file tail $::env(SDC)]]
+if {![file exists $sdc]} {
+  error "paths: no constraints $sdc"
+}
+puts "constraints: $sdc"
+read_sdc $sdc
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
