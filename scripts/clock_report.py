@@ -401,7 +401,7 @@ def main():
             tally.judge(f"{name}/slew_limit", not over,
                         f"{len(over)} clock pins over the constraints' slew limit" +
                         (f", first {over[0][1]} at {over[0][2]:.4f} ns (at most {over[0][3]})" if over else ""))
-        leads = {bound_corner: float(bound) for bound_corner, bound in arguments.sram_lead}
+        lead_bounds = {bound_corner: float(bound) for bound_corner, bound in arguments.sram_lead}
         for sram in data["srams"]:
             sram["lead_ns"] = None
             if sram["registers"] == 0:
@@ -414,10 +414,10 @@ def main():
                         f"{'/'.join(fmt(value) for value in sram['register_late_ns'])} ns, lead {sram['lead_ns']:+.3f} ns; "
                         f"read setup {fmt(sram['read_setup_ns'])}, outgoing setup {fmt(sram['outgoing_setup_ns'])}, "
                         f"hold into {fmt(sram['hold_into_ns'])} ns")
-            if mode == "func" and corner in leads:
-                tally.judge(f"{name}/sram_lead/{sram['instance']}", sram["lead_ns"] >= leads[corner],
+            if mode == "func" and corner in lead_bounds:
+                tally.judge(f"{name}/sram_lead/{sram['instance']}", sram["lead_ns"] >= lead_bounds[corner],
                             f"lead {sram['lead_ns']:+.3f} ns over the earliest read register, at least "
-                            f"{leads[corner]:+.3f} ns")
+                            f"{lead_bounds[corner]:+.3f} ns")
         pins[name] = data["pins"]
         sessions[name] = {"mode": mode, "corner": CORNERS[corner][0], "seconds": round(seconds, 1),
                           "clocks": clocks, "slew_limits": limits, "srams": data["srams"],
