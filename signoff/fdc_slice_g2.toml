@@ -1,6 +1,7 @@
-# Speed grade 2 on the standard grade's layout, netlists and RTL
+# Speed grade 2 on the standard grade's layout, netlists and RTL, with the
+# bench run at the grade 2 core period
 include = "signoff/fdc_slice_g2.limits.toml"
-design = "designs/fdc_slice.json"
+design = "designs/fdc_slice_g2.json"
 
 [vars]
 final = "build/fdc_slice/final"

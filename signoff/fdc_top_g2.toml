@@ -1,6 +1,7 @@
-# Speed grade 2 on the standard grade's layout, netlists and RTL
+# Speed grade 2 on the standard grade's layout, netlists and RTL, with the
+# bench run at the grade 2 core period
 include = "signoff/fdc_top_g2.limits.toml"
-design = "designs/fdc_top.json"
+design = "designs/fdc_top_g2.json"
 
 [vars]
 slice_views = "build/fdc_slice/views"
