@@ -89,6 +89,9 @@ GATE_FAST_LIBS := $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(GATE_SRAMS),$(GATE_SRAM_ROOT)/lib/$(sram)_fast_1p32V_m55C.lib)
 GATE_BUILD := $(BUILD)/ci_checks
 GATE_THREADS ?= 4
+# The gate judges grade 2, whose period and budgets are the tighter ones.
+# make gate-standard runs it again with the standard grade's constraints.
+GATE_CONSTRAINTS ?= constraints/grade2
 
 # The newest of a level's layout DEFs is judged. Every DEF but placed.def
 # has a clock tree, and the routed and final ones have detailed routes.
@@ -103,9 +106,12 @@ gate_stage_flags = $(if $(filter-out %/placed.def,$(1)),--tree-built) \
 GATE_TIMER ?= $(shell command -v openroad)
 GATE = python3 scripts/flow_gate.py --router "$(GATE_TIMER)" --threads $(GATE_THREADS) --pending signoff/pending
 
-.PHONY: gate gate-slice gate-top gate-slice-case
+.PHONY: gate gate-slice gate-top gate-standard gate-slice-case
 
 gate: gate-slice gate-top
+
+gate-standard:
+	$(MAKE) --no-print-directory gate GATE_CONSTRAINTS=constraints GATE_BUILD=$(BUILD)/ci_checks/standard
 
 # Slack is read with the flow platform's cell Liberty, which sign-off times
 # with. The restricted copies come from the kit's newer release, whose pin
@@ -115,7 +121,7 @@ gate-slice: | lib
 	$(GATE) --level fdc_slice --def "$(call gate_newest_def,fdc_slice)" \
 	  $(call gate_stage_flags,$(call gate_newest_def,fdc_slice)) \
 	  --drc-report $(BUILD)/fdc_slice/orfs/reports/ihp-sg13g2/fdc_slice/base/5_route_drc.rpt \
-	  --sdc constraints/fdc_slice_func.sdc --lef $(GATE_LEFS) \
+	  --sdc $(GATE_CONSTRAINTS)/fdc_slice_func.sdc --lef $(GATE_LEFS) \
 	  --slow-lib $(patsubst $(LIB_DIR)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(GATE_SLOW_LIBS)) \
 	  --fast-lib $(patsubst $(LIB_DIR)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(GATE_FAST_LIBS)) \
 	  --log $(GATE_BUILD)/gate_slice.log
@@ -125,7 +131,7 @@ gate-top: | lib
 	$(GATE) --level fdc_top --def "$(call gate_newest_def,fdc_top)" \
 	  $(call gate_stage_flags,$(call gate_newest_def,fdc_top)) \
 	  --drc-report $(BUILD)/fdc_top/orfs/reports/ihp-sg13g2/fdc_top/base/5_route_drc.rpt \
-	  --sdc constraints/fdc_top_func.sdc --lef $(GATE_LEFS) $(BUILD)/fdc_top/slice/fdc_slice.lef \
+	  --sdc $(GATE_CONSTRAINTS)/fdc_top_func.sdc --lef $(GATE_LEFS) $(BUILD)/fdc_top/slice/fdc_slice.lef \
 	  --slow-lib $(patsubst $(LIB_DIR)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(GATE_SLOW_LIBS)) \
 	    $(SLICE_VIEWS)/fdc_slice_slow.lib \
 	  --fast-lib $(patsubst $(LIB_DIR)/%,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(GATE_FAST_LIBS)) \

@@ -39,10 +39,11 @@ Flow gate
 
 ``scripts/flow_gate.py`` runs ``scripts/flow_gate.tcl`` in the router on the
 newest of ``placed.def``, ``cts.def``, ``grt.def``, ``routed.def`` (or
-``route.def``) and ``final/LEVEL.def`` of the level. It reads the level's functional SDC and the slow
-and fast libraries (at the top also the partition's LEF and timing views),
-and prints one line per item and a last line ``N passed, M failed``. It exits
-1 when an item fails.
+``route.def``) and ``final/LEVEL.def`` of the level. It reads the level's
+functional SDC of grade 2 (``make gate-standard`` reads the standard
+grade's) and the slow and fast libraries (at the top also the partition's
+LEF and timing views), and prints one line per item and a last line
+``N passed, M failed``. It exits 1 when an item fails.
 
 =================  ==========================================================
 Item               Fails when

@@ -22,7 +22,9 @@ step top-function signoff_only fdc_top lock,design,bench,mutants,coverage top-fu
 step slice-synth make synth-slice
 step slice-layout make slice-finish slice-views
 step slice-check make slice-check
-step slice-early signoff run signoff/fdc_slice.toml --early build/fdc_slice/placed.def --out build/ci/signoff/slice-early
+# The early checks and the layout gate judge grade 2, whose constraints are
+# the tighter ones.
+step slice-early signoff run signoff/fdc_slice_g2.toml --early build/fdc_slice/placed.def --out build/ci/signoff/slice-early
 step slice-gate make gate-slice
 step slice-equiv make equiv-slice
 
@@ -36,7 +38,7 @@ step audit-case make audit-case
 # TOP LAYOUT
 step top-layout make top-finish
 step top-check make top-check
-step top-early signoff run signoff/fdc_top.toml --early build/fdc_top/placed.def --out build/ci/signoff/top-early
+step top-early signoff run signoff/fdc_top_g2.toml --early build/fdc_top/placed.def --out build/ci/signoff/top-early
 step top-gate make gate-top
 step top-equiv make equiv-top
 
