@@ -5,8 +5,10 @@ LIB_DIR ?= $(BUILD)/lib
 # SIGN-OFF RESULTS OF BOTH LEVELS
 SLICE_SIGNOFF ?= $(BUILD)/fdc_slice_signoff/full
 TOP_SIGNOFF ?= $(BUILD)/fdc_top_signoff/full
+SLICE_SIGNOFF_G2 ?= $(BUILD)/signoff/fdc_slice_g2
+TOP_SIGNOFF_G2 ?= $(BUILD)/signoff/fdc_top_g2
 
-.PHONY: flat-timing flat-timing-case ir-sum ir-sum-case
+.PHONY: flat-timing flat-timing-case ir-sum ir-sum-g2 ir-sum-case
 
 # FLAT TIMING
 FLAT_BUILD := $(BUILD)/flat
@@ -44,6 +46,7 @@ flat-timing-case: | $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 # both sides, in a copy of the partition SPEF for each instance and in a copy
 # of the top SPEF, and the flat timing is run without and with them.
 COUPLING_BUILD := $(BUILD)/coupling
+COUPLING_CONSTRAINTS ?= constraints
 COUPLING_FACTOR ?= 2
 COUPLING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 COUPLING_SLICE_LEF ?= $(BUILD)/fdc_top/slice/fdc_slice.lef
@@ -51,12 +54,12 @@ COUPLING_SPEF = python3 scripts/coupling_spef.py --factor $(COUPLING_FACTOR)
 COUPLING_SLICE_SPEF = $(COUPLING_SPEF) --design fdc_slice
 COUPLING_TOP_SPEF = $(COUPLING_SPEF) --design fdc_top --instances top
 COUPLING_FLAT = $(FLAT_RUN) --lib-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lib \
-	--top-dir $(TOP_SIGNOFF) --slice-dir $(SLICE_SIGNOFF)
+	--constraints $(COUPLING_CONSTRAINTS) --top-dir $(TOP_SIGNOFF) --slice-dir $(SLICE_SIGNOFF)
 COUPLING_CASE_NET ?= clknet_0_clk
 COUPLING_CASE_TOP_NET ?= net5123
 COUPLING_CASE_FF ?= 2000
 COUPLING_CASE_TOP_FF ?= 4000
-.PHONY: coupling-bound coupling-bound-case
+.PHONY: coupling-bound coupling-bound-g2 coupling-bound-case
 
 coupling-bound:
 	rm -rf $(COUPLING_BUILD)/estimates.csv $(COUPLING_BUILD)/spef $(COUPLING_BUILD)/uncoupled $(COUPLING_BUILD)/coupled
@@ -75,6 +78,11 @@ coupling-bound:
 		--top-spef '$(COUPLING_BUILD)/spef/top_{corner}.spef' \
 		--out $(COUPLING_BUILD)/coupled --against $(COUPLING_BUILD)/uncoupled \
 		2>&1 | tee $(COUPLING_BUILD)/coupled.log; exit $${PIPESTATUS[0]}
+
+# The same estimates on the grade 2 runs, timed with the grade 2 constraints
+coupling-bound-g2:
+	$(MAKE) --no-print-directory coupling-bound COUPLING_BUILD=$(BUILD)/coupling_g2 \
+		COUPLING_CONSTRAINTS=constraints/grade2 SLICE_SIGNOFF=$(SLICE_SIGNOFF_G2) TOP_SIGNOFF=$(TOP_SIGNOFF_G2)
 
 # All must fail: an estimate for a net that the partition does not have, a
 # SPEF line that cannot be read, COUPLING_CASE_FF on the clock root of
@@ -128,6 +136,11 @@ ir-sum:
 	python3 scripts/ir_sum.py --slice $(SLICE_SIGNOFF) --top $(TOP_SIGNOFF) \
 		2>&1 | tee $(IR_SUM_BUILD)/ir_sum.log; exit $${PIPESTATUS[0]}
 
+# Grade 2 draws more current, so its drop is summed on its own runs
+ir-sum-g2:
+	$(MAKE) --no-print-directory ir-sum IR_SUM_BUILD=$(BUILD)/ir_sum_g2 \
+		SLICE_SIGNOFF=$(SLICE_SIGNOFF_G2) TOP_SIGNOFF=$(TOP_SIGNOFF_G2)
+
 # The top's copied report has a VDD drop of 3.1%, which must fail the sum.
 ir-sum-case:
 	mkdir -p $(IR_SUM_BUILD)
@@ -141,9 +154,12 @@ ir-sum-case:
 # driver that only a higher metal joins. The copy made here in the build
 # folder counts a layer's metal only while no diffusion is joined below it,
 # and lists every gate from ANTENNA_LISTED on, so that the worst ratios show.
-# It takes half an hour on the top and is run by hand, not by make signoff.
+# A ratio of ANTENNA_LIMIT or more fails. The deck runs on one core and takes
+# half an hour on the top, so make signoff starts it beside other steps.
 ANTENNA_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_LISTED ?= 100
+ANTENNA_LIMIT := 200
+ANTENNA_THREADS ?= 1
 .PHONY: antenna-strict-fdc_slice antenna-strict-fdc_top antenna-strict-case
 
 antenna-strict-fdc_slice antenna-strict-fdc_top: antenna-strict-%:
@@ -156,13 +172,67 @@ antenna-strict-fdc_slice antenna-strict-fdc_top: antenna-strict-%:
 	klayout -b -r $(BUILD)/antenna_strict/$*/strict.drc \
 	  -rd input=$(abspath $(BUILD)/$*/final/$*.gds) -rd topcell=$* \
 	  -rd report=$(abspath $(BUILD)/antenna_strict/$*/antenna.lyrdb) -rd listed=$(ANTENNA_LISTED) \
-	  > $(BUILD)/antenna_strict/$*/deck.log 2>&1
+	  -rd threads=$(ANTENNA_THREADS) > $(BUILD)/antenna_strict/$*/deck.log 2>&1
 	python3 scripts/antenna_ratios.py $(BUILD)/antenna_strict/$*/antenna.lyrdb --listed-from $(ANTENNA_LISTED) \
-	  | tee $(BUILD)/antenna_strict/$*/ratios.txt; exit $${PIPESTATUS[0]}
+	  --limit $(ANTENNA_LIMIT) | tee $(BUILD)/antenna_strict/$*/ratios.txt; exit $${PIPESTATUS[0]}
 
 # The report in tests/cases has one gate over the limit
 antenna-strict-case:
-	! python3 scripts/antenna_ratios.py tests/cases/antenna_strict_bad.lyrdb --listed-from 100
+	! python3 scripts/antenna_ratios.py tests/cases/antenna_strict_bad.lyrdb --listed-from 100 --limit $(ANTENNA_LIMIT)
+
+# TRIGGER OUTPUTS
+# The trigger report of the final top, judged at each grade. The report's
+# timer ends without an error code, so the check also fails when a port,
+# its slack or the sequencer line is missing. The finished top is taken as
+# it stands: the report must not rebuild the layout for another grade.
+TRIGGER_BUILD := $(BUILD)/trigger
+TRIGGER_THREADS ?= 4
+TRIGGER_REPORT = $(MAKE) --no-print-directory -o $(TOP_STAMPS)/finish.done top-trigger-report \
+	TOP_THREADS=$(TRIGGER_THREADS)
+TRIGGER_CHECK = python3 scripts/trigger_check.py
+.PHONY: trigger-check trigger-check-g2 trigger-check-case
+
+trigger-check: TRIGGER_GRADE := standard
+trigger-check: TRIGGER_SDC := constraints/fdc_top_func.sdc
+trigger-check-g2: TRIGGER_GRADE := grade2
+trigger-check-g2: TRIGGER_SDC := constraints/grade2/fdc_top_func.sdc
+trigger-check trigger-check-g2:
+	rm -rf $(TRIGGER_BUILD)/$(TRIGGER_GRADE) && mkdir -p $(TRIGGER_BUILD)/$(TRIGGER_GRADE)
+	$(TRIGGER_REPORT) TOP_SDC=$(abspath $(TRIGGER_SDC)) > $(TRIGGER_BUILD)/$(TRIGGER_GRADE)/run.log 2>&1
+	cp $(TOP_BUILD)/reports/trigger.txt $(TRIGGER_BUILD)/$(TRIGGER_GRADE)/trigger.txt
+	$(TRIGGER_CHECK) $(TRIGGER_BUILD)/$(TRIGGER_GRADE)/trigger.txt
+
+# Both must fail: the grade 2 report with 7.5 ns of output delay on the
+# trigger outputs, and the same report without its slack table.
+trigger-check-case:
+	rm -rf $(TRIGGER_BUILD)/case && mkdir -p $(TRIGGER_BUILD)/case
+	printf 'source %s\nset_output_delay {*}$$core -max 7.5 [get_ports {trig_line trig_strobe[*]}]\n' \
+		$(abspath constraints/grade2/fdc_top_func.sdc) > $(TRIGGER_BUILD)/case/budget.sdc
+	$(TRIGGER_REPORT) TOP_SDC=$(abspath $(TRIGGER_BUILD)/case/budget.sdc) > $(TRIGGER_BUILD)/case/run.log 2>&1
+	cp $(TOP_BUILD)/reports/trigger.txt $(TRIGGER_BUILD)/case/budget.txt
+	! $(TRIGGER_CHECK) $(TRIGGER_BUILD)/case/budget.txt > $(TRIGGER_BUILD)/case/budget.log
+	grep '^FAIL  slack/trig_line ' $(TRIGGER_BUILD)/case/budget.log
+	sed '/(output)/d' $(TRIGGER_BUILD)/case/budget.txt > $(TRIGGER_BUILD)/case/no_slack.txt
+	! $(TRIGGER_CHECK) $(TRIGGER_BUILD)/case/no_slack.txt > $(TRIGGER_BUILD)/case/no_slack.log
+	grep '^FAIL  slack/trig_line  no slack' $(TRIGGER_BUILD)/case/no_slack.log
+
+# RECORD OF THE SIGN-OFF RUNS
+# Runs that end side by side each rewrite runs/signoff.csv, so after
+# make signoff with SIGNOFF_RECORD=1 every recorded figure of all four runs
+# must still be in it.
+RECORD_RUNS ?= $(SLICE_SIGNOFF) $(SLICE_SIGNOFF_G2) $(TOP_SIGNOFF) $(TOP_SIGNOFF_G2)
+.PHONY: record-check record-check-case
+
+record-check:
+	python3 scripts/record_check.py $(RECORD_RUNS)
+
+# Must fail: the record without the top's rows
+record-check-case:
+	mkdir -p $(BUILD)/record_case
+	grep -v '^fdc_top,' runs/signoff.csv > $(BUILD)/record_case/signoff.csv
+	! python3 scripts/record_check.py --csv $(BUILD)/record_case/signoff.csv $(TOP_SIGNOFF) \
+		> $(BUILD)/record_case/check.log
+	grep '^FAIL  fdc_top ' $(BUILD)/record_case/check.log
 
 # DOCUMENT TABLES
 # The pin table of the integration note and the routing over the partitions
