@@ -186,17 +186,19 @@ include flow/power/power.mk
 include flow/clock.mk
 
 # SIGN-OFF
-# Rebuilds both levels to GDS, runs the sign-off command and the project's
-# own checks, and writes and checks the hand-off views.
+# Rebuilds both levels to GDS, runs the sign-off command on both levels at
+# both grades and the project's own checks, and writes and checks the
+# hand-off views.
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
 
 # RELEASE
-# The sign-off command's release bars at both levels, on the layouts and
-# reports of a finished make signoff. Each level has its own output folder,
-# so that the runs of make signoff stay as they were.
-RELEASE_JOBS ?= 5
+# The sign-off command's release bars on the four configurations, on the
+# layouts and reports of a finished make signoff. Each has its own output
+# folder, so that the runs of make signoff stay as they were.
+RELEASE_SLICE_JOBS ?= 2
+RELEASE_TOP_JOBS ?= 5
 .PHONY: release
 release:
-	scripts/release.sh $(RELEASE_JOBS)
+	scripts/release.sh $(RELEASE_SLICE_JOBS) $(RELEASE_TOP_JOBS)

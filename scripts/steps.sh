@@ -4,12 +4,28 @@ passed=0
 failed=0
 failed_steps=""
 
+# STEPS_DRY_RUN=1 prints each step's command in place of running it, with
+# the logs in a folder of their own
+if [ "${STEPS_DRY_RUN:-0}" = 1 ]; then
+  step_logs=$step_logs/dry_run
+  mkdir -p "$step_logs"
+fi
+
+run_command() {
+  if [ "${STEPS_DRY_RUN:-0}" = 1 ]; then
+    echo "$*"
+  else
+    "$@"
+  fi
+}
+
 step() {
   local name=$1
   shift
   local log=$step_logs/$name.log
   local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
+  [ "${STEPS_DRY_RUN:-0}" = 1 ] && echo "      $*"
+  if run_command "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS  $name  ($((SECONDS - start)) s)"
   else
@@ -33,7 +49,8 @@ step_background() {
   shift
   local log=$step_logs/$name.log
   rm -f "$step_logs/$name.rc"
-  ( start=$SECONDS; "$@" > "$log" 2>&1; echo "$? $((SECONDS - start))" > "$step_logs/$name.rc" ) &
+  [ "${STEPS_DRY_RUN:-0}" = 1 ] && echo "START $name: $*"
+  ( start=$SECONDS; run_command "$@" > "$log" 2>&1; echo "$? $((SECONDS - start))" > "$step_logs/$name.rc" ) &
   background_pids[$name]=$!
 }
 
