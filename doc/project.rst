@@ -38,15 +38,17 @@ top-function       the same checks on the top
 slice-synth        synthesis of the partition
 slice-layout       partition layout to the final database, and its views
 slice-check        partition floorplan check
-slice-early        ``signoff run --early`` on the placed partition
-slice-gate         layout gate on the partition's newest DEF
+slice-early        ``signoff run --early`` on the placed partition, with
+                   ``signoff/fdc_slice_g2.toml``
+slice-gate         layout gate on the partition's newest DEF, at grade 2
 slice-equiv        equivalence of the partition's layout netlist to its RTL
 top-synth          synthesis of the top against the partition's views
 audit, audit-case  cell audit of both synthesized netlists, and its failing case
 top-layout         top layout to the final database (``make top-finish``)
 top-check          top floorplan check
-top-early          ``signoff run --early`` on the placed top
-top-gate           layout gate on the top's newest DEF
+top-early          ``signoff run --early`` on the placed top, with
+                   ``signoff/fdc_top_g2.toml``
+top-gate           layout gate on the top's newest DEF, at grade 2
 top-equiv          equivalence of the top's layout netlist to its RTL
 final-audit        cell audit of both routed netlists
 scan-sim           scan shift simulation of both levels, and its failing case
@@ -58,83 +60,135 @@ equiv-gating       gated top against the release 1.1 RTL with gates read as load
 report-cases       failing cases of the strict antenna report and the routing table
 =================  ==================================================================
 
-The top is synthesized against the partition's views, as in
-``make signoff``, so CI builds the layout that sign-off judges. Each layout
-stage is keyed by the content of its inputs, so an incremental build gives
-the layout of a clean one.
+The early checks and the layout gate judge grade 2, whose period and port
+budgets are the tighter ones. The top is synthesized against the
+partition's views, as in ``make signoff``, so CI builds the layout that
+sign-off judges. Each layout stage is keyed by the content of its inputs,
+so an incremental build gives the layout of a clean one.
 
 Sign-off
 --------
 
-``make signoff`` runs ``scripts/signoff.sh`` from a clean checkout. Its
-logs are in ``build/signoff_all``, the sign-off command's reports in
-``build/signoff/fdc_slice`` and ``build/signoff/fdc_top`` and the hand-off
-views in ``build/handoff/<level>``. ``SIGNOFF_JOBS`` (6 by default) sets the
-command's jobs, and ``SIGNOFF_RECORD=1`` makes both runs renew
-``runs/signoff.csv``.
+One layout per level is signed off at both speed grades, so ``make
+signoff`` runs the sign-off command on four configurations:
+``fdc_slice`` and ``fdc_top`` at the standard grade, and ``fdc_slice_g2``
+and ``fdc_top_g2`` at grade 2, on the same GDS, netlists and RTL. It runs
+``scripts/signoff.sh`` from a clean checkout. The logs are in
+``build/signoff_all``, each configuration's reports in
+``build/signoff/<configuration>`` and the hand-off views in
+``build/handoff/<level>``. ``SIGNOFF_RECORD=1`` makes all four runs renew
+``runs/signoff.csv``, and ``STEPS_DRY_RUN=1`` prints each step's command
+without running it.
 
-================  ===================================================================
-Step              What runs
-================  ===================================================================
-slice-build       libraries, partition synthesis, layout and views
-slice-signoff     the sign-off command on ``signoff/fdc_slice.toml``, beside the
-                  top's build
-top-build         top synthesis and layout (``synth-top``, ``top-finish``)
-top-views         the top's hand-off views, ahead of its run
-top-signoff       the sign-off command on ``signoff/fdc_top.toml``, once the
-                  partition's run has ended
-audit             cell audit of both routed netlists
-floorplan         floorplan checks of both levels
-equiv             equivalence of both levels
-scan-sim          scan shift simulation of both levels
-xcheck            four-state reset check of both levels
-filter-preload    ``FILTER_COUNT`` saturation run
-gating            partition clock gate bench, and its failing cases
-equiv-gating      gated top against the release 1.1 RTL, and its failing case
-flat-timing       timing across the levels
-ir-sum            static drop of the partition and the top added
-power-breakdown   the power breakdown of both final layouts against the release 1.2
-                  targets, and its failing case
-clock-report      clock latency, skew, slew and gate enable checks of both final
-                  layouts, and its failing cases
-handoff           both levels' hand-off folders with their manifests
-handoff-check     every hand-off check, run with ``make -k``
-filter-paths      ``make top-paths`` on the hand-off folder
-================  ===================================================================
+The two grades' runs of a level go side by side. The partition's runs take
+``SIGNOFF_SLICE_JOBS`` jobs each (4 by default) and run beside the top's
+build and the checks that read only the layouts. The top's runs take
+``SIGNOFF_JOBS`` jobs each (6 by default). Each grade's top run reads that
+grade's partition report, so it starts when that run has ended. The jobs
+keep the runs and the steps beside them within the machine's 15 cores.
 
-The top's run reads the partition's report of the same GDS, which must be a
-pass, so it waits for the partition's run. The top's views are written
-before the top's run, because the run holds the committed copies in
+Memory allows the overlap. Runs of the sign-off command on copies of
+release 1.2's build folders, at two and three jobs, peaked at 2.7 GB on the
+partition and 4.0 GB on the top in the timing checks, with at most 1.3 GB
+in one timer, and at 2.5 GB in the top's bench and gate-level runs, 2.2 GB
+of it in one compiler. In the logs of release 1.2's run (signoff-8c3830a)
+no DRC deck exceeded 2.2 GB, and the decks that ran at once held 3.1 GB on
+the partition and 4.5 GB on the top. A job thus needs up to about 2.2 GB,
+so the two top runs at six jobs each need under 30 GB of the machine's
+47 GB. The strict antenna deck adds 3.3 GB.
+
+=================  ===================================================================
+Step               What runs
+=================  ===================================================================
+slice-build        libraries, partition synthesis, layout and views
+slice-signoff,     the sign-off command on ``signoff/fdc_slice.toml`` and
+slice-signoff-g2   ``signoff/fdc_slice_g2.toml``, side by side
+antenna-slice      the strict antenna deck on the partition's GDS, and its failing
+                   case, beside the steps that follow
+top-build          top synthesis and layout (``synth-top``, ``top-finish``)
+antenna-top        the strict antenna deck on the top's GDS, beside the steps that
+                   follow
+top-views          the top's hand-off views, ahead of its runs
+audit              cell audit of both routed netlists
+floorplan          floorplan checks of both levels
+equiv              equivalence of both levels
+scan-sim           scan shift simulation of both levels
+xcheck             four-state reset check of both levels
+filter-preload     ``FILTER_COUNT`` saturation run
+gating             partition clock gate bench, and its failing cases
+equiv-gating       gated top against the release 1.1 RTL, and its failing case
+layout-gate        layout gate on both final layouts at grade 2 (``make gate``) and
+                   at the standard grade (``make gate-standard``)
+trigger            trigger report of the final top at both grades, and its failing
+                   case
+top-signoff,       the sign-off command on ``signoff/fdc_top.toml`` and
+top-signoff-g2     ``signoff/fdc_top_g2.toml``, side by side
+record             with ``SIGNOFF_RECORD=1`` only: every recorded figure of the four
+                   runs is in ``runs/signoff.csv``, and its failing case
+power-breakdown    the power breakdown of both final layouts against the release 1.2
+                   targets at the standard grade, and its failing case
+coupling           the coupling bound at both grades, and its failing cases
+clock-report       clock latency, skew, slew and gate enable checks of both final
+                   layouts at both grades, and its failing cases
+flat-timing        timing across the levels at both grades
+ir-sum             static drop of the partition and the top added, at both grades
+handoff            both levels' hand-off folders with both grades' constraints and
+                   the manifests
+handoff-check      every hand-off check at both grades, run with ``make -k``
+filter-paths       ``make top-paths`` and ``make top-paths-g2`` on the hand-off folder
+=================  ===================================================================
+
+The power breakdown, the coupling bound and the clock report run beside
+the flat timing and the hand-off steps. The top's views are written before
+the top's runs, because the runs hold the committed copies in
 ``views/fdc_top`` equal to them. The manifests name the sign-off runs, so
 ``make handoff`` needs a finished ``make signoff``.
+
+Three steps fail on a finding of their own:
+
+- The strict antenna deck fails at a ratio of 200 or more, the kit's limit
+  on the cumulative metal ratio of a gate without a diode (rule Ant.b). It
+  runs on one core and takes about half an hour on the top.
+- The coupling bound fails when the flat timing with the estimated
+  coupling has a negative slack, at either grade.
+- The trigger check fails when a trigger output misses its budget, and also
+  when the report lacks a port, its slack or the sequencer's place.
+
+Runs that end side by side each rewrite ``runs/signoff.csv``, so the
+``record`` step reads the file back against each run's report.
 
 Release
 -------
 
 ``make release`` runs ``scripts/release.sh`` after ``make signoff``. It
-runs the sign-off command's release bars on ``fdc_slice`` and ``fdc_top``
-side by side, with ``RELEASE_JOBS`` jobs each (5 by default), into
-``build/release/<level>``. A level passes only when its run ends with
-SIGNOFF PASS.
+runs the sign-off command's release bars on the four configurations side
+by side, into ``build/release/<configuration>``. The partition's runs take
+``RELEASE_SLICE_JOBS`` jobs each (2 by default) and the top's
+``RELEASE_TOP_JOBS`` (5 by default), because the top's runs take about four
+times as long. A configuration passes only when its run ends with SIGNOFF
+PASS.
 
 Checks run by hand
 ------------------
 
-These run on the build that ``make ci`` or ``make signoff`` leaves. Two
-of them are also steps of those runs, as the table says.
+These run on the build that ``make ci`` or ``make signoff`` leaves. Some of
+them are also steps of those runs, as the table says.
 
 ============================================  ========================================================
 Target                                        What it gives
 ============================================  ========================================================
 ``antenna-strict-fdc_slice``,                 the kit's antenna deck made stricter, on the final GDS:
 ``antenna-strict-fdc_top``                    a layer's metal counts only while no diffusion is joined
-                                              below it, and every ratio from 100 is listed. It takes
-                                              about half an hour on the top.
-``coupling-bound``                            flat timing without and with an upper estimate of the
+                                              below it, and every ratio from 100 is listed, also a
+                                              step of ``make signoff``
+``coupling-bound``, ``coupling-bound-g2``     flat timing without and with an upper estimate of the
                                               coupling between the top's TopMetal1 wires and the
-                                              partition wires below them
-``top-trigger-report``                        slack and wire of the trigger outputs, and the
+                                              partition wires below them, also a step of
+                                              ``make signoff``
+``trigger-check``, ``trigger-check-g2``       slack and wire of the trigger outputs, and the
                                               sequencer's place, on the final top
+                                              (``make top-trigger-report``), judged, also a step of
+                                              ``make signoff``
 ``filter-preload``, ``filter-preload-case``   the ``FILTER_COUNT`` saturation run and its failing
                                               case, also run by ``make ci`` (the run alone also by
                                               ``make signoff``)
@@ -150,8 +204,11 @@ Target                                        What it gives
                                               activity file
 ``handoff-cases``                             each hand-off check on a broken copy
 ``gate-slice-case``, ``equiv-slice-case``,    the failing cases of the layout gate, equivalence,
-``top-check-case``, ``flat-timing-case``,     the top floorplan check, flat timing, the summed drop
-``ir-sum-case``, ``coupling-bound-case``      and the coupling bound
+``top-check-case``, ``flat-timing-case``,     the top floorplan check, flat timing, the summed drop,
+``ir-sum-case``, ``coupling-bound-case``,     the coupling bound, the strict antenna report, the
+``antenna-strict-case``,                      trigger check and the record check
+``trigger-check-case``,
+``record-check-case``
 ============================================  ========================================================
 
 ``make top-paths`` reads ``TOP_PATHS_HANDOFF`` (``build/handoff`` by
