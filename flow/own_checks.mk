@@ -56,7 +56,10 @@ COUPLING_TOP_SPEF = $(COUPLING_SPEF) --design fdc_top --instances top
 COUPLING_FLAT = $(FLAT_RUN) --lib-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lib \
 	--constraints $(COUPLING_CONSTRAINTS) --top-dir $(TOP_SIGNOFF) --slice-dir $(SLICE_SIGNOFF)
 COUPLING_CASE_NET ?= clknet_0_clk
-COUPLING_CASE_TOP_NET ?= net5123
+# The top net with the largest estimate of the last make coupling-bound,
+# because the top's net names change with every layout
+COUPLING_CASE_TOP_NET ?= $(shell awk -F, '$$1 == "top" && $$3 > most { most = $$3; net = $$2 } END { print net }' \
+	$(BUILD)/coupling/estimates.csv 2>/dev/null)
 COUPLING_CASE_FF ?= 2000
 COUPLING_CASE_TOP_FF ?= 4000
 .PHONY: coupling-bound coupling-bound-g2 coupling-bound-case
@@ -90,6 +93,7 @@ coupling-bound-g2:
 # SPEF given as the top's, and COUPLING_CASE_TOP_FF on a top net over the
 # partitions.
 coupling-bound-case:
+	test -n "$(COUPLING_CASE_TOP_NET)"
 	rm -rf $(COUPLING_BUILD)/case && mkdir -p $(COUPLING_BUILD)/case/spef
 	printf 'instance,net,fF\nu_slice1,%s,1\nu_slice1,no_such_net,1\n' $(COUPLING_CASE_NET) \
 		> $(COUPLING_BUILD)/case/unknown.csv
