@@ -35,7 +35,9 @@ step_background antenna-top make antenna-strict-fdc_top
 step top-views make handoff-views-top
 
 # OWN CHECKS ON THE LAYOUTS
-# These read the layouts alone, so they run while the partition's runs go on.
+# These read the layouts alone, so they run while the partition's runs go
+# on. Steps that cover both grades run with make -k, so that a failure at
+# one grade leaves the other's figures.
 step audit make audit AUDIT_SLICE=build/fdc_slice/final/fdc_slice.v AUDIT_TOP=build/fdc_top/final/fdc_top.v
 step floorplan make slice-check top-check
 step equiv make equiv-slice equiv-top
@@ -44,8 +46,8 @@ step xcheck make xcheck-slice xcheck-top
 step filter-preload make filter-preload
 step gating make gating gating-case
 step equiv-gating make equiv-gating-top equiv-gating-case
-step layout-gate make gate gate-standard
-step trigger make trigger-check trigger-check-g2 trigger-check-case
+step layout-gate make -k gate gate-standard
+step trigger make -k trigger-check trigger-check-g2 trigger-check-case
 
 # TOP RUNS
 # Each grade's top run reads that grade's partition report, so it starts
@@ -63,17 +65,17 @@ step_wait top-signoff-g2
 # OWN CHECKS ON THE SIGN-OFF RUNS
 # Power is judged at the standard grade only, against release 1.2's targets.
 step_background power-breakdown make power-breakdown power-breakdown-case
-step_background coupling make coupling-bound coupling-bound-g2 coupling-bound-case
-step_background clock-report make clock-report clock-report-case clock-report-g2
-step flat-timing make flat-timing flat-timing-g2
-step ir-sum make ir-sum ir-sum-g2
+step_background coupling make -k coupling-bound coupling-bound-g2 coupling-bound-case
+step_background clock-report make -k clock-report clock-report-case clock-report-g2
+step flat-timing make -k flat-timing flat-timing-g2
+step ir-sum make -k ir-sum ir-sum-g2
 
 # HAND-OFF
 # Both levels' folders with both grades' constraints and the manifests, which
 # name the runs above, and the checks of the views against the layouts
 step handoff make handoff
 step handoff-check make -k handoff-check
-step filter-paths make top-paths top-paths-g2
+step filter-paths make -k top-paths top-paths-g2
 step_wait power-breakdown
 step_wait coupling
 step_wait clock-report
