@@ -11,7 +11,7 @@ include $(PROJECT_ROOT)/flow/common/platform.mk
 # INPUTS
 # flow.mk passes the netlist, the SDC and the partition views.
 export SYNTH_NETLIST_FILES ?= $(TOP_BUILD)/synth/fdc_top.v
-export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/fdc_top_func.sdc
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/grade2/fdc_top_func.sdc
 export WORK_HOME           ?= $(TOP_BUILD)/orfs
 SLICE_LEF      ?= $(PROJECT_ROOT)/build/fdc_slice/views/fdc_slice.lef
 SLICE_SLOW_LIB ?= $(PROJECT_ROOT)/build/fdc_slice/views/fdc_slice_slow.lib

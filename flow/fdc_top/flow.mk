@@ -10,7 +10,7 @@ PNR_EXE ?= $(PNR_CMD)
 # Stand-in partition views of the planned size serve until the partition's
 # own are written (make top-standin).
 TOP_NETLIST ?= $(TOP_BUILD)/synth/fdc_top.v
-TOP_SDC     ?= $(TOP_ROOT)/constraints/fdc_top_func.sdc
+TOP_SDC     ?= $(TOP_ROOT)/constraints/grade2/fdc_top_func.sdc
 TOP_VIEWS   ?= $(TOP_ROOT)/build/fdc_slice/views
 TOP_STANDIN := $(TOP_BUILD)/standin
 TOP_SLICE_LEF  ?= $(firstword $(wildcard $(TOP_VIEWS)/fdc_slice.lef) $(TOP_STANDIN)/fdc_slice.lef)
@@ -70,7 +70,8 @@ $(TOP_BUILD)/slice/fdc_slice.lef: FORCE
 TOP_SETTINGS = $(TOP_FLOW)/config.mk $(TOP_COMMON)/platform.mk $(TOP_ROOT)/tools/layout.mk \
   $(TOP_ROOT)/tools/layout_top.mk $(TOP_COMMON)/tracks.tcl $(TOP_COMMON)/fastroute.tcl
 TOP_SYNTH_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(wildcard $(TOP_ROOT)/constraints/fdc_top_*.sdc \
-  $(TOP_ROOT)/constraints/fdc_environment.sdc) $(TOP_BUILD)/slice/fdc_slice.lef $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST)
+  $(TOP_ROOT)/constraints/fdc_environment.sdc $(TOP_ROOT)/constraints/fdc_grade.sdc \
+  $(TOP_ROOT)/constraints/grade2/*.sdc) $(TOP_BUILD)/slice/fdc_slice.lef $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST)
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,floorplan.tcl post_floorplan.tcl macros.tcl rows.tcl \
   pdn.tcl partition_straps.tcl) $(TOP_COMMON)/scan_swap.tcl $(TOP_COMMON)/write_def.tcl
 TOP_PLACE_INPUTS = $(TOP_ROOT)/views/fdc_top_1.0/fdc_top.lef $(addprefix $(TOP_FLOW)/,pins.tcl scan_stitch.tcl post_global_place.tcl sram_flops.tcl \
