@@ -212,3 +212,27 @@ top-paths:
 	  sta -no_init -no_splash -exit $(TOP_FLOW)/paths.tcl > $(TOP_PATHS_OUT)/$(mode)_$(corner).txt &&)) true
 	grep -H 'worst slack' $(TOP_PATHS_OUT)/*.txt | sed 's|.*/paths/||' | tee $(TOP_PATHS_OUT)/summary.txt
 	test $$(grep -c 'worst slack' $(TOP_PATHS_OUT)/summary.txt) -eq 36
+
+# PATH CLASSES
+# Slack of the grade 2 path classes and the record FIFO clock arrivals, on
+# the final DEF and the SPEF of a sign-off run, at one grade
+CLASS_SIGNOFF ?= $(TOP_ROOT)/build/signoff/fdc_top_g2
+CLASS_GRADE ?= grade2
+CLASS_OUT ?= $(CLASS_SIGNOFF)/classes_$(CLASS_GRADE)
+CLASS_CONSTRAINTS = $(TOP_ROOT)/constraints$(if $(filter grade2,$(CLASS_GRADE)),/grade2)
+CLASS_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+CLASS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+class_libraries = $(CLASS_PLATFORM_LIB)_$(1).lib $(TOP_SRAM_LIB)_$(subst m40C,m55C,$(1)).lib \
+  $(TOP_VIEWS)/fdc_slice_$(firstword $(subst _, ,$(1))).lib
+CLASS_JOBS ?= 3
+.PHONY: top-classes
+
+top-classes:
+	mkdir -p $(CLASS_OUT)
+	{ $(foreach mode,func shift,$(foreach corner,$(CLASS_CORNERS),\
+	  echo 'LEF_FILES="$(TOP_LEFS)" LIBERTY_FILES="$(call class_libraries,$(corner))"\
+	  DEF_IN=$(CLASS_SIGNOFF)/layout/final.def SPEF_IN=$(CLASS_SIGNOFF)/parasitics/$(corner).spef\
+	  SDC_IN=$(CLASS_CONSTRAINTS)/fdc_top_$(mode).sdc openroad -no_init -exit -threads 1\
+	  $(TOP_FLOW)/grade_classes.tcl > $(CLASS_OUT)/$(mode)_$(corner).txt 2>&1';)) } \
+	  | xargs -d '\n' -n 1 -P $(CLASS_JOBS) sh -c
+	python3 $(TOP_ROOT)/scripts/grade_classes.py $(CLASS_OUT) --signoff $(CLASS_SIGNOFF) | tee $(CLASS_OUT)/summary.txt
