@@ -18,8 +18,8 @@ set sram_clock_buffer sg13g2_buf_8
 
 proc sram_clock_arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "sram_clocks: no rising clk arrival at $pin in scene $scene"
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "sram_clocks: no rising clock arrival at $pin in scene $scene"
   }
   return $late
 }

@@ -7,7 +7,7 @@
 # Delay cells stay where hold repair put them, because they serve the hold
 # of the other paths into the read word.
 set crossing_slew_limit 0.35
-set crossing_paths 64
+set crossing_paths 512
 
 set crossing_sizes {
   sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4
@@ -23,7 +23,7 @@ set crossing_done {}
 set crossing_sized 0
 set crossing_buffered 0
 set paths [find_timing_paths -from [get_cells u_ahb_slave.req_addr*] -to [get_cells u_regs.rdata*] \
-  -path_delay max -group_path_count $crossing_paths -endpoint_path_count 1 -sort_by_slack]
+  -path_delay max -group_path_count $crossing_paths -endpoint_path_count 16 -unique_paths_to_endpoint -sort_by_slack]
 puts [format "crossing: worst slack before %.3f" [get_property [lindex $paths 0] slack]]
 foreach path $paths {
   foreach point [get_property $path points] {
