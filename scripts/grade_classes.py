@@ -35,6 +35,7 @@ def read_signoff(path):
     """Worst setup and hold outside the classes, and the core clock sinks."""
     other = {}
     sinks = []
+    output_sinks = []
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "slack" and fields[2] in ("setup", "hold", "output setup", "output hold"):
@@ -46,7 +47,9 @@ def read_signoff(path):
                 other[delay] = (slack, fields[6], fields[5])
         elif fields[0] == "sink" and fields[1] == "clk_core":
             sinks.append(float(fields[3]))
-    return other, sinks
+            if fields[2].startswith("u_record_fifo.rec_tdata"):
+                output_sinks.append(float(fields[3]))
+    return other, sinks, output_sinks
 
 
 def main():
@@ -66,13 +69,17 @@ def main():
                 print(f"{name:32s} {delay}  {slack:+.3f}  {start} -> {end}")
             if args.signoff:
                 tsv = args.signoff / "timing" / mode / corner / "sta.tsv"
-                other, sinks = read_signoff(tsv)
+                other, sinks, output_sinks = read_signoff(tsv)
                 for delay, (slack, start, end) in sorted(other.items()):
                     print(f"{'other':32s} {delay}  {slack:+.3f}  {start} -> {end}")
                 if sinks:
                     print(f"core registers: {len(sinks)} sinks, arrival min / mean / max "
                           f"{min(sinks):.3f} / {statistics.mean(sinks):.3f} / {max(sinks):.3f}, "
                           f"skew {max(sinks) - min(sinks):.3f}")
+                if output_sinks:
+                    print(f"rec_tdata registers: {len(output_sinks)} sinks, arrival min / mean / max "
+                          f"{min(output_sinks):.3f} / {statistics.mean(output_sinks):.3f} / "
+                          f"{max(output_sinks):.3f}")
             for sram, text in arrivals.items():
                 print(f"arrival {sram}: {text}")
 

@@ -51,6 +51,12 @@ export PLACE_DENSITY        = 0.60
 export GPL_TIMING_DRIVEN    = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
 
+# DESIGN REPAIR
+# Repair keeps 10% under every capacitance limit. The partition's output
+# pins allow 300 fF, and one routed net of u_slice3 reached 307 fF when
+# repair had sized it to the limit on estimated wires.
+export CAP_MARGIN = 10
+
 # CLOCK TREE
 # Registers on port paths must stay within 3 % of the period (235 ps) of the
 # mean arrival. Unbounded, the tree spent 2 ns of skew on data paths.
