@@ -75,7 +75,7 @@ TOP_SYNTH_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(wildcard $(TOP_ROOT)/constraints/
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,floorplan.tcl post_floorplan.tcl macros.tcl rows.tcl \
   pdn.tcl partition_straps.tcl) $(TOP_COMMON)/scan_swap.tcl $(TOP_COMMON)/write_def.tcl
 TOP_PLACE_INPUTS = $(TOP_ROOT)/views/fdc_top_1.0/fdc_top.lef $(addprefix $(TOP_FLOW)/,pins.tcl scan_stitch.tcl post_global_place.tcl sram_flops.tcl \
-  pin_flops.tcl slice_gates.tcl) $(TOP_COMMON)/dont_use.tcl $(TOP_COMMON)/reference_pins.tcl
+  pin_flops.tcl record_port.tcl slice_gates.tcl) $(TOP_COMMON)/dont_use.tcl $(TOP_COMMON)/reference_pins.tcl
 TOP_CTS_INPUTS = $(addprefix $(TOP_FLOW)/,post_cts.tcl sram_clocks.tcl crossing_repair.tcl) \
   $(TOP_COMMON)/sram_clocks.tcl
 TOP_GRT_INPUTS = $(TOP_FLOW)/partition_antennas.tcl
