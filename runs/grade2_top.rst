@@ -4,9 +4,10 @@ Top layout at speed grade 2
 The top is laid out against grade 2's constraints (core clock 7.143 ns,
 setup uncertainty 0.214 ns, crossing bound 7.1 ns) and has to sign off at
 both grades on that one layout. Synthesis keeps release 1.2's netlist and
-its standard constraints. Until the partition's grade 2 views are ready,
-the top reads release 1.2's partition views, so the partition clock pins'
-``min_period`` item of the grade 2 run is left aside here.
+its standard constraints. Trials 1 to 3 read release 1.2's partition
+views, on which the partition clock pins' ``min_period`` item misses at
+grade 2 and is left aside. From trial 4 on, the top reads the partition's
+grade 2 views.
 
 Each trial is judged with ``signoff run --only slack,electrical,clocks`` at
 both grades, and the path classes are timed with ``make top-classes`` on the
@@ -170,9 +171,9 @@ Both record FIFO reads went from -0.385 and -0.468 to +0.351 ns at grade 2.
 Their hold at fast dropped from +2.24 to +1.98 ns, and the SRAM input holds
 rose from +0.091 to +0.135 ns. The read registers' outgoing setup and the
 fast shift hold out of them changed little (+4.982 to +5.227 and +0.141 to
-+0.148 ns), because the registers kept their clock. This layout missed the AHB crossing instead
-(-0.364 ns on ``req_addr[2]`` to ``rdata[6]``, in both modes), on the same
-weak drivers as release 1.2's layout:
++0.148 ns), because the registers kept their clock. This layout missed
+the AHB crossing instead (-0.364 ns on ``req_addr[2]`` to ``rdata[6]``, in
+both modes), on the same weak drivers as release 1.2's layout:
 
 ::
 
@@ -228,8 +229,10 @@ The layout passes slack, electrical and clocks at both grades: grade 2
 setup +0.253 and hold +0.095 ns (``so_g2_t5``), standard +0.931 and +0.095 ns
 (``so_std_t5``). The leads came out at 0.733 ns (``u_rec_lo``) and 0.925 ns
 (``u_rec_hi``) at slow, the two SRAMs hanging on different nets, and the
-reads have +0.292 and +0.488 ns. The margin also moved the core registers
-0.3 ns earlier again (mean 3.537 ns at slow). The worst grade 2 path is now
+reads have +0.292 and +0.488 ns. The core registers came 0.3 ns earlier
+on this tree (mean 3.537 ns at slow) and went back to 3.852 ns in trial 6,
+so the tree's latency moves by that much from build to build. The worst
+grade 2 path is now
 ``rec_tready`` into ``rec_tdata[1]`` (+0.253 ns), with the record outputs at
 +1.434 ns and the ``rec_tdata`` registers at 3.540 to 3.568 ns, on the mean.
 
@@ -259,6 +262,25 @@ this tree against 0.925 ns in trial 5.
 The registers sit 0.09 ns before the mean at slow. Their clock was not
 moved further, because both ends now pass with room and the port skew
 check allows 0.214 ns either way.
+
+Trial 7: SRAM lead 0.9 ns
+-------------------------
+
+The SRAM step stops at the first tap within 0.05 ns of its target on the
+placement estimate, and the sign-off extraction put the leads of trials 5
+and 6 up to 0.04 ns short of 0.8 ns. With the target at 0.9 ns at slow
+(0.4 ns at fast), both SRAMs hang one level higher
+(``clknet_15_5_0_clk_core``) and lead by 0.915 and 0.897 ns at slow and
+0.354 and 0.345 ns at fast. The reads have +0.403 and +0.370 ns at grade 2,
+the SRAM inputs keep +3.213 ns of setup at slow and +0.187 ns of hold at
+fast, and the reads' own hold at fast is +1.898 ns.
+
+Both grades pass slack, electrical and clocks: grade 2 +0.315 / +0.087 ns
+(``so_g2_t7``), standard +0.993 / +0.087 ns (``so_std_t7``). The worst
+grade 2 path is ``rec_tready`` into ``rec_tdata[25]`` (+0.315 ns, with the
+registers at 3.806 ns against a mean of 3.888 ns), and the worst hold is a
+camera data input (``cam_data[51]``, +0.087 ns at fast). The layout before
+the clock tree is trial 6's.
 
 Clock insertion delay
 ---------------------
@@ -294,9 +316,9 @@ places:
 - Register paths whose clocks part high in the tree pay the derate on both
   branches.
 
-What reduced it here: with the partition's grade 2 views and the repair
-margin, the partition pins see the clock at 1.91 to 2.21 ns and the core
-registers at a mean of 3.852 ns in trial 6, against 4.132 ns in trial 1
+What reduced it here: on the partition's grade 2 views the partition pins
+see the clock at 1.91 to 2.21 ns and the core registers at a mean of 3.852
+ns in trial 6, against 4.132 ns in trial 1
 (sign-off's sink rows, midway between early and late; release 1.2's 4.257
 ns is the clock report's late arrival). The partition gate enables are no
 longer among the tightest paths (worst other path +0.425 ns). The tree builder's ``-no_insertion_delay`` would drop the partition's
@@ -322,6 +344,7 @@ from trial 4 on.
      - T4
      - T5
      - T6
+     - T7
    * - change
      - grade 2 constraints
      - SRAM lead 0.6
@@ -329,6 +352,7 @@ from trial 4 on.
      - new views, shared SRAM step
      - lead 0.8, cap margin
      - record port at the pins
+     - lead 0.9
    * - grade 2 setup / hold
      - -0.468 / +0.091
      - -0.364 / +0.081
@@ -336,6 +360,7 @@ from trial 4 on.
      - +0.169 / +0.094
      - +0.253 / +0.095
      - +0.235 / +0.094
+     - +0.315 / +0.087
    * - standard setup / hold
      - +0.210 / +0.091
      - +0.336 / +0.081
@@ -343,11 +368,13 @@ from trial 4 on.
      - +0.847 / +0.094
      - +0.931 / +0.095
      - +0.913 / +0.094
+     - +0.993 / +0.087
    * - electrical, clocks
      - pass, pass
      - pass, pass
      - pass, pass
      - fail (307 fF), pass
+     - pass, pass
      - pass, pass
      - pass, pass
    * - record FIFO reads, lo / hi
@@ -357,6 +384,7 @@ from trial 4 on.
      - +0.169 / +0.181
      - +0.292 / +0.488
      - +0.274 / +0.235
+     - +0.403 / +0.370
    * - SRAM lead slow, lo / hi
      - 0.040 / -0.034
      - 0.758 / 0.753
@@ -364,6 +392,7 @@ from trial 4 on.
      - 0.585 / 0.591
      - 0.733 / 0.925
      - 0.785 / 0.762
+     - 0.915 / 0.897
    * - SRAM lead fast, lo / hi
      - 0.018 / 0.002
      - 0.305 / 0.302
@@ -371,6 +400,7 @@ from trial 4 on.
      - 0.230 / 0.233
      - 0.294 / 0.370
      - 0.302 / 0.290
+     - 0.354 / 0.345
    * - record outputs, setup / hold
      - +0.986 / +0.414
      - +1.167 / +0.389
@@ -378,6 +408,7 @@ from trial 4 on.
      - +0.677 / +0.492
      - +1.434 / +0.218
      - +1.033 / +0.202
+     - +0.914 / +0.201
    * - ``rec_tready`` to ``rec_tdata``, setup / hold
      - +0.119 / +0.227
      - +0.490 / +0.191
@@ -385,6 +416,7 @@ from trial 4 on.
      - +0.584 / +0.188
      - +0.253 / +0.396
      - +0.413 / +0.229
+     - +0.315 / +0.227
    * - AHB read crossing (7.1 ns)
      - +0.529
      - -0.364
@@ -392,6 +424,7 @@ from trial 4 on.
      - +1.295
      - +1.156
      - +1.498
+     - +1.456
    * - ``label_invalid``, setup / hold
      - +2.271 / +0.267
      - +1.725 / +0.275
@@ -399,6 +432,7 @@ from trial 4 on.
      - +1.660 / +0.182
      - +1.557 / +0.179
      - +1.918 / +0.176
+     - +2.225 / +0.175
    * - partition pins, setup / hold
      - +1.203 / +0.618
      - +0.957 / +0.613
@@ -406,6 +440,7 @@ from trial 4 on.
      - +1.053 / +0.655
      - +1.198 / +0.596
      - +1.389 / +0.463
+     - +1.451 / +0.557
    * - other logic, setup
      - +0.132
      - +0.206
@@ -413,6 +448,7 @@ from trial 4 on.
      - +0.263
      - +0.430
      - +0.425
+     - +0.417
    * - read registers out, setup / shift hold
      - +4.982 / +0.141
      - +5.227 / +0.148
@@ -420,6 +456,7 @@ from trial 4 on.
      - +3.291 / +0.126
      - +3.300 / +0.128
      - +3.101 / +0.094
+     - +2.934 / +0.105
    * - shift setup (slow)
      - +0.530
      - -0.364
@@ -427,6 +464,7 @@ from trial 4 on.
      - +1.295
      - +1.156
      - +0.838
+     - +1.087
    * - core registers, mean / skew (slow)
      - 4.132 / 0.432
      - 4.183 / 0.473
@@ -434,6 +472,7 @@ from trial 4 on.
      - 3.849 / 0.452
      - 3.537 / 0.468
      - 3.852 / 0.557
+     - 3.888 / 0.547
    * - cells, um2
      - 20,453, 397,274
      - 19,911, 396,091
@@ -441,6 +480,7 @@ from trial 4 on.
      - 20,565, 401,011
      - 19,945, 393,667
      - 20,108, 395,214
+     - 20,159, 395,294
 
 The "other logic" row leaves out the named classes and the read word
 ``u_regs.rdata``, whose core paths share the crossing's cells (trial 3's
@@ -448,21 +488,22 @@ worst path). From trial 4 on, the read registers' worst outgoing setup
 path is a scan path across the die (``read_data[40]`` to the slicer's
 ``pix_data[67]/SCD``), which keeps over 3 ns. Run folders are ``so_g2_tN`` and ``so_std_tN``.
 
-Trial 6's layout keeps the top abstract equal to release 1.0's (outline,
-273 pins and 17 obstruction shapes, antenna values aside), checked with
-``scripts/compare_abstract.py`` on an abstract written from its final
-database (``abstract_t6``).
+Layout checks on trials 6 and 7
+-------------------------------
 
-Layout checks on trial 6
-------------------------
-
-``make top-check`` passes on trial 6's placement: channels 30 um, the PLL
-keep-out free of cells, wires and pins on every layer, pins on their sides,
-no TopMetal2. ``signoff run signoff/fdc_top_g2.toml --only
-placement,macros,grid,routing,antenna`` passes all five checks
-(``so_g2_t6_layout``). The partition utilization in ``make top-check`` is
+``make top-check`` passes on both placements (trial 7 keeps trial 6's):
+channels 30 um, the PLL keep-out free of cells, wires and pins on every
+layer, pins on their sides, no TopMetal2. ``signoff run
+signoff/fdc_top_g2.toml --only placement,macros,grid,routing,antenna``
+passes all five checks on both layouts (``so_g2_t6_layout``,
+``so_g2_t7_layout``). The partition utilization in ``make top-check`` is
 read from release 1.2's partition placement, which is all this build
 folder holds.
+
+Both layouts keep the top abstract equal to release 1.0's (outline, 273
+pins and 17 obstruction shapes, antenna values aside), checked with
+``scripts/compare_abstract.py`` on an abstract written from each final
+database as the hand-off writes it (``abstract_t6``, ``abstract_t7``).
 
 What was not run
 ----------------
@@ -473,7 +514,11 @@ What was not run
   cells for larger ones of the same function and adds buffers, and the
   record port step only moves cells, but no equivalence check has seen
   the result.
-- Power and IR drop: see below.
+- Power and IR drop: ``--only power,ir`` on trial 6 (``so_g2_t6_ir``)
+  stopped with an error, because the top's grade 2 configuration reads the
+  partition's whole grade 2 sign-off report
+  (``build/signoff/fdc_slice_g2/report.json``), which this build folder
+  does not have.
 - The layout gate (``make gate-top``) and the clock report still read the
   standard grade's constraints, and the hand-off, flat timing and filter
   path checks were not run at grade 2.

@@ -10,5 +10,5 @@ set sram_clock_targets {
     u_record_fifo.read_data\[37\]* u_record_fifo.read_data\[38\]* u_record_fifo.read_data\[39\]*
     u_record_fifo.read_data\[4?\]* u_record_fifo.read_data\[5?\]* u_record_fifo.read_data\[6?\]*}
 }
-set sram_clock_lead [dict create slow 0.80 fast 0.35]
+set sram_clock_lead [dict create slow 0.90 fast 0.40]
 source [file join $::env(PROJECT_ROOT) flow common sram_clocks.tcl]
