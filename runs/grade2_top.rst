@@ -157,14 +157,14 @@ Trial 2: record FIFO SRAMs clocked ahead of their read registers
 
 After the clock tree, each record FIFO SRAM's clock pins (``A_CLK`` and
 ``B_CLK``, one net) move to a buffer of their own, hung on the lowest net
-of the SRAM's own tree path whose arrival leads the mean late arrival of
-its read registers by the target (0.6 ns at slow). The tree is timed again
+of the SRAM's own tree path whose arrival is ahead of the mean late
+arrival of its read registers by the target (0.6 ns at slow). The tree is timed again
 after each step up the path. Both SRAMs hang on their branch 4 levels above
 their old leaf buffer (``clknet_16_2__f_clk_core``), which the placement
 estimate put 0.72 and 0.75 ns ahead, and the old leaf buffers were removed.
 This trial and the next ran a first version of the step, written for the
 top. Before commit it was replaced by the partition's procedure, moved to
-``flow/common/sram_clocks.tcl`` and given its SRAM table and leads by
+``flow/common/sram_clocks.tcl`` and given its SRAM table and targets by
 ``flow/fdc_top/sram_clocks.tcl``. Trial 4 runs the committed one.
 
 Both record FIFO reads went from -0.385 and -0.468 to +0.351 ns at grade 2.
@@ -198,7 +198,7 @@ path is now a core path into the same bit (``u_regs.state[1]`` to
 ``rdata[16]``, +0.211 ns) through those two cells. The repair now takes up
 to 16 paths per bit.
 
-Trial 4: the partition's grade 2 views and the shared SRAM clock procedure
+Trial 4: the partition's grade 2 views and the common SRAM clock procedure
 --------------------------------------------------------------------------
 
 The top now reads the partition's grade 2 views (partition trial 3, whose
@@ -207,8 +207,8 @@ own SRAMs lead their read registers by 0.8 ns) and runs the committed
 partition's clock ``clk`` and had to accept ``clk_core``. With the new
 views the partition clock pins' ``min_period`` passes and the core
 registers sit 0.34 ns earlier (mean 3.849 ns at slow), and slack passes at
-both grades (grade 2 +0.169, standard +0.847 ns). The SRAM leads came out
-at 0.585 and 0.591 ns at slow, so the record FIFO reads kept only +0.169
+both grades (grade 2 +0.169, standard +0.847 ns). The SRAM clocks came out
+0.585 and 0.591 ns ahead at slow, so the record FIFO reads kept only +0.169
 and +0.181 ns. The crossing repair with 16 paths per bit brought the AHB
 crossing to +1.295 ns at grade 2.
 
@@ -227,8 +227,8 @@ longer takes a partition output past the view's 300 fF.
 
 The layout passes slack, electrical and clocks at both grades: grade 2
 setup +0.253 and hold +0.095 ns (``so_g2_t5``), standard +0.931 and +0.095 ns
-(``so_std_t5``). The leads came out at 0.733 ns (``u_rec_lo``) and 0.925 ns
-(``u_rec_hi``) at slow, the two SRAMs hanging on different nets, and the
+(``so_std_t5``). The SRAM clocks came out 0.733 ns (``u_rec_lo``) and 0.925
+ns (``u_rec_hi``) ahead at slow, the two SRAMs hanging on different nets, and the
 reads have +0.292 and +0.488 ns. The core registers came 0.3 ns earlier
 on this tree (mean 3.537 ns at slow) and went back to 3.852 ns in trial 6,
 so the tree's latency moves by that much from build to build. The worst
@@ -267,8 +267,8 @@ Trial 7: SRAM lead 0.9 ns
 -------------------------
 
 The SRAM step stops at the first tap within 0.05 ns of its target on the
-placement estimate, and the sign-off extraction put the leads of trials 5
-and 6 up to 0.04 ns short of 0.8 ns. With the target at 0.9 ns at slow
+placement estimate, and on the sign-off extraction the SRAM clocks of
+trials 5 and 6 came up to 0.04 ns short of the 0.8 ns lead. With the target at 0.9 ns at slow
 (0.4 ns at fast), both SRAMs hang one level higher
 (``clknet_15_5_0_clk_core``) and lead by 0.915 and 0.897 ns at slow and
 0.354 and 0.345 ns at fast. The reads have +0.403 and +0.370 ns at grade 2,
@@ -349,7 +349,7 @@ from trial 4 on.
      - grade 2 constraints
      - SRAM lead 0.6
      - crossing sizing
-     - new views, shared SRAM step
+     - new views, common SRAM step
      - lead 0.8, cap margin
      - record port at the pins
      - lead 0.9
@@ -522,7 +522,7 @@ What was not run
 - The layout gate (``make gate-top``) and the clock report still read the
   standard grade's constraints, and the hand-off, flat timing and filter
   path checks were not run at grade 2.
-- Trials 4 to 6 read the partition's grade 2 trial 3 views, copied into the
+- Trials 4 to 7 read the partition's grade 2 trial 3 views, copied into the
   build folder. The top must be built again on the partition's final
   views.
 - The partition still runs its own copy of the SRAM clock procedure. It is

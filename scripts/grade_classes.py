@@ -15,7 +15,7 @@ CLASS_ENDPOINTS = re.compile(
     r"u_slicer\.label_invalid|u_slice[0-3]/(pix_valid|cfg_req)$")
 
 
-def read_session(path):
+def read_classes(path):
     classes, arrivals = {}, {}
     text = path.read_text()
     if "Error:" in text:
@@ -60,10 +60,10 @@ def main():
 
     for mode in MODES:
         for corner in CORNERS:
-            session = args.folder / f"{mode}_{corner}.txt"
-            if not session.exists():
-                sys.exit(f"FAILED: missing {session}")
-            classes, arrivals = read_session(session)
+            report = args.folder / f"{mode}_{corner}.txt"
+            if not report.exists():
+                sys.exit(f"FAILED: missing {report}")
+            classes, arrivals = read_classes(report)
             print(f"== {mode} {corner}")
             for (name, delay), (slack, start, end) in classes.items():
                 print(f"{name:32s} {delay}  {slack:+.3f}  {start} -> {end}")
