@@ -11,7 +11,7 @@ include $(PROJECT_ROOT)/flow/common/platform.mk
 # INPUTS
 # flow.mk passes the netlist, the SDC and the partition views.
 export SYNTH_NETLIST_FILES ?= $(TOP_BUILD)/synth/fdc_top.v
-export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/fdc_top_func.sdc
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/grade2/fdc_top_func.sdc
 export WORK_HOME           ?= $(TOP_BUILD)/orfs
 SLICE_LEF      ?= $(PROJECT_ROOT)/build/fdc_slice/views/fdc_slice.lef
 SLICE_SLOW_LIB ?= $(PROJECT_ROOT)/build/fdc_slice/views/fdc_slice_slow.lib
@@ -50,6 +50,12 @@ export SCAN_CHAIN_FILE      = $(TOP_BUILD)/scan/chains.txt
 export PLACE_DENSITY        = 0.60
 export GPL_TIMING_DRIVEN    = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
+
+# DESIGN REPAIR
+# Repair keeps 10% under every capacitance limit. The partition's output
+# pins allow 300 fF, and one routed net of u_slice3 reached 307 fF when
+# repair had sized it to the limit on estimated wires.
+export CAP_MARGIN = 10
 
 # CLOCK TREE
 # Registers on port paths must stay within 3 % of the period (235 ps) of the

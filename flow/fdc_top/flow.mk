@@ -10,7 +10,7 @@ PNR_EXE ?= $(PNR_CMD)
 # Stand-in partition views of the planned size serve until the partition's
 # own are written (make top-standin).
 TOP_NETLIST ?= $(TOP_BUILD)/synth/fdc_top.v
-TOP_SDC     ?= $(TOP_ROOT)/constraints/fdc_top_func.sdc
+TOP_SDC     ?= $(TOP_ROOT)/constraints/grade2/fdc_top_func.sdc
 TOP_VIEWS   ?= $(TOP_ROOT)/build/fdc_slice/views
 TOP_STANDIN := $(TOP_BUILD)/standin
 TOP_SLICE_LEF  ?= $(firstword $(wildcard $(TOP_VIEWS)/fdc_slice.lef) $(TOP_STANDIN)/fdc_slice.lef)
@@ -70,12 +70,14 @@ $(TOP_BUILD)/slice/fdc_slice.lef: FORCE
 TOP_SETTINGS = $(TOP_FLOW)/config.mk $(TOP_COMMON)/platform.mk $(TOP_ROOT)/tools/layout.mk \
   $(TOP_ROOT)/tools/layout_top.mk $(TOP_COMMON)/tracks.tcl $(TOP_COMMON)/fastroute.tcl
 TOP_SYNTH_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(wildcard $(TOP_ROOT)/constraints/fdc_top_*.sdc \
-  $(TOP_ROOT)/constraints/fdc_environment.sdc) $(TOP_BUILD)/slice/fdc_slice.lef $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST)
+  $(TOP_ROOT)/constraints/fdc_environment.sdc $(TOP_ROOT)/constraints/fdc_grade.sdc \
+  $(TOP_ROOT)/constraints/grade2/*.sdc) $(TOP_BUILD)/slice/fdc_slice.lef $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST)
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,floorplan.tcl post_floorplan.tcl macros.tcl rows.tcl \
   pdn.tcl partition_straps.tcl) $(TOP_COMMON)/scan_swap.tcl $(TOP_COMMON)/write_def.tcl
 TOP_PLACE_INPUTS = $(TOP_ROOT)/views/fdc_top_1.0/fdc_top.lef $(addprefix $(TOP_FLOW)/,pins.tcl scan_stitch.tcl post_global_place.tcl sram_flops.tcl \
-  pin_flops.tcl slice_gates.tcl) $(TOP_COMMON)/dont_use.tcl $(TOP_COMMON)/reference_pins.tcl
-TOP_CTS_INPUTS = $(TOP_FLOW)/post_cts.tcl
+  pin_flops.tcl record_port.tcl slice_gates.tcl) $(TOP_COMMON)/dont_use.tcl $(TOP_COMMON)/reference_pins.tcl
+TOP_CTS_INPUTS = $(addprefix $(TOP_FLOW)/,post_cts.tcl sram_clocks.tcl crossing_repair.tcl) \
+  $(TOP_COMMON)/sram_clocks.tcl
 TOP_GRT_INPUTS = $(TOP_FLOW)/partition_antennas.tcl
 TOP_ROUTE_INPUTS =
 TOP_ECO_INPUTS = $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/tools/layout_top_eco.tcl
@@ -211,3 +213,27 @@ top-paths:
 	  sta -no_init -no_splash -exit $(TOP_FLOW)/paths.tcl > $(TOP_PATHS_OUT)/$(mode)_$(corner).txt &&)) true
 	grep -H 'worst slack' $(TOP_PATHS_OUT)/*.txt | sed 's|.*/paths/||' | tee $(TOP_PATHS_OUT)/summary.txt
 	test $$(grep -c 'worst slack' $(TOP_PATHS_OUT)/summary.txt) -eq 36
+
+# PATH CLASSES
+# Slack of the grade 2 path classes and the record FIFO clock arrivals, on
+# the final DEF and the SPEF of a sign-off run, at one grade
+CLASS_SIGNOFF ?= $(TOP_ROOT)/build/signoff/fdc_top_g2
+CLASS_GRADE ?= grade2
+CLASS_OUT ?= $(CLASS_SIGNOFF)/classes_$(CLASS_GRADE)
+CLASS_CONSTRAINTS = $(TOP_ROOT)/constraints$(if $(filter grade2,$(CLASS_GRADE)),/grade2)
+CLASS_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+CLASS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+class_libraries = $(CLASS_PLATFORM_LIB)_$(1).lib $(TOP_SRAM_LIB)_$(subst m40C,m55C,$(1)).lib \
+  $(TOP_VIEWS)/fdc_slice_$(firstword $(subst _, ,$(1))).lib
+CLASS_JOBS ?= 3
+.PHONY: top-classes
+
+top-classes:
+	mkdir -p $(CLASS_OUT)
+	{ $(foreach mode,func shift,$(foreach corner,$(CLASS_CORNERS),\
+	  echo 'LEF_FILES="$(TOP_LEFS)" LIBERTY_FILES="$(call class_libraries,$(corner))"\
+	  DEF_IN=$(CLASS_SIGNOFF)/layout/final.def SPEF_IN=$(CLASS_SIGNOFF)/parasitics/$(corner).spef\
+	  SDC_IN=$(CLASS_CONSTRAINTS)/fdc_top_$(mode).sdc openroad -no_init -exit -threads 1\
+	  $(TOP_FLOW)/grade_classes.tcl > $(CLASS_OUT)/$(mode)_$(corner).txt 2>&1';)) } \
+	  | xargs -d '\n' -n 1 -P $(CLASS_JOBS) sh -c
+	python3 $(TOP_ROOT)/scripts/grade_classes.py $(CLASS_OUT) --signoff $(CLASS_SIGNOFF) | tee $(CLASS_OUT)/summary.txt
