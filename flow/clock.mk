@@ -31,8 +31,13 @@ CLOCK_REPORT = python3 scripts/clock_report.py --lib-dir $(FLOW_HOME)/platforms/
 # clock arrive that much ahead of its earliest read register in func mode.
 CLOCK_SRAMS_fdc_slice := u_gain.u_macro A u_buf_bf.u_macro B u_buf_df.u_macro B u_buf_tr.u_macro B
 CLOCK_SRAMS_fdc_top := u_record_fifo.u_rec_lo.u_macro B u_record_fifo.u_rec_hi.u_macro B
-CLOCK_SRAM_LEAD ?=
-CLOCK_SRAM_LEAD_G2 ?=
+# The clock scripts aim each SRAM 0.8 ns (partition) or 0.9 ns (top) ahead of
+# the mean of its read registers at slow. The bound asks for the 0.5 ns that
+# the read paths need at grade 2, and keeps the fast corner's lead, which
+# widens the SRAM input holds, from going negative. One layout serves both
+# grades, so both are held to it.
+CLOCK_SRAM_LEAD ?= slow 0.5 fast 0.1
+CLOCK_SRAM_LEAD_G2 ?= $(CLOCK_SRAM_LEAD)
 clock_sram_options = $(foreach index,$(shell seq 1 2 $(words $(CLOCK_SRAMS_$(1)))),\
   --sram-read $(word $(index),$(CLOCK_SRAMS_$(1))) $(word $(shell echo $$(($(index) + 1))),$(CLOCK_SRAMS_$(1))))
 clock_lead_options = $(foreach index,$(shell seq 1 2 $(words $(1))),\
@@ -74,10 +79,10 @@ clock-report-top-g2: | lib
 # FAILING CASES
 # All must fail: a missing partition DEF; one session whose constraints
 # drop the check on one gate's enable and limit the clock slew to 50 ps; a
-# lead bound of CLOCK_CASE_LEAD at the slow corner, which no SRAM of the
-# release 1.2 partition meets; and an SRAM that the partition does not have.
+# lead bound of CLOCK_CASE_LEAD at the slow corner, more than a clock script
+# aims for; and an SRAM that the partition does not have.
 CLOCK_CASE_GATE ?= u_cfg.g_group[0].u_gate.u_cell
-CLOCK_CASE_LEAD ?= 0.5
+CLOCK_CASE_LEAD ?= 2.0
 CLOCK_CASE_RUN = $(CLOCK_REPORT) --level fdc_slice --design fdc_slice --netlist $(CLOCK_SLICE_FINAL)/fdc_slice.v \
   --lef $(CLOCK_LEFS)
 
