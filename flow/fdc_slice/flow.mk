@@ -67,7 +67,8 @@ $(SLICE_STAMPS)/%.sum: FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 SLICE_SYNTH_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(wildcard $(SLICE_ROOT)/constraints/fdc_slice_*.sdc \
-  $(SLICE_ROOT)/constraints/fdc_environment.sdc)
+  $(SLICE_ROOT)/constraints/fdc_environment.sdc $(SLICE_ROOT)/constraints/fdc_grade.sdc \
+  $(SLICE_ROOT)/constraints/grade2/fdc_grade.sdc $(SLICE_ROOT)/constraints/grade2/fdc_slice_*.sdc)
 
 # STAGES
 $(SLICE_STAMPS)/synth.done: $(SLICE_STAMPS)/synth.sum

@@ -1,4 +1,6 @@
-source [file join [file dirname [info script]] .. .. constraints fdc_slice_func.sdc]
+# The layout is built against speed grade 2, and the standard grade signs off
+# on the same layout.
+source [file join [file dirname [info script]] .. .. constraints grade2 fdc_slice_func.sdc]
 
 # SCAN ENABLE
 # The flow leaves scan_en free, and with no delay on it repair buffers it for
