@@ -11,7 +11,7 @@ set sram_clock_targets {
   u_buf_tr {A_CLK B_CLK} u_linebuf.tr_word*
   u_gain   {A_CLK}       u_prefetch.read_word*
 }
-set sram_clock_lead [dict create slow 0.60 fast 0.20]
+set sram_clock_lead [dict create slow 0.80 fast 0.30]
 set sram_clock_buffer sg13g2_buf_8
 
 proc sram_clock_arrival {pin scene} {
