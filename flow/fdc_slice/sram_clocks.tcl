@@ -4,7 +4,8 @@
 # registers that take its read data. Each SRAM's clock pins move to a
 # buffer of their own, which is hung on the lowest net of the SRAM's own
 # tree path whose arrival gives the lead. The target at each corner is the
-# mean late arrival at the read registers less the lead of that corner.
+# mean late arrival at the read registers less the lead of that corner. The
+# slow corner picks the net, and the fast one is reported against its own.
 set sram_clock_targets {
   u_buf_bf {A_CLK B_CLK} u_linebuf.bf_word*
   u_buf_df {A_CLK B_CLK} u_linebuf.df_word*
@@ -106,7 +107,7 @@ foreach {sram pins registers} $sram_clock_targets {
     estimate_parasitics -placement
     set arrival [sram_clock_arrival $sram.u_macro/[lindex $pins 0] slow]
     set chosen $candidate
-    if {$arrival <= [dict get $targets slow] + 0.05} { break }
+    if {$arrival <= [dict get $targets slow]} { break }
   }
   sram_prune_tree $old_net
 
