@@ -45,11 +45,12 @@ release     ``8c3830a``  release 1.2 layout, built against the     -0.406 / +0.0
 2           ``514e30a``  SRAM clocks 0.6 ns ahead of their read    +0.183 / +0.082  +0.665 / +0.082  26,879  60.8%
                          registers at slow
 3           ``13a197d``  the lead raised to 0.8 ns                 +0.325 / +0.080  +0.764 / +0.080  26,829  60.8%
+4           ``876a1e3``  no tolerance on the 0.8 ns lead           +0.510 / +0.084  +0.882 / +0.084  26,794  60.9%
 ==========  ===========  ========================================  ===============  ===============  ======  ======
 
 Trial 1 also missed recovery by 0.044 ns at grade 2 (``rst_n`` to
 ``u_cfg.shadow_weight[2][4][7]``, four endpoints). Electrical and clocks
-passed at both grades in every trial, and the abstracts of trials 2 and 3
+passed at both grades in every trial, and the abstracts of trials 2 to 4
 equal release 1.0's (136 pins, 5 obstruction shapes, antenna values aside).
 
 =================  ===================================  =========================================
@@ -59,6 +60,7 @@ release 1.2        ``probe/slice_g2``, signoff-8c3830a  release 1.2 final layout
 1                  ``so_g2_t1``, ``so_std_t1``          ``trials/t1``
 2                  ``so_g2_t2``, ``so_std_t2``          ``trials/t2``
 3                  ``so_g2_t3``, ``so_std_t3``          ``trials/t3``
+4                  ``so_g2_t4``, ``so_std_t4``          ``trials/t4``
 =================  ===================================  =========================================
 
 The folders are under ``/var/cache/isernia-fdc/wt-slice2``, except the
@@ -72,33 +74,33 @@ Slack by class
 Worst slack in ns. The release 1.2 column was timed on the layout of that
 run with the same scripts.
 
-=====================================  ===========  ======  ======  ======  ========
-Setup at slow                          Release 1.2  1       2       3       3, std.
-=====================================  ===========  ======  ======  ======  ========
-line buffer BF, ``B_DOUT`` to word     -0.406       -0.384  +0.183  +0.325  +1.003
-line buffer DF, ``B_DOUT`` to word     -0.382       -0.343  +0.305  +0.545  +1.223
-line buffer TR, ``B_DOUT`` to word     -0.370       -0.407  +0.220  +0.356  +1.034
-gain table, ``A_DOUT`` to read word    -0.256       -0.269  +0.399  +0.517  +1.195
-input ``pix_valid``                    +0.342       +0.302  +0.405  +0.501  +0.779
-input ``cfg_req``                      +0.382       +1.352  +0.859  +0.718  +0.996
-input ``rst_n`` (recovery)             +0.608       -0.020  +0.561  +0.605  +0.983
-read registers, outgoing               +1.188       +1.913  +1.447  +1.694  +1.972
-SRAM inputs                            +3.631       +3.698  +4.301  +3.878  +4.556
-all other logic                        +0.264       -0.011  +0.330  +0.522  +1.200
-=====================================  ===========  ======  ======  ======  ========
+=====================================  ===========  ======  ======  ======  ======  ========
+Setup at slow                          Release 1.2  1       2       3       4       4, std.
+=====================================  ===========  ======  ======  ======  ======  ========
+line buffer BF, ``B_DOUT`` to word     -0.406       -0.384  +0.183  +0.325  +0.510  +1.188
+line buffer DF, ``B_DOUT`` to word     -0.382       -0.343  +0.305  +0.545  +0.554  +1.232
+line buffer TR, ``B_DOUT`` to word     -0.370       -0.407  +0.220  +0.356  +0.559  +1.237
+gain table, ``A_DOUT`` to read word    -0.256       -0.269  +0.399  +0.517  +0.610  +1.288
+input ``pix_valid``                    +0.342       +0.302  +0.405  +0.501  +0.611  +0.889
+input ``cfg_req``                      +0.382       +1.352  +0.859  +0.718  +0.798  +1.076
+input ``rst_n`` (recovery)             +0.608       -0.020  +0.561  +0.605  +0.829  +1.207
+read registers, outgoing               +1.188       +1.913  +1.447  +1.694  +1.686  +1.964
+SRAM inputs                            +3.631       +3.698  +4.301  +3.878  +4.157  +4.835
+all other logic                        +0.264       -0.011  +0.330  +0.522  +0.754  +1.432
+=====================================  ===========  ======  ======  ======  ======  ========
 
-=====================================  ===========  ======  ======  ======
-Hold, both grades                      Release 1.2  1       2       3
-=====================================  ===========  ======  ======  ======
-SRAM reads (worst of four)             +2.187       +2.179  +1.953  +1.862
-inputs ``pix_valid``, ``cfg_req``,     +0.132       +0.161  +0.134  +0.128
+=====================================  ===========  ======  ======  ======  ======
+Hold, both grades                      Release 1.2  1       2       3       4
+=====================================  ===========  ======  ======  ======  ======
+SRAM reads (worst of four)             +2.187       +2.179  +1.953  +1.862  +1.833
+inputs ``pix_valid``, ``cfg_req``,     +0.132       +0.161  +0.134  +0.128  +0.131
 and ``rst_n``
-read registers, outgoing               +0.122       +0.118  +0.110  +0.112
-SRAM inputs                            +0.080       +0.060  +0.084  +0.080
-all other logic                        +0.084       +0.098  +0.085  +0.092
-into read registers, shift, fast       +0.146       +0.140  +0.139  +0.143
-shift, fast (worst)                    +0.080       +0.060  +0.084  +0.080
-=====================================  ===========  ======  ======  ======
+read registers, outgoing               +0.122       +0.118  +0.110  +0.112  +0.116
+SRAM inputs                            +0.080       +0.060  +0.084  +0.080  +0.084
+all other logic                        +0.084       +0.098  +0.085  +0.092  +0.093
+into read registers, shift, fast       +0.146       +0.140  +0.139  +0.143  +0.153
+shift, fast (worst)                    +0.080       +0.060  +0.084  +0.080  +0.084
+=====================================  ===========  ======  ======  ======  ======
 
 The grade only changes setup, so hold is the same at both grades on one
 layout. The worst hold of every trial is an SRAM input at fast
@@ -114,18 +116,24 @@ arrival of its read registers (``bf_word``, ``df_word``, ``tr_word`` in
 line buffer are on one net and within 1 ps of each other in trials 2 and 3.
 
 ==========  ======  ================  ================  ===============================
-SRAM        Corner  Trial 1           Trial 3           Trial 3 read registers
+SRAM        Corner  Trial 1           Trial 4           Trial 4 read registers
                     arrival / lead    arrival / lead    min / mean / max
 ==========  ======  ================  ================  ===============================
-u_buf_bf    slow    1.675 / +0.064    0.977 / +0.780    1.721 / 1.757 / 1.773
-u_buf_df    slow    1.683 / +0.090    0.765 / +1.013    1.771 / 1.777 / 1.791
-u_buf_tr    slow    1.731 / +0.060    0.980 / +0.825    1.791 / 1.805 / 1.841
-u_gain      slow    1.736 / +0.038    0.997 / +0.817    1.763 / 1.814 / 1.847
-u_buf_bf    fast    0.688 / +0.034    0.405 / +0.326    0.717 / 0.732 / 0.738
-u_buf_df    fast    0.695 / +0.040    0.315 / +0.422    0.734 / 0.737 / 0.741
-u_buf_tr    fast    0.695 / +0.049    0.407 / +0.343    0.740 / 0.749 / 0.763
-u_gain      fast    0.709 / +0.020    0.414 / +0.336    0.730 / 0.750 / 0.761
+u_buf_bf    slow    1.675 / +0.064    0.740 / +1.003    1.705 / 1.742 / 1.759
+u_buf_df    slow    1.683 / +0.090    0.757 / +1.018    1.770 / 1.775 / 1.784
+u_buf_tr    slow    1.731 / +0.060    0.750 / +1.044    1.779 / 1.794 / 1.829
+u_gain      slow    1.736 / +0.038    0.886 / +0.927    1.771 / 1.813 / 1.838
+u_buf_bf    fast    0.688 / +0.034    0.295 / +0.420    0.700 / 0.715 / 0.722
+u_buf_df    fast    0.695 / +0.040    0.302 / +0.422    0.722 / 0.724 / 0.727
+u_buf_tr    fast    0.695 / +0.049    0.297 / +0.436    0.725 / 0.733 / 0.747
+u_gain      fast    0.709 / +0.020    0.355 / +0.386    0.725 / 0.742 / 0.751
 ==========  ======  ================  ================  ===============================
+
+The targets are the mean late arrival of the read registers less 0.8 ns at
+slow and less 0.3 ns at fast. On the routed layout of trial 4 every SRAM
+leads by 0.93 to 1.04 ns at slow and 0.39 to 0.44 ns at fast, so all meet
+their targets. Trial 3's leads were 0.78 to 1.01 ns at slow and 0.33 to
+0.42 ns at fast.
 
 Trial 1: the grade 2 constraints alone
 --------------------------------------
@@ -144,44 +152,70 @@ of 15 buffers, 11 of them drive 1 or 2, which missed recovery by 0.044 ns
 against its 3.2 ns grade 2 budget, and one classifier path
 (``u_classify.p8_gap`` to ``p9_sum_a``) at -0.011 ns.
 
-Trials 2 and 3: each SRAM clocked ahead
----------------------------------------
+Trials 2 to 4: each SRAM clocked ahead
+--------------------------------------
 
 ``flow/fdc_slice/sram_clocks.tcl`` runs after the tree is built and before
 timing repair. For each SRAM it takes the mean late arrival of the read
 registers at each corner, sets the target at that less the lead (0.8 ns at
-slow, 0.3 ns at fast in trial 3), and moves the SRAM's clock pins to a new
+slow and 0.3 ns at fast from trial 3 on), and moves the SRAM's clock pins to a new
 ``sg13g2_buf_8`` of their own. The buffer is hung on the SRAM's old leaf net
 first and then on each net above it in turn, until the arrival at the slow
-corner is within 0.05 ns of the target or earlier. Tree buffers left without
-loads are removed. The slow corner steers, and the fast corner follows from
-the same net. The flow log of trial 3 gives the choice (estimated parasitics)::
+corner meets the target (within 0.05 ns of it in trials 2 and 3). Tree
+buffers left without loads are removed. The slow corner steers, and the
+fast corner follows from the same net. The flow log of trial 4 gives the
+choice, on estimated parasitics::
 
-   sram_clocks: u_buf_bf slow on clknet_2_3__f_clk, arrival 1.067 ns, target 1.056 ns, read registers 1.856 ns
-   sram_clocks: u_buf_df slow on clknet_1_0_0_clk, arrival 0.910 ns, target 1.046 ns, read registers 1.846 ns
-   sram_clocks: u_buf_tr slow on clknet_2_3__f_clk, arrival 1.098 ns, target 1.062 ns, read registers 1.862 ns
-   sram_clocks: u_gain slow on clknet_4_0_0_clk, arrival 1.060 ns, target 1.058 ns, read registers 1.858 ns
+   sram_clocks: u_buf_bf slow on clknet_1_0_0_clk, arrival 0.872 ns, target 1.056 ns, read registers 1.856 ns
+   sram_clocks: u_buf_df slow on clknet_1_0_0_clk, arrival 0.919 ns, target 1.053 ns, read registers 1.853 ns
+   sram_clocks: u_buf_tr slow on clknet_1_0_0_clk, arrival 0.930 ns, target 1.070 ns, read registers 1.870 ns
+   sram_clocks: u_gain slow on clknet_2_0_0_clk, arrival 0.978 ns, target 1.075 ns, read registers 1.875 ns
 
 The read registers keep their clock, so their outgoing paths and the shift
 hold from the scan flop ahead of them stay where they were (setup over
 +1.4 ns, hold +0.110 ns or more, shift hold into them +0.139 ns or more). The
-earlier SRAM clock widens the SRAM input holds, and hold repair needed 264
-and 266 buffers instead of 499. The SRAM inputs keep +3.88 ns of setup.
+earlier SRAM clock widens the SRAM input holds, and hold repair needed 264,
+266 and 237 buffers instead of 499. The SRAM inputs keep at least +3.88 ns
+of setup.
 
 At a 0.6 ns lead (trial 2) the line buffer BF read was still the worst path
 at +0.183 ns. Trial 3 raised the lead to 0.8 ns. BF is then the worst path
 at +0.325 ns, because its buffer stopped 0.01 ns short of the target. DF went
 one net higher than needed, since the net below gave only about 0.74 ns, and
-leads by 1.0 ns. That costs nothing but SRAM input setup.
+leads by 1.0 ns. That costs nothing but SRAM input setup. Trial 4 drops the
+tolerance, so that BF and TR also climb to a level 1 net of the tree. Every
+SRAM read then has over +0.51 ns at grade 2, and BF's is still the worst
+path of the partition (+0.510 ns). The next classes are ``pix_valid``
+(+0.611 ns) and the gain read (+0.610 ns).
 
-With the reads in reach, the repair closed the reset tree (+0.561 and
-+0.605 ns of recovery) and the classifier paths (+0.33 and +0.52 ns).
+With the reads in reach, the repair closed the reset tree (+0.56 to
++0.83 ns of recovery) and the classifier paths (+0.33 to +0.75 ns).
+
+Other checks
+------------
+
+=================================================  ==========  ============================================
+Check                                              Trial       Result and run
+=================================================  ==========  ============================================
+sign-off routing, antenna, DRC, LVS (grade 2)      3           pass, ``so_g2_t3_layout`` (DRC took 37 min)
+sign-off power and IR drop (standard grade)        4           pass, 17.739 mW against release 1.2's
+                                                               17.672 mW (signoff-8c3830a), 0.038% drop,
+                                                               ``so_std_t4_power``
+layout gate, standard grade (``make gate-slice``)  3           pass, +0.764 / +0.080 ns
+layout gate, grade 2 func mode (by hand)           3           pass, +0.325 / +0.080 ns
+=================================================  ==========  ============================================
+
+The gate is not yet set to the grade 2 mode in the Makefile. It was run on
+trial 3 with ``scripts/flow_gate.py`` and ``--sdc
+constraints/grade2/fdc_slice_func.sdc``, the rest of its command as
+``make gate-slice`` gives it.
 
 Not checked
 -----------
 
-- DRC, LVS, antenna and routing checks of sign-off on the trial layouts,
-  power, IR drop and the remaining sign-off checks.
+- DRC, LVS, antenna and routing on trials 1, 2 and 4, power and IR drop
+  on trials 1 to 3, and the remaining sign-off checks on every trial.
+- ``make power-breakdown`` against the five power targets.
 - The top with these views, and flat timing across the levels.
 - ``make clock-report`` on the trial layouts. The SRAM arrivals above come
   from the class sessions, and sign-off's clocks check passed.
