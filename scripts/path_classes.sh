@@ -1,8 +1,9 @@
 #!/bin/bash
-# Path classes of the partition at one grade, on a sign-off run:
-#   scripts/path_classes.sh RUN_DIR CONSTRAINT_DIR OUT
-# CONSTRAINT_DIR is constraints (standard grade) or constraints/grade2.
 set -euo pipefail
+if [ $# -ne 3 ]; then
+  echo "usage: $0 SIGNOFF_RUN_DIR CONSTRAINT_DIR OUT (constraints or constraints/grade2)" >&2
+  exit 2
+fi
 run=$1
 constraints=$2
 out=$3

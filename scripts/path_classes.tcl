@@ -1,9 +1,3 @@
-# Worst slack of each grade 2 path class of the partition, and the clock
-# arrival at each SRAM against its read registers, for one mode and corner
-# of a sign-off run. Rows are tab separated on stdout:
-#   class   NAME CHECK SLACK STARTPOINT ENDPOINT
-#   arrival SRAM PIN LATE EARLY READ_MIN READ_MEAN READ_MAX OFFSET
-
 set run $::env(RUN_DIR)
 set corner $::env(CORNER)
 foreach lib $::env(LIB_FILES) {
@@ -53,6 +47,9 @@ proc data_start {path_end} {
   return $start
 }
 
+# Rows on stdout, tab separated:
+#   class   NAME CHECK SLACK STARTPOINT ENDPOINT
+#   arrival SRAM PIN LATE EARLY READ_MIN READ_MEAN READ_MAX LEAD
 proc row {name check path_ends} {
   if {![llength $path_ends]} {
     puts "class\t$name\t$check\tnone\t-\t-"
