@@ -198,6 +198,7 @@ Other checks
 Check                                              Trial       Result and run
 =================================================  ==========  ============================================
 sign-off routing, antenna, DRC, LVS (grade 2)      3           pass, ``so_g2_t3_layout`` (DRC took 37 min)
+sign-off routing, antenna, DRC, LVS (grade 2)      4           pass, ``so_g2_t4_layout`` (DRC took 44 min)
 sign-off power and IR drop (standard grade)        4           pass, 17.739 mW against release 1.2's
                                                                17.672 mW (signoff-8c3830a), 0.038% drop,
                                                                ``so_std_t4_power``
@@ -213,8 +214,8 @@ constraints/grade2/fdc_slice_func.sdc``, the rest of its command as
 Not checked
 -----------
 
-- DRC, LVS, antenna and routing on trials 1, 2 and 4, power and IR drop
-  on trials 1 to 3, and the remaining sign-off checks on every trial.
+- DRC, LVS, antenna and routing on trials 1 and 2, power and IR drop on
+  trials 1 to 3, and the remaining sign-off checks on every trial.
 - ``make power-breakdown`` against the five power targets.
 - The top with these views, and flat timing across the levels.
 - ``make clock-report`` on the trial layouts. The SRAM arrivals above come
