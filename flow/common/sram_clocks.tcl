@@ -7,9 +7,10 @@
 # mean late arrival at the read registers less the lead of that corner.
 #
 # The caller sets sram_clock_targets (instance of the SRAM wrapper, its
-# clock pins, patterns of its read registers) and sram_clock_lead (lead in
-# ns for each scene).
-foreach setting {sram_clock_targets sram_clock_lead} {
+# clock pins, patterns of its read registers), sram_clock_lead (lead in ns
+# for each scene) and sram_clock_tolerance (how far in ns the slow corner's
+# arrival may stay above its target when a net is taken).
+foreach setting {sram_clock_targets sram_clock_lead sram_clock_tolerance} {
   if {![info exists $setting]} {
     error "sram_clocks: $setting is not set"
   }
@@ -108,7 +109,7 @@ foreach {sram pins registers} $sram_clock_targets {
     estimate_parasitics -placement
     set arrival [sram_clock_arrival $sram.u_macro/[lindex $pins 0] slow]
     set chosen $candidate
-    if {$arrival <= [dict get $targets slow] + 0.05} { break }
+    if {$arrival <= [dict get $targets slow] + $sram_clock_tolerance} { break }
   }
   sram_prune_tree $old_net
 

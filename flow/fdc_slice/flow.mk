@@ -28,7 +28,7 @@ SLICE_FLOORPLAN_INPUTS = $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/macros.tcl $(
   $(SLICE_FLOW)/rows.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_COMMON)/scan_swap.tcl $(SLICE_COMMON)/reference_pins.tcl \
   $(SLICE_ROOT)/views/fdc_slice_1.0/fdc_slice.lef
 SLICE_PLACE_INPUTS = $(SLICE_COMMON)/scan_stitch.tcl $(SLICE_FLOW)/pin_diodes.tcl
-SLICE_CTS_INPUTS = $(SLICE_FLOW)/post_cts.tcl $(SLICE_FLOW)/sram_clocks.tcl
+SLICE_CTS_INPUTS = $(SLICE_FLOW)/post_cts.tcl $(SLICE_FLOW)/sram_clocks.tcl $(SLICE_COMMON)/sram_clocks.tcl
 SLICE_GRT_INPUTS =
 SLICE_ROUTE_INPUTS =
 SLICE_FINISH_INPUTS = $(SLICE_COMMON)/gds_pins.py $(SLICE_COMMON)/write_netlist.tcl
