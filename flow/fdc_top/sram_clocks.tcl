@@ -11,7 +11,7 @@ set sram_clock_targets {
     u_record_fifo.read_data\[4?\]* u_record_fifo.read_data\[5?\]* u_record_fifo.read_data\[6?\]*}
 }
 set sram_clock_lead [dict create slow 0.90 fast 0.40]
-# A net within 50 ps of the slow target is taken, since the next one up the
-# record FIFO's branch leads by about 0.3 ns more
+# A net within 50 ps of the slow target is taken, as on the trial layouts
+# of the record "Grade 2 top"
 set sram_clock_tolerance 0.05
 source [file join $::env(PROJECT_ROOT) flow common sram_clocks.tcl]
