@@ -667,8 +667,9 @@ Path classes
 
 The first grade 2 trial layouts were built with release 1.2's synthesis
 netlists and scripts, changing only the constraints that the layout reads
-(partition trial 1 in the record "Grade 2 partition", top trial 1 in the
-record "Grade 2 top"; the top on release 1.2's partition views). The table
+(partition trial 1 in the record "Grade 2 partition trials", top trial 1
+in the record "Top layout at speed grade 2", the top on release 1.2's
+partition views). The table
 gives the worst setup slack of each class at the slow corner, in ns, on
 those layouts at both grades. Grade 2 costs about 0.68 ns on a
 single-cycle path.
@@ -725,16 +726,24 @@ pin towards the root) whose arrival meets the target at the slow corner.
 Tree buffers left without loads are removed. The target is the mean late
 arrival at the SRAM's read registers less the lead.
 
-===================  =========================  ==========  ==========
-SRAM                 Read registers             Lead, slow  Lead, fast
-===================  =========================  ==========  ==========
-``u_buf_bf``         ``u_linebuf.bf_word``      0.60 ns     0.20 ns
-``u_buf_df``         ``u_linebuf.df_word``      0.60 ns     0.20 ns
-``u_buf_tr``         ``u_linebuf.tr_word``      0.60 ns     0.20 ns
-``u_gain``           ``u_prefetch.read_word``   0.60 ns     0.20 ns
-``u_rec_lo``         ``u_record_fifo.read_data``  0.60 ns   0.20 ns
-``u_rec_hi``         ``u_record_fifo.read_data``  0.60 ns   0.20 ns
-===================  =========================  ==========  ==========
+=========================  ==========================  ==========  ==========
+SRAM                       Read registers              Lead, slow  Lead, fast
+=========================  ==========================  ==========  ==========
+``u_buf_bf``               ``u_linebuf.bf_word``       0.8 ns      0.3 ns
+``u_buf_df``               ``u_linebuf.df_word``       0.8 ns      0.3 ns
+``u_buf_tr``               ``u_linebuf.tr_word``       0.8 ns      0.3 ns
+``u_gain``                 ``u_prefetch.read_word``    0.8 ns      0.3 ns
+``u_record_fifo.u_rec_lo`` ``read_data`` bits 0-31     0.9 ns      0.4 ns
+``u_record_fifo.u_rec_hi`` ``read_data`` bits 32-63    0.9 ns      0.4 ns
+=========================  ==========================  ==========  ==========
+
+The slow corner picks the net, and the fast lead is reported against its
+own target. The first trials aimed at 0.6 ns and landed at 0.59 to 0.76 ns,
+which left some reads under +0.2 ns at grade 2, so the leads were raised
+(records "Grade 2 partition trials" and "Top layout at speed grade 2").
+The script takes the lowest net that meets the slow target in full at the partition, and one
+within 50 ps of it at the top. ``flow/common/sram_clocks.tcl`` holds the
+procedure, and each level's ``sram_clocks.tcl`` its table.
 
 The read registers keep their place in the tree, so their outgoing paths
 and the shift hold from the scan flop ahead of each do not move. Both are

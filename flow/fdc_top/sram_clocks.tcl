@@ -12,6 +12,6 @@ set sram_clock_targets {
 }
 set sram_clock_lead [dict create slow 0.90 fast 0.40]
 # A net within 50 ps of the slow target is taken, as on the trial layouts
-# of the record "Grade 2 top"
+# of the record "Top layout at speed grade 2"
 set sram_clock_tolerance 0.05
 source [file join $::env(PROJECT_ROOT) flow common sram_clocks.tcl]
