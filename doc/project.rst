@@ -234,7 +234,12 @@ What is closed
   findings of the plan review, four cases from a second reading and four
   cases of the filter, each covered by a testbench run.
 - A bit-exact reference model of the whole function, which writes the
-  testbench vectors in ``tests/cases/``.
+  testbench vectors in ``tests/cases/`` (``python3 model/gen_top_cases.py``
+  for the top). The top's vectors set trigger periods and tag windows in
+  core cycles for the standard grade. ``--core-period 7.143 --out
+  tests/cases/grade2 --only workload`` writes the workload for grade 2,
+  whose trigger period is again one cycle over a full camera line (724
+  cycles); the grade 2 top's power is taken from it.
 - The RTL of both levels at full size, fixed at ``LANES`` = 2 (plan, section
   Line budget).
 - The partition testbench (9 runs) and the top testbench (11 tests in 6

@@ -1,3 +1,5 @@
+import argparse
+import math
 import os
 import random
 import sys
@@ -31,7 +33,15 @@ CAM_RESET_STATUS = 4
 CORE_PERIOD = 7.843
 CAMERA_PERIOD = 10.0
 FRACTION_WAIT = 32      # core cycles from a trigger to the first beat in the core
-LINE_PERIOD = 658       # core cycles of a full burst and its 4 idle camera cycles, rounded up
+ONLY = None             # names of the tests to write, or all
+
+
+def full_line_cycles():
+    """Core cycles of a full burst and its 4 idle camera cycles, rounded up."""
+    return math.ceil((PAIRS + 4) * CAMERA_PERIOD / CORE_PERIOD)
+
+
+LINE_PERIOD = full_line_cycles()
 FIFO_DEPTH = 8          # camera FIFO entries
 
 
@@ -711,6 +721,8 @@ def check_designed(name, line, runs):
 
 def write_test(name, acquisitions, weight_sets, period, window, latency, images, gains,
                commit_trigger=0):
+    if ONLY is not None and name not in ONLY:
+        return
     if latency * CAMERA_PERIOD < FRACTION_WAIT * CORE_PERIOD:
         raise SystemExit("%s: camera latency of %d cycles is shorter than %d core cycles"
                          % (name, latency, FRACTION_WAIT))
@@ -819,6 +831,18 @@ def padded_overflows(normal):
 
 
 def main():
+    global CORE_PERIOD, LINE_PERIOD, ROOT, ONLY
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--core-period", type=float, default=CORE_PERIOD,
+                        help="core clock period in ns that the cycle counts are set for")
+    parser.add_argument("--out", default=ROOT, help="folder of the case folders")
+    parser.add_argument("--only", nargs="+", help="write these tests and the common files alone")
+    args = parser.parse_args()
+    CORE_PERIOD = args.core_period
+    LINE_PERIOD = full_line_cycles()
+    ROOT = args.out
+    ONLY = args.only
+
     images = make_images()
     gains = make_gains()
     common = os.path.join(ROOT, "top_common")
@@ -840,7 +864,7 @@ def main():
 
     # sustained acquisition, second weight set committed after TR(7)
     write_test("workload", [Acquisition(cycle_images(50, workload_bf, workload_df, workload_tr))],
-               [WORKLOAD_A, WORKLOAD_B], 659, 300, 30, images, gains, commit_trigger=23)
+               [WORKLOAD_A, WORKLOAD_B], LINE_PERIOD + 1, 300, 30, images, gains, commit_trigger=23)
 
     # dropped, extra, short, long and stale lines
     def normal(count):
