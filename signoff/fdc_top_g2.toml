@@ -1,7 +1,16 @@
-# Speed grade 2 on the standard grade's layout, netlists and RTL, with the
-# bench run at the grade 2 core period
+# Speed grade 2 on the standard grade's layout, netlists and RTL
 include = "signoff/fdc_top_g2.limits.toml"
-design = "designs/fdc_top_g2.json"
+design = "designs/fdc_top.json"
+
+# POWER
+# The top's test cases set the trigger period and the tag window in core
+# cycles for the standard grade. At 7.143 ns the bench's camera, which keeps
+# its own 10 ns clock, then misses its tag windows (STATUS.FRAMING), so the
+# bench's runs stay at the standard period. Power is taken from the workload
+# at grade 2's period, on the workload's cases written for that period
+# (model/gen_top_cases.py --core-period 7.143).
+[power]
+workload = "test=workload +period_ns=7.143 +cases=tests/cases/grade2"
 
 [vars]
 slice_views = "build/fdc_slice/views"
