@@ -54,7 +54,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.t
 # DESIGN REPAIR
 # Repair keeps 10% under every capacitance limit. The partition's output
 # pins allow 300 fF, and one routed net of u_slice3 reached 307 fF when
-# repair had sized it to the limit on estimated wires.
+# repair had sized it to the limit on estimated wires. The layout's SDC
+# (layout.sdc) holds those pins to 250 fF as well.
 export CAP_MARGIN = 10
 
 # CLOCK TREE

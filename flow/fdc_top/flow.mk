@@ -10,7 +10,7 @@ PNR_EXE ?= $(PNR_CMD)
 # Stand-in partition views of the planned size serve until the partition's
 # own are written (make top-standin).
 TOP_NETLIST ?= $(TOP_BUILD)/synth/fdc_top.v
-TOP_SDC     ?= $(TOP_ROOT)/constraints/grade2/fdc_top_func.sdc
+TOP_SDC     ?= $(TOP_FLOW)/layout.sdc
 TOP_VIEWS   ?= $(TOP_ROOT)/build/fdc_slice/views
 TOP_STANDIN := $(TOP_BUILD)/standin
 TOP_SLICE_LEF  ?= $(firstword $(wildcard $(TOP_VIEWS)/fdc_slice.lef) $(TOP_STANDIN)/fdc_slice.lef)
