@@ -537,6 +537,141 @@ commits that follow.
      - not read
      - 0 (router)
      - as signoff-8c3830a
+   * - trial-20 (``c13871a``)
+     - ``fdc_slice``
+     - final layout built against grade 2's constraints, release 1.2's netlist (record "Grade 2 partition trials", trial 1)
+     - +0.271 / -0.407 (sign-off slack check, standard / grade 2)
+     - not read
+     - +0.060
+     - not read
+     - not read
+     - 27,453 cells, 61.1%
+   * - trial-21 (``514e30a``)
+     - ``fdc_slice``
+     - SRAM clocks 0.6 ns ahead of their read registers (trial 2)
+     - +0.665 / +0.183
+     - 0
+     - +0.082
+     - not read
+     - not read
+     - 26,879 cells, 60.8%
+   * - trial-22 (``13a197d``)
+     - ``fdc_slice``
+     - lead 0.8 ns (trial 3)
+     - +0.764 / +0.325
+     - 0
+     - +0.080
+     - not read
+     - 0 (sign-off routing, DRC and LVS at grade 2)
+     - 26,829 cells, 60.8%
+   * - trial-23 (``876a1e3``)
+     - ``fdc_slice``
+     - lead met in full (trial 4)
+     - +0.882 / +0.510
+     - 0
+     - +0.084
+     - not read
+     - 0 (sign-off routing, DRC and LVS at grade 2)
+     - 26,794 cells, 60.9%
+   * - trial-24 (``11477da``)
+     - ``fdc_top``
+     - final layout built against grade 2's constraints, release 1.2's partition views (record "Top layout at speed grade 2", trial 1)
+     - +0.210 / -0.468 (sign-off slack check, standard / grade 2)
+     - not read
+     - +0.091
+     - not read
+     - not read
+     - 20,453 cells
+   * - trial-25 (before ``81a6f7c``)
+     - ``fdc_top``
+     - record FIFO SRAMs 0.6 ns ahead (trial 2)
+     - +0.336 / -0.364
+     - not read
+     - +0.081
+     - not read
+     - not read
+     - not read
+   * - trial-26 (before ``81a6f7c``)
+     - ``fdc_top``
+     - AHB read crossing sized by script (trial 3)
+     - +0.889 / +0.211
+     - 0
+     - +0.091
+     - not read
+     - not read
+     - not read
+   * - trial-27 (``d3de38d``)
+     - ``fdc_top``
+     - the partition's grade 2 views, shared SRAM clock step (trial 4); electrical failed, 307 fF on a partition output
+     - +0.847 / +0.169
+     - 0
+     - +0.094
+     - not read
+     - not read
+     - not read
+   * - trial-28 (``b74f512``)
+     - ``fdc_top``
+     - lead 0.8 ns, repair 10% under capacitance limits (trial 5)
+     - +0.931 / +0.253
+     - 0
+     - +0.095
+     - not read
+     - not read
+     - not read
+   * - trial-29 (``41e7e02``)
+     - ``fdc_top``
+     - record port stage at the east pins (trial 6)
+     - +0.913 / +0.235
+     - 0
+     - +0.094
+     - not read
+     - not read
+     - not read
+   * - trial-30 (``a8a3c3f``)
+     - ``fdc_top``
+     - lead 0.9 ns (trial 7)
+     - +0.993 / +0.315
+     - 0
+     - +0.087
+     - not read
+     - 0 (sign-off routing)
+     - not read
+   * - trial-31 (``95726c4``)
+     - both levels
+     - both grade 2 flows together; the top's electrical check failed at both grades, ``u_slice3/cfg_rdata[10]`` 302.7 fF against 300
+     - +0.882 / +0.510 (partition); top passes both grades, figures not read
+     - 0
+     - +0.084 (partition)
+     - not read
+     - not read
+     - partition 60.9%
+   * - trial-32 (``95726c4``, top repair margin 20%)
+     - ``fdc_top``
+     - electrical passes; grade 2 setup fails at ``rec_tready`` to ``rec_tdata[38]``
+     - +0.594 / -0.084
+     - -0.257 (grade 2)
+     - +0.108
+     - not read
+     - not read
+     - not read
+   * - trial-33 (``29138dd``)
+     - ``fdc_top``
+     - partition output pins held to 250 fF in the layout's SDC, margin 10%
+     - +0.762 / +0.084
+     - 0
+     - +0.100
+     - not read
+     - not read
+     - not read
+   * - trial-34 (``6763c21``, top repair margin 15%)
+     - ``fdc_top``
+     - not taken; trial-33's limit is aimed at the one net
+     - +0.769 / +0.091
+     - 0
+     - +0.099
+     - not read
+     - not read
+     - not read
 
 Records
 -------
@@ -588,3 +723,6 @@ Records
 - ``release_1.2.rst``: release 1.2, ``make signoff`` and ``make release``
   from a clean checkout of ``8c3830a``, the power against its targets, the
   mutant draws and the trial layouts (trials 17 to 19).
+- ``grade2_partition.rst`` and ``grade2_top.rst``: the grade 2 trial
+  layouts of each level (trials 20 to 30), with slack by path class at both
+  grades, cells, utilization and SRAM clock arrivals.
