@@ -16,7 +16,7 @@ Clocks and resets
      - Reset
      - Minimum reset low time
    * - ``clk_core``
-     - 7.843 ns (127.5 MHz)
+     - 7.843 ns (127.5 MHz); 7.143 ns (140 MHz) at speed grade 2
      - ``rst_core_n``
      - 100 ns
    * - ``clk_cam``
@@ -183,6 +183,11 @@ acquisition runs. The first trigger fires
 every ``TRIG_PERIOD`` cycles. Triggers take the illuminations in the fixed
 order BF, DF, TR, starting with BF. At a trigger ``trig_line`` and the strobe
 of that illumination are high for 16 core cycles.
+
+``TRIG_PERIOD`` and ``CAM_WINDOW`` count core cycles, so software sets them
+for the speed grade. A full camera line and its 4 idle camera cycles take
+5.16 us, which is 658 core cycles at the standard grade and 723 at speed
+grade 2.
 
 Each trigger opens a tag. Its window runs from the trigger cycle for
 ``CAM_WINDOW`` core cycles, and ``CAM_WINDOW`` must be less than
