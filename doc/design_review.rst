@@ -311,3 +311,129 @@ contents at each DF line, one BF read a cycle on port B, the 19-bit scores,
 the tag width, the gain address map, the SRAM read into a flop at the pin
 edge, the port budgets, the camera drain rate, single-domain scan chains and
 the scan flop and clock gate cells on the list.
+
+Release 1.3
+-----------
+
+The speed grade 2 plan (plan, section Release 1.3: speed grade 2) was read
+in the same way before any change, against the standard grade's slack on
+the release 1.2 layouts. The findings are S1 to S4 below. The status is that
+of the release 1.3 sign-off run given in the release note. R6 to R8 come
+from a reading of release 1.2 as landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The 64 ``rec_tdata`` registers launch the outputs (+0.35 ns on
+       release 1.2's layout, about -0.33 ns at grade 2) and also take
+       ``rec_tready`` through the take enable. Clocking them earlier to
+       meet the output budget takes the same time from the ``rec_tready``
+       input path, about +0.7 ns at the slow corner today. Both 4.3 ns
+       budgets meet at these registers and leave 5.26 ns for both ends
+       together at grade 2.
+     - medium
+     - A ``rec_tready`` row in the plan's path classes. The output stage
+       and its ``rec_tready`` buffer tree stay at the east pins before any
+       clock offset is set, and both ends are reported at every step.
+     - top path classes at every corner and both grades (``make top-classes``;
+       record "Top layout at speed grade 2"); sign-off's output and input
+       slack at both grades
+     - passes (+0.084 ns at ``rec_tready`` at grade 2, outputs +1.100 ns or more)
+   * - S2
+     - The partition is at 61.3% against 62% on a fixed outline, which
+       leaves about 12,000 um2. A build against a 9% shorter period, with
+       more repair and early SRAM clock branches, adds area, and the outline
+       cannot grow because the top floorplan and the abstract stand.
+     - medium
+     - A grade 2 trial layout first, its cells and utilization recorded,
+       release 1.2's synthesis settings kept, and repair aimed at the
+       plan's path classes.
+     - partition trials 1 to 4 with cells and utilization (record "Grade 2
+       partition trials"); the floorplan check at 62%
+     - passes (61.0%)
+   * - S3
+     - The hand-off writes one constraint file per level, mode and corner.
+       With the same mode names at both grades, the second grade's files
+       replace the first's, the constraint check judges only one grade, and
+       both configurations list the same committed views.
+     - medium
+     - Each grade's constraints in a folder of their own, each checked
+       against its own sign-off run. The LEF, Liberty, SPEF, netlist and GDS
+       are written once and compared by both configurations. The
+       integration notes give both grades' clocks and budgets.
+     - ``make handoff`` and ``make -k handoff-check`` (arcs, slack and SDC
+       checks at each grade against its own run); ``make handoff-grade-case``
+       fails on a grade mix-up
+     - passes
+   * - S4
+     - The plan needs each SRAM clocked about 0.5 ns (slow) ahead of its
+       read registers, but gives no means. After gating the earliest
+       partition sink is at 1.490 ns, SRAMs included, and the gain table
+       sits about 1.1 mm from the ``clk`` pin. Delaying the read registers
+       instead moves the cost onto their outgoing paths (about -0.3 ns
+       after) and onto fast-corner shift hold from the scan flop ahead of
+       each (+0.075 ns on the partition).
+     - medium
+     - The clock script states how each SRAM's early arrival is built
+       (a buffer of its own on its tree path, found by query) and its
+       target at each corner. The read registers' outgoing paths and shift
+       hold are reported after every change.
+     - ``make clock-report`` and ``make clock-report-g2`` (each SRAM's clock
+       pin against its read registers at each corner, with a lead bound of
+       0.5 ns at slow; the read registers' outgoing setup and the shift hold
+       into them); ``make clock-report-case``
+     - passes for every SRAM; the report's step failed on five clock
+       buffers without loads (release note 1.3)
+   * - R6
+     - Two gate enables of the gain prefetch slots survive the mutant
+       draws: the top's seed 3 mutant 105 (slot 2 of ``u_slice2`` loses
+       its patch term) and the partition's seed 7 mutant 30 (address bit 3
+       of slot 5 read as 0 in the patch match). A gain written while its
+       slot holds the column never reaches that slot, or slot 5 lays the
+       last write to pair 5 over pair 13. Neither bench writes gains that
+       way.
+     - medium
+     - The partition clock gate bench checks the gain word that every pair
+       takes from the queue against the last write to its two columns, in
+       all four partitions, and writes columns 0 to 31 between lines with
+       column 10 last. The RTL did not change.
+     - own bench ``make gating`` (600 gain words checked);
+       ``make gating-case`` runs both mutants on a copy of the RTL, and each
+       fails ("partition 2 pair 2 took gain 01004012 for column 4",
+       "partition 0 pair 13 took gain 030000a0 for column 26")
+     - passes; not counted by the mutant check, so the top's seed 3 stays
+       under its bar
+   * - R7
+     - The four flat-field stage gates of the partition were not proved
+       against release 1.1, because the proof of the whole partition gave
+       no answer within 1,200 s.
+     - medium
+     - The flat-field unit is proved alone against the release 1.1 unit,
+       with its gates read as load enables. Its stage 4 fields are compared
+       only while ``p4_valid`` is high, since the line buffers and the
+       interpolation take them only then. The rest of the partition was
+       already proved with the release 1.1 unit.
+     - ``make equiv-gating-flat`` (equal, 33 s) and
+       ``make equiv-gating-flat-case`` (stage 3 gate opened one cycle
+       early, not equal in frame 5); record "Gated RTL against the release
+       1.1 RTL", section Flat-field unit alone
+     - passes, in ``make signoff``; the whole partition stays undecided
+   * - R8
+     - The strict antenna deck (worst ratio 199.86 of 200 on the main
+       line), the coupling bound and the trigger report were run by hand
+       and were not run again on the release 1.2 layouts.
+     - medium
+     - Each is a step of ``make signoff`` that fails the run on a finding,
+       at both grades where it times.
+     - ``make antenna-strict-fdc_slice``, ``antenna-strict-fdc_top``,
+       ``coupling-bound``, ``coupling-bound-g2``, ``trigger-check``,
+       ``trigger-check-g2``, each with a failing case
+     - passes

@@ -766,3 +766,23 @@ A drive-1 buffer drove 135 fF, an ``a21oi_1`` drove 105 fF at a 1.4 ns
 slew, and a 0.44 ns delay cell stood on the path. The grade 2 layout is
 repaired against the 7.1 ns bound, and the delay cell stays only on the
 branch of that net whose hold needs it.
+
+As built
+~~~~~~~~
+
+The release 1.3 layouts (run signoff-d8684a1) sign off at both grades:
+
+=========================  ====================  ====================
+Figure                     Standard grade        Grade 2
+=========================  ====================  ====================
+``fdc_slice`` setup, hold  +0.882, +0.084 ns     +0.510, +0.084 ns
+``fdc_top`` setup, hold    +0.762, +0.100 ns     +0.084, +0.100 ns
+Flat setup, hold           +0.762, +0.084 ns     +0.085, +0.084 ns
+Partition utilization      61.0%                 61.0%
+=========================  ====================  ====================
+
+The worst grade 2 path of the top is ``rec_tready`` into the ``rec_tdata``
+registers. The trigger outputs, a class that the table above left out,
+missed grade 2 on release 1.2's layout by up to 0.32 ns in the trigger
+report, on chains of hold delay cells after their port buffers. On the
+grade 2 layout they keep +2.150 ns. No RTL changed.
