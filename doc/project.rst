@@ -5,7 +5,9 @@ The main line holds both levels as ordinary sources. ``rtl/``, ``tb/``,
 ``model/`` and ``tests/`` carry the release 1.1 function, the minimum run
 length filter, with one module per file, and the clock gating of release
 1.2 (plan, section Clock gating). Both levels are synthesized from their RTL
-and laid out on release 1.0's floorplans. Every signal pin of either level
+and laid out on release 1.0's floorplans against speed grade 2's
+constraints, and each layout is signed off at the standard grade and at
+grade 2 (plan, section Release 1.3: speed grade 2). Every signal pin of either level
 is placed on its shape in release 1.0's abstract, which is kept in
 ``views/fdc_slice_1.0`` and ``views/fdc_top_1.0``, and the abstract checks
 hold the outlines, pins, supply pins and obstructions to them. The
@@ -13,8 +15,8 @@ committed views of the main line are in ``views/fdc_slice`` and
 ``views/fdc_top``.
 
 Releases are named by commit, because tags do not travel with the branch.
-Release 1.0 is ``4962670``, release 1.1 is ``658ad66`` and release 1.2 is
-``8c3830a``. Each is built by ``make signoff`` and ``make release`` on a
+Release 1.0 is ``4962670``, release 1.1 is ``658ad66``, release 1.2 is
+``8c3830a`` and release 1.3 is ``d8684a1``. Each is built by ``make signoff`` and ``make release`` on a
 checkout of its commit. Release 1.1 was made as a functional ECO of the
 release 1.0 top. The ECO's patch, stages, configuration, views and own
 checks stay at ``658ad66``, and the record "Release 1.1 ECO of the top" in
@@ -273,6 +275,12 @@ What is closed
   equal to the release 1.1 RTL with each gate read as a load enable, and
   so is the partition but for its four flat-field stage gates (record
   "Gated RTL against the release 1.1 RTL").
+- Speed grade 2 of release 1.3 at both levels: one layout per level signs
+  off at 127.5 and 140 MHz (run signoff-d8684a1, four configurations), each
+  SRAM clocked ahead of its read registers by query, the hand-off with each
+  grade's constraints in a folder of their own, and the own checks that
+  time run at both grades (records "Release 1.3 runs", "Grade 2 partition
+  trials" and "Top layout at speed grade 2").
 - The integration notes and the release notes.
 - Antenna at the partition pins. Each partition input but the clock has a
   diode beside its pin inside the partition, the abstract carries its
@@ -299,18 +307,15 @@ What is open
   which the sign-off command leaves out above 10,000 cells. Neither level
   ran the density rules, and the block has no fill.
 - The strict antenna deck's worst ratios stand close to the limit of 200.
-  On release 1.1 they were 199.94 on a top net at the west edge and 199.15
-  inside the partition. On the main line's top (final DEF ``684e6e40c72a``)
-  the worst is 199.86, on a net in the east column.
+  On release 1.3 (run signoff-d8684a1, now a step of ``make signoff``) they
+  are 198.71 in the top's own wiring and 198.17 inside the partition.
 - The coupling between the top's TopMetal1 wires and the partition wires
   below them is in neither level's extraction. ``make coupling-bound`` adds
   an upper estimate of it to both levels. On release 1.1 no worst slack
   moved, and the largest loss at one endpoint was 0.716 ns of setup (run
-  coupling-658ad66). On the main line (run coupling-eec7c3d) only the shift
-  setup worst moves, from +1.581 to +1.537 ns, and the largest loss at one
-  endpoint is 1.063 ns of setup at ``u_regs.rdata[0]``, which keeps 1.714
-  ns. Crosstalk noise is
-  not analysed, nor the coupling from chip metal on TopMetal2.
+  coupling-658ad66). On release 1.3 it is a step of ``make signoff`` at
+  both grades and passes at each (84 checks). Crosstalk noise is not
+  analysed, nor the coupling from chip metal on TopMetal2.
 - The restricted cell Liberty of synthesis and layout is cut from a newer
   kit release than the one the sign-off command times with. The partition's
   slack moved by about 20 ps between them, and every signed-off figure is
@@ -331,10 +336,14 @@ What is open
   simulates netlists with no internal names, where no bench can watch a
   gated clock. The partition clock gate bench answers them outside the
   check (``make gating-case``, a gate held open).
-- The four flat-field stage gates of the partition are not proved against
-  the release 1.1 RTL: the proof gave no answer within 1,200 s. The
-  partition's bench, mutant draws, gate-level runs and the flow's proof of
-  the final netlist against the gated RTL stand in.
+- The flat-field unit is proved alone against release 1.1's with its four
+  stage gates read as load enables (``make equiv-gating-flat``), comparing
+  its stage 4 fields only while ``p4_valid`` is high. That the rest of the
+  partition reads them only then is not proved, and the proof of the whole
+  partition gives no answer.
+- ``make clock-report`` fails on five clock tree leaf buffers of the
+  release 1.3 layouts that drive nothing (record "Release 1.3 runs",
+  section Own checks). The SRAM clock step left them; the fix is not made.
 - Record line numbers and ``LINE_COUNT`` reach 256 in the top bench (bit
   8). Bits 9 to 15, ``FILTER_COUNT`` bits 20 and up and ``DROP_COUNT``
   bits 17 and up are not reached. Bit 9 alone would take 768 more
