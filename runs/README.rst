@@ -672,6 +672,42 @@ commits that follow.
      - not read
      - not read
      - not read
+   * - signoff-d8684a1
+     - ``fdc_slice``, ``fdc_slice_g2``
+     - ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout of release 1.3: SIGNOFF PASS at both grades, 30 passed each (lock included); 27 of 28 steps of the script passed, the clock report failing on five clock buffers without loads; DEF ``92768448b722``
+     - +0.882 / +0.510 (standard / grade 2)
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 1,726,596 um2, 61.0%
+   * - signoff-d8684a1
+     - ``fdc_top``, ``fdc_top_g2``
+     - the same run: SIGNOFF PASS at both grades, 31 passed each (lock included); DEF ``5a4214cbc1ce``
+     - +0.762 / +0.084 (flat +0.762 / +0.085)
+     - 0
+     - +0.100 (flat +0.084)
+     - not read
+     - 0
+     - 9,488,581 um2
+   * - ci-d8684a1
+     - all levels
+     - ``.ci/run`` from a clean checkout with an empty HOME, beside signoff-d8684a1: 24 passed, 0 failed, about 50 minutes; early checks and layout gate at grade 2
+     - +0.510 / +0.084 (gate, grade 2)
+     - 0
+     - +0.084 / +0.100 (gate)
+     - not read
+     - 0 (router)
+     - as signoff-d8684a1
+   * - release-d8684a1
+     - all levels
+     - ``make release`` in the clone of signoff-d8684a1: SIGNOFF PASS at all four configurations (``fdc_slice`` and ``fdc_slice_g2`` 31 passed, ``fdc_top`` and ``fdc_top_g2`` 32 passed), record included
+     - as signoff-d8684a1
+     - 0
+     - as signoff-d8684a1
+     - not read
+     - 0
+     - as signoff-d8684a1
 
 Records
 -------
@@ -726,3 +762,6 @@ Records
 - ``grade2_partition.rst`` and ``grade2_top.rst``: the grade 2 trial
   layouts of each level (trials 20 to 30), with slack by path class at both
   grades, cells, utilization and SRAM clock arrivals.
+- ``release_1.3.rst``: release 1.3, ``make signoff`` and ``make release``
+  from a clean checkout of ``d8684a1`` at four configurations, the SRAM
+  clocks, the clock trees and the power against release 1.2's targets.

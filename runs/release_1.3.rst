@@ -275,4 +275,17 @@ Its early checks and layout gates judge grade 2.
 Release run
 -----------
 
-RELEASE_RUN
+Run release-d8684a1 is ``make release`` in the same clone after the
+sign-off run, started while that run's last own checks went on (31
+minutes). The four release runs signed off, and the script's steps all
+passed (8 of 8):
+
+.. code-block:: text
+
+   SIGNOFF PASS fdc_slice: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fdc_slice_g2: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fdc_top: 32 passed; not applicable: frozen, faults
+   SIGNOFF PASS fdc_top_g2: 32 passed; not applicable: frozen, faults
+
+The record check is included in each, against ``runs/signoff.csv`` as the
+sign-off run renewed it.
