@@ -186,6 +186,76 @@ with a register skew of 0.584 ns, against 4.257 and 0.648 ns in release
 1.2. The record "Top layout at speed grade 2", section Clock insertion
 delay, says where the insertion delay comes from.
 
+Path classes on the release layouts
+-----------------------------------
+
+Worst setup of each path class of the plan at the slow corner, in ns, on
+the parasitics of the four sign-off runs (``scripts/path_classes.sh`` for
+the partition, ``make top-classes`` for the top, run by hand on the
+sign-off outputs after the run; port paths can read a few ps off sign-off,
+whose figures rule).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Level
+     - Standard
+     - Grade 2
+   * - BF, DF, TR line buffer reads
+     - partition
+     - +1.188, +1.232, +1.237
+     - +0.510, +0.554, +0.559
+   * - gain table read
+     - partition
+     - +1.288
+     - +0.610
+   * - ``pix_valid``, ``cfg_req``, ``rst_n`` inputs
+     - partition
+     - +0.889, +1.076, +1.207
+     - +0.611, +0.798, +0.829
+   * - read registers, outgoing
+     - partition
+     - +1.964
+     - +1.686
+   * - all other logic
+     - partition
+     - +1.432
+     - +0.754
+   * - record FIFO reads, ``u_rec_lo``, ``u_rec_hi``
+     - top
+     - +0.966, +1.069
+     - +0.288, +0.391
+   * - ``rec_tdata`` and ``rec_tlast`` outputs
+     - top
+     - +1.808
+     - +1.130
+   * - ``rec_tready`` into the ``rec_tdata`` registers
+     - top
+     - +0.762
+     - +0.084
+   * - AHB read crossing (7.8 and 7.1 ns bounds)
+     - top
+     - +2.115
+     - +1.415
+   * - ``label_invalid``
+     - top
+     - +1.784
+     - +1.106
+   * - paths to the partition pins
+     - top
+     - +2.318
+     - +1.640
+   * - read registers, outgoing
+     - top
+     - +4.640
+     - +3.962
+
+Hold is the same at both grades (sign-off's worst at fast: +0.084 ns in
+the partition, +0.100 ns at the top). The ``rec_tdata`` registers see the
+clock at 3.535 to 3.628 ns at slow, before the mean of the core registers
+(3.797 ns, midway between early and late arrival as this session reads it).
+
 Clock trees
 -----------
 
