@@ -25,8 +25,8 @@ module fdc_ahb_slave (
 );
 
   // ACKNOWLEDGE SYNCHRONIZER
-  // Three flops against two for the reset level, so a cleared acknowledge is
-  // never taken for a finished transfer.
+  // Three flops against two for the core reset level, which has priority, so
+  // a cleared acknowledge is never taken for a finished transfer.
   logic ack_meta;
   logic ack_sync;
 
@@ -92,8 +92,6 @@ module fdc_ahb_slave (
       ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b0;
       req_toggle    <= 1'b0;
-      req_write     <= 1'b0;
-      req_addr      <= 14'd0;
     end else begin
       if (core_in_reset) begin
         req_toggle <= 1'b0;
@@ -131,8 +129,6 @@ module fdc_ahb_slave (
               state     <= ERROR_FIRST;
               ahb_hresp <= 1'b1;
             end else begin
-              req_write <= ahb_hwrite;
-              req_addr  <= ahb_haddr[15:2];
               if (ahb_hwrite) begin
                 state <= WRITE_DATA;
               end else begin
@@ -146,8 +142,15 @@ module fdc_ahb_slave (
     end
   end
 
-  // DATA
+  // REQUEST FIELDS
+  // No reset: the core may still carry out a transfer after the fabric reset
+  // falls, so the fields hold from before the request toggle until the next
+  // transfer is taken.
   always_ff @(posedge clk) begin
+    if (ready_for_address && start && !refuse) begin
+      req_write <= ahb_hwrite;
+      req_addr  <= ahb_haddr[15:2];
+    end
     if (state == WRITE_DATA) begin
       req_wdata <= ahb_hwdata;
     end

@@ -75,7 +75,8 @@ module fdc_cam_fifo #(
 
   // READ SIDE
   // The write pointer passes one flop more than the clear level, so a pointer
-  // that a camera reset has zeroed is never seen before the clear.
+  // that a camera reset has zeroed arrives no earlier than the clear. The
+  // clear has priority here, and the slicer pops no beat while it is high.
   logic [3:0] read_ptr;
   logic [3:0] read_ptr_next;
   logic [3:0] write_gray_meta;

@@ -41,8 +41,10 @@ module fdc_regs (
 );
 
   // REQUEST SYNCHRONIZER
-  // Three flops against two for the fabric reset level, so a request toggle
-  // cleared by that reset is never taken for a new transfer.
+  // Three flops against two for the fabric reset level. The crossing bounds
+  // keep the skew between the two paths under one cycle, so a request toggle
+  // cleared by that reset arrives no earlier than the level, which has
+  // priority: it is never taken for a new transfer.
   logic req_meta;
   logic req_sync;
 
@@ -89,8 +91,10 @@ module fdc_regs (
     end
   end
 
-  assign excess_event   = event_sync[0] ^ event_seen[0];
-  assign overflow_event = event_sync[1] ^ event_seen[1];
+  // A toggle that the camera reset clears may arrive in the cycle in which the
+  // level appears, so the level masks the events.
+  assign excess_event   = (event_sync[0] ^ event_seen[0]) & ~cam_in_reset;
+  assign overflow_event = (event_sync[1] ^ event_seen[1]) & ~cam_in_reset;
 
   // TRANSFER DECODE
   typedef enum logic [1:0] {
@@ -262,6 +266,9 @@ module fdc_regs (
   end
 
   // PARTITION REQUEST
+  // The fields have no reset: the partitions sample them until their own
+  // reset asserts, two edges after the core reset, so they hold from before
+  // cfg_req rises until the next request.
   logic request_clk;
 
   fdc_clock_gate u_request_gate (
@@ -271,19 +278,16 @@ module fdc_regs (
     .gated_clk   (request_clk)
   );
 
-  always_ff @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_we    <= 1'b0;
-      cfg_addr  <= 12'd0;
-      cfg_wdata <= 32'd0;
-    end else begin
-      cfg_we    <= req_write;
-      cfg_addr  <= region_partition ? {8'h40, req_addr[3:0]} : {2'd0, req_addr[9:0]};
-      cfg_wdata <= req_wdata;
-    end
+  always_ff @(posedge request_clk) begin
+    cfg_we    <= req_write;
+    cfg_addr  <= region_partition ? {8'h40, req_addr[3:0]} : {2'd0, req_addr[9:0]};
+    cfg_wdata <= req_wdata;
   end
 
   // READ DATA
+  // No reset: the fabric may still end a read with this word after the core
+  // reset falls, so it holds from before the acknowledge toggle until the
+  // next read.
   logic local_read;
   logic partition_read;
   logic read_clk;
@@ -298,10 +302,8 @@ module fdc_regs (
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rdata <= 32'd0;
-    end else if (local_read) begin
+  always_ff @(posedge read_clk) begin
+    if (local_read) begin
       rdata <= local_rdata;
     end else begin
       rdata <= cfg_rdata[read_slice];

@@ -453,13 +453,15 @@ module fdc_run_merge #(
       drop_since_line   <= 16'd0;
       missed_since_line <= 8'd0;
       line_count        <= 16'd0;
-    end else if (acq_start) begin
-      drop_count        <= 32'd0;
-      drop_since_line   <= 16'd0;
-      missed_since_line <= 8'd0;
-      line_count        <= 16'd0;
     end else begin
-      drop_count <= drop_total_sum[32] ? 32'hFFFF_FFFF : drop_total_sum[31:0];
+      // A start clears the counters of the acquisition, which then take this
+      // cycle's refusals and line end. The fields of the next LINE record
+      // carry on across it.
+      if (acq_start) begin
+        drop_count <= {28'd0, drop_step};
+      end else begin
+        drop_count <= drop_total_sum[32] ? 32'hFFFF_FFFF : drop_total_sum[31:0];
+      end
       if (line_written) begin
         drop_since_line   <= 16'd0;
         missed_since_line <= 8'd0;
@@ -469,7 +471,9 @@ module fdc_run_merge #(
           missed_since_line <= missed_since_line + 8'd1;
         end
       end
-      if (line_written || line_missed) begin
+      if (acq_start) begin
+        line_count <= {15'd0, line_written | line_missed};
+      end else if (line_written || line_missed) begin
         line_count <= line_count + 16'd1;
       end
     end
