@@ -1,6 +1,8 @@
 # CLOCK GATES READ AS LOAD ENABLES
 # The gated RTL is proved against the release 1.1 RTL of the main line, with
-# every clock gate read as the load enable of the flops below it.
+# every clock gate read as the load enable of the flops below it. The golden
+# RTL takes the reset crossing mends of the top (tests/gating/golden_mends.patch),
+# written against the release 1.1 sources, since those change the function.
 EQUIV_GATES_BUILD := $(BUILD)/equiv_gates
 EQUIV_GATES_BASE ?= 539448b
 EQUIV_GATES_RTL ?= $(RTL_DIR)
@@ -21,6 +23,7 @@ EQUIV_GATES_FLAT = $(EQUIV_GATES_RUN) --top fdc_slice_flat_view --files "fdc_sli
 gating-golden:
 	rm -rf $(EQUIV_GATES_GOLDEN) && mkdir -p $(EQUIV_GATES_GOLDEN)
 	git archive $(EQUIV_GATES_BASE) rtl | tar -x -C $(EQUIV_GATES_GOLDEN) --strip-components 1
+	patch -s -p2 -d $(EQUIV_GATES_GOLDEN) < tests/gating/golden_mends.patch
 
 equiv-gating: equiv-gating-slice equiv-gating-top
 
