@@ -49,8 +49,9 @@ What a reset of one domain alone does:
   side of the
   camera FIFO and of the AHB handshake. The camera side of the FIFO is cleared
   too, because it sees the synchronized core reset. While the core is in reset
-  every AHB transfer, including one already in its wait state, ends with an
-  ERROR response, and ``rec_tvalid`` is low.
+  every AHB transfer ends with an ERROR response, including one already in
+  its wait state that the core had not acknowledged when the reset fell, and
+  ``rec_tvalid`` is low.
 - ``rst_cam_n``: clears the camera receiver and both sides of the camera FIFO.
   A burst that is cut by it is ended as a short line. During acquisition it
   also stops acquisition and sets ``STATUS.CAM_RESET``.
@@ -168,11 +169,15 @@ at least 4 cycles with ``cam_valid`` low.
 - A burst that ends before 512 beats is a short line. It is padded with zero
   pixels to 512 pairs.
 - Beats past the 512th of one burst are discarded and count as a framing
-  error during acquisition.
+  error during acquisition, also in a stale burst.
 - A beat that finds the 8-entry camera FIFO full is lost, and during
   acquisition sets ``STATUS.OVERFLOW`` and stops acquisition. This also
   happens to a burst that arrives while a short line is still being padded
-  (one pair a cycle), which normal trigger spacing rules out.
+  (one pair a cycle). At the full line rate the spacing of the triggers
+  rules that out only while the camera's delay after one trigger exceeds
+  its delay after the next by less than about 156 - 0.275 L core cycles,
+  for a short line of L beats (15 cycles at L = 511). At speed grade 2 the
+  bound is about 222 - 0.4 L (17 cycles).
 
 Triggers, tags and framing
 --------------------------
@@ -189,15 +194,18 @@ for the speed grade. A full camera line and its 4 idle camera cycles take
 5.16 us, which is 658 core cycles at the standard grade and 723 at speed
 grade 2.
 
-Each trigger opens a tag. Its window runs from the trigger cycle for
-``CAM_WINDOW`` core cycles, and ``CAM_WINDOW`` must be less than
-``TRIG_PERIOD``. If it is not, a trigger that finds the previous tag still
-open ends that tag as a dropped line. The fractions of a tag are ready 25
-core cycles after its trigger, so the camera's first beat must reach the core
-at least 32 cycles after the trigger. A DF burst that comes earlier is not a
-label line. The slicer pops camera beats as they reach the core. A burst
-takes the oldest open tag whose window holds the cycle in which its first beat
-is popped, and that tag is closed.
+Each trigger opens a tag. ``trig_line`` rises in the trigger cycle, and the
+window runs from that cycle for ``CAM_WINDOW`` core cycles. ``CAM_WINDOW``
+must be less than ``TRIG_PERIOD``. If it is not, a trigger that finds the
+previous tag still open ends that tag as a dropped line. The fractions of a
+tag are ready at most 25 core cycles after its trigger, so the camera's
+first beat must reach the core at least 32 cycles after the trigger. A DF
+burst that comes earlier may or may not be a label line. When it is one,
+its labels are exact. The slicer pops camera beats as they reach the core.
+A beat is popped 2 ``clk_cam`` cycles and then 3 ``clk_core`` edges after
+the ``clk_cam`` edge that samples it at the pins, about 5 core cycles. A
+burst takes the oldest open tag whose window holds the cycle in which its
+first beat is popped, and that tag is closed.
 
 - A tag whose window ends with no burst is a framing error (a dropped line).
 - A burst that finds no open tag during acquisition is a framing error (an
@@ -205,8 +213,9 @@ is popped, and that tag is closed.
   discarded as stale without error.
 - Bursts that arrive while acquisition is off are discarded.
 - A framing error, a FIFO overflow or a camera reset during acquisition clears
-  ``CTRL.ACQ``, sets its bit in ``STATUS`` and stops triggering. Lines already
-  tagged are still processed.
+  ``CTRL.ACQ``, sets its bit in ``STATUS`` and stops triggering. Triggering
+  stops two cycles after the cycle that causes the error, so a trigger in
+  those cycles still fires. Lines already tagged are still processed.
 
 Positions and fractions
 -----------------------
@@ -215,12 +224,16 @@ The encoder inputs pass two-flop synchronizers. Each change of one of the two
 synchronized inputs counts one step (x4 decoding). The count N (24 bits, two's
 complement, wrapping) goes up when ``enc_a`` leads ``enc_b``
 (00, 10, 11, 01, 00) and down in the other order. A change of both inputs in
-one cycle is ignored. Every counted step is timestamped with a free-running
-32-bit count of core cycles. Let t1 be the time of the last step and t0 that
-of the step before it.
+one cycle is ignored. The level of the inputs when the core reset ends is no
+step. Every counted step is timestamped with a free-running 32-bit count of
+core cycles. A change of ``enc_a`` or ``enc_b`` is counted, and timestamped,
+at the third ``clk_core`` edge after the first edge that samples it. Let t1
+be the time of the last step and t0 that of the step before it.
 
-A trigger at cycle t gets the position ``P = 256 * N + s * F`` (32 bits, eight
-fraction bits), where s is +1 if the last step went up and -1 if it went down,
+A trigger's time t is the first edge after ``trig_line`` rises, and it takes
+the steps counted before t. The trigger gets the position
+``P = 256 * N + s * F`` (32 bits, eight fraction bits), where s is +1 if the
+last step went up and -1 if it went down,
 and ``F = min(255, floor(256 * (t - t1) / (t1 - t0)))``. F is 0 while fewer than
 two steps have been counted since the core reset.
 
@@ -498,11 +511,13 @@ has at least one wait state, while it crosses into ``clk_core`` and back.
    * - 0x0008
      - TRIG_PERIOD
      - RW
-     - 15:0 core cycles between triggers, at least 64; reset 1000
+     - 15:0 core cycles between triggers, at least 64; reset 1000. A write
+       during acquisition applies from the next trigger on
    * - 0x000C
      - CAM_WINDOW
      - RW
-     - 15:0 tag window in core cycles, below TRIG_PERIOD; reset 500
+     - 15:0 tag window in core cycles, below TRIG_PERIOD; reset 500. A
+       write applies from the next trigger's tag
    * - 0x0010
      - POSITION
      - R
@@ -514,12 +529,13 @@ has at least one wait state, while it crosses into ``clk_core`` and back.
    * - 0x0018
      - DROP_COUNT
      - R
-     - run records dropped since the start of acquisition (saturating)
+     - run records dropped since the start of acquisition (saturating at
+       0xFFFFFFFF)
    * - 0x001C
      - MIN_RUN
      - RW
-     - 12:0 minimum run length, reset 0; 31:13 read 0. See Records,
-       section Minimum run length
+     - 12:0 minimum run length, reset 0. See Records, section Minimum run
+       length
    * - 0x0020
      - FILTER_COUNT
      - R
@@ -535,9 +551,13 @@ has at least one wait state, while it crosses into ``clk_core`` and back.
      - RW
      - s = 0 to 3, c = 0 to 1023
 
+Bits that the table does not name read 0, and writes to them are ignored.
 Writes to the read-only registers are accepted and ignored. Starting
 acquisition clears the line count, the drop count, the filter count and the
 bracket history, so the first label line is DF(1) of the new acquisition.
+The counts take every line end, refused run and removed run after the
+start, those of a label line of the last acquisition included. The start
+does not clear the dropped and missed fields of the next LINE record.
 
 Handshake with the core
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -545,11 +565,13 @@ Handshake with the core
 The AHB slave passes each transfer to the register bank with a request toggle
 and waits for an acknowledge toggle. The fabric side keeps a synchronized
 core-in-reset level, and the acknowledge passes one more flop than that level,
-so the level is always seen first. While the level is set, a waiting transfer
-and every new one end with ERROR, and the fabric's request toggle is cleared to
-match the core's cleared acknowledge. A transfer in the first cycle after a
-reset ends is accepted once the synchronizers have passed the release; until
-then it gets ERROR.
+so an acknowledge that the core reset clears is never seen before the level.
+While the level is set, a waiting transfer and every new one end with ERROR,
+and the fabric's request toggle is cleared to match the core's cleared
+acknowledge. A transfer that the core acknowledged before its reset fell can
+still end OKAY, and a read then returns the word read before the reset. A
+transfer in the first cycle after a reset ends is accepted once the
+synchronizers have passed the release; until then it gets ERROR.
 
 Records
 -------
@@ -608,7 +630,8 @@ LINE_COUNT counts label line ends, written or missed.
   for LINE records. Every refused run is counted in the dropped field of the
   next LINE record that is written, and in DROP_COUNT.
 - A line end that finds the record FIFO full writes no LINE record. It is
-  counted in the missed field of the next LINE record.
+  counted in the missed field of the next LINE record. Behind its 512
+  entries the FIFO holds up to three more records in its output registers.
 
 So every run of a label line is either in a RUN record before the line's LINE
 record, counted as dropped, or removed by the minimum run length and counted
