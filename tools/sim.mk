@@ -94,3 +94,17 @@ gating-case:
 	  --expect-fail 'partition 2 pair 2 took gain'
 	$(GATING_RUN) --work $(BUILD)/gating/slot5_match --patch tests/gating/slot5_match.patch \
 	  --expect-fail 'pair 13 took gain'
+
+# RESET CROSSINGS
+# Fabric, core and camera resets against wire delays between the top's
+# modules. The case target runs the same benches on release 1.3's RTL, where
+# every run must fail on its named check.
+CROSSING_RUN = python3 tests/crossing/run_crossing.py --simulator "$(SIM_BATCH) --top fdc_top_crossing_tb -f" \
+  --timeout $(SIM_TIMEOUT)
+.PHONY: crossing-sims crossing-sims-case
+
+crossing-sims:
+	$(CROSSING_RUN) --work $(BUILD)/crossing/run
+
+crossing-sims-case:
+	$(CROSSING_RUN) --work $(BUILD)/crossing/release_1.3 --release d8684a1
