@@ -48,6 +48,7 @@ step scan-sim make scan-sim scan-sim-case
 step xcheck make xcheck xcheck-case
 step filter-preload make filter-preload filter-preload-case
 step gating make gating gating-case
+step crossing-sims make crossing-sims crossing-sims-case
 step equiv-gating make equiv-gating-top equiv-gating-case
 step report-cases make antenna-strict-case over-partition-case
 

@@ -45,6 +45,7 @@ step scan-sim make scan-sim-slice scan-sim-top
 step xcheck make xcheck-slice xcheck-top
 step filter-preload make filter-preload
 step gating make gating gating-case
+step crossing-sims make crossing-sims crossing-sims-case
 step equiv-gating make equiv-gating-top equiv-gating-case equiv-gating-flat equiv-gating-flat-case
 step layout-gate make -k gate gate-standard
 step trigger make -k trigger-check trigger-check-g2 trigger-check-case
