@@ -57,6 +57,8 @@ scan-sim           scan shift simulation of both levels, and its failing case
 xcheck             four-state reset check of both levels, and its failing case
 filter-preload     ``FILTER_COUNT`` saturation run, and its failing case
 gating             partition clock gate bench, and its failing cases
+crossing-sims      reset crossing runs with wire delays on the main line's RTL, and
+                   on release 1.3's RTL, where each must fail on its named check
 equiv-gating       gated top against the release 1.1 RTL with gates read as load
                    enables, and its failing case
 report-cases       failing cases of the strict antenna report and the routing table
@@ -118,6 +120,8 @@ scan-sim           scan shift simulation of both levels
 xcheck             four-state reset check of both levels
 filter-preload     ``FILTER_COUNT`` saturation run
 gating             partition clock gate bench, and its failing cases
+crossing-sims      reset crossing runs with wire delays on the main line's RTL, and
+                   on release 1.3's RTL, where each must fail on its named check
 equiv-gating       gated top against the release 1.1 RTL, and its failing case
 layout-gate        layout gate on both final layouts at grade 2 (``make gate``) and
                    at the standard grade (``make gate-standard``)
