@@ -217,6 +217,21 @@ only after a clock edge, inside timed paths. An asynchronous clear there could
 land in the SRAM's setup and hold window and corrupt a gain that must survive
 the reset. In ``shift`` the synchronizers are bypassed by ``scan_mode``.
 
+A reset of one domain must not change what another domain, or a partition
+in its last two edges before its own reset, can still take. The rules:
+
+- A field that crosses under a qualifier has no reset: the AHB request's
+  address, write bit and data, the register bank's read word, and the
+  partition port's ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``. Each is held
+  from before its qualifier changes until the next transfer, so a reset
+  that clears the qualifier leaves the far side a whole transfer or none.
+- A qualifier that a reset clears (request and acknowledge toggles, camera
+  event toggles, the camera FIFO's write pointer) passes one flop more than
+  the in-reset level of its domain. The crossing bounds keep the skew
+  between the two paths under one receiving cycle, so the cleared qualifier
+  reaches the receiver's decision no earlier than the level, and the
+  receiver gives the level priority when both come in one cycle.
+
 The minimum low time is 100 ns for each reset. It was derived from the
 slowest clock and the deepest pipeline that a reset has to clear:
 

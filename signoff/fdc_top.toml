@@ -102,12 +102,12 @@ reason = "quadrature encoder pins, sampled by two flops in the core domain"
 scheme = "synchroniser"
 from = ["u_cam_fifo.write_gray"]
 stages = 3
-reason = "camera FIFO write pointer in Gray code, one bit changes per beat"
+reason = "camera FIFO write pointer in Gray code, one bit changes per beat. A camera reset that zeroes it arrives no earlier than the clear level, which has priority on the read side"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cam_fifo.read_gray"]
-reason = "camera FIFO read pointer in Gray code, one bit changes per pop"
+reason = "camera FIFO read pointer in Gray code, one bit changes per pop. A core reset that zeroes it holds the camera side cleared through the core-in-reset level, and no beat reaches the core in reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -117,17 +117,17 @@ reason = "FIFO words are written before the Gray write pointer that announces th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cam_rx.excess_toggle", "u_cam_rx.overflow_toggle"]
-reason = "camera event toggles, each held until the core has seen it"
+reason = "camera event toggles, each held until the core has seen it. A camera reset that clears them arrives no earlier than its level, which masks the events"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.req_toggle", "u_regs.ack_toggle"]
-reason = "AHB request and acknowledge toggles, each held until the other side answers"
+reason = "AHB request and acknowledge toggles, each held until the other side answers. A reset that clears one arrives no earlier than its in-reset level, which has priority"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.req_write", "u_ahb_slave.req_addr", "u_ahb_slave.req_wdata", "u_regs.rdata"]
-reason = "request and read data are held from before their toggle until the other side answers"
+reason = "request fields and read data have no reset and load only before their toggle changes, so they hold until the next transfer, through a reset of either side"
 
 [[crossing]]
 scheme = "synchroniser"
