@@ -175,9 +175,10 @@ at least 4 cycles with ``cam_valid`` low.
   happens to a burst that arrives while a short line is still being padded
   (one pair a cycle). At the full line rate the spacing of the triggers
   rules that out only while the camera's delay after one trigger exceeds
-  its delay after the next by less than about 156 - 0.275 L core cycles,
-  for a short line of L beats (15 cycles at L = 511). At speed grade 2 the
-  bound is about 222 - 0.4 L (17 cycles).
+  its delay after the next by less than about 151 - 0.28 L core cycles,
+  for a short line of L beats (21 cycles at L = 470). At speed grade 2 the
+  bound is about 217 - 0.4 L (28 cycles at L = 470). Each cycle of
+  ``TRIG_PERIOD`` above the full line rate raises the bound by one.
 
 Triggers, tags and framing
 --------------------------
