@@ -765,3 +765,6 @@ Records
 - ``release_1.3.rst``: release 1.3, ``make signoff`` and ``make release``
   from a clean checkout of ``d8684a1`` at four configurations, the SRAM
   clocks, the clock trees and the power against release 1.2's targets.
+- ``overflow_bound.rst``: the delay difference between two camera bursts
+  that overflows the camera FIFO behind a short line, simulated at both
+  grades for the interface note.
