@@ -153,6 +153,45 @@ def line_record(line, invalid=False, dropped=0, missed=0):
             | (min(missed, 0xFF) << 24) | (line & 0xFFFF))
 
 
+class RecordCounts:
+    """Fields of the next LINE record and the acquisition's counters.
+
+    Refusals and missed line ends wait for the next LINE record that is
+    written, whatever starts come between. A start clears LINE_COUNT,
+    DROP_COUNT and FILTER_COUNT alone.
+    """
+
+    def __init__(self):
+        self.dropped = 0
+        self.missed = 0
+        self.line_count = 0
+        self.drop_count = 0
+        self.filter_count = 0
+
+    def start(self):
+        self.line_count = 0
+        self.drop_count = 0
+        self.filter_count = 0
+
+    def refuse(self, runs=1):
+        self.dropped += runs
+        self.drop_count = min(COUNT_LIMIT, self.drop_count + runs)
+
+    def remove(self, runs=1):
+        self.filter_count = add_filtered(self.filter_count, runs)
+
+    def line_end(self, line, invalid=False, fifo_full=False):
+        """The LINE record of a label line end, or None where the record FIFO is full."""
+        self.line_count = (self.line_count + 1) & 0xFFFF
+        if fifo_full:
+            self.missed += 1
+            return None
+        record = line_record(line, invalid, self.dropped, self.missed)
+        self.dropped = 0
+        self.missed = 0
+        return record
+
+
 def unpack_record(word):
     kind = word >> 62
     if kind == RUN_TYPE:
@@ -264,6 +303,30 @@ def self_test():
     _check("count", add_filtered(0xFFFF_FF00, 9), 0xFFFF_FF09, failures)
     _check("count reaches the top", add_filtered(0xFFFF_FFF7, 8), 0xFFFF_FFFF, failures)
     _check("count saturates", add_filtered(0xFFFF_FFF7, 9), 0xFFFF_FFFF, failures)
+
+    # a start in a label line: refusals on both sides reach its LINE record
+    counts = RecordCounts()
+    counts.refuse(244)
+    counts.start()
+    counts.refuse(30)
+    _check("restart in a line", unpack_record(counts.line_end(0))["dropped"], 274, failures)
+    _check("restart in a line, counters", (counts.line_count, counts.drop_count), (1, 30), failures)
+
+    # line ends missed before a start are reported by the first LINE record after it
+    counts = RecordCounts()
+    for line in range(6):
+        counts.refuse(100)
+        counts.line_end(line, fifo_full=line >= 2)
+    counts.remove(5)
+    counts.start()
+    _check("start clears counters", (counts.line_count, counts.drop_count, counts.filter_count),
+           (0, 0, 0), failures)
+    counts.refuse(7)
+    record = unpack_record(counts.line_end(0))
+    _check("missed across a start", (record["missed"], record["dropped"]), (4, 407), failures)
+    _check("missed across a start, counters", (counts.line_count, counts.drop_count), (1, 7),
+           failures)
+    _check("fields cleared by the record", (counts.dropped, counts.missed), (0, 0), failures)
 
     # checker: sub-multiset and count
     expected = {0: [run_record(1, 0, 2, 0), run_record(2, 5, 1, 0), run_record(2, 5, 1, 0)]}
