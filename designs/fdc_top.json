@@ -77,9 +77,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=web+banks+dma_stall+framing",
+      "+test=web+banks+dma_stall+framing+restart",
       "+test=resets",
-      "+test=ahb",
+      "+test=ahb+read_reset",
       "+test=filter+filter_stall+filter_resets+long",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
     ]

@@ -44,6 +44,14 @@ module fdc_top_camera (
     pending.delete();
   endfunction
 
+  // Ends the burst under way at once, as a camera reset with the block would
+  function automatic void cut();
+    if (busy) begin
+      busy = 0;
+      last_beat = cycle;
+    end
+  endfunction
+
   function automatic bit idle();
     return !busy && pending.size() == 0;
   endfunction

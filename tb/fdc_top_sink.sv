@@ -33,6 +33,8 @@ module fdc_top_sink (
   longint      dropped_total = 0;
   longint      records = 0;
   longint      acquisition_dropped = 0;
+  int          carried_lines = 0;   // line ends missed before the start
+  longint      carried_runs = 0;    // every run of those lines
   event        line_taken;
 
   bit verbose = $test$plusargs("verbose");
@@ -59,6 +61,8 @@ module fdc_top_sink (
     line_record_seen.delete();
     missed_field.delete();
     acquisition_dropped = 0;
+    carried_lines = 0;
+    carried_runs = 0;
     checking = 1;
   endfunction
 
@@ -106,6 +110,34 @@ module fdc_top_sink (
     checking = 0;
   endfunction
 
+  // Label lines above the last LINE record, and their runs in the model
+  function automatic void open_lines(output int lines, output longint runs);
+    lines = 0;
+    runs = 0;
+    for (int i = 0; i < MAX_LINES && expected_lines[i] !== '1; i++)
+      if (int'(expected_lines[i][63:56]) == acquisition && expected_lines[i][38:37] == 2'd0
+          && int'(expected_lines[i][55:40]) > last_line) begin
+        lines++;
+        runs += longint'(expected_lines[i][36:24]);
+      end
+  endfunction
+
+  // The next acquisition starts after line ends of this one found the record
+  // FIFO full. Its first LINE record must report them as missed, and their
+  // runs as dropped, since no LINE record was written in between.
+  function automatic void carry_to(int index);
+    int     lines;
+    longint runs;
+    open_lines(lines, runs);
+    foreach (received[line])
+      if (received[line].size() != 0)
+        fail($sformatf("acquisition %0d: %0d runs of line %0d, whose LINE record was missed",
+                       acquisition, received[line].size(), line));
+    begin_acquisition(index);
+    carried_lines = lines;
+    carried_runs = runs;
+  endfunction
+
   function automatic void ignore();
     checking = 0;
     received.delete();
@@ -132,6 +164,8 @@ module fdc_top_sink (
     dropped_total = 0;
     records = 0;
     acquisition_dropped = 0;
+    carried_lines = 0;
+    carried_runs = 0;
   endfunction
 
   // RUN RECORDS
@@ -178,14 +212,16 @@ module fdc_top_sink (
       fail($sformatf("acquisition %0d: label line %0d is not in the model", acquisition, line));
       group_bad = 1;
     end
-    missing = model_lines(last_line, line - 1);
+    missing = model_lines(last_line, line - 1) + carried_lines;
     if (missed != 255 ? missed != missing : missing < 255)
       fail($sformatf("line %0d reports %0d missed line ends, %0d are missing", line, missed,
                      missing));
     line_record_seen[line] = 1;
     missed_field[line] = missed;
-    expected_total = 0;
+    expected_total = int'(carried_runs);
     received_total = 0;
+    carried_lines = 0;
+    carried_runs = 0;
     for (int number = last_line + 1; number <= line; number++) begin
       // Numbers of failed brackets are skipped and must carry no runs
       if (find_line(number, 0) < 0) begin

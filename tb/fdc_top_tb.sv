@@ -1995,6 +1995,227 @@ module fdc_top_tb;
       fail($sformatf("counters read after %0d of %0d label lines", counts_checked, scenario_lines()));
   endtask
 
+  // RESTARTS
+  // An acquisition's restart entry follows its triggers. It gives how the next
+  // acquisition is started, the trigger and beat of the stop, and LINE_COUNT
+  // once the line under way is out (or before the start) and at the end.
+  localparam int RESTART_BY_CTRL = 0;
+  localparam int RESTART_BY_CAM_RESET = 1;
+  localparam int RESTART_AFTER_HELD = 2;
+
+  int restart_state = 0;  // 1 starts test_restart, which sets 2
+
+  function automatic logic [63:0] restart_of(int index);
+    int following;
+    following = acquisition_entry[index] + 1 + int'(scenario[acquisition_entry[index]][47:32]);
+    return scenario[following][63:60] == 4'h6 ? scenario[following] : '0;
+  endfunction
+
+  task automatic stop_after_last_burst(int count);
+    longint deadline;
+    deadline = core_cycle + longint'(count + 2) * period;
+    while (trigger_index < count && core_cycle < deadline)
+      core_cycles(1);
+    if (trigger_index != count)
+      fail($sformatf("acquisition %0d: %0d triggers, expected %0d", scenario_acquisition,
+                     trigger_index, count));
+    core_cycles(int'(latency * 10.0 / core_period) + 100);
+    ahb_write(CTRL, 32'd0);
+  endtask
+
+  task automatic start_next(int index);
+    scenario_acquisition = index;
+    trigger_limit = int'(scenario[acquisition_entry[index]][47:32]);
+    start_acquisition();
+  endtask
+
+  // The first acquisition of the pair at index is stopped and the second one
+  // started, and the first LINE record after the start must count every run
+  // refused and every line end missed since the last LINE record.
+  task automatic restart_pair(int index);
+    logic [63:0] entry;
+    logic [63:0] header;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int          how;
+    int          count;
+    int          lines;
+    int          status;
+    int          missed;
+    int          last;
+    longint      carried;
+    longint      drop_base;
+    longint      deadline;
+    entry = restart_of(index);
+    how = int'(entry[59:56]);
+    count = int'(scenario[acquisition_entry[index]][47:32]);
+    lines = int'(scenario[acquisition_entry[index]][15:0]);
+    stall = how == RESTART_AFTER_HELD ? 2'd2 : 2'd0;
+    sink.begin_acquisition(index);
+    start_next(index);
+
+    if (how == RESTART_AFTER_HELD) begin
+      // line ends find the record FIFO full, then two LINE records drain
+      stop_after_last_burst(count);
+      while (!camera.idle()) core_cycles(1);
+      core_cycles(200);
+      expect_read(CTRL, 32'd0, "CTRL after a stop with rec_tready low");
+      expect_read(LINE_COUNT, 32'(entry[31:16]), "LINE_COUNT with rec_tready low");
+      stall = 2'd0;
+      core_cycles(700);
+      sink.open_lines(missed, carried);
+      if (missed == 0)
+        fail($sformatf("acquisition %0d: no line end found the record FIFO full", index));
+      expect_read(DROP_COUNT, 32'(sink.acquisition_dropped + carried), "DROP_COUNT before the restart");
+      sink.carry_to(index + 1);
+      start_next(index + 1);
+      drop_base = -carried;
+    end else begin
+      // stop in the burst of the last label line, start 20 cycles later
+      wait_for_beat(int'(entry[55:44]), int'(entry[43:32]));
+      ahb_read(DROP_COUNT, drops_before);
+      if (drops_before == 0)
+        fail($sformatf("acquisition %0d: no run refused before the stop", index));
+      if (how == RESTART_BY_CTRL) begin
+        ahb_write(CTRL, 32'd0);
+      end else begin
+        #1.7;
+        rst_cam_n = 1'b0;
+        @(posedge clk_cam);
+        camera.cut();
+        #100.0;
+        rst_cam_n = 1'b1;
+      end
+      core_cycles(20);
+      start_next(index + 1);
+      last = sink.last_model_line();
+      deadline = core_cycle + 2 * period;
+      while (sink.last_line < last && core_cycle < deadline)
+        core_cycles(1);
+      if (sink.last_line < last)
+        fail($sformatf("acquisition %0d: no LINE record for line %0d after the restart", index, last));
+      ahb_read(DROP_COUNT, drops_after);
+      expect_read(LINE_COUNT, 32'(entry[31:16]), "LINE_COUNT once the line under way is out");
+      if (longint'(drops_before) + longint'(drops_after) > sink.acquisition_dropped)
+        fail($sformatf("DROP_COUNT %0d before the stop and %0d after the start, but line %0d counts %0d dropped",
+                       drops_before, drops_after, last, sink.acquisition_dropped));
+      sink.end_acquisition(lines);
+      sink.begin_acquisition(index + 1);
+      drop_base = longint'(drops_after);
+    end
+
+    // the second acquisition
+    header = scenario[acquisition_entry[index + 1]];
+    status = int'(header[31:24]);
+    stop_after_last_burst(int'(header[47:32]));
+    wait_after_acquisition();
+    while (!camera.idle()) core_cycles(1);
+    core_cycles(200);
+    expect_read(CTRL, 32'd0, "CTRL after a restarted acquisition");
+    expect_read(STATUS, 32'(status), "STATUS after a restarted acquisition");
+    expect_read(LINE_COUNT, 32'(entry[15:0]), "LINE_COUNT after a restarted acquisition");
+    expect_read(DROP_COUNT, 32'(drop_base + sink.acquisition_dropped),
+                "DROP_COUNT after a restarted acquisition");
+    expect_read(FILTER_COUNT, 32'd0, "FILTER_COUNT with MIN_RUN at 0");
+    sink.end_acquisition(int'(header[15:0]));
+    if (status != 0) begin
+      ahb_write(STATUS, 32'(status));
+      expect_read(STATUS, 32'd0, "STATUS after clearing");
+    end
+    scenario_acquisition = -1;
+  endtask
+
+  task automatic test_restart();
+    load_gains(0);
+    write_weights(0, 1);
+    configure(period, window);
+    ahb_write(MIN_RUN, 32'd0);
+    for (int a = 0; a + 1 < acquisition_count; a += 2)
+      if (restart_of(a) == 0)
+        fail($sformatf("acquisition %0d has no restart entry", a));
+      else
+        restart_pair(a);
+    stall = 2'd0;
+  endtask
+
+  initial begin
+    wait (restart_state == 1);
+    test_restart();
+    restart_state = 2;
+  end
+
+  // CORE RESET DURING A READ
+  // The reset falls at a phase after the read's address phase. The read may
+  // end with ERROR, or OKAY with the register's value from before the reset
+  // or after it.
+  localparam int READ_GAIN_COLUMN = 1024 + 517;
+
+  int read_reset_state = 0;  // the same for test_read_reset
+
+  task automatic read_under_reset(input logic [15:0] address, input logic [31:0] value,
+                                  input logic [31:0] reset_value, input realtime phase,
+                                  inout int okay_reads);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    realtime ended;
+    ahb_write(address, value);
+    fork
+      begin
+        ahb_transfer(0, address, '0, 3'd2, data, error, aborted);
+        ended = $realtime;
+      end
+      begin
+        @(ahb_accepted);
+        #(phase - 1.0);
+        pulse_reset(1, 100.0);
+      end
+    join
+    if (sink.verbose)
+      $display("[%0t] read %04x, core reset %0.1f ns after its address phase: %s %08x %0.1f ns after the reset",
+               $time, address, phase, error ? "ERROR" : "OKAY", data, ended - core_reset_fall);
+    if (aborted) begin
+      fail($sformatf("read %04x with a core reset %0.1f ns after its address phase: aborted",
+                     address, phase));
+    end else if (!error) begin
+      okay_reads++;
+      if (data !== value && data !== reset_value)
+        fail($sformatf("read %04x with a core reset %0.1f ns after its address phase: OKAY with %08x, expected %08x%s",
+                       address, phase, data, value,
+                       value == reset_value ? "" : $sformatf(" or %08x", reset_value)));
+    end
+    read_after_reset(address, data);
+    if (data !== reset_value)
+      fail($sformatf("%04x reads %08x after a core reset, expected %08x", address, data, reset_value));
+  endtask
+
+  task automatic test_read_reset();
+    int okay_reads;
+    int reads;
+    okay_reads = 0;
+    reads = 82;
+    // Every fall comes 1.3 ns or more after a fabric edge. ahb_transfer times
+    // a response 1 ns after its edge, so an OKAY after a fall closer to the
+    // edge can take more than the 60 ns that it allows.
+    for (int i = 0; i <= 40; i++)
+      read_under_reset(TRIG_PERIOD, 32'd777, 32'd1000, 31.3 + 2.5 * i, okay_reads);
+    for (int i = 0; i <= 40; i++)
+      read_under_reset(gain_address(READ_GAIN_COLUMN), 32'h3EB5_B77D, 32'h3EB5_B77D, 91.3 + 2.5 * i,
+                       okay_reads);
+    $display("%0d of %0d reads under a core reset ended OKAY", okay_reads, reads);
+    if (okay_reads == 0 || okay_reads == reads)
+      fail("reads under a core reset all end alike");
+    ahb_write(gain_address(READ_GAIN_COLUMN), gains[READ_GAIN_COLUMN]);
+    write_weights(0, 1);
+    configure(period, window);
+  endtask
+
+  initial begin
+    wait (read_reset_state == 1);
+    test_read_reset();
+    read_reset_state = 2;
+  end
+
   // TESTS SHARING A RUN
   // A run may name several tests joined by '+'. They share the reset and the
   // full gain table, which takes 4096 transfers (about 0.75 ms) in every run
@@ -2069,6 +2290,14 @@ module fdc_top_tb;
         "long": begin
           long_state = 1;
           wait (long_state == 2);
+        end
+        "restart": begin
+          restart_state = 1;
+          wait (restart_state == 2);
+        end
+        "read_reset": begin
+          read_reset_state = 1;
+          wait (read_reset_state == 2);
         end
         "resets": begin
           check_reset_values();
