@@ -2114,8 +2114,11 @@ module fdc_top_tb;
     expect_read(CTRL, 32'd0, "CTRL after a restarted acquisition");
     expect_read(STATUS, 32'(status), "STATUS after a restarted acquisition");
     expect_read(LINE_COUNT, 32'(entry[15:0]), "LINE_COUNT after a restarted acquisition");
-    expect_read(DROP_COUNT, 32'(drop_base + sink.acquisition_dropped),
-                "DROP_COUNT after a restarted acquisition");
+    // Below 0 where the LINE records miss runs refused before the start
+    ahb_read(DROP_COUNT, drops_after);
+    if (longint'(drops_after) != drop_base + sink.acquisition_dropped)
+      fail($sformatf("DROP_COUNT reads %0d after a restarted acquisition, expected %0d", drops_after,
+                     drop_base + sink.acquisition_dropped));
     expect_read(FILTER_COUNT, 32'd0, "FILTER_COUNT with MIN_RUN at 0");
     sink.end_acquisition(int'(header[15:0]));
     if (status != 0) begin
