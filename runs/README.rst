@@ -765,3 +765,5 @@ Records
 - ``release_1.3.rst``: release 1.3, ``make signoff`` and ``make release``
   from a clean checkout of ``d8684a1`` at four configurations, the SRAM
   clocks, the clock trees and the power against release 1.2's targets.
+- ``restart_bench.rst``: the top bench's restart and read-reset tests on
+  the release 1.3 RTL and on the main line.
