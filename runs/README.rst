@@ -768,3 +768,5 @@ Records
 - ``overflow_bound.rst``: the delay difference between two camera bursts
   that overflows the camera FIFO behind a short line, simulated at both
   grades for the interface note.
+- ``restart_bench.rst``: the top bench's restart and read-reset tests on
+  the release 1.3 RTL and on the main line.
