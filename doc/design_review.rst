@@ -437,3 +437,83 @@ from a reading of release 1.2 as landed.
        ``coupling-bound``, ``coupling-bound-g2``, ``trigger-check``,
        ``trigger-check-g2``, each with a failing case
      - passes
+
+Release 1.4
+-----------
+
+A reading of release 1.3's top RTL against the interface note found the
+five faults R9 to R13 below, each shown on that RTL. R9 and R10 show in
+zero-delay simulation at the ports. R11 to R13 need a skew between the bits
+of one word that crosses a clock or reset domain, which the constraints
+allow, since each crossing path is bounded on its own. Every mend lies in
+the top's RTL, and the partition is unchanged. The status is that of the
+release 1.4 sign-off run given in the release note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R9
+     - An acquisition start while a label line is still processed (a
+       ``CTRL`` write of 0 and then 1, or a camera reset and a start)
+       cleared the dropped and missed counts of the next LINE record, so
+       that record left out the runs refused and the line ends missed
+       before the start. With runs of 1 to 4 columns a label line's record
+       said 158 where 244 runs were lost, and after a full record FIFO
+       nothing reported four missed line ends.
+     - high
+     - A start clears ``DROP_COUNT`` and ``LINE_COUNT`` only, and the
+       cycle's refusals and line end count as in any other cycle. The
+       reference model keeps the next LINE record's counts across a start.
+     - top bench runs (see the release note)
+     - open
+   * - R10
+     - A core reset that falls while the fabric already holds the
+       acknowledge of a finished read (61 to 98 ns after the address phase
+       of a ``TRIG_PERIOD`` read) ended the read OKAY with data 0, because
+       the reset cleared the register bank's read word.
+     - high
+     - The read word has no reset, so a read that ends OKAY returns the word
+       read before the reset.
+     - top bench runs (see the release note)
+     - open
+   * - R11
+     - A fabric reset in the cycle in which the register bank executes a
+       write cleared the request's address and write bit, so the write was
+       dropped, or, with 2 ns of skew between the address bits, a gain write
+       landed in ``TRIG_PERIOD``, ``CTRL``, ``STATUS``, ``CAM_WINDOW`` or
+       ``MIN_RUN``.
+     - high
+     - The request's address and write bit have no reset and load with the
+       address phase, like its data.
+     - ``make crossing-sims`` (fabric reset, with and without skew);
+       ``make crossing-sims-case`` fails on release 1.3's RTL (record "Reset
+       crossing simulations")
+     - open
+   * - R12
+     - A core reset as a gain write reached a partition cleared the
+       configuration port's address and data while ``cfg_req`` and
+       ``cfg_we``, 2 ns slower, still held the request, so the partition
+       wrote 0 into GAIN[0], which no reset may clear.
+     - high
+     - ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` have no reset, so a
+       partition that takes the request in the two edges before its own
+       reset takes it whole.
+     - ``make crossing-sims`` (core reset at a partition); its case target
+     - open
+   * - R13
+     - A camera reset after an earlier overflow or excess beat, with the
+       camera reset level 2 ns slower to the core than the event toggle
+       that it clears, set ``STATUS.OVERFLOW`` or ``STATUS.FRAMING`` again
+       beside ``STATUS.CAM_RESET``.
+     - medium
+     - The camera reset level masks both events in the register bank.
+     - ``make crossing-sims`` (camera reset after an overflow and after an
+       excess beat); its case target
+     - open

@@ -40,7 +40,7 @@ How the runs were made
 
 The release 1.3 RTL was taken with ``git archive d8684a1 rtl`` into a
 scratch folder under ``build/``. The folder links ``tb/``, ``tests/`` and
-``designs/`` back to this branch. Both copies were built in Verilator 5.046
+``designs/`` back to the main line's checkout. Both copies were built in Verilator 5.046
 with the kit's SRAM models and the bench's clock gate cell model, without
 optimization, and each run was started with ``+period_ns=7.843``. On the
 main line the sign-off command's bench step was also run, as
