@@ -471,8 +471,11 @@ release 1.4 sign-off run given in the release note.
      - A start clears ``DROP_COUNT`` and ``LINE_COUNT`` only, and the
        cycle's refusals and line end count as in any other cycle. The
        reference model keeps the next LINE record's counts across a start.
-     - top bench runs (see the release note)
-     - open
+     - top bench test ``restart`` in the ``web`` run (stops by ``CTRL``
+       and by a camera reset inside a label line, and a start after a full
+       record FIFO); fails on release 1.3's RTL ("line 0: 685 runs received
+       + 738 dropped, model has 2048"; record "Restart and read-reset tests")
+     - passes (run signoff-b0041b5)
    * - R10
      - A core reset that falls while the fabric already holds the
        acknowledge of a finished read (61 to 98 ns after the address phase
@@ -481,8 +484,10 @@ release 1.4 sign-off run given in the release note.
      - high
      - The read word has no reset, so a read that ends OKAY returns the word
        read before the reset.
-     - top bench runs (see the release note)
-     - open
+     - top bench test ``read_reset`` in the ``ahb`` run (41 phases of a
+       ``TRIG_PERIOD`` read and of a gain read); fails on release 1.3's RTL
+       ("OKAY with 00000000")
+     - passes (run signoff-b0041b5)
    * - R11
      - A fabric reset in the cycle in which the register bank executes a
        write cleared the request's address and write bit, so the write was
@@ -495,7 +500,7 @@ release 1.4 sign-off run given in the release note.
      - ``make crossing-sims`` (fabric reset, with and without skew);
        ``make crossing-sims-case`` fails on release 1.3's RTL (record "Reset
        crossing simulations")
-     - open
+     - passes (run signoff-b0041b5)
    * - R12
      - A core reset as a gain write reached a partition cleared the
        configuration port's address and data while ``cfg_req`` and
@@ -506,7 +511,7 @@ release 1.4 sign-off run given in the release note.
        partition that takes the request in the two edges before its own
        reset takes it whole.
      - ``make crossing-sims`` (core reset at a partition); its case target
-     - open
+     - passes (run signoff-b0041b5)
    * - R13
      - A camera reset after an earlier overflow or excess beat, with the
        camera reset level 2 ns slower to the core than the event toggle
@@ -516,4 +521,5 @@ release 1.4 sign-off run given in the release note.
      - The camera reset level masks both events in the register bank.
      - ``make crossing-sims`` (camera reset after an overflow and after an
        excess beat); its case target
-     - open
+     - passes (run signoff-b0041b5); holds while the skew stays under one
+       core cycle

@@ -248,7 +248,8 @@ Reset alone        Effect
 =================  ===================================================================
 ``rst_core_n``     Clears the partitions except their gain tables, the core units,
                    weights, thresholds and the acquisition enable, and both sides of
-                   the camera FIFO. AHB transfers end with ERROR while it lasts.
+                   the camera FIFO. AHB transfers end with ERROR while it lasts,
+                   but one acknowledged before the fall can end OKAY.
 ``rst_cam_n``      Clears the receiver and the camera FIFO. It ends a burst as a short
                    line and, during acquisition, stops it with ``STATUS.CAM_RESET``.
 ``rst_ahb_n``      Clears the AHB slave and both sides of the handshake. A transfer

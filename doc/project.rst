@@ -4,7 +4,9 @@ Isernia-FDC build and status
 The main line holds both levels as ordinary sources. ``rtl/``, ``tb/``,
 ``model/`` and ``tests/`` carry the release 1.1 function, the minimum run
 length filter, with one module per file, and the clock gating of release
-1.2 (plan, section Clock gating). Both levels are synthesized from their RTL
+1.2 (plan, section Clock gating), with the top's reset crossings and
+restart counts as mended in release 1.4 (plan, section Resets). Both levels
+are synthesized from their RTL
 and laid out on release 1.0's floorplans against speed grade 2's
 constraints, and each layout is signed off at the standard grade and at
 grade 2 (plan, section Release 1.3: speed grade 2). Every signal pin of either level
@@ -16,7 +18,8 @@ committed views of the main line are in ``views/fdc_slice`` and
 
 Releases are named by commit, because tags do not travel with the branch.
 Release 1.0 is ``4962670``, release 1.1 is ``658ad66``, release 1.2 is
-``8c3830a`` and release 1.3 is ``d8684a1``. Each is built by ``make signoff`` and ``make release`` on a
+``8c3830a``, release 1.3 is ``d8684a1`` and release 1.4 is ``b0041b5``.
+Each is built by ``make signoff`` and ``make release`` on a
 checkout of its commit. Release 1.1 was made as a functional ECO of the
 release 1.0 top. The ECO's patch, stages, configuration, views and own
 checks stay at ``658ad66``, and the record "Release 1.1 ECO of the top" in
@@ -248,16 +251,18 @@ What is closed
   cycles); the grade 2 top's power is taken from it.
 - The RTL of both levels at full size, fixed at ``LANES`` = 2 (plan, section
   Line budget).
-- The partition testbench (9 runs) and the top testbench (11 tests in 6
+- The partition testbench (9 runs) and the top testbench (13 tests in 6
   runs), written from the interface note. The top's runs reach label line
   256, read every register back in the data phase after a write to it,
   overflow the run queues at ``MIN_RUN`` 4, 8, 16 and 32, overflow the
   camera FIFO behind a padded line (and fill it exactly without loss),
   leave a short line in each place of a bracket, and drive encoder steps
   placed after the triggers at spans that are not multiples of 16 cycles,
-  so that every bit of both fractions takes both values. Coverage is 100%
-  of lines and branches in the partition and 99.8% and 99.0% at the top
-  (release 1.1: 99.6% and 98.6%).
+  so that every bit of both fractions takes both values, restart
+  acquisition inside a label line and after a full record FIFO, and reset
+  the core at 41 phases of a read. Coverage is 100% of lines and branches
+  in the partition and 99.8% and 99.0% at the top (release 1.1: 99.6% and
+  98.6%).
 - The restricted cell list and the cell audit at both levels, on the
   synthesized and the routed netlists.
 - Constraints by level and mode, with a written reason for each exception.
@@ -285,6 +290,13 @@ What is closed
   grade's constraints in a folder of their own, and the own checks that
   time run at both grades (records "Release 1.3 runs", "Grade 2 partition
   trials" and "Top layout at speed grade 2").
+- The top's reset crossings and restart counts of release 1.4, on a new top
+  layout signed off at both grades (run signoff-b0041b5): fields that cross
+  under a qualifier have no reset, the camera reset masks the camera
+  events, and LINE records count across a start. Reset crossing
+  simulations with wire delays (``make crossing-sims``) and two top bench
+  tests, each seen to fail on release 1.3's RTL (records "Release 1.4
+  runs", "Reset crossing simulations" and "Restart and read-reset tests").
 - The integration notes and the release notes.
 - Antenna at the partition pins. Each partition input but the clock has a
   diode beside its pin inside the partition, the abstract carries its
@@ -311,14 +323,14 @@ What is open
   which the sign-off command leaves out above 10,000 cells. Neither level
   ran the density rules, and the block has no fill.
 - The strict antenna deck's worst ratios stand close to the limit of 200.
-  On release 1.3 (run signoff-d8684a1, now a step of ``make signoff``) they
-  are 198.71 in the top's own wiring and 198.17 inside the partition.
+  On release 1.4 (run signoff-b0041b5, a step of ``make signoff``) they
+  are 198.72 in the top's own wiring and 198.17 inside the partition.
 - The coupling between the top's TopMetal1 wires and the partition wires
   below them is in neither level's extraction. ``make coupling-bound`` adds
   an upper estimate of it to both levels. On release 1.1 no worst slack
   moved, and the largest loss at one endpoint was 0.716 ns of setup (run
-  coupling-658ad66). On release 1.3 it is a step of ``make signoff`` at
-  both grades and passes at each (84 checks). Crosstalk noise is not
+  coupling-658ad66). Since release 1.3 it is a step of ``make signoff`` at
+  both grades, and on release 1.4 it passes at each (84 checks). Crosstalk noise is not
   analysed, nor the coupling from chip metal on TopMetal2.
 - The restricted cell Liberty of synthesis and layout is cut from a newer
   kit release than the one the sign-off command times with. The partition's
@@ -345,9 +357,16 @@ What is open
   its stage 4 fields only while ``p4_valid`` is high. That the rest of the
   partition reads them only then is not proved, and the proof of the whole
   partition gives no answer.
-- ``make clock-report`` fails on five clock tree leaf buffers of the
-  release 1.3 layouts that drive nothing (record "Release 1.3 runs",
-  section Own checks). The SRAM clock step left them; the fix is not made.
+- ``make clock-report`` fails on five clock tree leaf buffers that drive
+  nothing, three in the partition and two in the release 1.4 top (records
+  "Release 1.3 runs", section Own checks, and "Release 1.4 runs"). The SRAM
+  clock step left them; the fix is not made.
+- The reset crossing mends rely on the crossing bound, 43 ps under the core
+  period, keeping the skew between two paths of one reset under a cycle.
+  The crossing simulations take one 2 ns skew and one phase per case at
+  the standard period, and cannot show a synchronizer flop that resolves
+  late. ``cfg_req`` is still cleared at once by the core reset (record
+  "Reset crossing simulations", section Unchecked and open).
 - Record line numbers and ``LINE_COUNT`` reach 256 in the top bench (bit
   8). Bits 9 to 15, ``FILTER_COUNT`` bits 20 and up and ``DROP_COUNT``
   bits 17 and up are not reached. Bit 9 alone would take 768 more
