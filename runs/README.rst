@@ -708,6 +708,51 @@ commits that follow.
      - not read
      - 0
      - as signoff-d8684a1
+   * - trial-35 (before ``b0041b5``)
+     - ``fdc_top``
+     - top laid out on the mended RTL in the working tree, sign-off ``slack``, ``electrical`` and ``clocks`` at both grades; the same final DEF as signoff-b0041b5
+     - +0.910 / +0.232 (standard / grade 2)
+     - 0
+     - +0.090
+     - not read
+     - 0 (router)
+     - 398,016 um2 of cells
+   * - signoff-b0041b5
+     - ``fdc_slice``, ``fdc_slice_g2``
+     - ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout of release 1.4: SIGNOFF PASS at both grades, 30 passed each (lock included); 28 of 29 steps of the script passed, the clock report failing on five clock buffers without loads; DEF ``92768448b722``, as release 1.3
+     - +0.882 / +0.510 (standard / grade 2)
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 1,726,596 um2, 61.0%
+   * - signoff-b0041b5
+     - ``fdc_top``, ``fdc_top_g2``
+     - the same run: SIGNOFF PASS at both grades, 31 passed each (lock included); DEF ``3bea4ab8419e``
+     - +0.910 / +0.232 (flat +0.910 / +0.233)
+     - 0
+     - +0.090 (flat +0.084)
+     - not read
+     - 0
+     - 9,488,581 um2
+   * - ci-b0041b5
+     - all levels
+     - ``.ci/run`` from a clean checkout with an empty HOME, beside signoff-b0041b5: 25 passed, 0 failed, 38 minutes; early checks and layout gate at grade 2
+     - +0.510 / +0.232 (gate, grade 2)
+     - 0
+     - +0.084 / +0.090 (gate)
+     - not read
+     - 0 (router)
+     - as signoff-b0041b5
+   * - release-b0041b5
+     - all levels
+     - ``make release`` in the clone of signoff-b0041b5: SIGNOFF PASS at all four configurations (``fdc_slice`` and ``fdc_slice_g2`` 31 passed, ``fdc_top`` and ``fdc_top_g2`` 32 passed), record included, 42 minutes
+     - as signoff-b0041b5
+     - 0
+     - as signoff-b0041b5
+     - not read
+     - 0
+     - as signoff-b0041b5
 
 Records
 -------
@@ -770,3 +815,6 @@ Records
   grades for the interface note.
 - ``restart_bench.rst``: the top bench's restart and read-reset tests on
   the release 1.3 RTL and on the main line.
+- ``release_1.4.rst``: release 1.4, ``make signoff`` and ``make release``
+  from a clean checkout of ``b0041b5`` at four configurations, the new top
+  against release 1.3 and the power against release 1.2's targets.

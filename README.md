@@ -177,8 +177,8 @@ What is open
   high. That the rest of the partition takes them only then is read from
   the RTL, not proved, and the proof of the whole partition stays
   undecided ([record](runs/gating_equivalence.rst)).
-- The top's bench takes 37 to 42 s of runs, near or over the 40 s that
-  the sign-off command asks for.
+- The top's bench takes 37 to 58 s of runs, as the load goes, near or
+  over the 40 s that the sign-off command asks for.
 - Two scripts report path classes, one for each level
   (`scripts/path_classes.sh` and `make top-classes`), and overlap. The
   benches repeat some set-up code (clocks, AHB and camera drivers) rather
